@@ -1,0 +1,350 @@
+==============================================
+Template Compare Engine: Specification
+==============================================
+
+1 Design
+========
+
+The template compare engine (``tce``) is one compare channel of a
+mask-inspection image processor. It takes the observed pixels of one
+sensor tap, resamples a stored 128 x 128 reference cell at the tracked
+sub-pixel phase, fits gain and offset per cell, and returns residuals,
+defect flags and cell scores. Eight lanes process eight pixels in every
+``clk_core`` cycle, which gives 600 Mpx/s at 75 MHz against a 500 Mpx/s
+tap.
+
+The block is one flat level with top module ``tce``. It is built for
+sky130_fd_sc_hd and, from the same RTL, for ihp-sg13g2 as the reference
+netlist. Kit code is found only in the wrappers under ``rtl/kit/`` and
+in the per-kit constraint values. The ports, packets, beat formats and
+registers are given in the Template Compare Engine: Interface document.
+
+2 Data Flow
+===========
+
+Input beats are registered in ``clk_pix`` and cross into ``clk_core``
+through a 32-entry asynchronous FIFO. The packet parser admits at most
+one beat per cycle into the pipeline. A template beat is written to the
+template store. A cell beat addresses the store at the current phase,
+the two row crossbars align the read window, the eight resample lanes
+interpolate, and the compare lanes form the residuals. The residual
+beats, score beats and response beats leave through the output packer.
+
+The units are listed below. Each is one module in one file.
+
+====================  =============================================  ======
+Unit                  Function                                       Domain
+====================  =============================================  ======
+tce_stream_in         input register slice, link state               pix
+tce_async_fifo        32 x 73-bit FIFO, Gray pointers                both
+tce_packet_parser     packet framing, admission                      core
+tce_config_regs       shadow and committed registers, responses      core
+tce_template_loader   template beats to store writes                 core
+tce_template_store    kit wrapper: banks, addressing, read registers core
+tce_addr_gen          position and phase to rows, base and weights   core
+tce_align_xbar        16-to-9 alignment with edge clamp, one per row core
+tce_resample_lane     bilinear interpolation and gradients, x8       core
+tce_delay_line        observed pixels matched to template latency    core
+tce_compare_lane      residual, defect flag, error products, x8      core
+tce_fit_accum         cell sums                                      core
+tce_fit_solver        gain and offset at cell end                    core
+tce_divider           sequential divider                             core
+tce_phase_tracker     error queue, loop filter, phase                core
+tce_cell_score        absolute residual sum, defect count            core
+tce_output_packer     beat packing, 16-entry output buffer           core
+tce_sync              two-flop synchronizer                          both
+tce_reset_sync        reset synchronizer with test bypass            both
+tce_clock_gate        kit clock gate                                 both
+tce_clock_mux         kit scan clock mux                             pix
+====================  =============================================  ======
+
+3 Number Formats
+================
+
+Arithmetic follows the packed multiply-accumulate scheme of the
+reference document Computational Requirements for Media Signal
+Processing (section on packed arithmetic). Products and sums are kept
+at full width, and each value is rounded and saturated once, where it is
+packed to its own width. Rounding is ``round(v, s) = (v + 2^(s-1)) >> s``
+with an arithmetic shift, and ``round(v, 0) = v``. ``sat(v, n)`` clamps
+``v`` to the signed ``n``-bit range.
+
+The formats are listed below.
+
+===================  =======================  ==================================
+Value                Format                   Packed at
+===================  =======================  ==================================
+template pixel t     unsigned 8               store
+observed pixel o     unsigned 8               input
+phase px, py         signed 10, 1/64 pixel    tracker, range -511 to 511
+resampled tr         unsigned 12, u8.4        resample lane
+gradients gx, gy     signed 9                 resample lane
+gain g               unsigned 16, Q4.12       fit solver
+offset f             signed 13, Q9.4          fit solver
+residual r           signed 12                compare lane
+loop errors ex, ey   signed 12                compare stage adder trees
+integrator I         signed 16, 1/4096 pixel  tracker
+phase accumulator A  signed 16, 1/4096 pixel  tracker, range -32704 to 32704
+===================  =======================  ==================================
+
+4 Resampling
+============
+
+4.1 Sample Position
+-------------------
+
+Lane ``k`` of beat ``i`` of a cell observes the pixel at column
+``x0 = 8*(i mod 16) + k`` of row ``y0 = i / 16``. It is compared with
+the template at ``(x0 + px/64, y0 + py/64)``, where ``(px, py)`` is the
+phase that section 5 assigns to beat ``i``. With ``xi = x0 + (px >> 6)``,
+``fx = px & 63``, ``yi = y0 + (py >> 6)`` and ``fy = py & 63``, the four
+template pixels ``t(r, c)`` at rows ``yi`` and ``yi + 1`` and columns
+``xi`` and ``xi + 1`` are used.
+
+4.2 Edge Clamp
+--------------
+
+Each column index is clamped to 0 to 127 on its own, so a column left of
+the cell reads column 0 and a column right of it reads column 127. Rows
+are clamped as a pair. When ``yi < 0`` both rows are row 0 and ``fy`` is
+taken as 0. When ``yi > 126`` both rows are row 127 and ``fy`` is taken
+as 0. In both cases the y gradient is 0. Otherwise rows ``yi`` and
+``yi + 1`` are used with ``fy``.
+
+4.3 Interpolation
+-----------------
+
+With ``a0 = t(yi, xi)``, ``b0 = t(yi, xi+1)``, ``a1 = t(yi+1, xi)`` and
+``b1 = t(yi+1, xi+1)`` after the clamp:
+
+* ``h0 = (64 - fx) * a0 + fx * b0`` and ``h1 = (64 - fx) * a1 + fx * b1``
+* ``v = (64 - fy) * h0 + fy * h1``
+* ``tr = round(v, 8)``, in 1/16 gray level, never above 4,080
+* ``gx = round((64 - fy) * (b0 - a0) + fy * (b1 - a1), 6)``
+* ``gy = round(h1 - h0, 6)``, or 0 under a row clamp
+
+The gradients are in gray levels per pixel and lie within -255 to 255.
+
+4.4 Store Read Window
+---------------------
+
+One read returns 16 contiguous pixels of one even row and 16 of one odd
+row, from column ``B``, a multiple of 8. For a beat with column group
+``g = i mod 16`` and ``ix = px >> 6`` (from -8 to 7),
+``B = clamp(8*g + 8*floor(ix / 8), 0, 112)``. Lane ``k`` then needs
+window positions ``c - B`` for its two clamped columns ``c``, which
+always lie in 0 to 15. The even group reads the even row of the pair
+and the odd group the odd one. Under a row clamp, both groups read the
+row of their parity nearest to the clamped row, and only the clamped
+row is used.
+
+5 Compare and Tracking
+======================
+
+5.1 Residual and Defect Flag
+----------------------------
+
+With the gain ``g`` and offset ``f`` of the cell:
+
+* ``p = g * tr`` (28 bits, in 1/65,536 gray level)
+* ``r = sat(round(o * 65536 - p - f * 4096, 16), 12)``
+* the defect flag is set when ``r > THRESHOLD`` or ``r < -THRESHOLD``
+
+5.2 Loop Errors
+---------------
+
+For each beat, ``ex = sat(round(sum over lanes of r * gx, 8), 12)`` and
+``ey = sat(round(sum over lanes of r * gy, 8), 12)``. A positive error
+means that the observed pattern lies further along the axis than the
+template sample, so the phase grows with it.
+
+5.3 Loop Filter
+---------------
+
+Each axis keeps an integrator ``I`` and a phase accumulator ``A``. An
+error ``e`` updates them, in this order:
+
+* ``I = sat(I + round(e, KI_SHIFT), 16)``
+* ``A = clamp(A + round(e, KP_SHIFT) + I, -32704, 32704)``
+* the phase is ``p = round(A, 6)``, which lies within -511 to 511
+
+The sums inside each step are taken at full width.
+
+5.4 Loop in Beats
+-----------------
+
+The loop is counted in admitted beats of one cell. Beat ``n`` of a cell
+is addressed with the phase after the errors of beats 0 to ``n - 9`` of
+the same cell were applied in order, so beats 0 to 8 use the start phase
+of the cell. Cycles in which no beat is admitted do not advance the
+loop, so the residuals depend only on the input data and the
+configuration, never on the timing of ``clk_pix``. When LOOP_EN is 0, no
+error is applied.
+
+At the end of a cell that was not aborted, not short and had a valid
+template, the errors of its last beats are applied in order, and the
+result is the phase and integrator after the cell. Otherwise the phase
+and integrator return to their values at the start of the cell, and all
+of that cell's errors are discarded. Errors never cross into another
+cell.
+
+At the first beat of a cell, when PHASE_RESET is 1, ``A`` is loaded with
+64 times the PHASE_INIT field of each axis and ``I`` is cleared.
+Otherwise the cell starts from the phase after the previous cell. A core
+reset clears ``A`` and ``I``.
+
+5.5 Loop Latency
+----------------
+
+From an observed pixel entering the compare stage to the first
+resampled pixel carrying its correction, the loop takes exactly 9
+``clk_core`` cycles when a beat is admitted in every cycle, SRAM read
+included. The stages are fixed as follows.
+
+====  ===============================================  ===================================================
+Edge  Register written                                 Work in the cycle before it
+====  ===============================================  ===================================================
+0     observed and resampled pixel at the compare stage
+1     gain x template product                          multiply
+2     residual, defect flag                            add offset, subtract, round and saturate
+3     residual x gradient, x and y                     two multiplies per lane
+4     loop errors ex, ey                               eight-input adder trees, round and saturate
+5     x/y phase, admitted beat                         loop filter
+6     macro address inside the SRAM                    address generation, wires to all eight macros
+7     template read register in the wrapper            SRAM read
+8     horizontal interpolation of both rows            crossbar select, horizontal interpolation
+9     resampled pixel                                  vertical interpolation
+====  ===============================================  ===================================================
+
+An error that is ready before its beat is admitted waits in a queue of
+eight entries. Because edge 5 of beat ``n`` coincides with the admission
+of beat ``n + 9`` at full rate, no stage can be added to this loop.
+
+6 Fit
+=====
+
+6.1 Cell Sums
+-------------
+
+Over the 16,384 pixels of a cell, using the resampled template ``tr``
+and the observed pixel ``o`` of each lane, the fit accumulates
+``St = sum tr``, ``So = sum o``, ``Stt = sum tr^2`` and ``Sto = sum tr*o``
+at full width (26, 22, 38 and 34 bits).
+
+6.2 Solution
+------------
+
+With ``N = 16384``, ``num = N*Sto - St*So`` and ``den = N*Stt - St^2``:
+
+* the fit is out of range unless ``0 < num < den``
+* ``q = floor(2^17 * num / den)`` and ``gain = (q + 1) >> 1``, out of range above 65,535
+* ``offset = round(So * 65536 - gain * St, 26)``, out of range outside -4,096 to 4,095
+
+6.3 When the Fit Applies
+------------------------
+
+The fit registers GAIN and OFFSET are 1.0 and 0 after a core reset. At
+the end of a cell, they take the solved values only when the cell was
+not aborted, not short, had a valid template and the solution was in
+range. Otherwise they keep their values, and FIT_KEPT is set in the
+score beat, with FIT_RANGE when the solution was out of range. A cell
+uses the fit registers when FIT_EN is 1, and GAIN_SET and OFFSET_SET
+otherwise, as committed at its first beat.
+
+6.4 Fit Wait
+------------
+
+The next packet's first beat is admitted only after the fit registers
+and the phase of the previous cell are final. This fit wait, from
+admitting the last beat of a cell to admitting the next first beat, is
+at most 24 ``clk_core`` cycles. The FIFO fills by at most
+0.83 x 24 + 8 = 28 beats in that time, within its 32 entries, and the
+backlog drains because a cell takes 2,048 + 24 cycles against 2,458 at
+the tap rate.
+
+7 Template Store
+================
+
+The store holds one 128 x 128 8-bit cell in two row groups, even rows
+and odd rows. With ``w`` the 4-pixel word index of a row (0 to 31), each
+kit maps a pixel to a macro as below.
+
+========  ==================================  =====  =================================================
+Kit       Macro                               Count  Arrangement
+========  ==================================  =====  =================================================
+sky130hd  sky130_sram_2kbyte_1rw1r_32x512_8   8      per group 4 banks, bank ``w mod 4``, 4-pixel words
+ihp       RM_IHPSG13_1P_512x64_c2_bm_bist     4      per group 2 banks, bank ``(w/2) mod 2``, 8-pixel words
+========  ==================================  =====  =================================================
+
+Both kits use address ``(row/2)*8 + w/4``. On sky130 port 1 reads and
+port 0 writes, the data leaves the macro after the falling edge, and the
+wrapper registers it at the next rising edge. The core sees one read
+with a registered result one cycle after the request, and one write of
+eight pixels of one row. A write and a read never meet on one macro,
+because a template beat is admitted only when no read is in flight, and
+a cell beat only when no write is in flight.
+
+8 Clocks and Resets
+===================
+
+8.1 Clocks
+----------
+
+The clocks are listed below with the specification's limits.
+
+=========  ==============  =========  ============  ===========
+Clock      Source          Period     Setup unc.    Hold unc.
+=========  ==============  =========  ============  ===========
+clk_core   port clk_core   13.333 ns  0.4 ns        0.05 ns
+clk_pix    port clk_pix    16.0 ns    0.5 ns        0.05 ns
+shift      port clk_core   40.0 ns    0.4 ns        0.05 ns
+=========  ==============  =========  ============  ===========
+
+``clk_core`` and ``clk_pix`` are asynchronous. In test mode the scan
+clock mux gives the pixel domain ``clk_core``.
+
+8.2 Resets
+----------
+
+Each domain has its own reset, asserted asynchronously and released
+through a two-flop reset synchronizer (``tce_reset_sync``) in that
+domain. In test mode the synchronizer is bypassed, so the reset pin
+controls the flops directly.
+
+8.3 Link Handshake
+------------------
+
+The FIFO is never cleared by a reset. Its write pointer moves only on a
+write and its read pointer only on a read, both in Gray code, so each
+synchronized pointer changes one bit at a time. The two sides agree on
+when the FIFO is in use through a handshake of two flags, ``pix_up`` in
+the pixel domain and ``core_up`` in the core domain, each read through
+``tce_sync`` on the other side. Each side also sees a reset of either
+domain through a pulse catcher: a flop set asynchronously by the reset,
+followed by two synchronizing flops. A reset of any length is caught.
+
+The pixel side steps through three states:
+
+* DOWN, with ``pix_up`` low and TREADY low. It is entered on a pixel reset, on a caught reset, and when ``core_up`` falls while running. It is left when no reset is caught and ``core_up`` reads low.
+* WAIT, with ``pix_up`` high and TREADY low, left when ``core_up`` reads high.
+* RUN, with ``pix_up`` high and TREADY high unless the FIFO is full.
+
+The core side steps through three states:
+
+* DOWN, with ``core_up`` low. It is entered on a core reset, on a caught reset, and when ``pix_up`` falls while running. It is left when no reset is caught and ``pix_up`` reads low.
+* WAIT, with ``core_up`` low, left when ``pix_up`` reads high and the FIFO is empty.
+* RUN, with ``core_up`` high, in which the parser may admit beats.
+
+In DOWN and WAIT the core side reads and discards one entry per cycle
+until the FIFO is empty. Because the pixel side writes only in RUN and
+raises ``pix_up`` at least two ``clk_pix`` cycles after its last write,
+every entry written before a reset is discarded, and no entry written
+after it is. The parser treats ``core_up`` falling as the end of the
+link: the packet in progress is cut. The handshake requires each clock
+period to be less than twice the other's, which holds for the block's
+clocks.
+
+The FIFO pointers have an asynchronous reset only from a reset
+synchronizer that is asserted when both resets are asserted together,
+so that they start from a known value at power-up. Both resets must be
+asserted together at power-up for at least four cycles of each clock.
