@@ -77,7 +77,8 @@ into TUSER of every output beat that the packet produces.
 Beat ``i`` of a cell or template packet (``i`` from 0) holds pixels
 ``8*(i mod 16)`` to ``8*(i mod 16) + 7`` of row ``i / 16``. Pixel
 ``8*(i mod 16) + k`` is in TDATA bits ``8k+7`` to ``8k``. SOR must be
-high exactly on the beats with ``i mod 16 = 0``.
+high exactly on the beats with ``i mod 16 = 0``. SOR is ignored in
+configuration packets.
 
 A cell packet is compared against the stored template. Each of its
 beats produces one residual beat and the packet produces one score beat
@@ -111,12 +112,16 @@ packet leave the later value. A read returns the register's value after
 the packet's own writes are committed, so a read that precedes a write
 to the same address in the same packet still returns the written value.
 When a packet holds several reads, the response carries the last one.
+A packet with an error commits nothing, so its reads return the values
+from before the packet.
 Each configuration packet gives exactly one response beat, after the
 output beats of every earlier packet.
 
-The errors of a configuration packet are OP equal to 3, an address that
-section 4 does not list, a write to a read-only register, and a marker
-error.
+The errors of a configuration packet are OP equal to 3, a write or read
+of an address that section 4 does not list, a write to a read-only
+register, and a marker error. The address of a beat with OP 0 or 3 is
+not checked. A read of an unlisted address reports READ and READ_ADDR
+with READ_DATA 0.
 
 2.4 Malformed Packets
 ---------------------
@@ -142,7 +147,8 @@ marker error in a configuration packet         error, nothing committed
 
 The remainder of a packet whose beat 2,047 had no TLAST starts with a
 beat that normally has SOP low, and is then discarded by the first rule.
-DROPPED saturates at 65,535.
+DROPPED counts at the first beat of a discarded packet and saturates at
+65,535.
 
 3 Output Stream
 ===============
@@ -285,7 +291,8 @@ KP_SHIFT     proportional gain is 2 to the power of minus KP_SHIFT
 KI_SHIFT     integral gain is 2 to the power of minus KI_SHIFT
 ===========  =================================================================
 
-A PHASE_INIT field of -512 is loaded as -511. STATUS, GAIN, OFFSET,
+PHASE_INIT reads back as written. A field of -512 is loaded into the
+phase as -511. STATUS, GAIN, OFFSET,
 PHASE, DROPPED and CELLS read the state after every earlier packet has
 been fully processed.
 
@@ -317,6 +324,8 @@ DROPPED, CELLS                   kept                                           
 ``m_axis_tvalid``                beats in the output buffer are delivered       0 while in reset, output buffer cleared
 ===============================  =============================================  =============================================
 
+Both resets asserted together act as a core reset. A cell is cut by a
+reset only when the reset arrives before its last beat is admitted.
 Beats accepted on ``s_axis`` after a core reset is asserted and before
 ``s_axis_tready`` falls are discarded with the FIFO contents. After
 either reset, ``s_axis_tready`` rises only when both domains are out of

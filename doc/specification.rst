@@ -61,11 +61,12 @@ tce_clock_mux         kit scan clock mux                             pix
 3 Number Formats
 ================
 
-Arithmetic follows the packed multiply-accumulate scheme of the
-reference document Computational Requirements for Media Signal
-Processing (section on packed arithmetic). Products and sums are kept
-at full width, and each value is rounded and saturated once, where it is
-packed to its own width. Rounding is ``round(v, s) = (v + 2^(s-1)) >> s``
+Arithmetic follows the multiply-accumulate scheme of Computational
+Requirements for Media Signal Processing (Oklobdzija), section 3.2:
+products and sums are kept at full width, and each value is rounded and
+saturated once, where it is packed to its own width. The cell score uses
+the reduction-tree sum of absolute differences of section 3.3 of the
+same paper. Rounding is ``round(v, s) = (v + 2^(s-1)) >> s``
 with an arithmetic shift, and ``round(v, 0) = v``. ``sat(v, n)`` clamps
 ``v`` to the signed ``n``-bit range.
 
@@ -184,8 +185,10 @@ error is applied.
 At the end of a cell that was not aborted, not short and had a valid
 template, the errors of its last beats are applied in order, and the
 result is the phase and integrator after the cell. Otherwise the phase
-and integrator return to their values at the start of the cell, and all
-of that cell's errors are discarded. Errors never cross into another
+and integrator return to the start values of the cell, the ones that
+beats 0 to 8 used (after any PHASE_RESET load), and all of that cell's
+errors are discarded. UNTERMINATED and MARKER cells are complete and
+are treated as normal. Errors never cross into another
 cell.
 
 At the first beat of a cell, when PHASE_RESET is 1, ``A`` is loaded with
@@ -247,7 +250,8 @@ The fit registers GAIN and OFFSET are 1.0 and 0 after a core reset. At
 the end of a cell, they take the solved values only when the cell was
 not aborted, not short, had a valid template and the solution was in
 range. Otherwise they keep their values, and FIT_KEPT is set in the
-score beat, with FIT_RANGE when the solution was out of range. A cell
+score beat. FIT_RANGE is set only when the fit was solved and its
+result was out of range. A cell
 uses the fit registers when FIT_EN is 1, and GAIN_SET and OFFSET_SET
 otherwise, as committed at its first beat.
 
