@@ -309,7 +309,7 @@ alone is given below.
 ===============================  =============================================  =============================================
 Item                             ``rst_pix_n`` alone                            ``rst_core_n`` alone
 ===============================  =============================================  =============================================
-``s_axis_tready``                low at once, until the link is up again        low within 3 ``clk_pix`` cycles, until up again
+``s_axis_tready``                low at once, until the link is up again        low at once, until the link is up again
 FIFO contents                    discarded                                      discarded
 packet in progress               cut                                            cut
 cell in progress                 score beat with ABORTED                        no further output
@@ -326,8 +326,7 @@ DROPPED, CELLS                   kept                                           
 
 Both resets asserted together act as a core reset. A cell is cut by a
 reset only when the reset arrives before its last beat is admitted.
-Beats accepted on ``s_axis`` after a core reset is asserted and before
-``s_axis_tready`` falls are discarded with the FIFO contents. After
+After
 either reset, ``s_axis_tready`` rises only when both domains are out of
 reset and the FIFO is empty. The first beat accepted after that starts a
 packet.

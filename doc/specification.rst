@@ -327,16 +327,22 @@ the pixel domain and ``core_up`` in the core domain, each read through
 domain through a pulse catcher: a flop set asynchronously by the reset,
 followed by two synchronizing flops. A reset of any length is caught.
 
+A reset of either domain clears ``pix_up``, ``core_up`` and
+``s_axis_tready`` at once, through a reset synchronizer of the AND of
+both reset ports in each domain. A flag rises again only after its side
+has passed through DOWN and its catcher reports no reset, so neither
+side ever acts on a flag from before the reset.
+
 The pixel side steps through three states:
 
-* DOWN, with ``pix_up`` low and TREADY low. It is entered on a pixel reset, on a caught reset, and when ``core_up`` falls while running. It is left when no reset is caught and ``core_up`` reads low.
+* DOWN, with TREADY low. It is entered on a pixel reset, on a caught reset, and when ``core_up`` falls while running. It is left when no reset is caught and ``core_up`` reads low.
 * WAIT, with ``pix_up`` high and TREADY low, left when ``core_up`` reads high.
-* RUN, with ``pix_up`` high and TREADY high unless the FIFO is full.
+* RUN, with ``pix_up`` high and TREADY high unless the FIFO holds more than 29 entries.
 
 The core side steps through three states:
 
-* DOWN, with ``core_up`` low. It is entered on a core reset, on a caught reset, and when ``pix_up`` falls while running. It is left when no reset is caught and ``pix_up`` reads low.
-* WAIT, with ``core_up`` low, left when ``pix_up`` reads high and the FIFO is empty.
+* DOWN. It is entered on a core reset, on a caught reset, and when ``pix_up`` falls while running. It is left when no reset is caught.
+* WAIT, left when ``pix_up`` reads high and the FIFO is empty.
 * RUN, with ``core_up`` high, in which the parser may admit beats.
 
 In DOWN and WAIT the core side reads and discards one entry per cycle

@@ -1,0 +1,203 @@
+// ----------------------------------------------------------------------------
+// tce_template_store.sv  Template store on eight 512x32 macros, sky130hd
+// ----------------------------------------------------------------------------
+
+module tce_template_store (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         rd_en,
+  input  logic [6:0]   rd_row_even,
+  input  logic [6:0]   rd_row_odd,
+  input  logic [3:0]   rd_base,
+  output logic [127:0] rd_data_even,
+  output logic [127:0] rd_data_odd,
+  input  logic         wr_en,
+  input  logic [6:0]   wr_row,
+  input  logic [3:0]   wr_group,
+  input  logic [63:0]  wr_data
+);
+
+  // --------------------------------------------------------------------------
+  // Addressing
+  // --------------------------------------------------------------------------
+
+  logic [2:0] read_block_first;
+  logic [2:0] read_block_next;
+  logic [8:0] read_address_even_first;
+  logic [8:0] read_address_even_next;
+  logic [8:0] read_address_odd_first;
+  logic [8:0] read_address_odd_next;
+  logic [8:0] write_address;
+  logic [3:0] write_even;
+  logic [3:0] write_odd;
+
+  // A window that starts on an odd 8-pixel group begins in banks 2 and 3, and
+  // banks 0 and 1 then supply its second half from the next address.
+  assign read_block_first = rd_base[3:1];
+  assign read_block_next  = rd_base[3:1] + {2'b00, rd_base[0]};
+
+  assign read_address_even_first = {rd_row_even[6:1], read_block_first};
+  assign read_address_even_next  = {rd_row_even[6:1], read_block_next};
+  assign read_address_odd_first  = {rd_row_odd[6:1], read_block_first};
+  assign read_address_odd_next   = {rd_row_odd[6:1], read_block_next};
+
+  // Eight pixels land in banks 0 and 1 for an even group, 2 and 3 for an odd one
+  assign write_address = {wr_row[6:1], wr_group[3:1]};
+  assign write_even    = {{2{wr_en && !wr_row[0] &&  wr_group[0]}}, {2{wr_en && !wr_row[0] && !wr_group[0]}}};
+  assign write_odd     = {{2{wr_en &&  wr_row[0] &&  wr_group[0]}}, {2{wr_en &&  wr_row[0] && !wr_group[0]}}};
+
+  // --------------------------------------------------------------------------
+  // Macros
+  // --------------------------------------------------------------------------
+
+  logic [31:0] dout_even [4];
+  logic [31:0] dout_odd  [4];
+
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_even_bank0 (
+    .clk0   (clk),
+    .csb0   (!write_even[0]),
+    .web0   (1'b0),
+    .wmask0 (4'hf),
+    .addr0  (write_address),
+    .din0   (wr_data[31:0]),
+    .dout0  (),
+    .clk1   (clk),
+    .csb1   (!rd_en),
+    .addr1  (read_address_even_next),
+    .dout1  (dout_even[0])
+  );
+
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_even_bank1 (
+    .clk0   (clk),
+    .csb0   (!write_even[1]),
+    .web0   (1'b0),
+    .wmask0 (4'hf),
+    .addr0  (write_address),
+    .din0   (wr_data[63:32]),
+    .dout0  (),
+    .clk1   (clk),
+    .csb1   (!rd_en),
+    .addr1  (read_address_even_next),
+    .dout1  (dout_even[1])
+  );
+
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_even_bank2 (
+    .clk0   (clk),
+    .csb0   (!write_even[2]),
+    .web0   (1'b0),
+    .wmask0 (4'hf),
+    .addr0  (write_address),
+    .din0   (wr_data[31:0]),
+    .dout0  (),
+    .clk1   (clk),
+    .csb1   (!rd_en),
+    .addr1  (read_address_even_first),
+    .dout1  (dout_even[2])
+  );
+
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_even_bank3 (
+    .clk0   (clk),
+    .csb0   (!write_even[3]),
+    .web0   (1'b0),
+    .wmask0 (4'hf),
+    .addr0  (write_address),
+    .din0   (wr_data[63:32]),
+    .dout0  (),
+    .clk1   (clk),
+    .csb1   (!rd_en),
+    .addr1  (read_address_even_first),
+    .dout1  (dout_even[3])
+  );
+
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_odd_bank0 (
+    .clk0   (clk),
+    .csb0   (!write_odd[0]),
+    .web0   (1'b0),
+    .wmask0 (4'hf),
+    .addr0  (write_address),
+    .din0   (wr_data[31:0]),
+    .dout0  (),
+    .clk1   (clk),
+    .csb1   (!rd_en),
+    .addr1  (read_address_odd_next),
+    .dout1  (dout_odd[0])
+  );
+
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_odd_bank1 (
+    .clk0   (clk),
+    .csb0   (!write_odd[1]),
+    .web0   (1'b0),
+    .wmask0 (4'hf),
+    .addr0  (write_address),
+    .din0   (wr_data[63:32]),
+    .dout0  (),
+    .clk1   (clk),
+    .csb1   (!rd_en),
+    .addr1  (read_address_odd_next),
+    .dout1  (dout_odd[1])
+  );
+
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_odd_bank2 (
+    .clk0   (clk),
+    .csb0   (!write_odd[2]),
+    .web0   (1'b0),
+    .wmask0 (4'hf),
+    .addr0  (write_address),
+    .din0   (wr_data[31:0]),
+    .dout0  (),
+    .clk1   (clk),
+    .csb1   (!rd_en),
+    .addr1  (read_address_odd_first),
+    .dout1  (dout_odd[2])
+  );
+
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_odd_bank3 (
+    .clk0   (clk),
+    .csb0   (!write_odd[3]),
+    .web0   (1'b0),
+    .wmask0 (4'hf),
+    .addr0  (write_address),
+    .din0   (wr_data[63:32]),
+    .dout0  (),
+    .clk1   (clk),
+    .csb1   (!rd_en),
+    .addr1  (read_address_odd_first),
+    .dout1  (dout_odd[3])
+  );
+
+  // --------------------------------------------------------------------------
+  // Read registers
+  // --------------------------------------------------------------------------
+
+  logic        read_pending;
+  logic        read_rotate_pending;
+  logic        read_rotate;
+  logic [31:0] read_even [4];
+  logic [31:0] read_odd  [4];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= rd_en;
+    end
+  end
+
+  // The macros drive dout1 after the falling edge, and only in the cycle after
+  // a read. The registers load from it then and hold otherwise.
+  always_ff @(posedge clk) begin
+    read_rotate_pending <= rd_base[0];
+    if (read_pending) begin
+      read_rotate <= read_rotate_pending;
+      read_even   <= dout_even;
+      read_odd    <= dout_odd;
+    end
+  end
+
+  // Word rotation
+  assign rd_data_even = read_rotate ? {read_even[1], read_even[0], read_even[3], read_even[2]}
+                                    : {read_even[3], read_even[2], read_even[1], read_even[0]};
+  assign rd_data_odd  = read_rotate ? {read_odd[1], read_odd[0], read_odd[3], read_odd[2]}
+                                    : {read_odd[3], read_odd[2], read_odd[1], read_odd[0]};
+
+endmodule

@@ -1,0 +1,344 @@
+// ----------------------------------------------------------------------------
+// tce_async_fifo.sv  Input FIFO and link handshake across clock domains
+// ----------------------------------------------------------------------------
+
+module tce_async_fifo (
+  input  logic        clk_pix,
+  input  logic        rst_pix_n,
+  input  logic        clk_core,
+  input  logic        rst_core_n,
+  input  logic        rst_pix_raw_n,
+  input  logic        rst_core_raw_n,
+  input  logic        test_mode,
+  input  logic        wr_valid,
+  input  logic [72:0] wr_data,
+  output logic        wr_space,
+  output logic        rd_valid,
+  output logic [72:0] rd_data,
+  input  logic        rd_pop,
+  output logic        link_up
+);
+
+  localparam int DEPTH         = 32;
+  localparam int ADDRESS_WIDTH = 5;
+  localparam int POINTER_WIDTH = 6;
+
+  // Ready is decided two edges before the beat it admits reaches storage, so
+  // up to three beats (slice, accepting, admitted) land after the decision.
+  localparam logic [POINTER_WIDTH-1:0] FILL_LIMIT = POINTER_WIDTH'(DEPTH - 3);
+
+  typedef enum logic [1:0] {
+    LINK_DOWN = 2'd0,
+    LINK_WAIT = 2'd1,
+    LINK_RUN  = 2'd2
+  } link_state_t;
+
+  function automatic logic [POINTER_WIDTH-1:0] gray_to_binary(input logic [POINTER_WIDTH-1:0] gray);
+    logic [POINTER_WIDTH-1:0] binary;
+    for (int i = 0; i < POINTER_WIDTH; i++) begin
+      binary[i] = ^(gray >> i);
+    end
+    return binary;
+  endfunction
+
+  function automatic logic [POINTER_WIDTH-1:0] binary_to_gray(input logic [POINTER_WIDTH-1:0] binary);
+    return binary ^ (binary >> 1);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Pointers and link flags
+  // --------------------------------------------------------------------------
+
+  logic [POINTER_WIDTH-1:0] wr_gray;
+  logic [POINTER_WIDTH-1:0] wr_binary;
+  logic [POINTER_WIDTH-1:0] wr_gray_at_core;
+  logic [POINTER_WIDTH-1:0] rd_gray;
+  logic [POINTER_WIDTH-1:0] rd_binary;
+  logic [POINTER_WIDTH-1:0] rd_gray_at_pix;
+  logic [POINTER_WIDTH-1:0] pix_fill;
+  logic                     pix_up;
+  logic                     pix_up_at_core;
+  logic                     core_up;
+  logic                     core_up_at_pix;
+  logic                     write;
+  logic                     core_run;
+  logic                     fifo_empty;
+  logic                     read_advance;
+  link_state_t              pix_state;
+  link_state_t              pix_state_next;
+  link_state_t              core_state;
+  link_state_t              core_state_next;
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+
+  logic reset_any_n;
+  logic reset_both_n;
+  logic pix_pointer_rst_n;
+  logic core_pointer_rst_n;
+  logic pix_link_rst_n;
+  logic core_link_rst_n;
+
+  assign reset_any_n  = rst_pix_raw_n & rst_core_raw_n;
+  assign reset_both_n = rst_pix_raw_n | rst_core_raw_n;
+
+  // Pointers, their synchronizers and the catchers' synchronizers keep running
+  // through a reset of one domain. Only both resets together clear them.
+  tce_reset_sync u_pix_pointer_reset (
+    .clk       (clk_pix),
+    .rst_n_in  (reset_both_n),
+    .test_mode (test_mode),
+    .rst_n_out (pix_pointer_rst_n)
+  );
+
+  tce_reset_sync u_core_pointer_reset (
+    .clk       (clk_core),
+    .rst_n_in  (reset_both_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_pointer_rst_n)
+  );
+
+  // A reset of either domain clears both link flags at once
+  tce_reset_sync u_pix_link_reset (
+    .clk       (clk_pix),
+    .rst_n_in  (reset_any_n),
+    .test_mode (test_mode),
+    .rst_n_out (pix_link_rst_n)
+  );
+
+  tce_reset_sync u_core_link_reset (
+    .clk       (clk_core),
+    .rst_n_in  (reset_any_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_link_rst_n)
+  );
+
+  // --------------------------------------------------------------------------
+  // Reset catchers
+  // --------------------------------------------------------------------------
+
+  logic pix_catch;
+  logic pix_caught;
+  logic core_catch;
+  logic core_caught;
+
+  // Each catcher holds a reset of either domain until its own synchronizer has
+  // reported it, so even a pulse far shorter than a clock period is seen.
+  always_ff @(posedge clk_pix or negedge reset_any_n) begin
+    if (!reset_any_n) begin
+      pix_catch <= 1'b1;
+    end else if (pix_caught) begin
+      pix_catch <= 1'b0;
+    end
+  end
+
+  tce_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
+  ) u_pix_catch_sync (
+    .clk   (clk_pix),
+    .rst_n (pix_pointer_rst_n),
+    .d     (pix_catch),
+    .q     (pix_caught)
+  );
+
+  always_ff @(posedge clk_core or negedge reset_any_n) begin
+    if (!reset_any_n) begin
+      core_catch <= 1'b1;
+    end else if (core_caught) begin
+      core_catch <= 1'b0;
+    end
+  end
+
+  tce_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
+  ) u_core_catch_sync (
+    .clk   (clk_core),
+    .rst_n (core_pointer_rst_n),
+    .d     (core_catch),
+    .q     (core_caught)
+  );
+
+  // --------------------------------------------------------------------------
+  // Pixel side
+  // --------------------------------------------------------------------------
+
+  tce_sync #(
+    .WIDTH (POINTER_WIDTH)
+  ) u_rd_gray_sync (
+    .clk   (clk_pix),
+    .rst_n (pix_pointer_rst_n),
+    .d     (rd_gray),
+    .q     (rd_gray_at_pix)
+  );
+
+  tce_sync u_core_up_sync (
+    .clk   (clk_pix),
+    .rst_n (pix_pointer_rst_n),
+    .d     (core_up),
+    .q     (core_up_at_pix)
+  );
+
+  // Link state
+  always_comb begin
+    pix_state_next = pix_state;
+    case (pix_state)
+      LINK_DOWN: begin
+        if (!core_up_at_pix) begin
+          pix_state_next = LINK_WAIT;
+        end
+      end
+      LINK_WAIT: begin
+        if (core_up_at_pix) begin
+          pix_state_next = LINK_RUN;
+        end
+      end
+      default: begin
+        if (!core_up_at_pix) begin
+          pix_state_next = LINK_DOWN;
+        end
+      end
+    endcase
+    if (pix_caught) begin
+      pix_state_next = LINK_DOWN;
+    end
+  end
+
+  always_ff @(posedge clk_pix or negedge rst_pix_n) begin
+    if (!rst_pix_n) begin
+      pix_state <= LINK_DOWN;
+    end else begin
+      pix_state <= pix_state_next;
+    end
+  end
+
+  // The flag drops the moment either reset is asserted and rises again only
+  // once the state has been through DOWN, so the core side never acts on a
+  // flag from before the reset. Both catcher signals hold it low because a
+  // second reset near the end of a first can leave a one-cycle gap between
+  // them. It trails the state by one cycle, which keeps it two cycles behind
+  // the last write.
+  always_ff @(posedge clk_pix or negedge pix_link_rst_n) begin
+    if (!pix_link_rst_n) begin
+      pix_up <= 1'b0;
+    end else begin
+      pix_up <= (pix_state != LINK_DOWN) && !pix_catch && !pix_caught;
+    end
+  end
+
+  // Write pointer
+  assign wr_binary = gray_to_binary(wr_gray);
+  assign write     = wr_valid && (pix_state == LINK_RUN);
+
+  // Only the Gray register holds the pointer: a reset that cuts the write
+  // enable mid-cycle can then disturb one bit at most.
+  always_ff @(posedge clk_pix or negedge pix_pointer_rst_n) begin
+    if (!pix_pointer_rst_n) begin
+      wr_gray <= '0;
+    end else if (write) begin
+      wr_gray <= binary_to_gray(wr_binary + 1'b1);
+    end
+  end
+
+  // Space for the slice
+  assign pix_fill = wr_binary - gray_to_binary(rd_gray_at_pix);
+  assign wr_space = (pix_state == LINK_RUN) && !pix_caught && (pix_fill <= FILL_LIMIT);
+
+  // --------------------------------------------------------------------------
+  // Core side
+  // --------------------------------------------------------------------------
+
+  tce_sync #(
+    .WIDTH (POINTER_WIDTH)
+  ) u_wr_gray_sync (
+    .clk   (clk_core),
+    .rst_n (core_pointer_rst_n),
+    .d     (wr_gray),
+    .q     (wr_gray_at_core)
+  );
+
+  tce_sync u_pix_up_sync (
+    .clk   (clk_core),
+    .rst_n (core_pointer_rst_n),
+    .d     (pix_up),
+    .q     (pix_up_at_core)
+  );
+
+  // Link state
+  assign fifo_empty = rd_gray == wr_gray_at_core;
+
+  // DOWN waits only for the catcher. Both flags drop at the reset itself, so
+  // any pix_up seen after that is new, and a short pulse may already be over
+  // on the pixel side before this side leaves its own reset.
+  always_comb begin
+    core_state_next = core_state;
+    case (core_state)
+      LINK_DOWN: begin
+        core_state_next = LINK_WAIT;
+      end
+      LINK_WAIT: begin
+        if (pix_up_at_core && fifo_empty) begin
+          core_state_next = LINK_RUN;
+        end
+      end
+      default: begin
+        if (!pix_up_at_core) begin
+          core_state_next = LINK_DOWN;
+        end
+      end
+    endcase
+    if (core_caught) begin
+      core_state_next = LINK_DOWN;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      core_state <= LINK_DOWN;
+    end else begin
+      core_state <= core_state_next;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge core_link_rst_n) begin
+    if (!core_link_rst_n) begin
+      core_up <= 1'b0;
+    end else begin
+      core_up <= (core_state == LINK_RUN) && !core_catch && !core_caught;
+    end
+  end
+
+  // Read pointer, discarding in DOWN and WAIT
+  assign core_run     = core_state == LINK_RUN;
+  assign rd_binary    = gray_to_binary(rd_gray);
+  assign read_advance = !fifo_empty && (rd_pop || !core_run);
+
+  always_ff @(posedge clk_core or negedge core_pointer_rst_n) begin
+    if (!core_pointer_rst_n) begin
+      rd_gray <= '0;
+    end else if (read_advance) begin
+      rd_gray <= binary_to_gray(rd_binary + 1'b1);
+    end
+  end
+
+  assign rd_valid = core_run && !fifo_empty;
+  assign link_up  = core_run;
+
+  // --------------------------------------------------------------------------
+  // Storage
+  // --------------------------------------------------------------------------
+
+  logic [72:0] storage [DEPTH];
+
+  always_ff @(posedge clk_pix) begin
+    if (write) begin
+      storage[wr_binary[ADDRESS_WIDTH-1:0]] <= wr_data;
+    end
+  end
+
+  // Read in clk_core, qualified by the synchronized write pointer
+  assign rd_data = storage[rd_binary[ADDRESS_WIDTH-1:0]];
+
+endmodule

@@ -1,0 +1,40 @@
+// ----------------------------------------------------------------------------
+// tce_stream_in.sv  Input register slice of the pixel stream
+// ----------------------------------------------------------------------------
+
+module tce_stream_in (
+  input  logic        clk_pix,
+  input  logic        rst_pix_n,
+  input  logic [63:0] s_axis_tdata,
+  input  logic [7:0]  s_axis_tuser,
+  input  logic        s_axis_tlast,
+  input  logic        s_axis_tvalid,
+  output logic        s_axis_tready,
+  output logic        wr_valid,
+  output logic [72:0] wr_data,
+  input  logic        wr_space
+);
+
+  logic accept;
+
+  assign accept = s_axis_tvalid && s_axis_tready;
+
+  // Ready and beat flag
+  always_ff @(posedge clk_pix or negedge rst_pix_n) begin
+    if (!rst_pix_n) begin
+      s_axis_tready <= 1'b0;
+      wr_valid      <= 1'b0;
+    end else begin
+      s_axis_tready <= wr_space;
+      wr_valid      <= accept;
+    end
+  end
+
+  // Beat register
+  always_ff @(posedge clk_pix) begin
+    if (accept) begin
+      wr_data <= {s_axis_tlast, s_axis_tuser, s_axis_tdata};
+    end
+  end
+
+endmodule
