@@ -204,24 +204,34 @@ resampled pixel carrying its correction, the loop takes exactly 9
 ``clk_core`` cycles when a beat is admitted in every cycle, SRAM read
 included. The stages are fixed as follows.
 
-====  ===============================================  ===================================================
-Edge  Register written                                 Work in the cycle before it
-====  ===============================================  ===================================================
+====  =================================================  =============================================
+Edge  Register written                                   Work in the cycle before it
+====  =================================================  =============================================
 0     observed and resampled pixel at the compare stage
-1     gain x template product                          multiply
-2     residual, defect flag                            add offset, subtract, round and saturate
-3     residual x gradient, x and y                     two multiplies per lane
-4     loop errors ex, ey                               eight-input adder trees, round and saturate
-5     x/y phase, admitted beat                         loop filter
-6     macro address inside the SRAM                    address generation, wires to all eight macros
-7     template read register in the wrapper            SRAM read
-8     horizontal interpolation of both rows            crossbar select, horizontal interpolation
-9     resampled pixel                                  vertical interpolation
-====  ===============================================  ===================================================
+1     gain x template product                            multiply
+2     residual, defect flag                              add offset, subtract, round and saturate
+3     residual x gradient, x and y                       two multiplies per lane
+4     loop errors ex, ey                                 eight-input adder trees, round and saturate
+5     x/y phase, admitted beat                           loop filter
+6     macro address inside the SRAM                      address generation, wires to all eight macros
+7     template read register in the wrapper              SRAM read
+8     horizontal interpolation of both rows              crossbar select, horizontal interpolation
+9     resampled pixel                                    vertical interpolation
+====  =================================================  =============================================
 
-An error that is ready before its beat is admitted waits in a queue of
-eight entries. Because edge 5 of beat ``n`` coincides with the admission
-of beat ``n + 9`` at full rate, no stage can be added to this loop.
+A beat admitted at edge 5 reaches the compare stage four cycles later,
+at edge 9, and its observed pixels wait for it in four delay registers.
+Counted from its admission, its residual and defect flags are registered
+after 6 cycles, its residual beat enters the output buffer after 7, and
+its loop errors are registered after 8.
+
+An error that is ready before its beat is admitted waits in the edge 4
+register and a queue of eight entries behind it, which together hold the
+nine errors of beats ``n - 9`` to ``n - 1`` while beat ``n`` waits. The
+loop filter reads the head of the queue, or the edge 4 register when the
+queue is empty. Because edge 5 of beat ``n`` coincides with the
+admission of beat ``n + 9`` at full rate, no stage can be added to this
+loop.
 
 6 Fit
 =====
@@ -261,10 +271,37 @@ otherwise, as committed at its first beat.
 The next packet's first beat is admitted only after the fit registers
 and the phase of the previous cell are final. This fit wait, from
 admitting the last beat of a cell to admitting the next first beat, is
-at most 24 ``clk_core`` cycles. The FIFO fills by at most
-0.83 x 24 + 8 = 28 beats in that time, within its 32 entries, and the
-backlog drains because a cell takes 2,048 + 24 cycles against 2,458 at
-the tap rate.
+exactly 23 ``clk_core`` cycles, within the limit of 24. The FIFO fills
+by at most 0.83 x 23 + 8 = 27.1 beats in that time, within its 32
+entries, and the backlog drains because a cell takes 2,048 + 23 cycles
+against 2,458 at the tap rate.
+
+The stages of the wait are listed below, counted in cycles after the
+admission of the last beat.
+
+======  ===========================================================================
+Cycle   Register written
+======  ===========================================================================
+4       last resampled and observed pixels at the compare stage
+5       St and So final, lane products tr x tr and tr x o
+6       St x St and St x So from the high 13 bits of St, beat sums of the products
+7       products completed with the low 13 bits of St, Stt and Sto final
+8       low 27 bits of the numerator and denominator
+9       high 26 bits of the numerator and denominator
+10      range flags, divisor and numerator shifted by 32, 16 and 8 where possible
+11      divisor normalized, carry-save remainder loaded
+12-17   three radix-2 SRT quotient digits per cycle, 18 in all
+18      gain (q + 2) / 4, chosen by the sign of the last remainder
+19-20   gain x St, one 13-bit digit of the gain per cycle
+21      carry out of the low 26 bits of the offset sum
+22      offset, range check, fit registers, FIT_KEPT and FIT_RANGE
+23      next first beat admitted, score beat written to the output buffer
+======  ===========================================================================
+
+The loop errors of the last beat are registered in cycle 8. When the
+cell keeps its errors, the nine that remain are applied one per cycle in
+cycles 10 to 18. Otherwise the phase and integrator return to their
+values at the start of the cell in cycle 9.
 
 7 Template Store
 ================

@@ -104,9 +104,13 @@ module tce_compare_lane (
   // Error products
   // --------------------------------------------------------------------------
 
+  logic signed [19:0] residual_wide;
+
+  assign residual_wide = 20'(residual);
+
   always_ff @(posedge clk) begin
-    product_x <= $signed({{8{residual[11]}}, residual}) * $signed({{11{residual_gradient_x[8]}}, residual_gradient_x});
-    product_y <= $signed({{8{residual[11]}}, residual}) * $signed({{11{residual_gradient_y[8]}}, residual_gradient_y});
+    product_x <= residual_wide * 20'(residual_gradient_x);
+    product_y <= residual_wide * 20'(residual_gradient_y);
   end
 
 endmodule

@@ -215,11 +215,19 @@ module tce_config_regs
   logic        next_error_op;
   logic        next_error_addr;
   logic        next_error_marker;
+  logic        next_read_seen;
+  logic [7:0]  next_read_addr;
+  logic [15:0] next_packet_beats;
   logic        commit;
 
   assign next_error_op     = (error_op && !beat_first) || command_bad_op;
   assign next_error_addr   = (error_addr && !beat_first) || command_bad_addr;
   assign next_error_marker = (error_marker && !beat_first) || beat_marker;
+  assign next_read_seen    = (read_seen && !beat_first) || command_read;
+  assign next_read_addr    = command_read ? command_addr : beat_first ? 8'd0 : read_addr;
+  assign next_packet_beats = beat_first ? 16'd1
+                           : packet_beats == 16'hffff ? packet_beats
+                           : packet_beats + 16'd1;
 
   assign commit = beat_config && beat_last && !next_error_op && !next_error_addr && !next_error_marker;
 
@@ -235,18 +243,9 @@ module tce_config_regs
       error_op     <= next_error_op;
       error_addr   <= next_error_addr;
       error_marker <= next_error_marker;
-      if (command_read) begin
-        read_seen <= 1'b1;
-        read_addr <= command_addr;
-      end else if (beat_first) begin
-        read_seen <= 1'b0;
-        read_addr <= 8'd0;
-      end
-      if (beat_first) begin
-        packet_beats <= 16'd1;
-      end else if (packet_beats != 16'hffff) begin
-        packet_beats <= packet_beats + 16'd1;
-      end
+      read_seen    <= next_read_seen;
+      read_addr    <= next_read_addr;
+      packet_beats <= next_packet_beats;
     end
   end
 
@@ -353,35 +352,35 @@ module tce_config_regs
   // Response
   // --------------------------------------------------------------------------
 
-  logic        response_pending;
-  logic [3:0]  pending_tag;
+  // The response is formed at the last beat itself, from the values this
+  // packet commits, because a cell admitted right after it may load a new
+  // phase at the next edge.
+  logic        after_loop_en;
+  logic        after_fit_en;
+  logic [3:0]  after_kp_shift;
+  logic [3:0]  after_ki_shift;
+  logic [10:0] after_threshold;
+  logic [15:0] after_gain_set;
+  logic [12:0] after_offset_set;
   logic [31:0] read_value;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      response_pending <= 1'b0;
-      response_valid   <= 1'b0;
-    end else begin
-      response_pending <= beat_config && beat_last;
-      response_valid   <= response_pending;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (beat_config && beat_last) begin
-      pending_tag <= beat_tag;
-    end
-  end
+  assign after_loop_en    = commit ? next_loop_en : loop_en;
+  assign after_fit_en     = commit ? next_fit_en : fit_en;
+  assign after_kp_shift   = commit ? next_kp_shift : kp_shift;
+  assign after_ki_shift   = commit ? next_ki_shift : ki_shift;
+  assign after_threshold  = commit ? next_threshold : threshold;
+  assign after_gain_set   = commit ? next_gain_set : gain_set;
+  assign after_offset_set = commit ? next_offset_set : offset_set;
 
   always_comb begin
-    case (read_addr)
+    case (next_read_addr)
       ADDR_ID:         read_value = ID_VALUE;
-      ADDR_CONTROL:    read_value = {29'd0, fit_en, phase_reset, loop_en};
-      ADDR_LOOP_GAIN:  read_value = {20'd0, ki_shift, 4'd0, kp_shift};
-      ADDR_PHASE_INIT: read_value = {6'd0, phase_init_y, 6'd0, phase_init_x};
-      ADDR_THRESHOLD:  read_value = {21'd0, threshold};
-      ADDR_GAIN_SET:   read_value = {16'd0, gain_set};
-      ADDR_OFFSET_SET: read_value = {19'd0, offset_set};
+      ADDR_CONTROL:    read_value = {29'd0, after_fit_en, start_phase_reset, after_loop_en};
+      ADDR_LOOP_GAIN:  read_value = {20'd0, after_ki_shift, 4'd0, after_kp_shift};
+      ADDR_PHASE_INIT: read_value = {6'd0, start_init_y, 6'd0, start_init_x};
+      ADDR_THRESHOLD:  read_value = {21'd0, after_threshold};
+      ADDR_GAIN_SET:   read_value = {16'd0, after_gain_set};
+      ADDR_OFFSET_SET: read_value = {19'd0, after_offset_set};
       ADDR_STATUS:     read_value = {31'd0, template_valid};
       ADDR_GAIN:       read_value = {16'd0, fit_gain};
       ADDR_OFFSET:     read_value = {19'd0, fit_offset};
@@ -392,26 +391,38 @@ module tce_config_regs
     endcase
   end
 
+  logic response_ready;
+
+  assign response_ready = beat_config && beat_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      response_valid <= 1'b0;
+    end else begin
+      response_valid <= response_ready;
+    end
+  end
+
   logic response_clock;
 
   tce_clock_gate u_response_gate (
     .clk         (clk),
-    .enable      (response_pending),
+    .enable      (response_ready),
     .test_enable (scan_en),
     .gclk        (response_clock)
   );
 
   always_ff @(posedge response_clock) begin
-    response_tag  <= pending_tag;
-    response_data <= {packet_beats,
+    response_tag  <= beat_tag;
+    response_data <= {next_packet_beats,
                       3'd0,
-                      error_marker,
-                      error_addr,
-                      error_op,
-                      !(error_op || error_addr || error_marker),
-                      read_seen,
-                      read_addr,
-                      read_seen ? read_value : 32'd0};
+                      next_error_marker,
+                      next_error_addr,
+                      next_error_op,
+                      !(next_error_op || next_error_addr || next_error_marker),
+                      next_read_seen,
+                      next_read_addr,
+                      next_read_seen ? read_value : 32'd0};
   end
 
 endmodule

@@ -31,7 +31,7 @@ module tce_delay_line (
   output logic        product_end
 );
 
-  // Stages 1 to 4 lead from the admitted beat to the compare stage, 6 holds
+  // Stages 1 to 4 carry the admitted beat to the compare stage, 6 holds
   // the residual and 7 the error products.
   localparam int COMPARE  = 4;
   localparam int RESIDUAL = 6;

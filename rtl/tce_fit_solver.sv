@@ -36,10 +36,9 @@ module tce_fit_solver
   // Sequence
   // --------------------------------------------------------------------------
 
-  // Stage 1 and 2 multiply by the high and low digit of sum_t, stage 3 and 4
-  // add the low and high half of numerator and denominator, then the
-  // divider runs. After it, the same multiplier forms gain * sum_t in two
-  // stages, and two more add the offset in two halves.
+  // Stages 1 and 2 multiply by the two digits of sum_t, and stages 3 and 4
+  // add numerator and denominator in halves. After the divider, the same
+  // multiplier forms gain * sum_t, and two stages add the offset in halves.
   logic [3:1] stage;
   logic       divide_done;
   logic [3:1] gain_stage;

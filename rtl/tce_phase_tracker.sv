@@ -191,17 +191,33 @@ module tce_phase_tracker
   // Loop filter
   // --------------------------------------------------------------------------
 
-  // The integrator saturates before the accumulator sum, so the accumulator
-  // is formed for three integrator values in parallel (kept, saturated high,
-  // saturated low) and chosen by the integrator overflow. Each candidate is
-  // also formed plus 32 for the rounded phase, and against both clamp limits
-  // for its clamp flags, so no compare follows the adders.
+  // The integrator saturates before the accumulator sum, so the sum is
+  // formed for the kept, high and low integrator in parallel and picked by
+  // the overflow. Each candidate is also formed plus 32 and against both
+  // clamp limits, so no compare follows the adders.
+  // round(e, k) is floor(e / 2^k) plus bit k-1 of e, with k given one-hot
+  function automatic logic signed [17:0] round_by(input logic signed [11:0] error,
+                                                  input logic [15:0]        select);
+    logic signed [15:0] error_wide;
+    logic signed [11:0] floor;
+    logic               carry;
+    error_wide = 16'(error);
+    floor      = '0;
+    carry      = 1'b0;
+    for (int k = 0; k < 16; k++) begin
+      floor = floor | (select[k] ? error >>> k : 12'sd0);
+      if (k > 0) begin
+        carry = carry | (select[k] && error_wide[k-1]);
+      end
+    end
+    return 18'(floor) + 18'(carry);
+  endfunction
+
   function automatic logic [41:0] loop_filter(input logic signed [11:0] error,
                                               input logic signed [15:0] integrator,
                                               input logic signed [15:0] accumulator,
-                                              input logic [3:0]         kp,
-                                              input logic [3:0]         ki);
-    logic signed [15:0] error_wide;
+                                              input logic [15:0]        kp_select,
+                                              input logic [15:0]        ki_select);
     logic signed [17:0] integral;
     logic signed [17:0] proportional;
     logic signed [17:0] base;
@@ -218,10 +234,8 @@ module tce_phase_tracker
     logic signed [15:0] accumulator_next;
     logic signed [9:0]  phase_next;
 
-    // round(e, k) is floor(e / 2^k) plus bit k-1 of e
-    error_wide   = 16'(error);
-    integral     = 18'(error >>> ki) + 18'(ki != 4'd0 && error_wide[ki - 4'd1]);
-    proportional = 18'(error >>> kp) + 18'(kp != 4'd0 && error_wide[kp - 4'd1]);
+    integral     = round_by(error, ki_select);
+    proportional = round_by(error, kp_select);
 
     integrator_sum = 18'(integrator) + integral;
     saturate_high  = integrator_sum > 18'sd32767;
@@ -281,8 +295,19 @@ module tce_phase_tracker
   logic [9:0]  init_y;
   logic        apply;
 
-  assign filtered_x = loop_filter(head_x, integrator_x, accumulator_x, kp_shift, ki_shift);
-  assign filtered_y = loop_filter(head_y, integrator_y, accumulator_y, kp_shift, ki_shift);
+  // The shifts are held one-hot, so each shifter is a single AND-OR level.
+  // They follow the active set one cycle late, nine admissions before their
+  // first use in a cell.
+  logic [15:0] kp_select;
+  logic [15:0] ki_select;
+
+  always_ff @(posedge clk) begin
+    kp_select <= 16'd1 << kp_shift;
+    ki_select <= 16'd1 << ki_shift;
+  end
+
+  assign filtered_x = loop_filter(head_x, integrator_x, accumulator_x, kp_select, ki_select);
+  assign filtered_y = loop_filter(head_y, integrator_y, accumulator_y, kp_select, ki_select);
 
   // A field of -512 loads as -511
   assign init_x = phase_init_x == 10'h200 ? 10'h201 : phase_init_x;

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// tce_pkg.sv  Shared constants of the template compare engine
+// tce_pkg.sv  Common constants of the template compare engine
 // ----------------------------------------------------------------------------
 
 package tce_pkg;
@@ -80,7 +80,7 @@ package tce_pkg;
   localparam int ACCUMULATOR_LIMIT = 32704;
 
   // --------------------------------------------------------------------------
-  // Carry-save helpers
+  // Carry-save compression
   // --------------------------------------------------------------------------
 
   function automatic logic [63:0] csa_sum(input logic [63:0] a,

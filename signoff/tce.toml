@@ -20,3 +20,13 @@ sdc  = ["constraints/tce_shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan chains are stitched after global placement, and scan_en also drives the clock gates' test enable"
