@@ -72,10 +72,11 @@ module tce
   logic [72:0] fifo_rd_data;
   logic        fifo_rd_pop;
   logic        link_up;
+  logic        pixel_link_reset_n;
 
   tce_stream_in u_stream_in (
     .clk_pix       (pixel_clock),
-    .rst_pix_n     (pixel_reset_n),
+    .rst_pix_n     (pixel_link_reset_n),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tuser  (s_axis_tuser),
     .s_axis_tlast  (s_axis_tlast),
@@ -100,7 +101,8 @@ module tce
     .rd_valid       (fifo_rd_valid),
     .rd_data        (fifo_rd_data),
     .rd_pop         (fifo_rd_pop),
-    .link_up        (link_up)
+    .link_up        (link_up),
+    .pix_link_rst_n (pixel_link_reset_n)
   );
 
   // --------------------------------------------------------------------------

@@ -16,7 +16,8 @@ module tce_async_fifo (
   output logic        rd_valid,
   output logic [72:0] rd_data,
   input  logic        rd_pop,
-  output logic        link_up
+  output logic        link_up,
+  output logic        pix_link_rst_n
 );
 
   localparam int DEPTH         = 32;
@@ -77,7 +78,6 @@ module tce_async_fifo (
   logic reset_both_n;
   logic pix_pointer_rst_n;
   logic core_pointer_rst_n;
-  logic pix_link_rst_n;
   logic core_link_rst_n;
 
   assign reset_any_n  = rst_pix_raw_n & rst_core_raw_n;
@@ -99,7 +99,9 @@ module tce_async_fifo (
     .rst_n_out (core_pointer_rst_n)
   );
 
-  // A reset of either domain clears both link flags at once
+  // A reset of either domain clears both link flags at once. The pixel copy
+  // also resets the input slice, so s_axis_tready falls at the reset itself
+  // and no beat is taken while the core side is still in reset.
   tce_reset_sync u_pix_link_reset (
     .clk       (clk_pix),
     .rst_n_in  (reset_any_n),
