@@ -65,7 +65,7 @@
       "+test=workload",
       "+test=capacity +case=loop",
       "+test=gaps +case=workload +seed=1",
-      "+test=backpressure +case=workload +seed=2",
+      "+test=backpressure +seed=2",
       "+test=reset_pix",
       "+test=reset_core",
       "+test=edges",

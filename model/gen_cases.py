@@ -601,6 +601,17 @@ def case_registers():
     case.config([write(ADDR_THRESHOLD, 0x88), command(OP_INVALID, ADDR_THRESHOLD)], "OP 3")
     case.read_each([ADDR_THRESHOLD])
 
+    # reads of unlisted addresses
+    for addr in (0x07, 0x0F, 0x16, 0x80, 0xFF):
+        case.config([read(addr)], f"read of unknown address 0x{addr:02x}")
+    case.config([read(ADDR_ID), read(0x0F)], "read of ID, then of unknown address 0x0f")
+    case.config([read(0x16), read(ADDR_ID)], "read of unknown address 0x16, then of ID")
+    case.config([command(OP_NONE, 0x07), command(OP_NONE, 0xFF), write(ADDR_THRESHOLD, 0x99),
+                 read(ADDR_THRESHOLD)], "OP 0 with unknown addresses")
+    case.config([command(OP_INVALID, 0x16), read(ADDR_THRESHOLD)], "OP 3 with unknown address 0x16")
+    case.config([command(OP_INVALID, 0xFF), read(0x07)], "OP 3 with unknown address 0xff, read of 0x07")
+    case.read_each([ADDR_THRESHOLD])
+
     # DROPPED and CELLS
     case.config([write(ADDR_CONTROL, 0x5)], "default control")
     for number in range(3):
@@ -651,6 +662,40 @@ def case_template_cell():
     return case
 
 
+def case_backpressure():
+    case = Case("backpressure", 2010)
+    pattern = random_pattern(case.rng)
+    template = render_template(pattern)
+    first = case.observed(pattern, (0.30, -0.20), 1.06, 4.0)
+    second = case.observed(pattern, (0.35, -0.15), 1.06, 4.0)
+    reads = [ADDR_CELLS, ADDR_DROPPED, ADDR_GAIN, ADDR_PHASE, ADDR_THRESHOLD] * 4
+
+    case.config([write(ADDR_LOOP_GAIN, loop_gain(1, 7))], "faster loop")
+    case.template(template)
+    case.cell(first, note="fit applied")
+
+    # short packets of every kind behind short cells
+    for number in range(12):
+        case.cell(first, count=case.rng.randint(24, 96), note="short")
+        case.config([write(ADDR_THRESHOLD, 16 + number), read(ADDR_PHASE)], f"threshold {16 + number}")
+        case.cell(second, count=case.rng.randint(24, 96), note="short")
+        case.cell(first, count=case.rng.randint(24, 96), note="short, right after a cell")
+        tag = case.next_tag()
+        case.add([Beat(number, input_tuser(False, False, KIND_CELL, tag), 0),
+                  Beat(number, input_tuser(False, False, KIND_CELL, tag), 1)], "SOP low, dropped")
+        case.read_each(reads)
+
+    # short templates right after a cell
+    for number in range(6):
+        case.cell(second, count=case.rng.randint(48, 96), note="short")
+        count = case.rng.randint(24, 48)
+        case.template(template, count=count, note=f"TLAST on beat {count - 1}")
+        case.read_each([ADDR_STATUS])
+    case.cell(first, count=40, note="short, no template")
+    case.read_each([ADDR_STATUS, ADDR_DROPPED, ADDR_CELLS])
+    return case
+
+
 CASES = {
     "workload":      case_workload,
     "reset_pix":     case_reset_pix,
@@ -661,6 +706,7 @@ CASES = {
     "registers":     case_registers,
     "loop":          case_loop,
     "template_cell": case_template_cell,
+    "backpressure":  case_backpressure,
 }
 
 # ----------------------------------------------------------------------------

@@ -16,6 +16,8 @@ localparam int  DRAIN_CYCLES   = 160;
 localparam int  STALL_CYCLES   = 20000;
 localparam int  QUIET_CYCLES   = 256;
 localparam int  LINK_UP_CYCLES = 64;
+localparam int  LONG_STALL_MIN = 40;
+localparam int  LONG_STALL_MAX = 200;
 localparam real DRIVE_SKEW_NS  = 1.0;
 localparam real SHORT_RESET_NS = 7.0;
 
@@ -483,7 +485,13 @@ initial begin : output_ready
         stall--;
         m_axis_tready = 1'b0;
       end
-      else if (ready_random[31:24] == 8'd0) begin
+      // A long stall outlasts the 16-entry output buffer and a fit wait, so
+      // packets of every kind reach the parser while the buffer is full.
+      else if (ready_random[31:25] == 7'd0) begin
+        stall = LONG_STALL_MIN - 1 + int'(ready_random[15:0] % 16'(LONG_STALL_MAX - LONG_STALL_MIN + 1));
+        m_axis_tready = 1'b0;
+      end
+      else if (ready_random[24:17] == 8'd0) begin
         stall = 16 + int'(ready_random[5:0]);
         m_axis_tready = 1'b0;
       end
