@@ -18,8 +18,19 @@ sdc  = ["constraints/tce_func.sdc"]
 name = "shift"
 sdc  = ["constraints/tce_shift.sdc"]
 
+# The run-time LEF adds antenna gate area to every input pin, so the
+# router protects the nets into the macros.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/kit/sky130hd/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+
+[[timing.macro_pin]]
+name   = ["u_store.u_*_bank*/addr0", "u_store.u_*_bank*/wmask0", "u_store.u_*_bank*/addr1"]
+reason = "the SRAM view limits these pins to 0.04 ns of transition, which no cell meets; the SDC holds them to 0.5 ns"
 
 # ----------------------------------------------------------------------------
 # Scan
