@@ -384,16 +384,16 @@ module tce
       .top_odd        (lane_top_odd),
       .row_clamp      (lane_row_clamp),
       .template_value (template_values[12*k +: 12]),
-      .gradient_x     (gradient_x),
-      .gradient_y     (gradient_y)
+      .gradient_y     (gradient_y),
+      .gradient_x     (gradient_x)
     );
 
     tce_compare_lane u_compare (
       .clk            (clk_core),
       .template_value (template_values[12*k +: 12]),
-      .gradient_x     (gradient_x),
       .gradient_y     (gradient_y),
       .observed       (observed[8*k +: 8]),
+      .gradient_x     (gradient_x),
       .gain           (active_gain),
       .gain_triple    (active_gain_triple),
       .offset         (active_offset),

@@ -37,7 +37,7 @@ module tce_phase_tracker
 );
 
   // --------------------------------------------------------------------------
-  // Loop errors
+  // Loop errors and filter terms
   // --------------------------------------------------------------------------
 
   function automatic logic signed [11:0] loop_error(input logic [LANES*20-1:0] products);
@@ -57,10 +57,52 @@ module tce_phase_tracker
     end
   endfunction
 
-  logic signed [11:0] error_x;
-  logic signed [11:0] error_y;
-  logic               error_held;
-  logic               error_end;
+  // round(e, k) is floor(e / 2^k) plus bit k-1 of e, with k given one-hot.
+  // The floor and the carry bit are kept apart, and the filter adds the
+  // carry as a carry-in, so no incrementer sits in the loop.
+  function automatic logic [12:0] round_term(input logic signed [11:0] error,
+                                             input logic [15:0]        select);
+    logic signed [15:0] error_wide;
+    logic signed [11:0] floor;
+    logic               carry;
+    error_wide = 16'(error);
+    floor      = '0;
+    carry      = 1'b0;
+    for (int k = 0; k < 16; k++) begin
+      floor = floor | (select[k] ? error >>> k : 12'sd0);
+      if (k > 0) begin
+        carry = carry | (select[k] && error_wide[k-1]);
+      end
+    end
+    return {carry, floor};
+  endfunction
+
+  // Terms of one axis: {ki carry, ki floor, kp carry, kp floor}
+  function automatic logic [25:0] filter_terms(input logic [LANES*20-1:0] products,
+                                               input logic [15:0]         kp_select,
+                                               input logic [15:0]         ki_select);
+    logic signed [11:0] error;
+    error = loop_error(products);
+    return {round_term(error, ki_select), round_term(error, kp_select)};
+  endfunction
+
+  // The shifts are held one-hot, so each shifter is a single AND-OR level.
+  // They follow the active set one cycle late, eight admissions before the
+  // first error of a cell.
+  logic [15:0] kp_select;
+  logic [15:0] ki_select;
+
+  always_ff @(posedge clk) begin
+    kp_select <= 16'd1 << kp_shift;
+    ki_select <= 16'd1 << ki_shift;
+  end
+
+  // The error register and the queue hold the rounded terms of each error
+  // rather than the error, which takes both shifts out of the loop.
+  logic [25:0] terms_x;
+  logic [25:0] terms_y;
+  logic        error_held;
+  logic        error_end;
 
   logic error_clock;
 
@@ -72,8 +114,8 @@ module tce_phase_tracker
   );
 
   always_ff @(posedge error_clock) begin
-    error_x <= loop_error(products_x);
-    error_y <= loop_error(products_y);
+    terms_x <= filter_terms(products_x, kp_select, ki_select);
+    terms_y <= filter_terms(products_y, kp_select, ki_select);
   end
 
   // --------------------------------------------------------------------------
@@ -84,7 +126,7 @@ module tce_phase_tracker
   // the register and the eight entries cover the nine errors of beats that
   // can wait for their admission. The queue shifts toward entry 0, which
   // keeps the filter input to one 2:1 multiplexer.
-  logic [QUEUE_SIZE-1:0][23:0] queue;
+  logic [QUEUE_SIZE-1:0][51:0] queue;
   logic [3:0]                  queue_count;
   logic                        queue_filled;
   logic                        queue_empty;
@@ -94,8 +136,8 @@ module tce_phase_tracker
   logic                        draining;
 
   logic               head_ready;
-  logic signed [11:0] head_x;
-  logic signed [11:0] head_y;
+  logic [25:0]        head_x;
+  logic [25:0]        head_y;
   logic               consume;
   logic               pop;
   logic               take_error;
@@ -107,8 +149,8 @@ module tce_phase_tracker
 
   assign queue_empty = !queue_filled;
   assign head_ready  = queue_filled || error_held;
-  assign head_x      = queue_empty ? error_x : $signed(queue[0][11:0]);
-  assign head_y      = queue_empty ? error_y : $signed(queue[0][23:12]);
+  assign head_x      = queue_empty ? terms_x : queue[0][25:0];
+  assign head_y      = queue_empty ? terms_y : queue[0][51:26];
 
   assign start       = admit_start;
   assign consume     = (admit_continue && pending_full)
@@ -178,7 +220,7 @@ module tce_phase_tracker
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_SIZE; i++) begin
       if (push && push_slot == 4'(i)) begin
-        queue[i] <= {error_y, error_x};
+        queue[i] <= {terms_y, terms_x};
       end else if (pop && i < QUEUE_SIZE - 1) begin
         queue[i] <= queue[i+1];
       end
@@ -194,38 +236,20 @@ module tce_phase_tracker
   // The integrator saturates before the accumulator sum, so the sum is
   // formed for the kept, high and low integrator in parallel and picked by
   // the overflow. Each candidate is also formed plus 32 and against both
-  // clamp limits, so no compare follows the adders.
-  // round(e, k) is floor(e / 2^k) plus bit k-1 of e, with k given one-hot
-  function automatic logic signed [17:0] round_by(input logic signed [11:0] error,
-                                                  input logic [15:0]        select);
-    logic signed [15:0] error_wide;
-    logic signed [11:0] floor;
-    logic               carry;
-    error_wide = 16'(error);
-    floor      = '0;
-    carry      = 1'b0;
-    for (int k = 0; k < 16; k++) begin
-      floor = floor | (select[k] ? error >>> k : 12'sd0);
-      if (k > 0) begin
-        carry = carry | (select[k] && error_wide[k-1]);
-      end
-    end
-    return 18'(floor) + 18'(carry);
-  endfunction
-
-  function automatic logic [41:0] loop_filter(input logic signed [11:0] error,
+  // clamp limits, so no compare follows the adders. Every sum is written out
+  // from the state and the terms, so each one maps to its own carry-save
+  // tree with the carries of the rounding in its free low bits.
+  function automatic logic [41:0] loop_filter(input logic [25:0]        terms,
                                               input logic signed [15:0] integrator,
-                                              input logic signed [15:0] accumulator,
-                                              input logic [15:0]        kp_select,
-                                              input logic [15:0]        ki_select);
-    logic signed [17:0] integral;
+                                              input logic signed [15:0] accumulator);
     logic signed [17:0] proportional;
-    logic signed [17:0] base;
+    logic [17:0]        proportional_carry;
+    logic signed [17:0] integral;
+    logic [17:0]        integral_carry;
     logic signed [17:0] integrator_sum;
     logic               saturate_high;
     logic               saturate_low;
     logic signed [15:0] integrator_next;
-    logic signed [17:0] added [3];
     logic signed [17:0] sum [3];
     logic signed [17:0] rounded [3];
     logic signed [17:0] above [3];
@@ -234,10 +258,12 @@ module tce_phase_tracker
     logic signed [15:0] accumulator_next;
     logic signed [9:0]  phase_next;
 
-    integral     = round_by(error, ki_select);
-    proportional = round_by(error, kp_select);
+    proportional       = 18'($signed(terms[11:0]));
+    proportional_carry = 18'(terms[12]);
+    integral           = 18'($signed(terms[24:13]));
+    integral_carry     = 18'(terms[25]);
 
-    integrator_sum = 18'(integrator) + integral;
+    integrator_sum = 18'(integrator) + integral + integral_carry;
     saturate_high  = integrator_sum > 18'sd32767;
     saturate_low   = integrator_sum < -18'sd32768;
     if (saturate_high) begin
@@ -248,16 +274,20 @@ module tce_phase_tracker
       integrator_next = integrator_sum[15:0];
     end
 
-    base     = 18'(accumulator) + proportional;
-    added[0] = 18'(integrator) + integral;
-    added[1] = 18'sd32767;
-    added[2] = -18'sd32768;
-    for (int c = 0; c < 3; c++) begin
-      sum[c]     = base + added[c];
-      rounded[c] = base + added[c] + 18'sd32;
-      above[c]   = base + added[c] - 18'(ACCUMULATOR_LIMIT + 1);
-      below[c]   = base + added[c] + 18'(ACCUMULATOR_LIMIT);
-    end
+    sum[0]     = 18'(accumulator) + proportional + proportional_carry + 18'(integrator) + integral + integral_carry;
+    rounded[0] = 18'(accumulator) + proportional + proportional_carry + 18'(integrator) + integral + integral_carry + 18'sd32;
+    above[0]   = 18'(accumulator) + proportional + proportional_carry + 18'(integrator) + integral + integral_carry - 18'(ACCUMULATOR_LIMIT + 1);
+    below[0]   = 18'(accumulator) + proportional + proportional_carry + 18'(integrator) + integral + integral_carry + 18'(ACCUMULATOR_LIMIT);
+
+    sum[1]     = 18'(accumulator) + proportional + proportional_carry + 18'sd32767;
+    rounded[1] = 18'(accumulator) + proportional + proportional_carry + 18'sd32767 + 18'sd32;
+    above[1]   = 18'(accumulator) + proportional + proportional_carry + 18'sd32767 - 18'(ACCUMULATOR_LIMIT + 1);
+    below[1]   = 18'(accumulator) + proportional + proportional_carry + 18'sd32767 + 18'(ACCUMULATOR_LIMIT);
+
+    sum[2]     = 18'(accumulator) + proportional + proportional_carry - 18'sd32768;
+    rounded[2] = 18'(accumulator) + proportional + proportional_carry - 18'sd32768 + 18'sd32;
+    above[2]   = 18'(accumulator) + proportional + proportional_carry - 18'sd32768 - 18'(ACCUMULATOR_LIMIT + 1);
+    below[2]   = 18'(accumulator) + proportional + proportional_carry - 18'sd32768 + 18'(ACCUMULATOR_LIMIT);
 
     pick = saturate_high ? 2'd1 : saturate_low ? 2'd2 : 2'd0;
     if (!above[pick][17]) begin
@@ -295,19 +325,8 @@ module tce_phase_tracker
   logic [9:0]  init_y;
   logic        apply;
 
-  // The shifts are held one-hot, so each shifter is a single AND-OR level.
-  // They follow the active set one cycle late, nine admissions before their
-  // first use in a cell.
-  logic [15:0] kp_select;
-  logic [15:0] ki_select;
-
-  always_ff @(posedge clk) begin
-    kp_select <= 16'd1 << kp_shift;
-    ki_select <= 16'd1 << ki_shift;
-  end
-
-  assign filtered_x = loop_filter(head_x, integrator_x, accumulator_x, kp_select, ki_select);
-  assign filtered_y = loop_filter(head_y, integrator_y, accumulator_y, kp_select, ki_select);
+  assign filtered_x = loop_filter(head_x, integrator_x, accumulator_x);
+  assign filtered_y = loop_filter(head_y, integrator_y, accumulator_y);
 
   // A field of -512 loads as -511
   assign init_x = phase_init_x == 10'h200 ? 10'h201 : phase_init_x;

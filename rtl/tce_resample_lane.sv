@@ -19,8 +19,10 @@ module tce_resample_lane (
 
   // Compare stage
   output logic [11:0]       template_value,
-  output logic signed [8:0] gradient_x,
-  output logic signed [8:0] gradient_y
+  output logic signed [8:0] gradient_y,
+
+  // Gain stage
+  output logic signed [8:0] gradient_x
 );
 
   // (64 - f) a + f b equals a plus, for each bit i of f, 2^i times b where
@@ -56,31 +58,34 @@ module tce_resample_lane (
   end
 
   // --------------------------------------------------------------------------
-  // Vertical interpolation and gradients
+  // Vertical interpolation and y gradient
   // --------------------------------------------------------------------------
 
   // Row select bit 6 picks the top row and bits 5 to 0 the row taken for
   // each bit of the vertical weight, each set bit meaning the odd group.
   logic [19:0]        vertical_sum;
-  logic signed [15:0] gradient_x_sum;
   logic signed [14:0] down_step;
   logic signed [14:0] up_step;
 
   always_comb begin
-    vertical_sum   = {6'd0, row_select[6] ? h_odd : h_even} + 20'd128;
-    gradient_x_sum = 16'(row_select[6] ? d_odd : d_even) + 16'sd32;
+    vertical_sum = {6'd0, row_select[6] ? h_odd : h_even} + 20'd128;
     for (int i = 0; i < 6; i++) begin
-      vertical_sum   = vertical_sum + ({6'd0, row_select[i] ? h_odd : h_even} << i);
-      gradient_x_sum = gradient_x_sum + (16'(row_select[i] ? d_odd : d_even) <<< i);
+      vertical_sum = vertical_sum + ({6'd0, row_select[i] ? h_odd : h_even} << i);
     end
   end
 
   assign down_step = $signed({1'b0, h_odd}) - $signed({1'b0, h_even}) + 15'sd32;
   assign up_step   = $signed({1'b0, h_even}) - $signed({1'b0, h_odd}) + 15'sd32;
 
+  logic signed [8:0] compare_d_even;
+  logic signed [8:0] compare_d_odd;
+  logic [6:0]        compare_row_select;
+
   always_ff @(posedge clk) begin
-    template_value <= 12'(vertical_sum >> 8);
-    gradient_x     <= 9'(gradient_x_sum >>> 6);
+    template_value     <= 12'(vertical_sum >> 8);
+    compare_d_even     <= d_even;
+    compare_d_odd      <= d_odd;
+    compare_row_select <= row_select;
     if (row_clamp) begin
       gradient_y <= 9'sd0;
     end else if (top_odd) begin
@@ -88,6 +93,25 @@ module tce_resample_lane (
     end else begin
       gradient_y <= 9'(down_step >>> 6);
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // X gradient
+  // --------------------------------------------------------------------------
+
+  // The x gradient is first used by the error products, so it is formed one
+  // stage after the resampled pixel, away from the vertical row selects.
+  logic signed [15:0] gradient_x_sum;
+
+  always_comb begin
+    gradient_x_sum = 16'(compare_row_select[6] ? compare_d_odd : compare_d_even) + 16'sd32;
+    for (int i = 0; i < 6; i++) begin
+      gradient_x_sum = gradient_x_sum + (16'(compare_row_select[i] ? compare_d_odd : compare_d_even) <<< i);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    gradient_x <= 9'(gradient_x_sum >>> 6);
   end
 
 endmodule
