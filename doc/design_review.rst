@@ -28,7 +28,7 @@ does not pass yet is marked open.
      - Rows clamped as a pair inside the cell, y gradient 0 under the
        clamp, phase saturated at plus or minus (8 - 1/64), window base
        at most 112 (Specification 4.2, 4.4, 5.3).
-     - bench ``test=edges`` (open until it passes)
+     - bench ``test=edges``, passing
    * - DR-2
      - A loop counted in cycles lets beat n see the errors of beats n-9,
        n-8 or n-7 depending on where FIFO gaps fall, so one input gives
@@ -36,7 +36,7 @@ does not pass yet is marked open.
      - high
      - The loop runs in admitted beats of one cell (Specification 5.4).
      - bench ``test=gaps`` against the same expected beats as
-       ``test=workload`` (open until it passes)
+       ``test=workload``, passing
    * - DR-3
      - Macros flush with the core edge put their write pins against the
        boundary, and the clock pin and tree root land on a macro.
@@ -52,7 +52,7 @@ does not pass yet is marked open.
      - Pointers are never cleared by a reset of one domain. A link
        handshake with pulse catchers stops both sides and drains the
        FIFO (Specification 8.3).
-     - bench ``test=reset_pix`` and ``test=reset_core`` (open)
+     - bench ``test=reset_pix`` and ``test=reset_core``, passing
    * - DR-5
      - A reset inside a template packet leaves a half-written template
        marked valid, and one inside a configuration packet leaves
@@ -61,7 +61,7 @@ does not pass yet is marked open.
      - Template-valid falls at the first template beat and rises only
        on beat 2,047 with TLAST. Writes commit only at TLAST without
        error (Interface 2.2, 2.3).
-     - bench ``test=reset_pix`` and ``test=reset_core`` (open)
+     - bench ``test=reset_pix`` and ``test=reset_core``, passing
    * - DR-6
      - In capture the pixel domain runs on ``clk_core`` through the
        scan clock mux, and no mode times the FIFO paths for hold.
@@ -78,15 +78,16 @@ does not pass yet is marked open.
        template gives zero residuals and keeps the fit. An aborted or
        short cell keeps the fit and restores the phase (Specification
        5.4, 6.3).
-     - bench ``test=fit``, ``test=reset_pix``, ``test=reset_core`` (open)
+     - bench ``test=fit``, ``test=reset_pix``, ``test=reset_core``,
+       passing
    * - DR-8
      - On the IHP single-port macro the last template write meets the
        first read of a cell admitted one cycle later.
      - medium
      - A cell beat is admitted only with no template write in flight
        (Specification 7).
-     - bench ``test=template_cell`` on the RTL and on the IHP netlist
-       (open)
+     - bench ``test=template_cell``, passing on the RTL; on the IHP
+       netlist open
    * - DR-9
      - A workload with idle cycles between cells never fills the FIFO,
        and exclusive counting hides a stall. The figure cannot exceed
@@ -94,15 +95,16 @@ does not pass yet is marked open.
      - medium
      - At least four cells back to back with TVALID high, inclusive
        counting, and a backlogged capacity run.
-     - bench ``test=workload`` (FIGURE mpx_per_s) and
-       ``test=capacity`` (FIGURE core_mpx_per_s) (open)
+     - bench ``test=workload`` (500.000 Mpx/s) and ``test=capacity``
+       (595 Mpx/s), passing
    * - DR-10
      - Unit estimates pick seven lanes, which leave a 1% rate margin and
        overfill the FIFO within four cells.
      - medium
      - LANES fixed at 8, the planned size corrected from the first
        synthesis count.
-     - first synthesis count in the run records (open)
+     - synthesis count in run records synth-netlists and
+       rtl-timing, and the specification's Size section
    * - DR-11
      - The macro Liberty already gives 4.1 mW at 75 MHz, so adding
        5 mW counts each macro twice.
@@ -133,8 +135,8 @@ with its outcome.
      - No FIFO flop is cleared by a reset of one domain. Each side
        learns of the other's reset through a pulse catcher and a
        synchronizer, stops, and drains (Specification 8.3).
-     - bench ``test=reset_pix`` and ``test=reset_core``, crossing check
-       (open)
+     - bench ``test=reset_pix`` and ``test=reset_core``, passing;
+       the crossing check has not run yet
    * - DR-13
      - The half-cycle SRAM read signs off on 0.58 ns while the read
        registers at the crossbars put long wires in that half cycle.
@@ -148,7 +150,7 @@ with its outcome.
      - medium
      - Errors never cross a cell. The last errors of a cell are applied
        at its end, or discarded with the restore (Specification 5.4).
-     - bench ``test=loop`` and ``test=edges`` (open)
+     - bench ``test=loop`` and ``test=edges``, passing
    * - DR-15
      - After a pixel reset in mid-cell, the gain and the phase had two
        conflicting definitions.
@@ -157,4 +159,4 @@ with its outcome.
        keeps the fit, and the phase and integrator return to their
        values at the start of the cut cell (Interface 5.1,
        Specification 5.4).
-     - bench ``test=reset_pix`` (open)
+     - bench ``test=reset_pix``, passing

@@ -395,3 +395,27 @@ The FIFO pointers have an asynchronous reset only from a reset
 synchronizer that is asserted when both resets are asserted together,
 so that they start from a known value at power-up. Both resets must be
 asserted together at power-up for at least four cycles of each clock.
+
+9 Size
+======
+
+The sizing parameter ``LANES`` is fixed at 8. Nine lanes would need ten
+pixels at offsets up to 7, which the IHP store's 8-pixel words cannot
+give in one read, and seven lanes leave a rate margin of 1% against the
+tap. The first synthesis at eight lanes counted far more cells than the
+plan's estimate of 38,000, so the planned size is corrected to the
+counted figure below (run record synth-netlists and rtl-timing). The
+design is neither padded nor cut to reach a size.
+
+=======================================  ===========  ============
+Figure                                   sky130hd     ihp-sg13g2
+=======================================  ===========  ============
+logic cells at synthesis                 90,558       79,541
+flip-flops                               9,391        9,391
+clock gates                              32           32
+standard-cell area at synthesis (um2)    678,368      1,314,430
+=======================================  ===========  ============
+
+Most of the area is in the datapath: the compare lanes, the resample
+lanes, the fit sums and the fit solver take about two thirds of the
+cells. The FIFO holds 2,336 storage flops and the output buffer 2,176.
