@@ -68,8 +68,9 @@ does not pass yet is marked open.
      - high
      - Mode ``shift`` leaves ``scan_en`` free, so it times capture as
        well, and the mux's test input comes from the ``clk_core`` tree.
-     - sign-off slack in mode ``shift`` at both corners and the scan
-       shift simulation (open)
+     - the project's scan shift simulation with a capture cycle,
+       passing on the placed database; sign-off slack in mode ``shift``
+       at both corners has not run (open)
    * - DR-7
      - After a reset the gain is 0, so every bright pixel is flagged. A
        cell before any template fits random SRAM data.
@@ -86,8 +87,8 @@ does not pass yet is marked open.
      - medium
      - A cell beat is admitted only with no template write in flight
        (Specification 7).
-     - bench ``test=template_cell``, passing on the RTL; on the IHP
-       netlist open
+     - bench ``test=template_cell``, passing on the RTL and on the IHP
+       netlist (the project's IHP netlist check)
    * - DR-9
      - A workload with idle cycles between cells never fills the FIFO,
        and exclusive counting hides a stall. The figure cannot exceed

@@ -333,7 +333,6 @@ endfunction
 task automatic pulse_resets(input bit pix, input bit core, input bit long_pulse);
   real slow  = (core_period > pix_period) ? core_period : pix_period;
   real width = long_pulse ? 8.0 * slow : ((SHORT_RESET_NS < 0.8 * core_period) ? SHORT_RESET_NS : 0.5 * core_period);
-  int  fall_edges;
 
   #(DRIVE_SKEW_NS);
   while (near_clock_edge())
@@ -345,23 +344,12 @@ task automatic pulse_resets(input bit pix, input bit core, input bit long_pulse)
     rst_pix_n = 1'b0;
   if (core)
     rst_core_n = 1'b0;
-  fall_edges = pix_edges;
 
   #(width);
   while (near_clock_edge())
     #(0.5);
   rst_pix_n  = 1'b1;
   rst_core_n = 1'b1;
-
-  // After a short core pulse s_axis_tready may stay high for up to three
-  // clk_pix cycles, and beats taken then are discarded by design, so the
-  // next beat is held back until that window has passed.
-  if (core) begin
-    while (pix_edges - fall_edges < 3) begin
-      @(posedge clk_pix);
-      #(DRIVE_SKEW_NS);
-    end
-  end
 endtask
 
 function automatic string event_text(input logic [7:0] event_code);
@@ -449,6 +437,8 @@ initial begin : stimulus
       pulse_resets(event_code[0], event_code[1], event_code[2]);
     end
 
+    // After a reset the beat is offered at the release itself, so that the
+    // first clk_pix edge after the reset already sees TVALID high.
     offer(line);
 
     // packet framing as the parser sees it
@@ -681,19 +671,22 @@ endtask
 int           first_offer         = -1;
 int           last_accept         = -1;
 int           beats_accepted      = 0;
-bit           pix_reset_caught    = 1'b0;
-int           core_fall_edges     = -1;
+bit           reset_caught        = 1'b0;
 bit           output_held         = 1'b0;
 logic [136:0] held_beat           = '0;
 
-always @(negedge rst_pix_n)
-  if (first_reset_done)
-    pix_reset_caught = 1'b1;
+always @(negedge rst_pix_n or negedge rst_core_n) begin
+  if (first_reset_done) begin
+    reset_caught = 1'b1;
+    #0.05;
+    if (s_axis_tready !== 1'b0)
+      report_error("s_axis_tready not low at once when a reset falls");
+  end
+end
 
 always @(negedge rst_core_n) begin
   if (first_reset_done) begin
-    core_fall_edges = 0;
-    output_held     = 1'b0;
+    output_held = 1'b0;
     #0.05;
     if (m_axis_tvalid !== 1'b0)
       report_error("m_axis_tvalid not low at once when rst_core_n falls");
@@ -707,20 +700,15 @@ always @(posedge clk_pix) begin
     if ($isunknown(s_axis_tready))
       report_error("s_axis_tready unknown");
 
-    // pixel reset window
-    if ((!rst_pix_n || pix_reset_caught) && s_axis_tready !== 1'b0)
-      report_error("s_axis_tready high in a clk_pix cycle with rst_pix_n low");
-    if (rst_pix_n)
-      pix_reset_caught = 1'b0;
+    // reset window
+    if ((!rst_pix_n || !rst_core_n || reset_caught) && s_axis_tready !== 1'b0)
+      report_error($sformatf("s_axis_tready high at a clk_pix edge %s",
+                             (!rst_pix_n || !rst_core_n) ? "with a reset low" : "just after a reset"));
 
-    // core reset window
-    if (core_fall_edges >= 0) begin
-      core_fall_edges++;
-      if (core_fall_edges >= 4 && s_axis_tready !== 1'b0)
-        report_error($sformatf("s_axis_tready high %0d clk_pix cycles after rst_core_n fell", core_fall_edges - 1));
-      if (core_fall_edges >= 4 && rst_core_n)
-        core_fall_edges = -1;
-    end
+    // The caught flag is cleared only at the first edge after the release, so
+    // that edge is checked too, even after a pulse that fell between edges.
+    if (rst_pix_n && rst_core_n)
+      reset_caught = 1'b0;
 
     // throughput
     if (s_axis_tvalid && first_offer < 0)
