@@ -404,16 +404,16 @@ pixels at offsets up to 7, which the IHP store's 8-pixel words cannot
 give in one read, and seven lanes leave a rate margin of 1% against the
 tap. The first synthesis at eight lanes counted far more cells than the
 plan's estimate of 38,000, so the planned size is corrected to the
-counted figure below (run record synth-netlists and rtl-timing). The
+counted figure below (run record rtl-timing and the port record). The
 design is neither padded nor cut to reach a size.
 
 =======================================  ===========  ============
 Figure                                   sky130hd     ihp-sg13g2
 =======================================  ===========  ============
-logic cells at synthesis                 90,558       79,541
+logic cells at synthesis                 90,558       84,144
 flip-flops                               9,391        9,391
 clock gates                              32           32
-standard-cell area at synthesis (um2)    678,368      1,314,430
+standard-cell area at synthesis (um2)    678,368      1,391,247
 =======================================  ===========  ============
 
 Most of the area is in the datapath: the compare lanes, the resample

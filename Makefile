@@ -1,0 +1,203 @@
+# ----------------------------------------------------------------------------
+# Makefile  Build flow of the tce block
+# ----------------------------------------------------------------------------
+
+KIT       ?= sky130hd
+THREADS   ?= 4
+SEED      ?= 42
+PLACE_TIMING_DRIVEN ?= 1
+
+BUILD     ?= build/tce
+LOGS      := $(BUILD)/logs
+STAMPS    := $(BUILD)/stamps
+REPORTS   := $(BUILD)/reports
+VIEWS     := $(BUILD)/views
+KIT_VIEWS := build/kit/$(KIT)
+SYNTH_OUT := build/$(KIT)/synth
+
+SRAM      := sky130_sram_2kbyte_1rw1r_32x512_8
+SDC_FUNC  ?= constraints/tce_func.sdc
+SDC_SHIFT ?= constraints/tce_shift.sdc
+NETLIST   ?= $(BUILD)/1_synth.v
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+OPENROAD  := openroad -no_init -no_splash -exit -threads $(THREADS)
+ODB_PY    := openroad -python -no_init -no_splash
+PYTHON    ?= python3
+
+export BUILD_DIR := $(BUILD)
+export SDC_FILE  := $(SDC_FUNC)
+export NETLIST THREADS SEED KIT PLACE_TIMING_DRIVEN
+
+RTL       := $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard rtl/kit/$(KIT)/*.sv))
+SETTINGS  := flow/settings.tcl flow/common.tcl flow/kit/$(KIT).tcl
+SRAM_VIEW := $(KIT_VIEWS)/$(SRAM).lef $(KIT_VIEWS)/$(SRAM).lib
+SDC_ALL   := $(SDC_FUNC) $(SDC_SHIFT) $(wildcard constraints/*.sdc constraints/kit/*.sdc)
+
+.PHONY: all synth floorplan place trial-route image cts route finish signoff views ci ci-flow checks port-record clean FORCE
+.DELETE_ON_ERROR:
+
+all: finish
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stamp is rewritten only when the content of its inputs or the run
+# settings change, so a stage reruns on content and never on dates.
+define stamp
+	@mkdir -p $(@D) $(LOGS) $(REPORTS)
+	@{ sha256sum $(filter-out FORCE,$^); echo "threads $(THREADS) seed $(SEED) kit $(KIT) timing $(PLACE_TIMING_DRIVEN)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
+endef
+
+FORCE:
+
+# ============================================================================
+# Kit views and synthesis
+# ============================================================================
+
+$(STAMPS)/kit: FORCE flow/sram_views.py
+	$(stamp)
+
+$(SRAM_VIEW) &: $(STAMPS)/kit
+	$(PYTHON) flow/sram_views.py --out $(KIT_VIEWS) > $(LOGS)/0_kit.log
+
+$(STAMPS)/synth: FORCE $(RTL) flow/synth.tcl flow/kit/$(KIT).tcl $(SRAM_VIEW)
+	$(stamp)
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth
+	OUT=$(SYNTH_OUT) yosys -c flow/synth.tcl > $(LOGS)/1_synth.log
+	cp $(SYNTH_OUT)/tce.v $@
+
+synth: $(BUILD)/1_synth.v
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+$(STAMPS)/floorplan: FORCE $(NETLIST) $(SETTINGS) $(SRAM_VIEW) \
+        flow/floorplan.tcl flow/scan.py flow/macros.py flow/pins.py flow/pdn.tcl
+	$(stamp)
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
+	$(OPENROAD) flow/floorplan.tcl > $(LOGS)/2_1_floorplan.log
+	$(ODB_PY) flow/scan.py swap $(BUILD)/2_1_floorplan.odb $(BUILD)/2_1_scan.odb > $(LOGS)/2_1_scan.log
+	$(ODB_PY) flow/macros.py $(BUILD)/2_1_scan.odb $(BUILD)/2_2_macros.odb > $(LOGS)/2_2_macros.log
+	$(ODB_PY) flow/pins.py $(BUILD)/2_2_macros.odb $(BUILD)/2_3_pins.odb > $(LOGS)/2_3_pins.log
+	$(OPENROAD) flow/pdn.tcl > $(LOGS)/2_4_pdn.log
+
+floorplan: $(BUILD)/2_floorplan.odb
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+$(STAMPS)/global: FORCE $(BUILD)/2_floorplan.odb $(SETTINGS) $(SDC_ALL) flow/place.tcl flow/scan.py
+	$(stamp)
+
+$(BUILD)/3_2_scan.odb: $(STAMPS)/global
+	PLACE_STEP=global $(OPENROAD) flow/place.tcl > $(LOGS)/3_1_global.log
+	$(ODB_PY) flow/scan.py stitch $(BUILD)/3_1_global.odb $@ $(REPORTS)/scan_chains.txt > $(LOGS)/3_2_scan.log
+
+$(STAMPS)/place: FORCE $(BUILD)/3_2_scan.odb $(SETTINGS) $(SDC_ALL) flow/place.tcl
+	$(stamp)
+
+$(BUILD)/3_place.odb: $(STAMPS)/place
+	PLACE_STEP=detail $(OPENROAD) flow/place.tcl > $(LOGS)/3_3_place.log
+
+place: $(BUILD)/3_place.odb
+	$(MAKE) checks CHECK_ODB=$(BUILD)/3_place.odb
+
+# Judges the channels of a placed design; nothing downstream reads it.
+trial-route: $(BUILD)/3_place.odb
+	PLACE_STEP=trial $(OPENROAD) flow/place.tcl > $(LOGS)/3_4_trial_route.log
+	cat $(REPORTS)/3_place_route.summary
+
+IMAGE_ODB ?= $(BUILD)/3_place.odb
+
+image:
+	IMAGE_ODB=$(IMAGE_ODB) IMAGE_PNG=$(REPORTS)/$(basename $(notdir $(IMAGE_ODB))).png \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/image.tcl > $(LOGS)/image.log 2>&1
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+CHECK_ODB ?= $(BUILD)/3_2_scan.odb
+
+checks:
+	$(ODB_PY) scripts/check_floorplan.py $(CHECK_ODB) 2>&1 | tee $(LOGS)/check_floorplan.log
+	CHECK_ODB=$(CHECK_ODB) SDC_FILE=$(SDC_FUNC) $(OPENROAD) scripts/check_flow.tcl 2>&1 \
+	    | tee $(LOGS)/check_flow_func.log
+	CHECK_ODB=$(CHECK_ODB) SDC_FILE=$(SDC_SHIFT) $(OPENROAD) scripts/check_flow.tcl 2>&1 \
+	    | tee $(LOGS)/check_flow_shift.log
+
+# CI places without timing weights: the checks judge structure, and one
+# timing-driven pass takes half an hour on this design.
+# The checks need legal rows and connected supplies, so CI runs through
+# detailed placement
+ci-flow:
+	$(MAKE) $(BUILD)/3_place.odb PLACE_TIMING_DRIVEN=0
+	$(MAKE) checks CHECK_ODB=$(BUILD)/3_place.odb
+
+ci:
+	/usr/bin/python3 -m pytest -q model
+	bash scripts/check_xstate.sh
+	signoff run signoff/tce.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+	$(MAKE) ci-flow
+	signoff run signoff/tce.toml --early $(BUILD)/3_place.odb --out build/signoff/ci-early
+
+# ============================================================================
+# Clock tree, routing and finish
+# ============================================================================
+
+$(STAMPS)/cts: FORCE $(BUILD)/3_place.odb $(SETTINGS) $(SDC_ALL) flow/cts.tcl
+	$(stamp)
+
+$(BUILD)/4_cts.odb: $(STAMPS)/cts
+	$(OPENROAD) flow/cts.tcl > $(LOGS)/4_cts.log
+
+cts: $(BUILD)/4_cts.odb
+
+$(STAMPS)/route: FORCE $(BUILD)/4_cts.odb $(SETTINGS) $(SDC_ALL) flow/route.tcl
+	$(stamp)
+
+$(BUILD)/5_route.odb: $(STAMPS)/route
+	$(OPENROAD) flow/route.tcl > $(LOGS)/5_route.log
+
+route: $(BUILD)/5_route.odb
+
+$(STAMPS)/finish: FORCE $(BUILD)/5_route.odb $(SETTINGS) $(SDC_ALL) flow/finish.tcl
+	$(stamp)
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.gds &: $(STAMPS)/finish
+	FINISH_STEP=final $(OPENROAD) flow/finish.tcl > $(LOGS)/6_final.log
+
+finish: $(BUILD)/6_final.gds
+
+# ============================================================================
+# Hand-off views and sign-off
+# ============================================================================
+
+views: $(BUILD)/6_final.odb
+	FINISH_STEP=views VIEW_CORNER=slow $(OPENROAD) flow/finish.tcl > $(LOGS)/7_views_slow.log
+	FINISH_STEP=views VIEW_CORNER=fast $(OPENROAD) flow/finish.tcl > $(LOGS)/7_views_fast.log
+
+signoff: $(BUILD)/6_final.gds
+	$(MAKE) checks CHECK_ODB=$(BUILD)/6_final.odb
+	bash scripts/check_xstate.sh
+	bash scripts/check_scan.sh $(BUILD)/6_final.odb
+	bash scripts/check_ihp_netlist.sh
+	$(MAKE) port-record
+	signoff run signoff/tce.toml
+
+# The IHP netlist goes to its own folder, so the sky130hd stages keep theirs
+port-record: synth
+	KIT=ihp-sg13g2 OUT=build/ihp-sg13g2/synth yosys -c flow/synth.tcl > $(LOGS)/1_synth_ihp.log
+	$(PYTHON) scripts/port_record.py
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,148 @@
+# ----------------------------------------------------------------------------
+# macros.py  Template store macro placement and channel blockages
+# ----------------------------------------------------------------------------
+
+import math
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+source_odb, target_odb = sys.argv[1], sys.argv[2]
+
+tech = Tech()
+design = Design(tech)
+design.readDb(source_odb)
+design.evalTclString("source flow/settings.tcl")
+
+
+def setting(name):
+    return design.evalTclString(f"set {name}")
+
+
+block = design.getBlock()
+dbu = block.getDbUnitsPerMicron()
+grid = round(float(setting("manufacturing_grid")) * dbu)
+site = round(float(setting("site_width")) * dbu)
+halo = round(float(setting("macro_halo")) * dbu)
+clearance = round(float(setting("macro_edge_clearance")) * dbu)
+channel = round(float(setting("macro_channel")) * dbu)
+stack_channel = round(float(setting("macro_stack_channel")) * dbu)
+mouth = round(float(setting("channel_mouth")) * dbu)
+row_pitch = round(float(setting("macro_row_pitch")) * dbu)
+row_offset = round(float(setting("macro_row_offset")) * dbu)
+core = block.getCoreArea()
+
+
+def top_edge_below(limit):
+    # Highest permitted top edge at or below the limit
+    return (limit - row_offset) // row_pitch * row_pitch + row_offset
+
+
+def site_above(x):
+    return core.xMin() + math.ceil((x - core.xMin()) / site) * site
+
+
+def site_below(x):
+    return core.xMin() + (x - core.xMin()) // site * site
+
+
+# ============================================================================
+# Banks by group
+# ============================================================================
+
+sram_cell = setting("sram_cell")
+macros = [inst for inst in block.getInsts() if inst.getMaster().getName() == sram_cell]
+groups = {"even": [], "odd": []}
+for inst in macros:
+    name = inst.getName().replace("\\", "")
+    bank = int(re.search(setting("sram_bank_pattern"), name).group(1))
+    if re.search(setting("sram_even_pattern"), name):
+        groups["even"].append((bank, inst))
+    elif re.search(setting("sram_odd_pattern"), name):
+        groups["odd"].append((bank, inst))
+    else:
+        sys.exit(f"macros: {name} is in neither row group")
+for group, members in groups.items():
+    if len(members) != 4:
+        sys.exit(f"macros: {len(members)} banks in the {group} group, expected 4")
+    members.sort(key=lambda member: member[0])
+
+master = macros[0].getMaster()
+width, height = master.getWidth(), master.getHeight()
+
+# ============================================================================
+# Rows of the floorplan
+# ============================================================================
+
+# Three levels from the north edge down, each top edge on the permitted
+# offsets, with one channel between levels.
+tops = []
+limit = core.yMax() - clearance
+for level in range(3):
+    top = top_edge_below(limit)
+    tops.append(top)
+    limit = top - height - channel
+bottoms = [top - height for top in tops]
+if bottoms[2] - core.yMin() < clearance:
+    sys.exit("macros: the core is too low for three macro levels")
+
+stack_bottom = top_edge_below(bottoms[0] - stack_channel) - height
+
+west_x = site_above(core.xMin() + clearance)
+east_x = site_below(core.xMax() - clearance - width)
+centre_x = site_below((core.xMin() + core.xMax() - width) // 2)
+
+# Columns from south to north alternate so that the middle and top macros
+# share a read channel and the bottom and middle ones a write channel.
+# The east column is the west one mirrored, so that the read address pins
+# face the centre and the write port's side pins face the core edge. In
+# the stack the read ports face each other, and each macro keeps its read
+# address, select and clock pins on its own group's side, so that no read
+# net of one group has to cross the stack.
+placements = [
+    (groups["even"][0][1], west_x, bottoms[2], "MX"),
+    (groups["even"][1][1], west_x, bottoms[1], "R0"),
+    (groups["even"][2][1], west_x, bottoms[0], "MX"),
+    (groups["odd"][0][1], east_x, bottoms[2], "R180"),
+    (groups["odd"][1][1], east_x, bottoms[1], "MY"),
+    (groups["odd"][2][1], east_x, bottoms[0], "R180"),
+    (groups["even"][3][1], centre_x, bottoms[0], "R180"),
+    (groups["odd"][3][1], centre_x, stack_bottom, "R0"),
+]
+
+for inst, x, y, orient in placements:
+    if x % grid or y % grid:
+        sys.exit(f"macros: {inst.getName()} is off the manufacturing grid")
+    inst.setOrient(orient)
+    inst.setLocation(x, y)
+    inst.setPlacementStatus("FIRM")
+    odb.dbBox_create(inst, halo, halo, halo, halo)
+    print(f"macros: {inst.getName():40s} {x / dbu:9.2f} {y / dbu:9.2f} {orient}")
+
+# ============================================================================
+# Soft blockages
+# ============================================================================
+
+# Keep global placement out of the channels and their mouths, where the
+# macro pins need the routing. Buffers may still be legalized there.
+def soft_blockage(x1, y1, x2, y2):
+    blockage = odb.dbBlockage_create(block, x1, y1, x2, y2)
+    blockage.setSoft()
+
+
+column_right = west_x + width
+column_left = east_x
+for lower, upper in ((bottoms[2], bottoms[1]), (bottoms[1], bottoms[0])):
+    soft_blockage(core.xMin(), lower + height, column_right + mouth, upper)
+    soft_blockage(column_left - mouth, lower + height, core.xMax(), upper)
+soft_blockage(centre_x - mouth, stack_bottom + height, centre_x + width + mouth, bottoms[0])
+
+soft_blockage(core.xMin(), bottoms[2] - halo, west_x, core.yMax())
+soft_blockage(east_x + width, bottoms[2] - halo, core.xMax(), core.yMax())
+soft_blockage(core.xMin(), tops[0], column_right, core.yMax())
+soft_blockage(centre_x, tops[0], centre_x + width, core.yMax())
+soft_blockage(column_left, tops[0], core.xMax(), core.yMax())
+
+design.writeDb(target_odb)

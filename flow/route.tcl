@@ -1,0 +1,62 @@
+# ----------------------------------------------------------------------------
+# route.tcl  Global and detailed routing of tce
+# ----------------------------------------------------------------------------
+
+source flow/common.tcl
+
+set ::clock_tree_built 1
+load_stage $build_dir/4_cts.odb
+set_propagated_clock [all_clocks]
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+set_routing_layers -signal $signal_layer_min-$signal_layer_max \
+                   -clock  $clock_layer_min-$clock_layer_max
+foreach layer [array names route_adjustment] {
+    set_global_routing_layer_adjustment $layer $route_adjustment($layer)
+}
+set_global_routing_random -seed $random_seed
+
+set_placement_padding -masters $tie_high_cell -left $tie_padding -right $tie_padding
+
+global_route \
+    -guide_file               $build_dir/5_route.guide \
+    -congestion_iterations    50 \
+    -congestion_report_file   $report_dir/5_route_congestion.rpt
+
+# Repairs on routed estimates are legalized and rerouted incrementally.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold  -hold_margin  $hold_margin
+detailed_placement
+global_route -end_incremental
+
+# The SRAM pins carry antenna area only in the run-time LEF, so nets that
+# end on a macro are repaired from that view.
+repair_antennas $antenna_diode_cell \
+    -iterations   $antenna_iterations \
+    -ratio_margin $antenna_margin
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_stage 5_1_global_route
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+detailed_route \
+    -output_drc            $report_dir/5_route_drc.rpt \
+    -bottom_routing_layer  $signal_layer_min \
+    -top_routing_layer     $signal_layer_max \
+    -or_seed               $random_seed \
+    -droute_end_iter       64 \
+    -verbose               1
+
+check_antennas -report_file $report_dir/5_route_antenna.rpt
+
+write_stage $build_dir/5_route.odb

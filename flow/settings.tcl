@@ -1,0 +1,251 @@
+# ----------------------------------------------------------------------------
+# settings.tcl  Physical flow settings of tce, by stage
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Design and run
+# ============================================================================
+
+set design_top            tce
+set kit                   sky130hd
+source flow/kit/$kit.tcl
+
+set thread_count          [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set random_seed           [expr {[info exists ::env(SEED)] ? $::env(SEED) : 42}]
+
+# ============================================================================
+# Technology
+# ============================================================================
+
+# The sign-off tool reads the platform's merged views, so the database is
+# built from the same two files.
+set platform_dir          $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef              $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef              $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+
+set site_name             unithd
+set site_width            0.46
+set row_height            2.72
+set manufacturing_grid    0.005
+
+set power_net             VDD
+set ground_net            VSS
+set power_pins            {^VPWR$ ^VPB$ ^vccd1$}
+set ground_pins           {^VGND$ ^VNB$ ^vssd1$}
+
+set timing_corners        {slow fast}
+set report_corner         slow
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Utilization counts standard cells and taps, fill and decap excluded, over
+# the core less each macro with its halo.
+set core_utilization      0.46
+set utilization_tolerance 0.03
+set core_aspect           1.6
+set die_margin            10.12
+
+# Area that the flow adds to the synthesized cells before utilization is
+# counted: scan twins are taken from Liberty, taps and repair by fraction.
+# Electrical repair after placement added 15% to the cell area.
+set tap_fraction          0.017
+set repair_fraction       0.15
+
+# A fixed outline overrides the derivation once the design is frozen.
+set core_width_fixed      {}
+set core_height_fixed     {}
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+set macro_halo            20.0
+set macro_edge_clearance  40.0
+set macro_channel         60.0
+set macro_stack_channel   60.0
+
+# Top edges 0.8 um above a multiple of 6.9 um let the router reach the
+# met4 pins along that edge; offsets of 2.5 and 3.6 um overflowed.
+set macro_row_pitch       6.9
+set macro_row_offset      0.8
+
+# Banks by group and position: column from south to north, then stack.
+set sram_even_pattern     {u_even_bank[0-9]}
+set sram_odd_pattern      {u_odd_bank[0-9]}
+set sram_bank_pattern     {_bank([0-9]+)}
+
+set allowed_orientations  {R0 MX MY R180}
+
+# Soft blockage reaching out of each channel mouth into the logic
+set channel_mouth         30.0
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+set pin_layer_horizontal  met2
+set pin_layer_vertical    met3
+set pin_width             0.28
+set pin_depth             1.50
+set pin_edge_inset        20.0
+
+set south_pins {
+    s_axis_tdata[0:63]
+    s_axis_tuser[0:7]
+    s_axis_tlast
+    s_axis_tvalid
+    s_axis_tready
+    m_axis_tready
+    m_axis_tvalid
+    m_axis_tlast
+    m_axis_tuser[0:7]
+    m_axis_tdata[0:127]
+}
+
+# North pins sit over the two channels beside the centre stack, so that
+# no clock or scan net starts above a macro. Each clock is the middle pin
+# of its group.
+set north_west_pins {
+    scan_in[6:7]
+    rst_pix_n
+    clk_pix
+    test_mode
+    scan_out[6:7]
+}
+set north_east_pins {
+    scan_in[0:5]
+    rst_core_n
+    clk_core
+    scan_en
+    scan_out[0:5]
+}
+set north_pin_pitch       5.52
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set rail_width            0.48
+
+set met4_strap_width      1.60
+set met4_strap_pitch      54.40
+set met4_strap_offset     13.60
+
+# The chip's met5 straps continue across the block at this pitch.
+set met5_strap_width      3.20
+set met5_strap_pitch      54.40
+set met5_strap_offset     13.60
+set supply_pin_length     6.00
+
+set macro_grid_halo       2.0
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set tap_cell              sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance          14
+
+set port_buffer_cell      sky130_fd_sc_hd__buf_4
+set place_density         0.60
+
+# Timing-driven placement sizes and buffers only virtually. Kept changes
+# grew the cell area by 29% while the tracker path still missed by 10 ns.
+# Each reweighting costs a full rebuffering pass (25 minutes), so there is
+# one, late in the spreading.
+set place_timing_driven   [expr {[info exists ::env(PLACE_TIMING_DRIVEN)] ? $::env(PLACE_TIMING_DRIVEN) : 1}]
+set place_keep_resize     0.0
+set place_reweight        {30}
+set place_padding         1
+set tie_padding           1
+
+# Setup repair after placement works on the worst fifth of the violating
+# endpoints and stops after six passes, so a missed clock cannot hold the
+# stage for hours.
+set place_repair_tns      20
+set place_repair_passes   6
+
+set signal_layer_min      met1
+set signal_layer_max      met4
+set clock_layer_min       met3
+set clock_layer_max       met4
+set supply_layer_max      met5
+
+set trial_route_iterations 30
+set trial_route_fanout    1000
+
+set signal_wire_layer     met2
+set clock_wire_layer      met4
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+set scan_enable_port      scan_en
+set scan_in_port          scan_in
+set scan_out_port         scan_out
+set scan_buffer_cell      sky130_fd_sc_hd__buf_2
+set scan_enable_buffer_cell sky130_fd_sc_hd__buf_4
+set scan_enable_fanout    24
+
+# Chains run west to east in stripes of equal count, each stripe in a
+# serpentine of bands this high.
+set scan_band             40.0
+
+# Six chains on clk_core and two on the pixel domain
+set scan_chains(core)     {0 1 2 3 4 5}
+set scan_chains(pix)      {6 7}
+set scan_domain_port(core) clk_core
+set scan_domain_port(pix) clk_pix
+
+array set scan_twin {
+    sky130_fd_sc_hd__dfxtp_1   sky130_fd_sc_hd__sdfxtp_1
+    sky130_fd_sc_hd__dfxtp_2   sky130_fd_sc_hd__sdfxtp_2
+    sky130_fd_sc_hd__dfxtp_4   sky130_fd_sc_hd__sdfxtp_4
+    sky130_fd_sc_hd__dfrtp_1   sky130_fd_sc_hd__sdfrtp_1
+    sky130_fd_sc_hd__dfrtp_2   sky130_fd_sc_hd__sdfrtp_2
+    sky130_fd_sc_hd__dfrtp_4   sky130_fd_sc_hd__sdfrtp_4
+    sky130_fd_sc_hd__dfstp_1   sky130_fd_sc_hd__sdfstp_1
+    sky130_fd_sc_hd__dfstp_2   sky130_fd_sc_hd__sdfstp_2
+    sky130_fd_sc_hd__dfstp_4   sky130_fd_sc_hd__sdfstp_4
+    sky130_fd_sc_hd__dfbbp_1   sky130_fd_sc_hd__sdfbbp_1
+    sky130_fd_sc_hd__edfxtp_1  sky130_fd_sc_hd__sedfxtp_1
+}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+set cts_buffer_cells      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_root_buffer       sky130_fd_sc_hd__clkbuf_16
+set cts_cluster_size      30
+set cts_cluster_diameter  100
+set setup_margin          0.05
+set hold_margin           0.05
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Global-route capacity held back per layer, met1 to met4
+array set route_adjustment {
+    met1 0.45
+    met2 0.35
+    met3 0.10
+    met4 0.10
+}
+set antenna_diode_cell    sky130_fd_sc_hd__diode_2
+set antenna_iterations    5
+set antenna_margin        30
+
+# ============================================================================
+# Finish
+# ============================================================================
+
+set fill_cells            {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+set decap_cells           {sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12}
+set klayout_tech          $platform_dir/sky130hd.lyt
+set cell_gds              $platform_dir/gds/sky130_fd_sc_hd.gds
+set sram_gds              $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$sram_cell.gds
