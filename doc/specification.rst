@@ -419,3 +419,56 @@ standard-cell area at synthesis (um2)    678,368      1,391,247
 Most of the area is in the datapath: the compare lanes, the resample
 lanes, the fit sums and the fit solver take about two thirds of the
 cells. The FIFO holds 2,336 storage flops and the output buffer 2,176.
+
+10 Floorplan
+============
+
+10.1 Outline
+------------
+
+Utilization is the standard-cell area, taps included and fill and decap
+excluded, over the placement area, which is the core less each macro
+with its 20 um halo. It is 46%, and the outline is derived from the
+synthesized netlist as shown below (run record place-repair). The
+outline is fixed from the placed design at RTL freeze.
+
+====================================  ==================  ==========================================
+Quantity                              Value               Derivation
+====================================  ==================  ==========================================
+cells, flops as scan flops            741,698 um2         synthesized netlist and Liberty
+with repair allowance                 852,953 um2         15%, measured after electrical repair
+placement area                        1,925,400 um2       852,953 / (0.46 - 0.017 for taps)
+macros with 20 um halos               2,640,993 um2       8 x 723.1 x 456.54 um
+core area                             4,566,393 um2       placement area plus macros and halos
+core                                  2,707.10 x 1,691.84 aspect 1.6, long edge south
+die                                   2,727.34 x 1,713.60 core plus the margin for pins and rings
+====================================  ==================  ==========================================
+
+The placed design of that run measures 45.5%.
+
+10.2 Macros and Channels
+------------------------
+
+Each macro has signal pins on all four edges and blocks met1 to met4,
+so every macro stands at least 40 um from the core edge and 60 um from
+its neighbours, and the halos and channels carry only routing and
+buffers. The three even-group macros stand in a column on the west side
+and the three odd-group macros on the east side, with bank 3 of each
+group stacked at the north of the centre, even above odd. Mirroring
+pairs the read edges of two macros on one channel and turns the read
+address pins toward the centre. No macro is turned by 90 degrees. Soft
+blockages keep logic out of the channel mouths.
+
+10.3 Pins, Grid and Clocks
+--------------------------
+
+The south edge holds the 214 stream pins in the neighbour's bit order,
+from ``s_axis_tdata[0]`` at the west end to ``m_axis_tdata[127]`` at the
+east end. The clocks, resets and scan ports are on the north edge over
+the two channels beside the centre stack, so that no clock starts above
+a macro. Signals use met1 to met4. The grid has met1 rails, met4 straps
+over the logic and met5 straps at 54.4 um over the whole block, joined
+to each macro's met4 ring and fed at both ends of every met5 strap on
+the west and east edges. The macro clock pins are on the register
+tree, and the scan clock mux takes its test input from the ``clk_core``
+tree.
