@@ -43,8 +43,9 @@ does not pass yet is marked open.
      - high
      - 40 um channels at the core edge and between macros, 20 um halos,
        clock pins over channels, root below the centre stack.
-     - floorplan check in CI and the trial global route of the placed
-       design (open)
+     - floorplan check in CI, passing 25 of 25 on run place-repair;
+       the trial global route of the placed design has not finished a
+       run yet (open)
    * - DR-4
      - A short core reset clears the read pointer while the pixel side
        writes, so stale entries from the previous lap are read.
