@@ -75,3 +75,12 @@ content of its inputs changes.
 ```
 make ci
 ```
+
+## Open items and known weaknesses
+
+- Placement misses clk_core by 3.114 ns at the slow corner (run record place-repair); the bound for this stage is -0.67 ns.
+- Clock tree, routing, GDS, IR drop, DRC, LVS and the full `signoff run` have not run; `signoff/pending` lists each check.
+- RTL freeze has not been declared.
+- Two mutants survive. One inverts bit 3 of a 14-bit partial sum of lane 5's x gradient after the last term that can carry into bit 6, so the rounded gradient never changes (an exhaustive check of the adder chain showed no input that reveals it). The other forces a clock gate's test enable; the tool's proof timed out before it could set it aside.
+- The scan shift check needs the template store's read-pending flop loaded with 0, because the SRAM outputs are unknown in capture and there is no memory bypass in test mode.
+- The SRAM read path rests on a typical-only view, so its figures are estimates.
