@@ -67,5 +67,24 @@ The rotation select drives 256 multiplexers from one register, so the
 repair builds a chain of eleven buffers. One select register per 32-bit
 word, kept apart through synthesis, and lanes placed next to their
 crossbar are the fixes planned for the next run. The placed design
-misses the issue's bound of -0.67 ns, so the run does not close the
-placement target.
+misses the bound of -0.67 ns (5% of the period) for this stage, so the
+run does not close the placement target.
+
+4 CI Flow
+=========
+
+CI places the same netlist with the placer not timing-driven, to keep
+its run short. On a clean clone of commit efc91e2 the whole CI run took
+27 minutes at eight threads. Its placed design measured the figures
+below, and every floorplan, flow and early sign-off check passed.
+
+==============================  ===============
+Figure                          CI flow
+==============================  ===============
+WNS clk_core (ns)               -3.259
+TNS clk_core (ns)               -191.5
+WNS clk_pix (ns)                +5.165
+Cells                           125,842
+Cell area (um2)                 882,439
+Utilization (check script)      45.5%
+==============================  ===============

@@ -11,27 +11,32 @@ and detailed placement on sky130hd. They fixed the outline derivation,
 the macro and pin arrangement and the power grid, and they set the
 placement choices that later runs keep.
 
-The netlist came from the synthesis script as it stood during these
-runs, written outside the build tree, with 87,084 cells (81,614 logic
-cells, 5,410 buffers, 60 ties), 8,979 flip-flops and the eight SRAMs. The
-RTL has changed since, so the figures describe the flow and the
-floorplan, not the frozen design.
+The netlist came from the synthesis script as it stood before commit
+a050209, written outside the build tree, with 87,084 cells (81,614 logic
+cells, 5,410 buffers, 60 ties), 8,979 flip-flops and the eight SRAMs. Its
+worst ``clk_core`` path already missed by about 10 ns in logic alone, so
+these runs judge the floorplan, the scan structure and the flow, and
+their slack figures are superseded by the run records place-buffer-chains
+and place-repair on later netlists.
 
 The runs are listed below. All used 8 threads and seed 42.
 
-====  ================================================  ====================
+====  ================================================  =======================
 Run   Change against the run before                     Wall time to placed
-====  ================================================  ====================
-A0    first run: scan enable on the port net, sizing    stopped
+====  ================================================  =======================
+A0    first run: scan enable on the port net, sizing    stopped after 35 min
       kept from the first timing iteration
-A1    scan enable tree built at the stitch, sizing      58 min
+A1    scan enable tree built at the stitch, sizing      62 min
       virtual, one timing iteration
-A2    as A1 without timing weights (reference only)     11 min
-B     even stack macro turned to R180, repair           @B_TIME@
+A2    as A1 without timing weights                      11 min
+B     even stack macro turned to R180, repair           45 min
       allowance 15% in the core derivation
-====  ================================================  ====================
+C     as B with a 135 um channel in the stack,          9 min
+      without timing weights
+====  ================================================  =======================
 
-Run B is the one the flow now reproduces with ``make place``.
+Run B is the arrangement that the flow keeps. The trial global routes
+came on top: 50 minutes for A1 and 34 for B, with 30 rip-up iterations.
 
 2 Core Size
 ===========
@@ -166,8 +171,8 @@ The chains of run B are given in the table below.
 =====  ======  ===============
 Chain  Domain  Flops
 =====  ======  ===============
-0-5    core    @CORE_CHAINS@
-6-7    pix     @PIX_CHAINS@
+0-5    core    1,089 to 1,090
+6-7    pix     1,220 to 1,221
 =====  ======  ===============
 
 The two pixel chains are longer than the core chains by 12%, because the
@@ -216,15 +221,16 @@ The placements are compared in the table below, after electrical repair
 and legalization, at the slow corner with placement parasitics and ideal
 clocks.
 
-=================================  ================  ================  ================
-Figure                             A1 (timing)       A2 (no timing)    B (timing)
-=================================  ================  ================  ================
-cell area, taps included           903,413 um2       901,892 um2       @B_AREA@
-utilization                        51.2%             51.1%             @B_UTIL@
-``clk_core`` WNS                   -10.01 ns         -9.63 ns          @B_WNS_CORE@
-``clk_core`` TNS                   -2,029 ns         -2,120 ns         @B_TNS_CORE@
-``clk_pix`` WNS                    +5.93 ns          +5.98 ns          @B_WNS_PIX@
-=================================  ================  ================  ================
+=================================  ============  ==============  ============  ==============
+Figure                             A1 (timing)   A2 (no timing)  B (timing)    C (no timing)
+=================================  ============  ==============  ============  ==============
+cells, taps included               119,350       119,246         122,299       122,223
+cell area, taps included           903,413 um2   901,892 um2     912,896 um2   913,022 um2
+utilization                        51.2%         51.1%           46.7%         46.7%
+``clk_core`` WNS                   -10.01 ns     -9.63 ns        -9.96 ns      -10.50 ns
+``clk_core`` TNS                   -2,029 ns     -2,120 ns       -2,201 ns     -2,014 ns
+``clk_pix`` WNS                    +5.93 ns      +5.98 ns        +5.90 ns      +5.91 ns
+=================================  ============  ==============  ============  ==============
 
 5.3 Nets Across the Stack
 -------------------------
@@ -244,16 +250,33 @@ pins to the west gap.
 
 @ROUTE@
 
-6 Picture
-=========
+6 Placement of the Units
+========================
 
-The placed design of run B is in ``runs/images/tce_place.png``. Flops
-are coloured by unit: FIFO, delay line, output packer, lanes, crossbars
-with the read registers, fit, and tracker with address generation. The
-FIFO sits in the south-west band under the pixel input pins, the packer
-in the south-east under the output pins, the read registers and
-crossbars at the read channel mouths in the two gaps, and the fit and
-tracker logic in the centre region, without placement guidance.
+The placed design of run B is shown in ``runs/images/tce_place.png``,
+with the flops of each unit highlighted. The placer arranged the units
+along the data flow without any placement guidance, as the median flop
+positions below show (die coordinates).
+
+================  =====  ===========  ===========  =================================
+Unit              Flops  x (um)       y (um)       Region
+================  =====  ===========  ===========  =================================
+u_fifo            2,392  447          131          band under the west column
+u_packer          2,157  2,433        101          band under the east column
+g_lane            1,706  1,525        310          centre region, spread to 1,180
+u_fit_solver      468    1,795        479          centre region, east
+u_fit_accum       405    1,267        476          centre region
+u_tracker         382    1,143        76           south of the centre region
+u_delay_line      277    968          269          between FIFO and lanes
+u_store           259    975          1,224        read channel mouths in both gaps
+u_xbar_even       36     933          1,344        west gap
+================  =====  ===========  ===========  =================================
+
+The tracker sits at the south edge beside the parser, not in the middle.
+Its phase must then climb about 1,100 um to the read address pins, which
+matters once the loop's logic fits its cycle. A region for the tracker
+and the address generation under the stack is the first guidance to try
+then.
 
 7 Open Problems and Unchecked Items
 ===================================

@@ -89,3 +89,14 @@ says otherwise. A dash means that the stage did not produce the figure.
      - --
      - 881,717
      - place-repair.rst
+   * - ci-flow
+     - efc91e2
+     - detailed placement, placer not timing-driven
+     - -3.259
+     - -191.5
+     - +5.165
+     - not run
+     - not run
+     - --
+     - 882,439
+     - place-repair.rst (section 4)
