@@ -74,7 +74,7 @@ run does not close the placement target.
 =========
 
 CI places the same netlist with the placer not timing-driven, to keep
-its run short. On a clean clone of commit efc91e2 the whole CI run took
+its run short. On a clean clone of commit ed793d0 the whole CI run took
 27 minutes at eight threads. Its placed design measured the figures
 below, and every floorplan, flow and early sign-off check passed.
 

@@ -90,7 +90,7 @@ says otherwise. A dash means that the stage did not produce the figure.
      - 881,717
      - place-repair.rst
    * - ci-flow
-     - efc91e2
+     - ed793d0
      - detailed placement, placer not timing-driven
      - -3.259
      - -191.5
