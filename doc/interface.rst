@@ -306,23 +306,23 @@ Both clocks must run while either reset is asserted. Each reset may be
 asserted at any time and for any length. The outcome of each reset
 alone is given below.
 
-===============================  =============================================  =============================================
-Item                             ``rst_pix_n`` alone                            ``rst_core_n`` alone
-===============================  =============================================  =============================================
-``s_axis_tready``                low at once, until the link is up again        low at once, until the link is up again
-FIFO contents                    discarded                                      discarded
-packet in progress               cut                                            cut
-cell in progress                 score beat with ABORTED                        no further output
-configuration packet in progress discarded, no response                         discarded, no response
-template packet in progress      template stays invalid                         template stays invalid
-registers                        kept                                           reset values
-fit (GAIN, OFFSET)               kept                                           1.0 and 0
-phase and integrator             restored to the start of the cut cell          0
-template-valid flag              kept                                           cleared
-template store contents          kept                                           kept
-DROPPED, CELLS                   kept                                           0
-``m_axis_tvalid``                beats in the output buffer are delivered       0 while in reset, output buffer cleared
-===============================  =============================================  =============================================
+================================  ========================================  =======================================
+Item                              ``rst_pix_n`` alone                       ``rst_core_n`` alone
+================================  ========================================  =======================================
+``s_axis_tready``                 low at once, until the link is up again   low at once, until the link is up again
+FIFO contents                     discarded                                 discarded
+packet in progress                cut                                       cut
+cell in progress                  score beat with ABORTED                   no further output
+configuration packet in progress  discarded, no response                    discarded, no response
+template packet in progress       template stays invalid                    template stays invalid
+registers                         kept                                      reset values
+fit (GAIN, OFFSET)                kept                                      1.0 and 0
+phase and integrator              restored to the start of the cut cell     0
+template-valid flag               kept                                      cleared
+template store contents           kept                                      kept
+DROPPED, CELLS                    kept                                      0
+``m_axis_tvalid``                 beats in the output buffer are delivered  0 while in reset, output buffer cleared
+================================  ========================================  =======================================
 
 Both resets asserted together act as a core reset. A cell is cut by a
 reset only when the reset arrives before its last beat is admitted.

@@ -32,31 +32,31 @@ beats, score beats and response beats leave through the output packer.
 
 The units are listed below. Each is one module in one file.
 
-====================  =============================================  ======
-Unit                  Function                                       Domain
-====================  =============================================  ======
-tce_stream_in         input register slice, link state               pix
-tce_async_fifo        32 x 73-bit FIFO, Gray pointers                both
-tce_packet_parser     packet framing, admission                      core
-tce_config_regs       shadow and committed registers, responses      core
-tce_template_loader   template beats to store writes                 core
-tce_template_store    kit wrapper: banks, addressing, read registers core
-tce_addr_gen          position and phase to rows, base and weights   core
-tce_align_xbar        16-to-9 alignment with edge clamp, one per row core
-tce_resample_lane     bilinear interpolation and gradients, x8       core
-tce_delay_line        observed pixels matched to template latency    core
-tce_compare_lane      residual, defect flag, error products, x8      core
-tce_fit_accum         cell sums                                      core
-tce_fit_solver        gain and offset at cell end                    core
-tce_divider           sequential divider                             core
-tce_phase_tracker     error queue, loop filter, phase                core
-tce_cell_score        absolute residual sum, defect count            core
-tce_output_packer     beat packing, 16-entry output buffer           core
-tce_sync              two-flop synchronizer                          both
-tce_reset_sync        reset synchronizer with test bypass            both
-tce_clock_gate        kit clock gate                                 both
-tce_clock_mux         kit scan clock mux                             pix
-====================  =============================================  ======
+===================  ==============================================  ======
+Unit                 Function                                        Domain
+===================  ==============================================  ======
+tce_stream_in        input register slice, link state                pix
+tce_async_fifo       32 x 73-bit FIFO, Gray pointers                 both
+tce_packet_parser    packet framing, admission                       core
+tce_config_regs      shadow and committed registers, responses       core
+tce_template_loader  template beats to store writes                  core
+tce_template_store   kit wrapper: banks, addressing, read registers  core
+tce_addr_gen         position and phase to rows, base and weights    core
+tce_align_xbar       16-to-9 alignment with edge clamp, one per row  core
+tce_resample_lane    bilinear interpolation and gradients, x8        core
+tce_delay_line       observed pixels matched to template latency     core
+tce_compare_lane     residual, defect flag, error products, x8       core
+tce_fit_accum        cell sums                                       core
+tce_fit_solver       gain and offset at cell end                     core
+tce_divider          sequential divider                              core
+tce_phase_tracker    error queue, loop filter, phase                 core
+tce_cell_score       absolute residual sum, defect count             core
+tce_output_packer    beat packing, 16-entry output buffer            core
+tce_sync             two-flop synchronizer                           both
+tce_reset_sync       reset synchronizer with test bypass             both
+tce_clock_gate       kit clock gate                                  both
+tce_clock_mux        kit scan clock mux                              pix
+===================  ==============================================  ======
 
 3 Number Formats
 ================
@@ -432,17 +432,17 @@ with its 20 um halo. It is 46%, and the outline is derived from the
 synthesized netlist as shown below (run record place-repair). The
 outline is fixed from the placed design at RTL freeze.
 
-====================================  ==================  ==========================================
-Quantity                              Value               Derivation
-====================================  ==================  ==========================================
-cells, flops as scan flops            741,698 um2         synthesized netlist and Liberty
-with repair allowance                 852,953 um2         15%, measured after electrical repair
-placement area                        1,925,400 um2       852,953 / (0.46 - 0.017 for taps)
-macros with 20 um halos               2,640,993 um2       8 x 723.1 x 456.54 um
-core area                             4,566,393 um2       placement area plus macros and halos
-core                                  2,707.10 x 1,691.84 aspect 1.6, long edge south
-die                                   2,727.34 x 1,713.60 core plus the margin for pins and rings
-====================================  ==================  ==========================================
+==========================  ===================  =======================================
+Quantity                    Value                Derivation
+==========================  ===================  =======================================
+cells, flops as scan flops  741,698 um2          synthesized netlist and Liberty
+with repair allowance       852,953 um2          15%, measured after electrical repair
+placement area              1,925,400 um2        852,953 / (0.46 - 0.017 for taps)
+macros with 20 um halos     2,640,993 um2        8 x 723.1 x 456.54 um
+core area                   4,566,393 um2        placement area plus macros and halos
+core                        2,707.10 x 1,691.84  aspect 1.6, long edge south
+die                         2,727.34 x 1,713.60  core plus the margin for pins and rings
+==========================  ===================  =======================================
 
 The placed design of that run measures 45.5%.
 
