@@ -43,9 +43,11 @@ does not pass yet is marked open.
      - high
      - 40 um channels at the core edge and between macros, 20 um halos,
        clock pins over channels, root below the centre stack.
-     - floorplan check in CI, passing 25 of 25 on run place-repair;
-       the trial global route of the placed design has not finished a
-       run yet (open)
+     - floorplan check in CI, passing 25 of 25 on run place-repair.
+       The trial global route of the first placement (run record
+       pnr-first-placement, older netlist) overflowed in 1,069 routing
+       cells of the channels, 14,244 over macros and 4,687 elsewhere,
+       so the finding stays open
    * - DR-4
      - A short core reset clears the read pointer while the pixel side
        writes, so stale entries from the previous lap are read.

@@ -10,16 +10,14 @@ load_stage $build_dir/3_place.odb
 # Trees
 # ============================================================================
 
-# Both trees start at their north pins and grow down the channels beside
-# the centre stack. The SRAM clock pins hang on the register tree, so that
-# a read register and its macro see the same insertion delay.
+# The tree builder gives the SRAM clock pins a tree of their own, apart
+# from the registers behind the same root.
 clock_tree_synthesis \
     -root_buf                     $cts_root_buffer \
     -buf_list                     $cts_buffer_cells \
     -sink_clustering_enable \
     -sink_clustering_size         $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
-    -balance_levels \
     -repair_clock_nets
 
 set_placement_padding -masters $tie_high_cell -left $tie_padding -right $tie_padding
@@ -37,7 +35,8 @@ release_scan_enable
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin \
+    -repair_tns $place_repair_tns -max_passes $place_repair_passes
 repair_timing -hold  -hold_margin  $hold_margin
 
 detailed_placement
