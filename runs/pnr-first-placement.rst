@@ -24,19 +24,24 @@ The runs are listed below. All used 8 threads and seed 42.
 ====  ================================================  =======================
 Run   Change against the run before                     Wall time to placed
 ====  ================================================  =======================
-A0    first run: scan enable on the port net, sizing    stopped after 35 min
-      kept from the first timing iteration
-A1    scan enable tree built at the stitch, sizing      62 min
-      virtual, one timing iteration
-A2    as A1 without timing weights                      11 min
-B     even stack macro turned to R180, repair           45 min
+A0    scan enable tree built at the stitch, sizing      32 min, global only
+      kept from the first of two timing iterations
+A1    sizing virtual, one timing iteration at 30%       42 min
+      overflow
+A2    as A1 without timing weights                      8 min
+B     even stack macro turned to R180, repair           40 min
       allowance 15% in the core derivation
-C     as B with a 135 um channel in the stack,          9 min
+C     as B with a 135 um channel in the stack,          8 min
       without timing weights
 ====  ================================================  =======================
 
-Run B is the arrangement that the flow keeps. The trial global routes
-came on top: 50 minutes for A1 and 34 for B, with 30 rip-up iterations.
+Run B is the arrangement that the flow keeps. Since these runs the place
+step also removes the synthesis buffers before global placement and runs
+a bounded setup repair after the electrical one (run records
+place-buffer-chains and place-repair). Global placement took 31
+to 35 minutes of each timing-driven run, and the trial global routes
+came on top: 50 minutes for A1 and 33 for B and C, with 30 rip-up
+iterations.
 
 2 Core Size
 ===========
@@ -65,7 +70,7 @@ die                               2,731.94 x 1,716.32 um  core plus 10.12 and 10
 ================================  ======================  ==================================
 
 Runs A0 to A2 used a repair allowance of 4%. Electrical repair then added
-15.4% to the cell area (781,869 to 903,413 um2), and utilization came to
+15.5% to the cell area (781,869 to 903,413 um2), and utilization came to
 51.2%, outside the 43 to 49% that the floorplan check allows. The plan's
 first estimate (0.50 mm2 of cells, a core of about 2,470 x 1,545 um)
 assumed 58% of the present cell area. The synthesized logic is 1.5 times
@@ -185,10 +190,10 @@ quarter of the chains.
 5.1 Scan Enable Stalled Repair
 ------------------------------
 
-In run A0, with ``scan_en`` connected straight to all 9,011 scan enable
-pins, repair stopped advancing at 82,000 of 88,000 nets for over 30
-minutes. A stack trace showed it in the Steiner tree builder under
-``repair_design``, rebuilding the parasitics of one net after each
+In the runs before A0, with ``scan_en`` connected straight to all 9,011
+scan enable pins, repair stopped advancing at 82,000 of 88,000 nets for
+over 30 minutes. A stack trace showed it in the Steiner tree builder
+under ``repair_design``, rebuilding the parasitics of one net after each
 buffer::
 
     #1 pdr::primDijkstra(...)
@@ -214,8 +219,9 @@ from ``u_tracker.queue_head[0]`` through 56 cells to ``phase_x[6]``, with
 about 21 ns of cell delay and short wires, so no placement repairs it.
 The placer now sizes only virtually (``-keep_resize_below_overflow 0``)
 with one reweighting at 30% overflow, since each reweighting spends about
-40 minutes rebuffering. Run A2 shows that the weights gain little while
-the logic misses by 10 ns, so CI places without them.
+30 minutes rebuffering (global placement alone takes 2 minutes). Run A2
+shows that the weights gain little while the logic misses by 10 ns, so
+CI places without them.
 
 The placements are compared in the table below, after electrical repair
 and legalization, at the slow corner with placement parasitics and ideal
@@ -235,20 +241,55 @@ utilization                        51.2%         51.1%           46.7%         4
 5.3 Nets Across the Stack
 -------------------------
 
-Run A2's trial global route, with 10 rip-up iterations, left 20,000
-congested routing cells, 75% of them over the two stack macros, where
-met1 to met4 have no capacity. Of the nets with pins in both gaps beside
-the stack, most carry the horizontal weight ``fx`` of
-``g_lane[0].u_resample``, which synthesis shares among all eight lanes,
-and the logic of the horizontal interpolation, which the placer splits
-between the even crossbar (west gap) and the odd one (east gap). The
+Run A2's trial global route, with 10 rip-up iterations, listed 20,000
+congested routing cells, 65% of them over the two stack macros and 75%
+over all macros, where met1 to met4 have no capacity. Among the 427 nets
+with pins in both gaps beside the stack, the largest groups carry the
+horizontal weight ``fx`` of ``g_lane[0].u_resample``, which synthesis
+shares among all eight lanes, and the logic of the horizontal
+interpolation, which the placer splits between the even crossbar (west
+gap) and the odd one (east gap). The
 even stack macro in orientation MX also had its read address pins on its
 east edge, in the odd group's gap, so the even read address crossed the
 stack as well. Run B turns that macro to R180, which keeps its read
 port on the same south edge and moves its read address, select and clock
 pins to the west gap.
 
-@ROUTE@
+The trial global routes are compared below, each with 30 rip-up
+iterations and the adjustments 0.45, 0.35, 0.10 and 0.10 on met1 to
+met4. The router lists at most 20,000 congested routing cells, which the
+place step sorts into channels (the soft blockages), macros and the rest.
+
+================================  ============  ============  ============
+Figure                            A1            B             C
+================================  ============  ============  ============
+nets with pins in both gaps       427 (A2)      381           418
+total overflow                    80,063        70,212        61,186
+met2 usage                        98.3%         95.0%         94.4%
+listed cells in channels          1,069         1,241         1,396
+listed cells over macros          14,244        14,547        14,726
+listed cells elsewhere            4,687         4,212         3,878
+wire length                       11.58 m       11.84 m       11.74 m
+================================  ============  ============  ============
+
+Run B, with the turned stack macro and a core 4% larger, lowered the
+overflow by 12%, and the wider stack channel of run C by 13% more. Run C
+was placed without timing weights, so its gain is not separated from
+that change, and the flow keeps the 60 um setting until a timing-driven
+run repeats it. None of the three
+placements is routable: met1 and met2 are used to 87 to 98%, and most
+listed cells lie over the stack.
+
+Run B's first trial route stopped in the router::
+
+    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed.
+    (7, 235) usage=65535 limit=2200
+
+at the clock pin of the north-west SRAM, on the unbuffered ``clk_core``
+net of 2,858 pins. The trial now leaves nets of more than 1,000 pins to
+the tree builder (``-skip_large_fanout_nets``), and it runs as the make
+target ``trial-route`` apart from ``place``, so a router failure no
+longer deletes the placed database.
 
 6 Placement of the Units
 ========================
@@ -273,7 +314,7 @@ u_xbar_even       36     933          1,344        west gap
 ================  =====  ===========  ===========  =================================
 
 The tracker sits at the south edge beside the parser, not in the middle.
-Its phase must then climb about 1,100 um to the read address pins, which
+Its phase must then climb 700 to 1,600 um to the read address pins, which
 matters once the loop's logic fits its cycle. A region for the tracker
 and the address generation under the stack is the first guidance to try
 then.
@@ -281,4 +322,51 @@ then.
 7 Open Problems and Unchecked Items
 ===================================
 
-@OPEN@
+The following problems are open, and the following parts of the flow
+were not run on these netlists:
+
+* Routability. Run B's placement leaves an overflow of 70,212 at the
+  trial route. The nets across the stack carry the shared lane weights
+  ``fx`` and ``fy`` and the horizontal interpolation that the placer
+  splits between the two crossbars. Per-lane weight registers, the lanes
+  kept next to their crossbar or under the stack, and the wider stack
+  channel are to be judged together at global placement.
+* Timing. The netlist of these runs missed ``clk_core`` by 10 ns in the
+  tracker's loop filter, so the slack figures above judge nothing but
+  the flow. Later netlists are in the run records place-buffer-chains
+  and place-repair.
+* Clock tree. ``cts.tcl`` ran on run B's placement in 13 minutes. The
+  trees were built, the SRAM clock pins got a tree of their own (49
+  sinks), and the ``clk_core`` insertion delay spread from 1.93 ns at a
+  clock gate to 3.80 ns at a flop. The bounded setup repair left
+  ``clk_core`` at -8.41 ns, and hold repair met hold at +0.05 ns with
+  339 buffers. Balancing the macro tree with the register tree and
+  shortening the insertion delay are open.
+* ``route.tcl`` ran on that clock-tree database and was stopped after
+  66 minutes in the rip-up iterations of its global route, which fails
+  on overflow by design. The hand-off views have not been run. The fill
+  and GDS step of ``finish.tcl`` ran once on the clock-tree database of
+  run B in place of a routed one (174,552 fill cells, 38 s). The GDS first
+  held the SRAM's LEF abstract, because the SRAM LEF has no FOREIGN
+  statement, and lost the macro when the LEF path was relative, so
+  ``stream.py`` now takes every cell from the GDS files, by absolute
+  path, and fails on any cell left without a layout. No DRC or LVS deck
+  has read that GDS.
+* The electrical report of run B still lists 885 slew and capacitance
+  violations after repair, the worst a transition of 0.96 ns against
+  the limit of 0.5 ns.
+* The SRAM Liberty is one file for both corners, and the timer reports
+  ``STA-1140`` (library already exists) when the fast corner reads it.
+  Both corners still time the macro's arcs: the read path from
+  ``u_store.u_even_bank0/clk1`` to ``u_store.read_even[118]`` arrives at
+  8.77 ns at the slow corner and 7.58 ns at the fast one, from the same
+  typical view.
+* The flow repairs in mode ``func`` alone, with ``scan_en`` free. Hold
+  in mode ``shift``, where the pixel domain runs on ``clk_core``, gets no
+  repair of its own.
+* The drop figure of section 3.3 is a hand estimate. Neither the drop
+  analysis nor a check of the current density in the vias next to the
+  feed points has been run, and the met5 pitch stands in for the chip's.
+* OpenROAD reads its command file while it runs. A checkout of the
+  flow files during run B's trial route ended it with ``STA-0341``
+  (incomplete command), so flow files must not change under a run.
