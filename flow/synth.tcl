@@ -33,6 +33,11 @@ hierarchy -check -top tce
 
 yosys proc
 flatten
+
+# Registers that the RTL copies on purpose, in generate blocks named
+# g_replica, stay apart: each copy drives the logic of one lane or one
+# word, and merging them would give one flop a net across the die.
+setattr -set keep 1 c:*g_replica* {t:$dff} {t:$adff} %u %i
 opt_expr
 opt_clean
 check

@@ -274,12 +274,14 @@ module tce
   logic [2:0] xbar_shift;
   logic       xbar_clamp_left;
   logic       xbar_clamp_right;
-  logic [5:0] lane_fx;
-  logic [6:0] lane_row_select;
-  logic       lane_top_odd;
-  logic       lane_row_clamp;
+  logic [LANES-1:0][5:0] lane_fx;
+  logic [LANES-1:0][6:0] lane_row_select;
+  logic [LANES-1:0]      lane_top_odd;
+  logic [LANES-1:0]      lane_row_clamp;
 
-  tce_addr_gen u_addr_gen (
+  tce_addr_gen #(
+    .LANES (LANES)
+  ) u_addr_gen (
     .clk              (clk_core),
     .beat_cell        (beat_cell),
     .beat_index       (beat_index),
@@ -379,10 +381,10 @@ module tce
       .even_right     (even_pixels[8*(k+1) +: 8]),
       .odd_left       (odd_pixels[8*k +: 8]),
       .odd_right      (odd_pixels[8*(k+1) +: 8]),
-      .fx             (lane_fx),
-      .row_select     (lane_row_select),
-      .top_odd        (lane_top_odd),
-      .row_clamp      (lane_row_clamp),
+      .fx             (lane_fx[k]),
+      .row_select     (lane_row_select[k]),
+      .top_odd        (lane_top_odd[k]),
+      .row_clamp      (lane_row_clamp[k]),
       .template_value (template_values[12*k +: 12]),
       .gradient_y     (gradient_y),
       .gradient_x     (gradient_x)

@@ -2,7 +2,9 @@
 // tce_addr_gen.sv  Beat position and phase to rows, base and weights
 // ----------------------------------------------------------------------------
 
-module tce_addr_gen (
+module tce_addr_gen #(
+  parameter int LANES = 8
+) (
   input  logic        clk,
 
   // Admitted beat and phase
@@ -22,13 +24,13 @@ module tce_addr_gen (
   output logic        xbar_clamp_left,
   output logic        xbar_clamp_right,
 
-  // Lane control, read stage
-  output logic [5:0]  lane_fx,
+  // Lane control, read stage, one copy per lane
+  output logic [LANES-1:0][5:0] lane_fx,
 
-  // Lane control, horizontal stage
-  output logic [6:0]  lane_row_select,
-  output logic        lane_top_odd,
-  output logic        lane_row_clamp
+  // Lane control, horizontal stage, one copy per lane
+  output logic [LANES-1:0][6:0] lane_row_select,
+  output logic [LANES-1:0]      lane_top_odd,
+  output logic [LANES-1:0]      lane_row_clamp
 );
 
   // --------------------------------------------------------------------------
@@ -113,14 +115,31 @@ module tce_addr_gen (
     address_top_odd   <= top_odd;
     address_row_clamp <= row_clamp;
 
-    lane_fx           <= address_fx;
     read_row_select   <= {address_top_odd, address_fy ^ {6{address_top_odd}}};
     read_top_odd      <= address_top_odd;
     read_row_clamp    <= address_row_clamp;
+  end
 
-    lane_row_select   <= read_row_select;
-    lane_top_odd      <= read_top_odd;
-    lane_row_clamp    <= read_row_clamp;
+  // The last stage is registered once per lane, and synthesis keeps the
+  // copies (blocks named g_replica), so each weight register drives one
+  // lane's multiplexers and no weight net spans all eight lanes.
+  for (genvar k = 0; k < LANES; k++) begin : g_replica
+    logic [5:0] fx_copy;
+    logic [6:0] row_select_copy;
+    logic       top_odd_copy;
+    logic       row_clamp_copy;
+
+    always_ff @(posedge clk) begin
+      fx_copy         <= address_fx;
+      row_select_copy <= read_row_select;
+      top_odd_copy    <= read_top_odd;
+      row_clamp_copy  <= read_row_clamp;
+    end
+
+    assign lane_fx[k]         = fx_copy;
+    assign lane_row_select[k] = row_select_copy;
+    assign lane_top_odd[k]    = top_odd_copy;
+    assign lane_row_clamp[k]  = row_clamp_copy;
   end
 
 endmodule

@@ -140,11 +140,7 @@ module tce_template_store (
   // Read registers
   // --------------------------------------------------------------------------
 
-  logic        read_pending;
-  logic        read_rotate_pending;
-  logic        read_rotate;
-  logic [63:0] read_even [2];
-  logic [63:0] read_odd  [2];
+  logic read_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -154,17 +150,26 @@ module tce_template_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    read_rotate_pending <= rd_base[0];
-    if (read_pending) begin
-      read_rotate <= read_rotate_pending;
-      read_even   <= dout_even;
-      read_odd    <= dout_odd;
-    end
-  end
+  // The word rotation sits in front of the read registers, so the crossbars
+  // see registered words. Each word has its own copy of the rotation
+  // select, and synthesis keeps the copies (blocks named g_replica).
+  for (genvar w = 0; w < 2; w++) begin : g_replica
+    logic        rotate_even;
+    logic        rotate_odd;
+    logic [63:0] read_even;
+    logic [63:0] read_odd;
 
-  // Word rotation
-  assign rd_data_even = read_rotate ? {read_even[0], read_even[1]} : {read_even[1], read_even[0]};
-  assign rd_data_odd  = read_rotate ? {read_odd[0], read_odd[1]} : {read_odd[1], read_odd[0]};
+    always_ff @(posedge clk) begin
+      rotate_even <= rd_base[0];
+      rotate_odd  <= rd_base[0];
+      if (read_pending) begin
+        read_even <= rotate_even ? dout_even[w ^ 1] : dout_even[w];
+        read_odd  <= rotate_odd  ? dout_odd[w ^ 1]  : dout_odd[w];
+      end
+    end
+
+    assign rd_data_even[64*w +: 64] = read_even;
+    assign rd_data_odd[64*w +: 64]  = read_odd;
+  end
 
 endmodule

@@ -169,11 +169,7 @@ module tce_template_store (
   // Read registers
   // --------------------------------------------------------------------------
 
-  logic        read_pending;
-  logic        read_rotate_pending;
-  logic        read_rotate;
-  logic [31:0] read_even [4];
-  logic [31:0] read_odd  [4];
+  logic read_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -184,20 +180,28 @@ module tce_template_store (
   end
 
   // The macros drive dout1 after the falling edge, and only in the cycle after
-  // a read. The registers load from it then and hold otherwise.
-  always_ff @(posedge clk) begin
-    read_rotate_pending <= rd_base[0];
-    if (read_pending) begin
-      read_rotate <= read_rotate_pending;
-      read_even   <= dout_even;
-      read_odd    <= dout_odd;
-    end
-  end
+  // a read. The registers load from it then and hold otherwise. The word
+  // rotation sits in front of them, where the late macro data still leaves
+  // time, so the crossbars see registered words. Each word has its own copy
+  // of the rotation select, and synthesis keeps the copies (blocks named
+  // g_replica), so no select drives more than one word's multiplexers.
+  for (genvar w = 0; w < 4; w++) begin : g_replica
+    logic        rotate_even;
+    logic        rotate_odd;
+    logic [31:0] read_even;
+    logic [31:0] read_odd;
 
-  // Word rotation
-  assign rd_data_even = read_rotate ? {read_even[1], read_even[0], read_even[3], read_even[2]}
-                                    : {read_even[3], read_even[2], read_even[1], read_even[0]};
-  assign rd_data_odd  = read_rotate ? {read_odd[1], read_odd[0], read_odd[3], read_odd[2]}
-                                    : {read_odd[3], read_odd[2], read_odd[1], read_odd[0]};
+    always_ff @(posedge clk) begin
+      rotate_even <= rd_base[0];
+      rotate_odd  <= rd_base[0];
+      if (read_pending) begin
+        read_even <= rotate_even ? dout_even[w ^ 2] : dout_even[w];
+        read_odd  <= rotate_odd  ? dout_odd[w ^ 2]  : dout_odd[w];
+      end
+    end
+
+    assign rd_data_even[32*w +: 32] = read_even;
+    assign rd_data_odd[32*w +: 32]  = read_odd;
+  end
 
 endmodule
