@@ -32,7 +32,7 @@ if {$finish_step eq "final"} {
         --gds  $cell_gds \
         --gds  $sram_gds \
         --top  $design_top \
-        --out  $build_dir/6_final.gds >@ stdout
+        --out  $build_dir/6_final.gds >@ stdout 2>@ stderr
     exit
 }
 

@@ -87,8 +87,8 @@ for index, name in enumerate(south):
 # North edge
 # ============================================================================
 
-# The free spans along the north edge are the gaps between macro columns;
-# the two that border the centre stack take the clock and scan groups.
+# The two gaps that border the centre stack take the clock and scan
+# groups, so that no north pin stands over a macro.
 sram_cell = setting("sram_cell")
 spans = sorted((inst.getBBox().xMin(), inst.getBBox().xMax())
                for inst in block.getInsts() if inst.getMaster().getName() == sram_cell)

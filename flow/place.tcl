@@ -83,8 +83,8 @@ set_global_routing_random -seed $random_seed
 # The two clock nets are left to the tree builder. Routed flat, clk_core
 # once drove one routing edge past the router's counter (GRT-0229).
 global_route -allow_congestion -verbose \
-    -skip_large_fanout_nets  $trial_route_fanout \
-    -congestion_iterations   $trial_route_iterations \
+    -skip_large_fanout_nets  $trial_fanout \
+    -congestion_iterations   $trial_iterations \
     -congestion_report_file  $report_dir/3_place_congestion.rpt
 
 # The soft blockages mark the channels and their mouths, so each congested

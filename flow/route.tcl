@@ -23,13 +23,14 @@ set_placement_padding -masters $tie_high_cell -left $tie_padding -right $tie_pad
 
 global_route \
     -guide_file               $build_dir/5_route.guide \
-    -congestion_iterations    50 \
+    -congestion_iterations    $route_iterations \
     -congestion_report_file   $report_dir/5_route_congestion.rpt
 
 # Repairs on routed estimates are legalized and rerouted incrementally.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin \
+    -repair_tns $place_repair_tns -max_passes $place_repair_passes
 repair_timing -hold  -hold_margin  $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -39,10 +39,6 @@ def port_net(name):
     return net
 
 
-def pin(inst, name):
-    return inst.findITerm(name)
-
-
 # ============================================================================
 # Swap
 # ============================================================================
@@ -164,6 +160,8 @@ def remove_dead_driver(net):
         odb.dbNet_destroy(net)
         net = None
         for driver in drivers:
+            if any(iterm.isOutputSignal() and iterm.getNet() is not None for iterm in driver.getITerms()):
+                continue
             inputs = [iterm.getNet() for iterm in driver.getITerms()
                       if iterm.isInputSignal() and iterm.getNet() is not None]
             odb.dbInst_destroy(driver)
@@ -192,7 +190,7 @@ def enable_tree(flops):
     # Buffer scan_en by location before any repair sees it: one net to
     # nine thousand scan flops stalls repair_design in its Steiner trees.
     fanout = int(setting("scan_enable_fanout"))
-    cell = db.findMaster(setting("scan_enable_buffer_cell"))
+    cell = db.findMaster(setting("scan_enable_cell"))
     loads = [inst.findITerm("SCE") for inst in flops]
     level = 0
     while len(loads) > fanout:
@@ -241,11 +239,11 @@ def stitch():
             previous = buffered
 
             for inst in order:
-                pin(inst, "SCD").connect(previous)
-                q_net = pin(inst, "Q").getNet()
+                inst.findITerm("SCD").connect(previous)
+                q_net = inst.findITerm("Q").getNet()
                 if q_net is None:
                     q_net = odb.dbNet_create(block, f"{inst.getName()}_scan_q")
-                    pin(inst, "Q").connect(q_net)
+                    inst.findITerm("Q").connect(q_net)
                 previous = q_net
 
             out_bterm = block.findBTerm(f"{scan_out}[{chain}]")

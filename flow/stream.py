@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import os
 import sys
 
 import klayout.db as kdb
@@ -16,17 +17,18 @@ parser.add_argument("--top", required=True)
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
-# LEF paths are given in full, because a technology file counts them from
-# the DEF's folder and a missed LEF drops the signal vias with only a
-# warning.
+# LEF paths are made absolute, because KLayout counts them from the DEF's
+# folder and a missed LEF drops the signal vias with only a warning. Every
+# cell comes from the GDS files: the SRAM LEF has no FOREIGN statement, so
+# the default mode would stream its abstract.
 technology = kdb.Technology()
 technology.load(args.tech)
 options = technology.load_layout_options
 config = options.lefdef_config
-config.lef_files = args.lef
+config.lef_files = [os.path.abspath(path) for path in args.lef]
 config.read_lef_with_def = False
-config.macro_layout_files = args.gds
-config.macro_resolution_mode = 0
+config.macro_layout_files = [os.path.abspath(path) for path in args.gds]
+config.macro_resolution_mode = 2
 
 layout = kdb.Layout()
 layout.read(args.def_file, options)
