@@ -5,7 +5,7 @@
 KIT       ?= sky130hd
 THREADS   ?= 4
 SEED      ?= 42
-PLACE_TIMING_DRIVEN ?= 1
+PLACE_TIMING_DRIVEN ?= 0
 
 BUILD     ?= build/tce
 LOGS      := $(BUILD)/logs
@@ -126,7 +126,7 @@ image:
 # Checks
 # ============================================================================
 
-CHECK_ODB ?= $(BUILD)/3_2_scan.odb
+CHECK_ODB ?= $(BUILD)/3_place.odb
 
 checks:
 	$(ODB_PY) scripts/check_floorplan.py $(CHECK_ODB) 2>&1 | tee $(LOGS)/check_floorplan.log
@@ -135,10 +135,9 @@ checks:
 	CHECK_ODB=$(CHECK_ODB) SDC_FILE=$(SDC_SHIFT) $(OPENROAD) scripts/check_flow.tcl 2>&1 \
 	    | tee $(LOGS)/check_flow_shift.log
 
-# CI places without timing weights: the checks judge structure, and one
-# timing-driven pass takes half an hour on this design.
-# The checks need legal rows and connected supplies, so CI runs through
-# detailed placement
+# CI places without timing weights, because the checks judge structure
+# and one timing-driven pass takes half an hour. It runs through detailed
+# placement, where the rows are legal and the supplies connected.
 ci-flow:
 	$(MAKE) $(BUILD)/3_place.odb PLACE_TIMING_DRIVEN=0
 	$(MAKE) checks CHECK_ODB=$(BUILD)/3_place.odb

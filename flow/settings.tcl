@@ -153,9 +153,11 @@ set place_density         0.60
 
 # Timing-driven placement sizes and buffers only virtually. Kept changes
 # grew the cell area by 29% while the tracker path still missed by 10 ns.
-# Each reweighting costs a full rebuffering pass (25 minutes), so there is
-# one, late in the spreading.
-set place_timing_driven   [expr {[info exists ::env(PLACE_TIMING_DRIVEN)] ? $::env(PLACE_TIMING_DRIVEN) : 1}]
+# Each reweighting costs a full rebuffering pass (30 minutes), and on the
+# netlist of run place-repair it gained 0.15 ns over a placement without
+# timing weights (-3.114 against -3.259 ns), so the flow places without
+# them unless PLACE_TIMING_DRIVEN is 1.
+set place_timing_driven   [expr {[info exists ::env(PLACE_TIMING_DRIVEN)] ? $::env(PLACE_TIMING_DRIVEN) : 0}]
 set place_keep_resize     0.0
 set place_reweight        {30}
 set place_padding         1
@@ -173,8 +175,8 @@ set clock_layer_min       met3
 set clock_layer_max       met4
 set supply_layer_max      met5
 
-set trial_route_iterations 30
-set trial_route_fanout    1000
+set trial_iterations      30
+set trial_fanout          1000
 
 set signal_wire_layer     met2
 set clock_wire_layer      met4
@@ -187,7 +189,7 @@ set scan_enable_port      scan_en
 set scan_in_port          scan_in
 set scan_out_port         scan_out
 set scan_buffer_cell      sky130_fd_sc_hd__buf_2
-set scan_enable_buffer_cell sky130_fd_sc_hd__buf_4
+set scan_enable_cell      sky130_fd_sc_hd__buf_4
 set scan_enable_fanout    24
 
 # Chains run west to east in stripes of equal count, each stripe in a
@@ -236,6 +238,7 @@ array set route_adjustment {
     met3 0.10
     met4 0.10
 }
+set route_iterations      50
 set antenna_diode_cell    sky130_fd_sc_hd__diode_2
 set antenna_iterations    5
 set antenna_margin        30
