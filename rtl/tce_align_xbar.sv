@@ -18,7 +18,7 @@ module tce_align_xbar #(
 );
 
   // --------------------------------------------------------------------------
-  // Window positions
+  // Window positions and selection
   // --------------------------------------------------------------------------
 
   // Output j takes window position shift + j. Under a left clamp the window
@@ -26,30 +26,27 @@ module tce_align_xbar #(
   // position is shift + j - 8 and columns left of the cell take position 0.
   // Under a right clamp it starts eight columns earlier (at column 112), so
   // the position is shift + j + 8 and columns past 127 take position 15.
-  logic [OUTPUTS-1:0][3:0] position;
+  //
+  // Both crossbars compute equal positions. Each keeps its own registers
+  // beside its multiplexers (blocks named g_replica, which synthesis keeps
+  // apart), so no position net runs from one crossbar to the other.
+  for (genvar j = 0; j < OUTPUTS; j++) begin : g_replica
+    logic [4:0] sum;
+    logic [3:0] position;
 
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < OUTPUTS; j++) begin
-      logic [4:0] sum;
-      sum = {2'd0, shift} + 5'(j);
+    assign sum = {2'd0, shift} + 5'(j);
+
+    always_ff @(posedge clk) begin
       if (clamp_left) begin
-        position[j] <= sum >= 5'd8 ? 4'(sum - 5'd8) : 4'd0;
+        position <= sum >= 5'd8 ? 4'(sum - 5'd8) : 4'd0;
       end else if (clamp_right) begin
-        position[j] <= sum >= 5'd8 ? 4'd15 : 4'(sum + 5'd8);
+        position <= sum >= 5'd8 ? 4'd15 : 4'(sum + 5'd8);
       end else begin
-        position[j] <= sum[3:0];
+        position <= sum[3:0];
       end
     end
-  end
 
-  // --------------------------------------------------------------------------
-  // Selection
-  // --------------------------------------------------------------------------
-
-  always_comb begin
-    for (int j = 0; j < OUTPUTS; j++) begin
-      pixels[8*j +: 8] = window[8*position[j] +: 8];
-    end
+    assign pixels[8*j +: 8] = window[8*position +: 8];
   end
 
 endmodule
