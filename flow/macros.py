@@ -141,8 +141,16 @@ soft_blockage(centre_x - mouth, stack_bottom + height, centre_x + width + mouth,
 
 soft_blockage(core.xMin(), bottoms[2] - halo, west_x, core.yMax())
 soft_blockage(east_x + width, bottoms[2] - halo, core.xMax(), core.yMax())
-soft_blockage(core.xMin(), tops[0], column_right, core.yMax())
-soft_blockage(centre_x, tops[0], centre_x + width, core.yMax())
-soft_blockage(column_left, tops[0], core.xMax(), core.yMax())
+# The strips between the top macros and the north core edge stay free of
+# cells altogether: nets between the two gaps beside the stack route
+# through the one above it, and legalization once moved 205 cells there
+# (run record pnr-second-pass).
+def hard_blockage(x1, y1, x2, y2):
+    odb.dbBlockage_create(block, x1, y1, x2, y2)
+
+
+hard_blockage(core.xMin(), tops[0], column_right, core.yMax())
+hard_blockage(centre_x, tops[0], centre_x + width, core.yMax())
+hard_blockage(column_left, tops[0], core.xMax(), core.yMax())
 
 design.writeDb(target_odb)
