@@ -141,16 +141,42 @@ soft_blockage(centre_x - mouth, stack_bottom + height, centre_x + width + mouth,
 
 soft_blockage(core.xMin(), bottoms[2] - halo, west_x, core.yMax())
 soft_blockage(east_x + width, bottoms[2] - halo, core.xMax(), core.yMax())
-# The strips between the top macros and the north core edge stay free of
-# cells altogether: nets between the two gaps beside the stack route
-# through the one above it, and legalization once moved 205 cells there
-# (run record pnr-second-pass).
-def hard_blockage(x1, y1, x2, y2):
-    odb.dbBlockage_create(block, x1, y1, x2, y2)
-
-
-hard_blockage(core.xMin(), tops[0], column_right, core.yMax())
-hard_blockage(centre_x, tops[0], centre_x + width, core.yMax())
-hard_blockage(column_left, tops[0], core.xMax(), core.yMax())
+# The strips between the top macros and the north core edge hold no rows,
+# so no cell lands there: nets between the two gaps beside the stack route
+# through the strip above it, and legalization once moved 205 cells there
+# (run record pnr-second-pass). Each row that reaches into a strip keeps
+# only its spans over the two gaps.
+strips = [(core.xMin(), column_right), (centre_x, centre_x + width), (column_left, core.xMax())]
+cut_rows = 0
+for row in list(block.getRows()):
+    box = row.getBBox()
+    if box.yMax() <= tops[0]:
+        continue
+    site = row.getSite()
+    pitch = row.getSpacing()
+    origin_x, origin_y = row.getOrigin()
+    count = row.getSiteCount()
+    spans = []
+    start = None
+    for index in range(count):
+        left = origin_x + index * pitch
+        right = left + site.getWidth()
+        blocked = any(left < high and right > low for low, high in strips)
+        if not blocked and start is None:
+            start = index
+        if blocked and start is not None:
+            spans.append((start, index))
+            start = None
+    if start is not None:
+        spans.append((start, count))
+    name = row.getName()
+    orient = row.getOrient()
+    direction = row.getDirection()
+    odb.dbRow_destroy(row)
+    cut_rows += 1
+    for part, (first, end) in enumerate(spans):
+        odb.dbRow_create(block, f"{name}_{part}", site, origin_x + first * pitch, origin_y,
+                         orient, direction, end - first, pitch)
+print(f"macros: {cut_rows} rows cut under the north strips")
 
 design.writeDb(target_odb)
