@@ -36,7 +36,7 @@ SETTINGS  := flow/settings.tcl flow/common.tcl flow/kit/$(KIT).tcl
 SRAM_VIEW := $(KIT_VIEWS)/$(SRAM).lef $(KIT_VIEWS)/$(SRAM).lib
 SDC_ALL   := $(SDC_FUNC) $(SDC_SHIFT) $(wildcard constraints/*.sdc constraints/kit/*.sdc)
 
-.PHONY: all synth floorplan place trial-route image cts route finish signoff views ci ci-flow checks port-record clean FORCE
+.PHONY: all synth floorplan place trial-route image cts route eco finish signoff views ci ci-flow checks port-record clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -161,7 +161,9 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts
 
 cts: $(BUILD)/4_cts.odb
 
-$(STAMPS)/route: FORCE $(BUILD)/4_cts.odb $(SETTINGS) $(SDC_ALL) flow/route.tcl
+ROUTE_SETTINGS := $(SETTINGS) flow/route_settings.tcl
+
+$(STAMPS)/route: FORCE $(BUILD)/4_cts.odb $(ROUTE_SETTINGS) $(SDC_ALL) flow/route.tcl
 	$(stamp)
 
 $(BUILD)/5_route.odb: $(STAMPS)/route
@@ -169,7 +171,16 @@ $(BUILD)/5_route.odb: $(STAMPS)/route
 
 route: $(BUILD)/5_route.odb
 
-$(STAMPS)/finish: FORCE $(BUILD)/5_route.odb $(SETTINGS) $(SDC_ALL) flow/finish.tcl
+# One scripted ECO round on the routed database for the last violations
+$(STAMPS)/eco: FORCE $(BUILD)/5_route.odb $(ROUTE_SETTINGS) $(SDC_ALL) flow/eco.tcl
+	$(stamp)
+
+$(BUILD)/5_eco.odb: $(STAMPS)/eco
+	$(OPENROAD) flow/eco.tcl > $(LOGS)/5_eco.log
+
+eco: $(BUILD)/5_eco.odb
+
+$(STAMPS)/finish: FORCE $(BUILD)/5_eco.odb $(ROUTE_SETTINGS) $(SDC_ALL) flow/finish.tcl flow/stream.py
 	$(stamp)
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.gds &: $(STAMPS)/finish

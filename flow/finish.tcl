@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/common.tcl
+source flow/route_settings.tcl
 
 set finish_step $::env(FINISH_STEP)
 set ::clock_tree_built 1
@@ -12,7 +13,7 @@ set ::clock_tree_built 1
 # ============================================================================
 
 if {$finish_step eq "final"} {
-    load_stage $build_dir/5_route.odb
+    load_stage $build_dir/5_eco.odb
 
     filler_placement $fill_cells
     global_connect
@@ -44,13 +45,12 @@ if {$finish_step eq "final"} {
 # corners loaded the fast view takes the slow clock-to-output.
 set corner      $::env(VIEW_CORNER)
 set view_dir    $build_dir/views
-set rc_rules($report_corner) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-set rc_rules(fast)           $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 file mkdir $view_dir
 
 set timing_corners [list $corner]
 load_stage $build_dir/6_final.odb
 set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
 
 extract_parasitics -ext_model_file $rc_rules($corner)
 write_spef $view_dir/${design_top}_$corner.spef

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/common.tcl
+source flow/route_settings.tcl
 
 set ::clock_tree_built 1
 load_stage $build_dir/4_cts.odb
@@ -21,19 +22,25 @@ set_global_routing_random -seed $random_seed
 
 set_placement_padding -masters $tie_high_cell -left $tie_padding -right $tie_padding
 
-global_route \
+set congestion_options {}
+if {$route_allow_congestion} {
+    set congestion_options -allow_congestion
+}
+global_route {*}$congestion_options \
     -guide_file               $build_dir/5_route.guide \
     -congestion_iterations    $route_iterations \
     -congestion_report_file   $report_dir/5_route_congestion.rpt
 
 # Repairs on routed estimates are legalized and rerouted incrementally.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin \
-    -repair_tns $place_repair_tns -max_passes $place_repair_passes
-repair_timing -hold  -hold_margin  $hold_margin
-detailed_placement
-global_route -end_incremental
+if {$route_repair} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin \
+        -repair_tns $place_repair_tns -max_passes $place_repair_passes
+    repair_timing -hold  -hold_margin  $hold_margin
+    detailed_placement
+    global_route -end_incremental
+}
 
 # The SRAM pins carry antenna area only in the run-time LEF, so nets that
 # end on a macro are repaired from that view.
@@ -55,7 +62,7 @@ detailed_route \
     -bottom_routing_layer  $signal_layer_min \
     -top_routing_layer     $signal_layer_max \
     -or_seed               $random_seed \
-    -droute_end_iter       64 \
+    -droute_end_iter       $droute_iterations \
     -verbose               1
 
 check_antennas -report_file $report_dir/5_route_antenna.rpt

@@ -5,6 +5,10 @@
 include = "signoff/tce.limits.toml"
 design  = "design.json"
 
+# About 130,000 placed cells on a 4.7 mm2 die: every tool gets four times
+# its usual time.
+patience = 4
+
 [files]
 synth = "build/tce/1_synth.v"
 odb   = "build/tce/6_final.odb"

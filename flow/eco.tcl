@@ -1,0 +1,143 @@
+# ----------------------------------------------------------------------------
+# eco.tcl  Timing ECO on the routed database of tce
+# ----------------------------------------------------------------------------
+
+# One round: parasitics extracted from the routed wires at each corner,
+# setup repair at the slow corner and hold repair at the fast one, the new
+# and resized cells legalized, and only the nets whose pins changed or
+# moved routed again.
+
+source flow/common.tcl
+source flow/route_settings.tcl
+
+set ::clock_tree_built 1
+load_stage $build_dir/5_route.odb
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal $signal_layer_min-$signal_layer_max \
+                   -clock  $clock_layer_min-$clock_layer_max
+foreach layer [array names route_adjustment] {
+    set_global_routing_layer_adjustment $layer $route_adjustment($layer)
+}
+
+# ============================================================================
+# Parasitics of the routed wires
+# ============================================================================
+
+# The extractor keeps one set of parasitics, so each corner is extracted
+# with its own rules, written, and read back under its corner.
+define_process_corner -ext_model_index 0 X
+foreach corner $timing_corners {
+    extract_parasitics -ext_model_file $rc_rules($corner)
+    write_spef $report_dir/5_eco_$corner.spef
+}
+foreach corner $timing_corners {
+    read_spef -corner $corner $report_dir/5_eco_$corner.spef
+}
+report_stage 5_eco_before
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# Cells that exist now are locked through legalization, so only the new
+# and resized ones move.
+set block [ord::get_db_block]
+set old_cells {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend old_cells $inst
+    }
+}
+set old_pins {}
+foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set old_pins [$net getName] [lsort $pins]
+}
+set old_masters {}
+foreach inst $old_cells {
+    dict set old_masters [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+
+repair_timing -setup -setup_margin $setup_margin \
+    -repair_tns $eco_repair_tns -max_passes $eco_repair_passes
+repair_timing -hold -hold_margin $hold_margin -max_passes $eco_repair_passes
+
+foreach inst $old_cells {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+set_placement_padding -masters $tie_high_cell -left $tie_padding -right $tie_padding
+detailed_placement
+foreach inst $old_cells {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+
+# A net whose pins changed, or that reaches a resized cell, loses its wires
+# and is routed again.
+set touched 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set pins {}
+    set resized 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+        set name [$inst getName]
+        if {![dict exists $old_masters $name]
+                || [dict get $old_masters $name] ne [[$inst getMaster] getName]} {
+            set resized 1
+        }
+    }
+    set name [$net getName]
+    if {$resized || ![dict exists $old_pins $name] || [dict get $old_pins $name] ne [lsort $pins]} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr touched
+    }
+}
+puts "eco: $touched nets to route again"
+
+global_route -end_incremental
+global_connect
+
+# A round that changed nothing keeps the routed wires as they are.
+if {$touched > 0} {
+    detailed_route \
+        -output_drc            $report_dir/5_eco_drc.rpt \
+        -bottom_routing_layer  $signal_layer_min \
+        -top_routing_layer     $signal_layer_max \
+        -or_seed               $random_seed \
+        -droute_end_iter       $droute_iterations \
+        -verbose               1
+}
+
+check_antennas -report_file $report_dir/5_eco_antenna.rpt
+
+# ============================================================================
+# Figures after the round
+# ============================================================================
+
+foreach corner $timing_corners {
+    extract_parasitics -ext_model_file $rc_rules($corner)
+    write_spef $report_dir/5_eco_after_$corner.spef
+}
+foreach corner $timing_corners {
+    read_spef -corner $corner $report_dir/5_eco_after_$corner.spef
+}
+report_stage 5_eco
+
+write_stage $build_dir/5_eco.odb

@@ -1,0 +1,33 @@
+# ----------------------------------------------------------------------------
+# route_settings.tcl  Settings of the routing, ECO and finish stages of tce
+# ----------------------------------------------------------------------------
+
+# Kept apart from settings.tcl, so that a change here reruns only the
+# stages from routing on.
+
+# Global routing goes on to detailed routing with overflow left, and the
+# detailed router stops after a bounded number of iterations, so a dirty
+# design still reaches a GDS whose violations are counted.
+set route_allow_congestion 1
+set droute_iterations      20
+
+# Setup repair on global-route parasitics rebuilds the routes of every
+# move: on 128,000 cells its first pass had not ended after 20 minutes.
+# The repair after the tree and the ECO round on extracted parasitics
+# take its place.
+set route_repair           0
+
+# Antenna repair reruns global routing after each round, and on 128,000
+# cells with 5,600 diodes in the first round each took about ten minutes.
+# Two rounds are kept; what remains is counted by check_antennas and by
+# sign-off.
+set antenna_iterations     2
+
+# The ECO round repairs the worst fifth of the violating endpoints in at
+# most six passes.
+set eco_repair_tns         20
+set eco_repair_passes      6
+
+# Extraction rules by corner
+set rc_rules(slow) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set rc_rules(fast) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
