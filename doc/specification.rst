@@ -404,17 +404,22 @@ pixels at offsets up to 7, which the IHP store's 8-pixel words cannot
 give in one read, and seven lanes leave a rate margin of 1% against the
 tap. The first synthesis at eight lanes counted far more cells than the
 plan's estimate of 38,000, so the planned size is corrected to the
-counted figure below (run record rtl-timing and the port record). The
-design is neither padded nor cut to reach a size.
+counted figure below, taken from the netlists of the frozen RTL (section
+11 and the port record). The design is neither padded nor cut to reach a
+size.
 
 =======================================  ===========  ============
 Figure                                   sky130hd     ihp-sg13g2
 =======================================  ===========  ============
-logic cells at synthesis                 90,558       84,144
-flip-flops                               9,391        9,391
+logic cells at synthesis                 91,230       84,875
+flip-flops                               10,315       10,311
 clock gates                              32           32
-standard-cell area at synthesis (um2)    678,368      1,391,247
+standard-cell area at synthesis (um2)    689,929      1,405,142
 =======================================  ===========  ============
+
+The sky130hd store has one rotation-select register per 32-bit word and
+the IHP store one per 64-bit word, which makes the four flip-flops of
+difference.
 
 Most of the area is in the datapath: the compare lanes, the resample
 lanes, the fit sums and the fit solver take about two thirds of the
