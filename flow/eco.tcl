@@ -111,7 +111,10 @@ foreach net [$block getNets] {
 }
 puts "eco: $touched nets to route again"
 
-global_route -end_incremental
+# The channel between the stack macros keeps a little overflow, so the
+# incremental route allows it and stops after five rip-up iterations
+# instead of the default fifty.
+global_route -end_incremental -allow_congestion -congestion_iterations 5
 global_connect
 
 # A round that changed nothing keeps the routed wires as they are.
