@@ -121,8 +121,6 @@ global_connect
 if {$touched > 0} {
     detailed_route \
         -output_drc            $report_dir/5_eco_drc.rpt \
-        -bottom_routing_layer  $signal_layer_min \
-        -top_routing_layer     $signal_layer_max \
         -or_seed               $random_seed \
         -droute_end_iter       $droute_iterations \
         -verbose               1

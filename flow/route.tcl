@@ -44,14 +44,17 @@ if {$route_repair} {
 
 # The SRAM pins carry antenna area only in the run-time LEF, so nets that
 # end on a macro are repaired from that view.
-repair_antennas $antenna_diode_cell \
-    -iterations   $antenna_iterations \
-    -ratio_margin $antenna_margin
+if {$antenna_iterations > 0} {
+    repair_antennas $antenna_diode_cell \
+        -iterations   $antenna_iterations \
+        -ratio_margin $antenna_margin
+}
 check_placement -verbose
 global_connect
 
 estimate_parasitics -global_routing
 report_stage 5_1_global_route
+write_stage $build_dir/5_1_global.odb
 
 # ============================================================================
 # Detailed route
@@ -59,8 +62,6 @@ report_stage 5_1_global_route
 
 detailed_route \
     -output_drc            $report_dir/5_route_drc.rpt \
-    -bottom_routing_layer  $signal_layer_min \
-    -top_routing_layer     $signal_layer_max \
     -or_seed               $random_seed \
     -droute_end_iter       $droute_iterations \
     -verbose               1

@@ -17,11 +17,11 @@ set droute_iterations      20
 # take its place.
 set route_repair           0
 
-# Antenna repair reruns global routing after each round, and on 128,000
-# cells with 5,600 diodes in the first round each took about ten minutes.
-# Two rounds are kept; what remains is counted by check_antennas and by
-# sign-off.
-set antenna_iterations     2
+# Antenna repair reruns global routing after each round. On 128,000
+# cells the first round inserted 5,243 diodes, and the reroute after it
+# had not ended after 50 minutes, so the flow does no antenna repair for
+# now (0 rounds). check_antennas and sign-off count what is left.
+set antenna_iterations     0
 
 # The ECO round repairs the worst fifth of the violating endpoints in at
 # most six passes.
