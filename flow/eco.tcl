@@ -40,8 +40,8 @@ report_stage 5_eco_before
 # Repair
 # ============================================================================
 
-# Cells that exist now are locked through legalization, so only the new
-# and resized ones move.
+# Cells that exist now and keep their size are locked through
+# legalization, so only the new and resized ones move.
 set block [ord::get_db_block]
 set old_cells {}
 foreach inst [$block getInsts] {
@@ -69,7 +69,9 @@ repair_timing -setup -setup_margin $setup_margin \
 repair_timing -hold -hold_margin $hold_margin -max_passes $eco_repair_passes
 
 foreach inst $old_cells {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED"
+            && [dict get $old_masters $name] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
     }
 }
