@@ -163,11 +163,17 @@ cts: $(BUILD)/4_cts.odb
 
 ROUTE_SETTINGS := $(SETTINGS) flow/route_settings.tcl
 
-$(STAMPS)/route: FORCE $(BUILD)/4_cts.odb $(ROUTE_SETTINGS) $(SDC_ALL) flow/route.tcl
+$(STAMPS)/global-route: FORCE $(BUILD)/4_cts.odb $(ROUTE_SETTINGS) $(SDC_ALL) flow/route.tcl
+	$(stamp)
+
+$(BUILD)/5_1_global.odb: $(STAMPS)/global-route
+	$(OPENROAD) flow/route.tcl > $(LOGS)/5_1_global_route.log
+
+$(STAMPS)/route: FORCE $(BUILD)/5_1_global.odb $(ROUTE_SETTINGS) $(SDC_ALL) flow/detail_route.tcl
 	$(stamp)
 
 $(BUILD)/5_route.odb: $(STAMPS)/route
-	$(OPENROAD) flow/route.tcl > $(LOGS)/5_route.log
+	$(OPENROAD) flow/detail_route.tcl > $(LOGS)/5_2_detail_route.log
 
 route: $(BUILD)/5_route.odb
 

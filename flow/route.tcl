@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# route.tcl  Global and detailed routing of tce
+# route.tcl  Global routing of tce
 # ----------------------------------------------------------------------------
 
 source flow/common.tcl
@@ -55,17 +55,3 @@ global_connect
 estimate_parasitics -global_routing
 report_stage 5_1_global_route
 write_stage $build_dir/5_1_global.odb
-
-# ============================================================================
-# Detailed route
-# ============================================================================
-
-detailed_route \
-    -output_drc            $report_dir/5_route_drc.rpt \
-    -or_seed               $random_seed \
-    -droute_end_iter       $droute_iterations \
-    -verbose               1
-
-check_antennas -report_file $report_dir/5_route_antenna.rpt
-
-write_stage $build_dir/5_route.odb

@@ -7,9 +7,12 @@
 
 # Global routing goes on to detailed routing with overflow left, and the
 # detailed router stops after a bounded number of iterations, so a dirty
-# design still reaches a GDS whose violations are counted.
+# design still reaches a GDS whose violations are counted. On the frozen
+# RTL's placement each of the first iterations took 12 to 15 minutes at
+# eight threads (56,513 violations after the first, 28,600 after the
+# second), so three iterations are run for now.
 set route_allow_congestion 1
-set droute_iterations      20
+set droute_iterations      3
 
 # Setup repair on global-route parasitics rebuilds the routes of every
 # move: on 128,000 cells its first pass had not ended after 20 minutes.
