@@ -62,6 +62,10 @@ foreach inst $old_cells {
     dict set old_masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# The repair itself estimates the changed nets from their placement: the
+# routed database holds no global routes that the resizer can rebuffer
+# along (RSZ-0074 on the first round).
+estimate_parasitics -placement
 global_route -start_incremental
 
 repair_timing -setup -setup_margin $setup_margin \

@@ -278,14 +278,15 @@ for net in block.getNets():
     wire = net.getWire()
     if wire is None or net.getSigType() in ("POWER", "GROUND"):
         continue
-    shapes = odb.dbWireShapeItr()
-    shapes.begin(wire)
-    shape = odb.dbShape()
-    while shapes.next(shape):
-        layer = shape.getTechLayer()
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    opcode = decoder.next()
+    while opcode != odb.dbWireDecoder.END_DECODE:
+        layer = decoder.getLayer()
         if layer is not None and layer.getRoutingLevel() > top_signal:
             bad.add(net.getName())
             break
+        opcode = decoder.next()
 check("wires within layer limits", not bad, " ".join(sorted(bad)[:5]))
 
 # ============================================================================
