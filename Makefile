@@ -177,7 +177,9 @@ $(BUILD)/5_route.odb: $(STAMPS)/route
 
 route: $(BUILD)/5_route.odb
 
-# One scripted ECO round on the routed database for the last violations
+# One scripted ECO round on the routed database for the last violations.
+# It stops in its setup repair (RSZ-0074, run record pnr-freeze), so the
+# finish stage reads the routed database until the round works.
 $(STAMPS)/eco: FORCE $(BUILD)/5_route.odb $(ROUTE_SETTINGS) $(SDC_ALL) flow/eco.tcl
 	$(stamp)
 
@@ -186,7 +188,7 @@ $(BUILD)/5_eco.odb: $(STAMPS)/eco
 
 eco: $(BUILD)/5_eco.odb
 
-$(STAMPS)/finish: FORCE $(BUILD)/5_eco.odb $(ROUTE_SETTINGS) $(SDC_ALL) flow/finish.tcl flow/stream.py
+$(STAMPS)/finish: FORCE $(BUILD)/5_route.odb $(ROUTE_SETTINGS) $(SDC_ALL) flow/finish.tcl flow/stream.py
 	$(stamp)
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.gds &: $(STAMPS)/finish

@@ -45,3 +45,32 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the scan chains are stitched after global placement, and scan_en also drives the clock gates' test enable"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# The write pointer's flops carry the name of the synchronizer input that
+# they drive, and the top bit of the read pointer is one flop for the
+# binary and the Gray count, which synthesis merged.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo.wr_gray", "u_fifo.u_wr_gray_sync.d", "u_fifo.rd_gray", "u_fifo.rd_binary[5]", "u_fifo.pix_up", "u_fifo.core_up", "u_fifo.pix_catch", "u_fifo.core_catch"]
+reason = "Gray pointers, link flags and reset catchers cross through two-flop synchronizers (tce_sync), as the specification's FIFO and link handshake sections give"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fifo.storage"]
+reason = "a FIFO word is read in clk_core only below the synchronized write pointer, so it has been stable for two clk_core cycles"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_pix_n"]
+modes  = ["func"]
+reason = "each raw reset enters only reset synchronizers (tce_reset_sync) and the pulse catchers of the link handshake"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_pix_n"]
+modes  = ["shift"]
+reason = "in test mode the reset synchronizers pass the port straight through, so the tester drives each reset directly; it is held inactive while shifting"
