@@ -43,11 +43,12 @@ does not pass yet is marked open.
      - high
      - 40 um channels at the core edge and between macros, 20 um halos,
        clock pins over channels, root below the centre stack.
-     - floorplan check in CI, passing 25 of 25 on run place-repair.
-       The trial global route of the first placement (run record
-       pnr-first-placement, older netlist) overflowed in 1,069 routing
-       cells of the channels, 14,244 over macros and 4,687 elsewhere,
-       so the finding stays open
+     - floorplan check in CI, passing 25 of 25 on run pnr-freeze. The
+       global route of that run overflowed in 206 routing cells, all in
+       the channel between the two stack macros, against 1,923 in the
+       routing trial (run record pnr-second-pass) and 14,244 over macros
+       in the first placements. The channel's overflow and the detailed
+       route's violations there keep the finding open
    * - DR-4
      - A short core reset clears the read pointer while the pixel side
        writes, so stale entries from the previous lap are read.
@@ -72,8 +73,11 @@ does not pass yet is marked open.
      - Mode ``shift`` leaves ``scan_en`` free, so it times capture as
        well, and the mux's test input comes from the ``clk_core`` tree.
      - the project's scan shift simulation with a capture cycle,
-       passing on the placed database; sign-off slack in mode ``shift``
-       at both corners has not run (open)
+       passing on the routed netlist of run pnr-freeze. The full
+       sign-off run on that layout times mode ``shift`` and finds hold
+       misses of -5.958 ns (slow), -3.381 ns (typical) and -2.241 ns
+       (fast) from ``u_fifo.core_up`` into its synchronizer, since the
+       flow repairs hold in mode ``func`` alone (open)
    * - DR-7
      - After a reset the gain is 0, so every bright pixel is flagged. A
        cell before any template fits random SRAM data.
@@ -145,9 +149,12 @@ with its outcome.
      - The half-cycle SRAM read signs off on 0.58 ns while the read
        registers at the crossbars put long wires in that half cycle.
      - medium
-     - Still open: read registers beside each macro's ``dout1`` edge
-       and a bound from the slower view are planned for the layout.
-     - flow run (open)
+     - Still open: the read registers stand at the crossbars, and the
+       word rotation now sits in front of them (run record pnr-freeze).
+     - run pnr-freeze: +2.361 ns after the tree at the slow corner, of
+       which 1.72 ns of wire buffers lie between the macro edge and the
+       register and 0.60 ns is the rotation; the slower view is not
+       bounded (open)
    * - DR-14
      - After a phase reset, the previous cell's last eight errors still
        move the new cell's phase.

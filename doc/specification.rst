@@ -433,23 +433,29 @@ cells. The FIFO holds 2,336 storage flops and the output buffer 2,176.
 
 Utilization is the standard-cell area, taps included and fill and decap
 excluded, over the placement area, which is the core less each macro
-with its 20 um halo. It is 46%, and the outline is derived from the
-synthesized netlist as shown below (run record place-repair). The
-outline is fixed from the placed design at RTL freeze.
+with its 20 um halo. The target is 46%. The outline is derived from the
+synthesized netlist of the frozen RTL as shown below, and from RTL
+freeze on it is held by the flow settings ``core_width_fixed`` and
+``core_height_fixed`` (section 11).
 
-==========================  ===================  =======================================
-Quantity                    Value                Derivation
-==========================  ===================  =======================================
-cells, flops as scan flops  741,698 um2          synthesized netlist and Liberty
-with repair allowance       852,953 um2          15%, measured after electrical repair
-placement area              1,925,400 um2        852,953 / (0.46 - 0.017 for taps)
-macros with 20 um halos     2,640,993 um2        8 x 723.1 x 456.54 um
-core area                   4,566,393 um2        placement area plus macros and halos
-core                        2,707.10 x 1,691.84  aspect 1.6, long edge south
-die                         2,727.34 x 1,713.60  core plus the margin for pins and rings
-==========================  ===================  =======================================
+==========================  ======================  =======================================
+Quantity                    Value                   Derivation
+==========================  ======================  =======================================
+cells, flops as scan flops  754,491 um2             synthesized netlist and Liberty
+with repair allowance       867,665 um2             15%, measured after electrical repair
+placement area              1,958,611 um2           867,665 / (0.46 - 0.017 for taps)
+macros with 20 um halos     2,640,993 um2           8 x 723.1 x 456.54 um
+core area                   4,599,604 um2           placement area plus macros and halos
+core height                 1,697.28 um             sqrt(area / 1.6) = 1,695.51, up to 624 rows
+core width                  2,715.84 um             1.6 x height, up to 5,904 sites of 0.46 um
+die                         2,736.08 x 1,719.04 um  core plus 10.12 um (x) and 10.88 um (y)
+die area                    4,703,431 um2           aspect 1.59, long edge south
+==========================  ======================  =======================================
 
-The placed design of that run measures 45.5%.
+The placed design of the frozen RTL (run record pnr-freeze) measures
+45.5%: 894,766 um2 of cells and taps over 1,968,548 um2. Rounding the
+core up to whole rows and sites gives 0.4 points of that shortfall.
+After the clock tree and its repair the same measure reads 47.7%.
 
 10.2 Macros and Channels
 ------------------------
@@ -474,6 +480,20 @@ the two channels beside the centre stack, so that no clock starts above
 a macro. Signals use met1 to met4. The grid has met1 rails, met4 straps
 over the logic and met5 straps at 54.4 um over the whole block, joined
 to each macro's met4 ring and fed at both ends of every met5 strap on
-the west and east edges. The macro clock pins are on the register
-tree, and the scan clock mux takes its test input from the ``clk_core``
-tree.
+the west and east edges. The scan clock mux takes its test input from
+the ``clk_core`` tree. The tree builder gives the macro clock pins a
+branch of their own, which it balances to the register tree with delay
+buffers (run record pnr-freeze); hanging them on the register tree is
+open. The strips between the top macros and the north core edge hold
+no rows, so the nets between the two gaps beside the stack keep the
+strip above it for routing.
+
+11 RTL Freeze
+=============
+
+The RTL is frozen at commit c5cacde, whose crossbar position registers
+were the last RTL change. From that commit on, an RTL change needs a
+reason from a report, a review finding or a failing test, named in its
+commit. The outline of section 10.1 was derived from the netlist of
+that commit and measured on its placed database (run record
+pnr-freeze).

@@ -100,3 +100,47 @@ says otherwise. A dash means that the stage did not produce the figure.
      - --
      - 882,439
      - place-repair.rst (section 4)
+   * - pnr-second-pass
+     - ed793d0 (placement), 5cb6240 (later stages)
+     - clock trees; global route; stopped in antenna repair
+     - -1.772 (tree)
+     - -50.9 (tree)
+     - +5.023 (tree)
+     - not run
+     - 1,923 cells over the stack (global route)
+     - --
+     - 924,995
+     - pnr-second-pass.rst
+   * - pnr-freeze (placement)
+     - c5cacde (RTL), 0a422b2 (flow)
+     - detailed placement, placer not timing-driven
+     - -0.944
+     - -16.1
+     - +5.341
+     - --
+     - --
+     - --
+     - 894,766
+     - pnr-freeze.rst
+   * - pnr-freeze (tree)
+     - c5cacde (RTL), 0a422b2 (flow)
+     - clock trees and repair
+     - -0.309
+     - -2.5
+     - +5.086
+     - --
+     - --
+     - --
+     - 938,354
+     - pnr-freeze.rst
+   * - pnr-freeze (global route)
+     - c5cacde (RTL), d7cbab8 (flow)
+     - global route, estimated parasitics
+     - -2.654
+     - -102.3
+     - +4.953
+     - --
+     - 206 cells (214 tracks), stack channel
+     - --
+     - 938,354
+     - pnr-freeze.rst

@@ -55,8 +55,14 @@ reason = "the scan chains are stitched after global placement, and scan_en also 
 # binary and the Gray count, which synthesis merged.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_fifo.wr_gray", "u_fifo.u_wr_gray_sync.d", "u_fifo.rd_gray", "u_fifo.rd_binary[5]", "u_fifo.pix_up", "u_fifo.core_up", "u_fifo.pix_catch", "u_fifo.core_catch"]
-reason = "Gray pointers, link flags and reset catchers cross through two-flop synchronizers (tce_sync), as the specification's FIFO and link handshake sections give"
+from   = ["u_fifo.u_wr_gray_sync.d", "u_fifo.rd_gray", "u_fifo.rd_binary[5]", "u_fifo.pix_up", "u_fifo.core_up"]
+reason = "Gray pointers and link flags cross through two-flop synchronizers (tce_sync), as the specification's FIFO and link handshake sections give"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_fifo.storage"]
+to     = ["scan_out[6]", "scan_out[7]"]
+reason = "the two pixel-domain scan chains end on FIFO storage flops; their scan outputs are read by the tester in mode shift only"
 
 [[crossing]]
 scheme = "qualified"
@@ -64,10 +70,17 @@ from   = ["u_fifo.storage"]
 reason = "a FIFO word is read in clk_core only below the synchronized write pointer, so it has been stable for two clk_core cycles"
 
 [[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_pix_n"]
+to     = ["u_fifo.core_catch", "u_fifo.pix_catch"]
+modes  = ["func"]
+reason = "pulse catchers of the link handshake: either raw reset sets both catchers at once, each catcher is cleared only after its own two-flop synchronizer has reported it, and the bench runs reset_pix and reset_core cover short pulses"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_pix_n"]
 modes  = ["func"]
-reason = "each raw reset enters only reset synchronizers (tce_reset_sync) and the pulse catchers of the link handshake"
+reason = "each raw reset enters only reset synchronizers (tce_reset_sync) apart from the pulse catchers"
 
 [[crossing]]
 scheme = "other"
