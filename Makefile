@@ -4,6 +4,8 @@
 
 KIT       ?= sky130hd
 THREADS   ?= 4
+# Detailed routing runs alone on the machine, with its own thread count
+DROUTE_THREADS ?= 14
 SEED      ?= 42
 PLACE_TIMING_DRIVEN ?= 0
 
@@ -153,11 +155,15 @@ ci:
 # Clock tree, routing and finish
 # ============================================================================
 
-$(STAMPS)/cts: FORCE $(BUILD)/3_place.odb $(SETTINGS) $(SDC_ALL) flow/cts.tcl
+$(STAMPS)/cts: FORCE $(BUILD)/3_place.odb $(SETTINGS) $(SDC_ALL) flow/cts.tcl flow/cts_shift.tcl
 	$(stamp)
 
+# The trees and the repair in mode func, then the hold repair in mode
+# shift; the database of the stage is the second one's, timed in func.
 $(BUILD)/4_cts.odb: $(STAMPS)/cts
-	$(OPENROAD) flow/cts.tcl > $(LOGS)/4_cts.log
+	$(OPENROAD) flow/cts.tcl > $(LOGS)/4_1_cts.log
+	SDC_FILE=$(SDC_SHIFT) $(OPENROAD) flow/cts_shift.tcl > $(LOGS)/4_2_shift.log
+	cp $(BUILD)/4_2_shift.odb $@
 
 cts: $(BUILD)/4_cts.odb
 
@@ -169,11 +175,19 @@ $(STAMPS)/global-route: FORCE $(BUILD)/4_cts.odb $(ROUTE_SETTINGS) $(SDC_ALL) fl
 $(BUILD)/5_1_global.odb: $(STAMPS)/global-route
 	$(OPENROAD) flow/route.tcl > $(LOGS)/5_1_global_route.log
 
-$(STAMPS)/route: FORCE $(BUILD)/5_1_global.odb $(ROUTE_SETTINGS) $(SDC_ALL) flow/detail_route.tcl
+# The detailed router's thread count is an input of its stage.
+$(STAMPS)/droute-threads: FORCE
+	@mkdir -p $(@D)
+	@echo "detailed-route threads $(DROUTE_THREADS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/route: FORCE $(BUILD)/5_1_global.odb $(ROUTE_SETTINGS) $(SDC_ALL) flow/detail_route.tcl \
+        $(STAMPS)/droute-threads
 	$(stamp)
 
 $(BUILD)/5_route.odb: $(STAMPS)/route
-	$(OPENROAD) flow/detail_route.tcl > $(LOGS)/5_2_detail_route.log
+	THREADS=$(DROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(DROUTE_THREADS) \
+	    flow/detail_route.tcl > $(LOGS)/5_2_detail_route.log
 
 route: $(BUILD)/5_route.odb
 

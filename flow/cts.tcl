@@ -45,6 +45,6 @@ check_placement -verbose
 
 global_connect
 estimate_parasitics -placement
-report_clock_skew > $report_dir/4_cts.skew.rpt
-report_stage 4_cts
-write_stage $build_dir/4_cts.odb
+report_clock_skew > $report_dir/4_1_cts.skew.rpt
+report_stage 4_1_cts
+write_stage $build_dir/4_1_cts.odb

@@ -62,13 +62,17 @@ foreach inst $old_cells {
     dict set old_masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# The repair itself estimates the changed nets from their placement: the
-# routed database holds no global routes that the resizer can rebuffer
-# along (RSZ-0074 on the first round).
-estimate_parasitics -placement
+# The routed database holds no global routes that the resizer can
+# rebuffer along: with buffering allowed the setup repair stopped with
+# RSZ-0074 on the first two rounds (run record pnr-freeze), whether the
+# changed nets were estimated from global routes or from placement. The
+# setup repair therefore sizes and swaps cells on the extracted
+# parasitics and inserts no buffers; the hold repair inserts its delay
+# cells at the load pins.
 global_route -start_incremental
 
 repair_timing -setup -setup_margin $setup_margin \
+    -skip_buffering -skip_gate_cloning \
     -repair_tns $eco_repair_tns -max_passes $eco_repair_passes
 repair_timing -hold -hold_margin $hold_margin -max_passes $eco_repair_passes
 

@@ -48,7 +48,7 @@ if {$place_step eq "detail"} {
     # the repair. It is released for the electrical repair alone.
     estimate_parasitics -placement
     unset_case_analysis [get_ports test_mode]
-    repair_design
+    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
     set_case_analysis 0 [get_ports test_mode]
 
     repair_timing -setup -skip_last_gasp -repair_tns $place_repair_tns -max_passes $place_repair_passes
@@ -56,6 +56,14 @@ if {$place_step eq "detail"} {
     # conb_1 beside o21ai_0 or and3_1 breaks npc.2, so it keeps one site
     # free on each side through every legalization.
     set_placement_padding -masters $tie_high_cell -left $tie_padding -right $tie_padding
+    detailed_placement
+
+    # Legalizing after the repair moved cells by up to 440 um and took the
+    # worst slack from -0.863 to -0.944 ns (run record pnr-freeze), so a
+    # second, shorter repair works on the legalized positions and only
+    # its own changes are legalized again.
+    estimate_parasitics -placement
+    repair_timing -setup -repair_tns $place_repair_tns -max_passes $place_second_passes
     detailed_placement
     optimize_mirroring
     check_placement -verbose

@@ -10,9 +10,11 @@
 # design still reaches a GDS whose violations are counted. On the frozen
 # RTL's placement each of the first iterations took 12 to 15 minutes at
 # eight threads (56,513 violations after the first, 28,600 after the
-# second), so three iterations are run for now.
+# second). The fourth iteration (end iteration 3) took them from 26,525
+# to 5,115 (run record pnr-freeze), and the later ones work on far fewer
+# violations, so the router now ends after its ninth (end iteration 8).
 set route_allow_congestion 1
-set droute_iterations      3
+set droute_iterations      8
 
 # Setup repair on global-route parasitics rebuilds the routes of every
 # move: on 128,000 cells its first pass had not ended after 20 minutes.

@@ -168,6 +168,12 @@ set tie_padding           1
 # stage for hours.
 set place_repair_tns      20
 set place_repair_passes   6
+set place_second_passes   4
+# Margins below the electrical limits for the routed wires. Margins of
+# 20% took the placed design to 49.6% utilization and clk_core to
+# -2.084 ns (run record pnr-closure), so the repair works to the limits.
+set repair_slew_margin    0
+set repair_cap_margin     0
 
 set signal_layer_min      met1
 set signal_layer_max      met4
