@@ -71,6 +71,11 @@ foreach inst $old_cells {
 # cells at the load pins.
 global_route -start_incremental
 
+# The electrical repair on the extracted wires: the full sign-off run of
+# run pnr-freeze found 39,539 pins over the 0.5 ns transition limit at
+# the slow corner, where placement estimates had none.
+repair_design
+
 repair_timing -setup -setup_margin $setup_margin \
     -skip_buffering -skip_gate_cloning \
     -repair_tns $eco_repair_tns -max_passes $eco_repair_passes
