@@ -8,6 +8,7 @@ source flow/common.tcl
 set scan_clock_mux          u_pixel_clock_mux.u_mux
 set scan_clock_mux_test_pin A1
 set scan_clock_port         clk_core
+set scan_clock_repeat       600
 
 load_stage $build_dir/3_place.odb
 
@@ -55,7 +56,31 @@ while {$net ne "NULL" && [llength [$net getBTerms]] == 0
     set net $input_net
 }
 puts "scan clock mux: test input on the $scan_clock_port port net, $removed buffers removed"
-repair_clock_nets
+
+# The mux stands far from the clock port: left unbuffered, the branch
+# loaded the port with 0.587 pF, a 4.4 ns transition at the slow corner
+# (run record pnr-closure). A chain of clock buffers, one at the port
+# and one about every $scan_clock_repeat um toward the mux, drives it;
+# the rest of the trees is left as built.
+set dbu [$block getDbUnitsPerMicron]
+set port_box [[lindex [[$block findBTerm $scan_clock_port] getBPins] 0] getBBox]
+set mux_box [[$block findInst $scan_clock_mux] getBBox]
+set x0 [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set y0 [expr {[$port_box yMin] / double($dbu) - 10.0}]
+set x1 [expr {[$mux_box xMin] / double($dbu)}]
+set y1 [expr {[$mux_box yMin] / double($dbu)}]
+set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+set repeaters [expr {int(ceil($span / $scan_clock_repeat))}]
+set test_load [get_pins $scan_clock_mux/$scan_clock_mux_test_pin]
+for {set i 0} {$i < $repeaters} {incr i} {
+    set f [expr {double($i) / $repeaters}]
+    insert_buffer -buffer_cell $cts_root_buffer \
+        -load_pins   $test_load \
+        -location    [list [expr {$x0 + $f * ($x1 - $x0)}] [expr {$y0 + $f * ($y1 - $y0)}]] \
+        -buffer_name scan_clock_buffer_$i \
+        -net_name    scan_clock_branch_$i
+}
+puts "scan clock mux: $repeaters buffers over [format %.0f $span] um from the port"
 
 set_placement_padding -masters $tie_high_cell -left $tie_padding -right $tie_padding
 detailed_placement
