@@ -43,12 +43,15 @@ does not pass yet is marked open.
      - high
      - 40 um channels at the core edge and between macros, 20 um halos,
        clock pins over channels, root below the centre stack.
-     - floorplan check in CI, passing 25 of 25 on run pnr-freeze. The
-       global route of that run overflowed in 206 routing cells, all in
-       the channel between the two stack macros, against 1,923 in the
-       routing trial (run record pnr-second-pass) and 14,244 over macros
-       in the first placements. The channel's overflow and the detailed
-       route's violations there keep the finding open
+     - floorplan check in CI, passing 25 of 25 on runs pnr-freeze and
+       pnr-closure. The global route of run pnr-closure overflowed in
+       265 routing cells, all in the channel between the two stack
+       macros (206 in run pnr-freeze, 1,923 in the routing trial of run
+       pnr-second-pass, 14,244 over macros in the first placements).
+       The nets pushed out of that channel detour around the stack,
+       which the sign-off timing on the extracted wires shows, and the
+       full sign-off run finds 195 LVS faults where wires touch the
+       stack macros' inner met1 at their edges. The finding stays open
    * - DR-4
      - A short core reset clears the read pointer while the pixel side
        writes, so stale entries from the previous lap are read.
@@ -74,10 +77,17 @@ does not pass yet is marked open.
        well, and the mux's test input comes from the ``clk_core`` tree.
      - the project's scan shift simulation with a capture cycle,
        passing on the routed netlist of run pnr-freeze. The full
-       sign-off run on that layout times mode ``shift`` and finds hold
-       misses of -5.958 ns (slow), -3.381 ns (typical) and -2.241 ns
-       (fast) from ``u_fifo.core_up`` into its synchronizer, since the
-       flow repairs hold in mode ``func`` alone (open)
+       sign-off run on that layout timed mode ``shift`` and found hold
+       misses of -5.958 ns (slow) from ``u_fifo.core_up`` into its
+       synchronizer, since the flow repaired hold in mode ``func``
+       alone and the mux's test input hung behind 23 buffers of the
+       macro branch. Run pnr-closure joins the test input to the clock
+       port's net and repairs hold in mode ``shift`` after the tree;
+       in its full sign-off run no path into or out of the pixel
+       domain misses hold in mode ``shift``; the worst shift hold miss,
+       -0.814 ns at the slow corner, is a scan-in pin (SCD) of a lane
+       register, the same path that misses in mode ``func``, since no
+       hold repair has run on the routed wires (open)
    * - DR-7
      - After a reset the gain is 0, so every bright pixel is flagged. A
        cell before any template fits random SRAM data.
@@ -118,7 +128,8 @@ does not pass yet is marked open.
        5 mW counts each macro twice.
      - low
      - The limits add 0.9 mW to each macro.
-     - sign-off power check, about 40 mW for the eight macros (open)
+     - sign-off power check, passing in the full sign-off run of run
+       pnr-closure (POWER_FIGURE)
 
 2 Second Review
 ===============
@@ -144,17 +155,20 @@ with its outcome.
        learns of the other's reset through a pulse catcher and a
        synchronizer, stops, and drains (Specification 8.3).
      - bench ``test=reset_pix`` and ``test=reset_core``, passing;
-       the crossing check has not run yet
+       sign-off crossing check, passing in the full sign-off run of run
+       pnr-closure, where the resets into the pulse catchers are
+       listed with their reason
    * - DR-13
      - The half-cycle SRAM read signs off on 0.58 ns while the read
        registers at the crossbars put long wires in that half cycle.
      - medium
      - Still open: the read registers stand at the crossbars, and the
        word rotation now sits in front of them (run record pnr-freeze).
-     - run pnr-freeze: +2.361 ns after the tree at the slow corner, of
-       which 1.72 ns of wire buffers lie between the macro edge and the
-       register and 0.60 ns is the rotation; the slower view is not
-       bounded (open)
+     - run pnr-closure: +2.593 ns after the tree at the slow corner on
+       placement parasitics (+2.361 ns in run pnr-freeze), of which
+       1.72 ns lie in six wire buffers between the macro edge and the
+       register and 0.60 ns in the rotation; the figure rests on the
+       typical-only view and is an estimate (open)
    * - DR-14
      - After a phase reset, the previous cell's last eight errors still
        move the new cell's phase.

@@ -483,8 +483,8 @@ to each macro's met4 ring and fed at both ends of every met5 strap on
 the west and east edges. The scan clock mux takes its test input from
 the root of the ``clk_core`` tree, the clock port's own net, so that in
 test mode the pixel tree behind the mux ends about when the core tree
-does; hung behind the delay buffers of the macro branch, it put the
-pixel registers about 6 ns after the core registers (run record
+does; hung behind 23 buffers of the macro branch, it put the pixel
+registers several nanoseconds after the core registers (run record
 pnr-closure). The tree builder gives the macro clock pins a
 branch of their own, which it balances to the register tree with delay
 buffers (run record pnr-freeze); hanging them on the register tree is

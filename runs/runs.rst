@@ -144,3 +144,98 @@ says otherwise. A dash means that the stage did not produce the figure.
      - --
      - 938,354
      - pnr-freeze.rst
+   * - pnr-freeze (detailed route)
+     - c5cacde (RTL), df81e0d (flow)
+     - detailed route, four iterations, GDS
+     - -7.775 (sign-off, extracted)
+     - --
+     - --
+     - -0.732 (sign-off, slow)
+     - --
+     - 5,115 detailed-route violations
+     - 938,354
+     - pnr-freeze.rst
+   * - pnr-closure (margins)
+     - c5cacde (RTL), c21451b (flow, margins of 20%)
+     - detailed placement; stopped
+     - -2.084
+     - -50.6
+     - +4.747
+     - --
+     - --
+     - --
+     - 975,459
+     - pnr-closure.rst
+   * - pnr-closure (placement)
+     - c5cacde (RTL), c21451b (flow)
+     - detailed placement, second setup repair
+     - -0.253
+     - -2.5
+     - +5.341
+     - --
+     - --
+     - --
+     - 894,892
+     - pnr-closure.rst
+   * - pnr-closure (tree, first)
+     - c5cacde (RTL), c21451b (flow)
+     - clock trees, shift hold repair; stopped in detailed route
+     - -3.916 (global route)
+     - -589.3 (global route)
+     - -0.440 (global route)
+     - --
+     - 271 routing cells
+     - --
+     - 943,870
+     - pnr-closure.rst
+   * - pnr-closure (tree)
+     - c5cacde (RTL), ade34d8 (flow)
+     - clock trees, mux input at the root, shift hold repair
+     - -0.155
+     - -1.8
+     - +5.086
+     - +0.051 (shift, fast)
+     - --
+     - --
+     - 940,484
+     - pnr-closure.rst
+   * - pnr-closure (global route)
+     - c5cacde (RTL), ade34d8 (flow)
+     - global route, estimated parasitics
+     - -2.735
+     - -109.0
+     - +4.937
+     - --
+     - 265 routing cells
+     - --
+     - 940,484
+     - pnr-closure.rst
+   * - pnr-closure (detailed route, sign-off)
+     - c5cacde (RTL), ade34d8 (flow)
+     - detailed route, nine iterations, GDS, full sign-off run
+     - -8.370 (sign-off, extracted)
+     - -1,161 (sign-off)
+     - +2.741 (sign-off)
+     - -0.814 (sign-off, slow)
+     - 265 routing cells (global route)
+     - 108 detailed-route, 50 DRC
+     - 940,484
+     - pnr-closure.rst
+   * - pnr-closure (tree, buffered mux branch)
+     - c5cacde (RTL), e87f078 (flow)
+     - clock trees and shift hold repair only
+     - -0.097
+     - -0.45
+     - +5.086
+     - --
+     - --
+     - --
+     - 938,660
+     - pnr-closure.rst
+
+2 Sign-off Figures
+==================
+
+``runs/signoff.csv`` is generated: ``signoff run signoff/tce.toml
+--record`` wrote it in the full sign-off run of run pnr-closure, and
+each later full run with ``--record`` writes it again and compares.

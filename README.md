@@ -11,13 +11,14 @@ RTL commit is synthesized for IHP SG13G2 as the reference netlist.
 ![Routed tce block, run pnr-freeze](runs/images/tce_route_small.png)
 
 The block is **not signed off**. The frozen RTL (commit c5cacde) has been
-taken through placement, clock trees and routing to a GDS, and `signoff
-run` has run in full on it (run record pnr-freeze). The routed design is
-dirty: detailed routing stopped after four iterations with 5,115
-violations, no antenna repair ran, the scripted ECO round stops in its
-setup repair, and clk_core misses by 7.8 ns at the slow corner on the
-extracted wires. `signoff/pending` lists every check that fails, with
-its figure.
+taken through placement, clock trees and routing to a GDS with the flow
+of commit ade34d8, and `signoff run` has run in full on it (run record
+pnr-closure). The routed design is dirty: clk_core misses by 8.4 ns at
+the slow corner on the extracted wires, where long detours around the
+stack macros slow the crossbar-to-lane nets, 39,370 pins break the
+transition limit, 108 routing violations and 1,087 antenna nets are
+left, and no repair has run on the routed wires. `signoff/pending`
+lists every check that fails, with its figure.
 
 ## Targets and measured results
 
@@ -27,18 +28,22 @@ uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core after placement | WNS no worse than -0.67 ns (5% of 13.333 ns) | WNS -0.944 ns, TNS -16.1 ns (not met) | runs/pnr-freeze.rst |
-| clk_core after the tree | | WNS -0.309 ns, TNS -2.5 ns | runs/pnr-freeze.rst |
-| clk_core at sign-off | WNS >= 0 in every mode and corner | setup -7.775 ns on the routed wires (739 endpoints), hold -0.732 ns (not met) | full sign-off run, runs/pnr-freeze.rst |
-| clk_pix | 62.5 MHz | WNS +5.341 ns after placement, +5.086 ns after the tree | runs/pnr-freeze.rst |
+| clk_core after placement | WNS no worse than -0.67 ns (5% of 13.333 ns) | WNS -0.253 ns, TNS -2.5 ns (met) | runs/pnr-closure.rst |
+| clk_pix after placement | WNS no worse than -0.80 ns (5% of 16 ns) | WNS +5.341 ns (met) | runs/pnr-closure.rst |
+| clk_core after the tree | | WNS -0.155 ns, TNS -1.8 ns | runs/pnr-closure.rst |
+| clk_core at global route | | WNS -2.735 ns, TNS -109.0 ns | runs/pnr-closure.rst |
+| clk_core at sign-off | WNS >= 0 in every mode and corner | setup -8.370 ns on the extracted wires (772 endpoints), hold -0.814 ns on scan-in pins (not met) | full sign-off run, runs/pnr-closure.rst |
+| clk_pix at sign-off | WNS >= 0 | +2.741 ns in mode func (met) | full sign-off run, runs/pnr-closure.rst |
 | Pixel throughput, tap at 500 Mpx/s | no stall of the tap | 500.000 Mpx/s | bench `test=workload` |
 | Engine capacity | 600 Mpx/s (8 px per clk_core cycle) | 594.9 Mpx/s, with fit waits and configuration packets | bench `test=capacity` |
-| Size | about 38,000 cells (plan) | 91,230 logic cells at synthesis, 126,278 cells placed | runs/pnr-freeze.rst, doc/port_record.rst |
-| Utilization at RTL freeze | 46% | 45.5% placed, 47.7% after the tree | runs/pnr-freeze.rst |
+| Size | about 38,000 cells (plan) | 91,230 logic cells at synthesis, 126,273 cells placed | runs/pnr-closure.rst, doc/port_record.rst |
+| Utilization at RTL freeze | 46% | 45.5% placed | runs/pnr-freeze.rst, runs/pnr-closure.rst |
 | Outline | 1.6:1, long edge south | core 2,715.84 x 1,697.28 um, die 2,736.08 x 1,719.04 um (4,703,431 um2) | runs/pnr-freeze.rst |
-| Scan | 8 chains | 6 core chains of 1,312 flops, 2 pixel chains of 1,221 and 1,222; shift simulation passes on the routed netlist | runs/pnr-freeze.rst |
-| Routing | clean on met1 to met4 | 5,115 detailed-route violations, 1,105 antenna nets | runs/pnr-freeze.rst |
-| Static IR drop | 3% per rail | IR_FIGURE | full sign-off run |
+| Scan | 8 chains | 6 core chains of 1,312 flops, 2 pixel chains of 1,221 and 1,222; shift simulation passes on the routed netlist | runs/pnr-closure.rst, scripts/check_scan.sh |
+| Routing | clean on met1 to met4 | 108 detailed-route violations, 1,087 antenna nets | runs/pnr-closure.rst |
+| Static IR drop | 3% per rail | 0.41% on VDD and on VSS, supplies ideal on the met5 pins | full sign-off run, runs/pnr-closure.rst |
+| Power | | 130.3 mW in the workload (macros 41.1 mW, clock 19.7 mW) | full sign-off run, runs/pnr-closure.rst |
+| DRC and LVS | clean | DRC 50 violations; LVS 195 faults at macro edges, 3 shorts | full sign-off run, runs/pnr-closure.rst |
 | IHP netlist under the testbench | passes | all twelve runs pass on the netlist of the frozen RTL | scripts/check_ihp_netlist.sh |
 
 RTL freeze: the RTL is frozen at commit c5cacde (specification, section
@@ -77,7 +82,7 @@ content of its inputs changes.
 | `make ci` | the test command: sign-off function checks, flow through placement (placer not timing-driven) with the floorplan and flow checks, early sign-off |
 | `make synth` | sky130hd netlist |
 | `make place` | placed and scan-stitched database, with the floorplan and flow checks |
-| `make cts` | clock trees and the repair after them |
+| `make cts` | clock trees and the repair after them in mode `func`, then the hold repair in mode `shift` |
 | `make route` | global route (`5_1_global.odb`), then detailed route (`5_route.odb`) |
 | `make eco` | one scripted ECO round on the routed database (`5_eco.odb`) |
 | `make finish` | fill and the routed GDS |
@@ -85,8 +90,9 @@ content of its inputs changes.
 | `make signoff` | the own scripts and `signoff run` on the final database and GDS |
 | `make port-record` | the IHP netlist and `doc/port_record.rst` |
 
-The runs behind the figures used `THREADS=8` (detailed routing 14) and
-`SEED=42`; results repeat at a fixed thread count.
+The runs behind the figures used `THREADS=8`, `DROUTE_THREADS=14` (the
+detailed router's own count, an input of its stage) and `SEED=42`;
+results repeat at fixed thread counts.
 
 ## Test command
 
@@ -96,16 +102,17 @@ make ci
 
 ## Open items and known weaknesses
 
-- `signoff/pending` lists each check that fails in the full sign-off run of run pnr-freeze, with its figure.
-- Placement misses clk_core by 0.944 ns against the bound of 0.67 ns. The worst paths run from the crossbar position registers through the lane's horizontal blend, whose final adder resolves its carry in a chain of eight cells, and through the tracker's error stage.
-- On the extracted wires clk_core misses by 7.8 ns: the crossbar-to-lane nets took long detours in routing, and no repair has run after routing. 39,539 pins break the slew limit at the slow corner.
-- The scripted ECO round (`make eco`) stops in its setup repair with RSZ-0074, because the routed database holds no global routes to rebuffer along; `make finish` reads the routed database until it works.
-- Detailed routing stops after four iterations (5,115 violations, mostly met1 shorts and spacing spread over the logic), and antenna repair is off, because its first round's reroute had not ended after 50 minutes.
-- The global route still overflows in 206 routing cells of the channel between the two stack macros (DR-3).
-- The SRAM clock pins have a branch of their own, balanced to the register tree with delay buffers, not a place on the register tree; the clock-gate branches leave 2.44 ns of setup skew.
+- `signoff/pending` lists each check that fails in the full sign-off run of run pnr-closure, with its figure: slack, electrical, clocks, routing, antenna, drc and lvs.
+- On the extracted wires clk_core misses by 8.4 ns at the slow corner (it meets at typical and fast). The global route overflows in 265 routing cells of the channel between the two stack macros (DR-3), the nets pushed out of it detour around the stack, and the crossbar-to-lane nets among them carry up to 729 fF. Global routing already reads -2.735 ns. 39,370 pins break the 0.5 ns transition limit at the slow corner.
+- No repair has run on the routed wires. The scripted ECO round (`make eco`) now repairs slew and capacitance, sizes cells for setup without buffering (buffering stopped it with RSZ-0074 in run pnr-freeze) and repairs hold. Its first run on the routed database of run pnr-closure is recorded there; `make finish` still reads the detailed-route database.
+- The flow of commit ade34d8 left the branch from the clk_core port to the scan clock mux unbuffered (587 fF on the port, 3.2 ns of its 7.9 ns clock latency). Commit e87f078 buffers it; that flow has run through the clock-tree stage only.
+- Hold misses by 0.814 ns at the slow corner on scan-in pins of lane registers, in both modes, and recovery by 4.230 ns from rst_core_n into the FIFO's core pulse catcher.
+- Detailed routing leaves 108 violations after nine iterations, and antenna repair is off, because its first round's reroute had not ended after 50 minutes: 1,087 nets break the antenna rule. DRC finds 50 violations and LVS 195 faults where wires touch the stack macros' inner met1 at their top edge, and 3 shorts.
+- The SRAM clock pins have a branch of their own, balanced to the register tree with delay buffers, not a place on the register tree; the clock-gate branches leave 2.45 ns of setup skew.
 - The read registers stand at the crossbars, so 1.72 ns of wire buffers and the word rotation lie in the SRAM's half-cycle read (DR-13).
 - The outline holds 45.5%, not 46%: the derivation rounds the core up to whole rows and sites.
-- Three mutants survive. One inverts bit 3 of a 14-bit partial sum of lane 5's x gradient after the last term that can carry into bit 6, so the rounded gradient never changes (an exhaustive check of the adder chain showed no input that reveals it). One holds the template store's read-pending condition at 1, so a read register also loads in cycles without a read; every beat uses its word in the cycle after its own read, so no output can change and no test can tell, but this rests on reasoning, not on a proof. The third forces a clock gate's test enable; the tool's proof timed out before it could set it aside.
+- Three mutants survive. One inverts bit 3 of a 14-bit partial sum of lane 5's x gradient after the last term that can carry into bit 6, so the rounded gradient never changes (an exhaustive check of the adder chain showed no input that reveals it). One holds the template store's read-pending condition at 1, so a read register also loads in cycles without a read; every beat uses its word in the cycle after its own read, so no output can change and no test can tell, but this rests on reasoning, not on a proof. The third inverts the test enable of the tracker's error clock gate, so that gate passes every clock edge; the tool's proof did not finish within its time, and no bench run has shown a changed output.
 - The scan shift check needs the template store's read-pending flop loaded with 0, because the SRAM outputs are unknown in capture and there is no memory bypass in test mode.
 - The SRAM read path rests on a typical-only view, so its figures are estimates.
-- The wire-layer item of the floorplan check first read routed wires in run pnr-freeze, where it passed; it has not been seen to fail on a bad input.
+- The static IR figure treats the 124 met5 supply pins as ideal sources, as a block fed from the top's straps; the top's own drop comes on top.
+- The placed cell count (126,273) is far above the plan's 38,000; the specification's Size section carries the counted figure. The locked limits give 76,000 cells, which the sign-off size check passes.
