@@ -192,8 +192,10 @@ $(BUILD)/5_route.odb: $(STAMPS)/route
 route: $(BUILD)/5_route.odb
 
 # One scripted ECO round on the routed database for the last violations.
-# It stops in its setup repair (RSZ-0074, run record pnr-freeze), so the
-# finish stage reads the routed database until the round works.
+# It stopped in its setup repair (RSZ-0074, run record pnr-freeze) and,
+# with the repair sizing only, in its detailed route (DRT-1010, run record
+# pnr-closure), so the finish stage reads the routed database until the
+# round works.
 $(STAMPS)/eco: FORCE $(BUILD)/5_route.odb $(ROUTE_SETTINGS) $(SDC_ALL) flow/eco.tcl
 	$(stamp)
 

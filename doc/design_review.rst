@@ -129,7 +129,8 @@ does not pass yet is marked open.
      - low
      - The limits add 0.9 mW to each macro.
      - sign-off power check, passing in the full sign-off run of run
-       pnr-closure (POWER_FIGURE)
+       pnr-closure: 130.3 mW in the workload, of which the eight macros
+       take 41.1 mW
 
 2 Second Review
 ===============

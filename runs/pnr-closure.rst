@@ -183,7 +183,44 @@ met3 and the cells): the eight macros, the logic in the west and east
 gaps and under the stack, and the registers of seven unit groups
 highlighted by ``flow/image.tcl``.
 
-ECO_DETAIL
+5 ECO Round (Failed)
+====================
+
+``make eco`` ran on the detailed-route database of section 4 with the
+round of commit ade34d8: parasitics extracted from the routed wires at
+both corners, then the electrical repair, the setup repair by sizing
+and pin swaps only (buffering had stopped it with RSZ-0074 in run
+pnr-freeze), the hold repair, legalization of the changed cells with
+the rest locked, and an incremental route of the touched nets.
+
+- On the extracted wires ``clk_core`` read -8.338 ns (TNS -1,132 ns)
+  before the round, close to sign-off's -8.370 ns.
+- The electrical repair found 9,755 slew and 154 capacitance
+  violations, resized 8,743 cells and inserted 333 buffers (+1.5%).
+- The setup repair resized 862 cells and swapped pins on 207, and
+  stopped at -3.265 ns (TNS -672 ns) by its own estimate, with the
+  changed nets taken from the wire load model (EST-0027).
+- The hold repair inserted 522 buffers for 1,608 endpoints, the worst
+  at -0.740 ns on a scan-in pin, and reached +0.002 ns.
+- Legalization moved the changed cells by up to 102.2 um, and 25,263
+  nets lost their wires.
+
+The detailed route of those nets then stopped, 17 minutes into its
+first iteration:
+
+::
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2463.07, 1.02)
+       end=(2462.15, 15.13), layer met2 on net m_axis_tdata[107]
+   Error: eco.tcl, 142 DRT-1010
+
+In the detailed-route database the wires of these nets are orthogonal
+(``m_axis_tdata[107]`` runs from (2462.15, 1.02) to (2463.07, 1.02) and
+from (2462.15, 1.02) to (2462.15, 15.13)), so the round itself changed
+wires that it kept; which step does so is not yet found. The round had
+taken 59 minutes up to that point, 42 of them before the detailed
+route. No ECO database exists, and ``make finish`` still reads the
+detailed-route database.
 
 6 Sign-off
 ==========

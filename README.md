@@ -104,7 +104,7 @@ make ci
 
 - `signoff/pending` lists each check that fails in the full sign-off run of run pnr-closure, with its figure: slack, electrical, clocks, routing, antenna, drc and lvs.
 - On the extracted wires clk_core misses by 8.4 ns at the slow corner (it meets at typical and fast). The global route overflows in 265 routing cells of the channel between the two stack macros (DR-3), the nets pushed out of it detour around the stack, and the crossbar-to-lane nets among them carry up to 729 fF. Global routing already reads -2.735 ns. 39,370 pins break the 0.5 ns transition limit at the slow corner.
-- No repair has run on the routed wires. The scripted ECO round (`make eco`) now repairs slew and capacitance, sizes cells for setup without buffering (buffering stopped it with RSZ-0074 in run pnr-freeze) and repairs hold. Its first run on the routed database of run pnr-closure is recorded there; `make finish` still reads the detailed-route database.
+- No repair has landed on the routed wires. The scripted ECO round (`make eco`) now repairs slew and capacitance, sizes cells for setup without buffering (buffering stopped it with RSZ-0074 in run pnr-freeze) and repairs hold. Its first run on the routed database of run pnr-closure took the setup slack by its own estimate from -8.338 ns to -3.265 ns and hold to +0.002 ns, then stopped in the detailed route of the 25,263 touched nets with DRT-1010 (non-orthogonal wires on nets that it kept); `make finish` still reads the detailed-route database.
 - The flow of commit ade34d8 left the branch from the clk_core port to the scan clock mux unbuffered (587 fF on the port, 3.2 ns of its 7.9 ns clock latency). Commit e87f078 buffers it; that flow has run through the clock-tree stage only.
 - Hold misses by 0.814 ns at the slow corner on scan-in pins of lane registers, in both modes, and recovery by 4.230 ns from rst_core_n into the FIFO's core pulse catcher.
 - Detailed routing leaves 108 violations after nine iterations, and antenna repair is off, because its first round's reroute had not ended after 50 minutes: 1,087 nets break the antenna rule. DRC finds 50 violations and LVS 195 faults where wires touch the stack macros' inner met1 at their top edge, and 3 shorts.
