@@ -121,6 +121,13 @@ mode ``shift`` 65 endpoints then missed hold, by at most -0.424 ns, now
 the other way, from ``u_fifo.pix_up`` into its synchronizer in the core
 domain; 206 hold buffers brought the worst to +0.051 ns.
 
+The SRAM read path, read with ``report_checks`` through the macros'
+``dout1`` pins on this tree database with placement parasitics, has
++2.593 ns at the slow corner: the falling clock reaches the macro 4.404
+ns after the edge, the macro takes 0.451 ns, six wire buffers 1.717 ns
+and the rotation 0.602 ns, ahead of the read register at the crossbar.
+The figure rests on the typical-only view and is an estimate.
+
 3.3 Buffered Branch to the Mux (Tree Stage Only)
 ------------------------------------------------
 
@@ -297,9 +304,16 @@ hold, shift             -0.814     -0.551     -0.347
   -8.370 ns, on nets such as ``wire3892`` whose wire the detailed
   router led around the stack. The channel between the two stack
   macros overflows at global route (265 cells), so nets between the
-  west and east gaps take the long way. A wider stack channel or a
-  repair on the global routes before detailed routing is the next
-  step.
+  west and east gaps take the long way. The worst net, ``net3890``,
+  runs from ``wire3892`` at (1,445.8, 1,221.3) um, a repair buffer
+  that stands in the stack channel, to ``wire3891`` at (1,000.0,
+  1,468.8) um: 693 um apart, it is routed over 3,829 um (1,548 um of
+  met1, 673 um of met2, 1,495 um of met3, 113 um of met4, read from
+  the detailed-route database with OpenDB's wire decoder), and its
+  wire reaches the east and north core edges. The channel's blockage
+  is soft, so the repairs after global placement put buffers in it. A
+  hard blockage over the stack channel, a wider channel, or a repair on
+  the global routes before detailed routing is the next step.
 - The clock port's load is a flow fault of this run, fixed at commit
   e87f078 and checked at the tree stage only (section 3.3).
 - The hold misses on scan-in pins need the ECO round's hold repair on
