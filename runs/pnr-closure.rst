@@ -223,8 +223,12 @@ first iteration:
 
 In the detailed-route database the wires of these nets are orthogonal
 (``m_axis_tdata[107]`` runs from (2462.15, 1.02) to (2463.07, 1.02) and
-from (2462.15, 1.02) to (2462.15, 15.13)), so the round itself changed
-wires that it kept; which step does so is not yet found. The round had
+from (2462.15, 1.02) to (2462.15, 15.13)), so the router rejects wires
+that are orthogonal when it reads a routed database back; the OpenROAD
+project has open reports of the same message on orthogonal wiring
+("Detailled Router complains about 'Non orthogonal Routes' even though
+there aren't any"). The remedy to try next is to destroy the wires of
+the nets it names as well and route them again. The round had
 taken 59 minutes up to that point, 42 of them before the detailed
 route. No ECO database exists, and ``make finish`` still reads the
 detailed-route database.

@@ -8,7 +8,7 @@ defect flags and cell scores. The block is ported from IHP SG13G2 to
 sky130_fd_sc_hd at 75 MHz, with eight 512x32 SRAM macros, and the same
 RTL commit is synthesized for IHP SG13G2 as the reference netlist.
 
-![Routed tce block, run pnr-freeze](runs/images/tce_route_small.png)
+![Routed tce block, run pnr-closure](runs/images/tce_route_small.png)
 
 The block is **not signed off**. The frozen RTL (commit c5cacde) has been
 taken through placement, clock trees and routing to a GDS with the flow
@@ -16,8 +16,8 @@ of commit ade34d8, and `signoff run` has run in full on it (run record
 pnr-closure). The routed design is dirty: clk_core misses by 8.4 ns at
 the slow corner on the extracted wires, where long detours around the
 stack macros slow the crossbar-to-lane nets, 39,370 pins break the
-transition limit, 108 routing violations and 1,087 antenna nets are
-left, and no repair has run on the routed wires. `signoff/pending`
+transition limit, 112 routing violations and 1,087 antenna nets are
+left, and no repair has landed on the routed wires. `signoff/pending`
 lists every check that fails, with its figure.
 
 ## Targets and measured results
@@ -40,7 +40,7 @@ uncertainty.
 | Utilization at RTL freeze | 46% | 45.5% placed | runs/pnr-freeze.rst, runs/pnr-closure.rst |
 | Outline | 1.6:1, long edge south | core 2,715.84 x 1,697.28 um, die 2,736.08 x 1,719.04 um (4,703,431 um2) | runs/pnr-freeze.rst |
 | Scan | 8 chains | 6 core chains of 1,312 flops, 2 pixel chains of 1,221 and 1,222; shift simulation passes on the routed netlist | runs/pnr-closure.rst, scripts/check_scan.sh |
-| Routing | clean on met1 to met4 | 108 detailed-route violations, 1,087 antenna nets | runs/pnr-closure.rst |
+| Routing | clean on met1 to met4 | 112 router violations (108 at the router's end), 1,087 antenna nets | runs/pnr-closure.rst |
 | Static IR drop | 3% per rail | 0.41% on VDD and on VSS, supplies ideal on the met5 pins | full sign-off run, runs/pnr-closure.rst |
 | Power | | 130.3 mW in the workload (macros 41.1 mW, clock 19.7 mW) | full sign-off run, runs/pnr-closure.rst |
 | DRC and LVS | clean | DRC 50 violations; LVS 195 faults at macro edges, 3 shorts | full sign-off run, runs/pnr-closure.rst |
