@@ -320,5 +320,13 @@ hold, shift             -0.814     -0.551     -0.347
   the global routes before detailed routing is the next step.
 - The clock port's load is a flow fault of this run, fixed at commit
   e87f078 and checked at the tree stage only (section 3.3).
+- The recovery miss into ``u_fifo.core_catch`` is a budget: the
+  reset's input delay counts from the mean register clock arrival,
+  8.266 ns here (3.160 ns of it the port's own transition into the
+  mux branch's load), plus the 5.333 ns port budget, so the reset
+  reaches the port at 13.766 ns against a bound of 13.631 ns, and the
+  4.094 ns of buffered wire from the north-east pin to the catcher
+  come on top. With the port's load fixed the arrival at the port
+  falls by about 3 ns, and the wire would still miss by about 1.2 ns.
 - The hold misses on scan-in pins need the ECO round's hold repair on
   the extracted wires (section 5).
