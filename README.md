@@ -108,6 +108,7 @@ make ci
 - The flow of commit ade34d8 left the branch from the clk_core port to the scan clock mux unbuffered (587 fF on the port, 3.2 ns of its 7.9 ns clock latency). Commit e87f078 buffers it; that flow has run through the clock-tree stage only.
 - Hold misses by 0.814 ns at the slow corner on scan-in pins of lane registers, in both modes, and recovery by 4.230 ns from rst_core_n into the FIFO's core pulse catcher.
 - Detailed routing leaves 108 violations after nine iterations, and antenna repair is off, because its first round's reroute had not ended after 50 minutes: 1,087 nets break the antenna rule. DRC finds 50 violations and LVS 195 faults where wires touch the stack macros' inner met1 at their top edge, and 3 shorts.
+- The clock trunks carry no non-default rule (the double width and spacing asked for them is not applied), and the flow does not place the port registers near the mean clock arrival: the port-skew check fails by 0.700 ns at the slow corner (1.200 ns against 0.5 ns).
 - The SRAM clock pins have a branch of their own, balanced to the register tree with delay buffers, not a place on the register tree; the clock-gate branches leave 2.45 ns of setup skew.
 - The read registers stand at the crossbars, so 1.72 ns of wire buffers and the word rotation lie in the SRAM's half-cycle read (DR-13).
 - The outline holds 45.5%, not 46%: the derivation rounds the core up to whole rows and sites.
