@@ -247,7 +247,7 @@ from before any layout existed had nothing left under them (gatesim,
 equiv, rtl, structure, crossings, placement, macros, grid, power, ir,
 corners, parasitics, record), and seven are open. ``signoff/pending``
 now lists exactly those seven with the figures below, and a second full
-run on the same GDS checks the list (section 6.3).
+run on the same GDS checks the list (section 6.2).
 
 ======================  =========  =========  =========
 Timing, worst slack     ss         tt         ff
@@ -300,7 +300,24 @@ hold, shift             -0.814     -0.551     -0.347
   coverage (99.7% of lines, 99.2% of branches), mutants (27 of 30 and
   20 of 20 caught, three survivors as listed in the README).
 
-6.2 Causes and Next Steps
+6.2 Second Run with the New Pending List
+----------------------------------------
+
+A second ``signoff run signoff/tce.toml --record`` on the same GDS, with
+the rewritten pending list, ended in 50 minutes with six cores:
+
+::
+
+   SIGNOFF OPEN tce (not signed off): 22 passed; open: routing, antenna,
+   drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt,
+   levels, faults, record
+
+Every figure of section 6.1 repeated, and ``runs/signoff.csv`` was
+written again with the same values. The equivalence of RTL and netlist
+passed in both runs; the tool rested 826 and 1,154 of its 32,053
+compare points on random simulation rather than a proof.
+
+6.3 Causes and Next Steps
 -------------------------
 
 - The setup and slew misses come from the routed nets, not from the
