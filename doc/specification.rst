@@ -481,11 +481,11 @@ a macro. Signals use met1 to met4. The grid has met1 rails, met4 straps
 over the logic and met5 straps at 54.4 um over the whole block, joined
 to each macro's met4 ring and fed at both ends of every met5 strap on
 the west and east edges. The scan clock mux takes its test input from
-the root of the ``clk_core`` tree, the clock port's own net, so that in
-test mode the pixel tree behind the mux ends about when the core tree
-does; hung behind 23 buffers of the macro branch, it put the pixel
-registers several nanoseconds after the core registers (run record
-pnr-closure). The tree builder gives the macro clock pins a
+the root of the ``clk_core`` tree: a chain of clock buffers from the
+clock port drives it, so that in test mode the pixel tree behind the
+mux ends about when the core tree does. Hung behind 23 buffers of the
+macro branch, the input put the pixel registers several nanoseconds
+after the core registers (run record pnr-closure). The tree builder gives the macro clock pins a
 branch of their own, which it balances to the register tree with delay
 buffers (run record pnr-freeze); hanging them on the register tree is
 open. The strips between the top macros and the north core edge hold
