@@ -332,9 +332,26 @@ compare points on random simulation rather than a proof.
   met1, 673 um of met2, 1,495 um of met3, 113 um of met4, read from
   the detailed-route database with OpenDB's wire decoder), and its
   wire reaches the east and north core edges. The channel's blockage
-  is soft, so the repairs after global placement put buffers in it. A
-  hard blockage over the stack channel, a wider channel, or a repair on
-  the global routes before detailed routing is the next step.
+  is soft, so the repairs after global placement put buffers in it.
+  A trial from the flow of commit 3bccb4f added a hard placement
+  blockage over the channel between the two stack macros (the soft one
+  over the channel and its mouths kept). The placement stopped at the
+  first legalization, after the setup repair had reached the same
+  -0.863 ns:
+
+  ::
+
+     [INFO DPL-0034] Detailed placement failed on the following 75 instances:
+     [INFO DPL-0035]  g_lane\[0\].gradient_y\[7\]$_SDFF_PP0_
+     ...
+     [ERROR DPL-0036] Detailed placement failed.
+
+  Lane registers and repair buffers found no legal site within the
+  legalizer's reach (500 sites, 100 rows); where global placement and
+  the repair had put them was not examined. The trial's flow change was
+  not kept. A wider channel, a
+  hard blockage that the legalizer can satisfy, or a repair on the
+  global routes before detailed routing is the next step.
 - The clock port's load is a flow fault of this run, fixed at commit
   e87f078 and checked at the tree stage only (section 3.3).
 - The recovery miss into ``u_fifo.core_catch`` is a budget: the

@@ -232,6 +232,17 @@ says otherwise. A dash means that the stage did not produce the figure.
      - --
      - 938,660
      - pnr-closure.rst
+   * - pnr-closure (hard stack blockage)
+     - c5cacde (RTL), 3bccb4f (flow, hard blockage over the stack channel)
+     - setup repair; stopped in legalization (DPL-0036, 75 cells)
+     - -0.863 (repair)
+     - -6.1 (repair)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - pnr-closure.rst
 
 2 Sign-off Figures
 ==================
