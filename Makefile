@@ -39,7 +39,7 @@ SRAM_VIEW := $(KIT_VIEWS)/$(SRAM).lef $(KIT_VIEWS)/$(SRAM).lib
 SDC_ALL   := $(SDC_FUNC) $(SDC_SHIFT) $(wildcard constraints/*.sdc constraints/kit/*.sdc)
 
 .PHONY: all synth floorplan place trial-route image cts route eco finish signoff views check-views ci ci-function \
-        ci-flow ci-early checks check-floorplan check-flow-func check-flow-shift port-record clean FORCE
+        ci-flow ci-early signoff-run signoff-scripts signoff-ihp checks check-floorplan check-flow-func check-flow-shift port-record clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -279,14 +279,24 @@ check-views: views
 	done
 	cat $(foreach corner,$(VIEW_CORNERS),$(REPORTS)/views_$(corner)_*.txt) > $(REPORTS)/views_ports.txt
 
+# The own scripts read only the final database or the RTL, so they run
+# beside the sign-off command, which takes about an hour; each reports,
+# and any failure fails the target.
 signoff: $(BUILD)/6_final.gds
+	$(MAKE) -k -j 3 --output-sync=target signoff-run signoff-scripts signoff-ihp
+
+signoff-run:
+	signoff run signoff/tce.toml
+
+signoff-scripts:
 	$(MAKE) checks CHECK_ODB=$(BUILD)/6_final.odb
 	bash scripts/check_xstate.sh
 	bash scripts/check_internal.sh
 	bash scripts/check_scan.sh $(BUILD)/6_final.odb
+
+signoff-ihp:
 	bash scripts/check_ihp_netlist.sh
 	$(MAKE) port-record
-	signoff run signoff/tce.toml
 
 # The IHP netlist goes to its own folder, so the sky130hd stages keep theirs
 port-record: synth

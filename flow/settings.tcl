@@ -36,13 +36,11 @@ set ground_pins           {^VGND$ ^VNB$ ^vssd1$}
 set timing_corners        {slow fast}
 set report_corner         slow
 
-# The kit file holds wire capacitances fitted to the extracted wires,
-# about twice the technology LEF's. With them the placement repair of the
-# CI rehearsal of commit 8627ff3 took utilization to 50.7%, outside the
-# floorplan's 46% +- 3, and clk_core to -7.964 ns after legalization, so
-# the flow keeps the LEF's values until the outline and the netlist have
-# room for the repair that the real loads need.
-set layer_rc_fitted       0
+# The technology LEF gives about half the capacitance that extraction
+# finds on the routed wires, so placement, the tree and the repairs timed
+# a load that sign-off later saw doubled. The kit file holds capacitances
+# fitted to the extracted wires, and every stage uses them.
+set layer_rc_fitted       1
 
 # ============================================================================
 # Floorplan

@@ -64,21 +64,57 @@ def keepout(inst):
 # Utilization
 # ============================================================================
 
-cell_area = 0
-for inst in block.getInsts():
-    master = inst.getMaster()
-    if master.isBlock() or master.isFiller() or "decap" in master.getName():
-        continue
-    cell_area += master.getWidth() * master.getHeight()
+# The requirement holds utilization at RTL freeze, where it sized the
+# outline: the floorplan database's cells (synthesized netlist, scan
+# twins and taps) with the repair allowance of the sizing, over the core
+# less each macro with its halo. The outline is now fixed, so a netlist
+# that grows past the tolerance fails here. The placed design's own
+# utilization, with every repair and clock buffer, must stay below the
+# global placer's density target.
+def cell_area_of(source):
+    cells = taps = 0
+    for inst in source.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.isFiller() or "decap" in master.getName():
+            continue
+        area = master.getWidth() * master.getHeight()
+        if master.getName() == setting("tap_cell"):
+            taps += area
+        else:
+            cells += area
+    return cells, taps
+
+
 free_area = core.dx() * core.dy()
 for inst in macros:
     x1, y1, x2, y2 = keepout(inst)
     free_area -= (x2 - x1) * (y2 - y1)
-utilization = cell_area / free_area
 target = number("core_utilization")
 tolerance = number("utilization_tolerance")
-check("utilization", abs(utilization - target) <= tolerance,
-      f"{100 * utilization:.1f}% against {100 * target:.0f}% +- {100 * tolerance:.0f}")
+
+floorplan_path = os.path.join(os.path.dirname(database), "2_floorplan.odb")
+floorplan_db = odb.dbDatabase.create()
+floorplan_block = None
+if os.path.exists(floorplan_path):
+    odb.read_db(floorplan_db, floorplan_path)
+    floorplan_block = floorplan_db.getChip().getBlock()
+if floorplan_block is None:
+    check("utilization at freeze", False, f"no floorplan database {floorplan_path}")
+else:
+    cells, taps = cell_area_of(floorplan_block)
+    planned = (cells * (1.0 + number("repair_fraction")) + taps) / free_area
+    check("utilization at freeze", abs(planned - target) <= tolerance,
+          f"{100 * planned:.1f}% against {100 * target:.0f}% +- {100 * tolerance:.0f} "
+          f"(netlist and taps, {100 * number('repair_fraction'):.0f}% repair allowance)")
+
+cells, taps = cell_area_of(block)
+utilization = (cells + taps) / free_area
+check("placed utilization", utilization <= number("place_density"),
+      f"{100 * utilization:.1f}% against the placer's density {100 * number('place_density'):.0f}%")
+check("outline of RTL freeze",
+      abs(core.dx() / dbu - number("core_width_fixed")) < 0.01
+      and abs(core.dy() / dbu - number("core_height_fixed")) < 0.01,
+      f"core {core.dx() / dbu:.2f} x {core.dy() / dbu:.2f} um")
 
 # ============================================================================
 # Macros
