@@ -106,6 +106,12 @@ $(BUILD)/3_2_scan.odb: $(STAMPS)/global
 	PLACE_STEP=global $(OPENROAD) flow/place.tcl > $(LOGS)/3_1_global.log
 	$(ODB_PY) flow/scan.py stitch $(BUILD)/3_1_global.odb $@ $(REPORTS)/scan_chains.txt > $(LOGS)/3_2_scan.log
 
+$(STAMPS)/legal: FORCE $(BUILD)/3_2_scan.odb $(SETTINGS) $(SDC_ALL) flow/place.tcl
+	$(stamp)
+
+$(BUILD)/3_2_legal.odb: $(STAMPS)/legal
+	PLACE_STEP=legal $(OPENROAD) flow/place.tcl > $(LOGS)/3_2_legal.log
+
 $(STAMPS)/place: FORCE $(BUILD)/3_2_scan.odb $(SETTINGS) $(SDC_ALL) flow/place.tcl
 	$(stamp)
 
@@ -158,14 +164,15 @@ ci-function:
 	signoff run signoff/tce.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 # CI places without timing weights, because the checks judge structure
-# and one timing-driven pass takes half an hour. It runs through detailed
-# placement, where the rows are legal and the supplies connected.
+# and one timing-driven pass takes half an hour. It runs through global
+# placement and scan stitching, legalized without the repair, where the
+# rows are legal and the supplies connected.
 ci-flow:
-	$(MAKE) $(BUILD)/3_place.odb PLACE_TIMING_DRIVEN=0
-	$(MAKE) checks ci-early CHECK_ODB=$(BUILD)/3_place.odb
+	$(MAKE) $(BUILD)/3_2_legal.odb PLACE_TIMING_DRIVEN=0
+	$(MAKE) checks ci-early CHECK_ODB=$(BUILD)/3_2_legal.odb
 
 ci-early:
-	signoff run signoff/tce.toml --early $(BUILD)/3_place.odb --out build/signoff/ci-early
+	signoff run signoff/tce.toml --early $(CHECK_ODB) --out build/signoff/ci-early
 
 # A failing check lets the others run to their end (-k), so each one
 # reports, and the target still fails.

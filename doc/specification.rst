@@ -504,7 +504,13 @@ excluded, over the placement area, which is the core less each macro
 with its 20 um halo. The target is 46%. The outline is derived from the
 synthesized netlist of the frozen RTL as shown below, and from RTL
 freeze on it is held by the flow settings ``core_width_fixed`` and
-``core_height_fixed`` (section 11).
+``core_height_fixed`` (section 11). The floorplan check holds each later
+netlist to the same derivation (cells, scan flops and taps with the 15%
+repair allowance, 46% +- 3) and the placed design, with every repair and
+clock buffer, below the global placer's density target of 60%. Once the
+flow timed wires with the extracted capacitance, the repair after
+placement grew the cell area by more than the allowance, so the placed
+utilization is higher than 46%.
 
 ==========================  ======================  =======================================
 Quantity                    Value                   Derivation

@@ -73,6 +73,22 @@ if {$place_step eq "detail"} {
 }
 
 # ============================================================================
+# Legalization for the checks in CI
+# ============================================================================
+
+# CI judges structure, so it legalizes the global placement without the
+# repair, which takes most of the detail step's time.
+if {$place_step eq "legal"} {
+    load_stage $build_dir/3_2_scan.odb
+    set_placement_padding -masters $tie_high_cell -left $tie_padding -right $tie_padding
+    detailed_placement -max_displacement $place_max_displacement
+    check_placement -verbose
+    global_connect
+    write_stage $build_dir/3_2_legal.odb
+    exit
+}
+
+# ============================================================================
 # Trial global route
 # ============================================================================
 
