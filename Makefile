@@ -137,12 +137,13 @@ image:
 # ============================================================================
 
 CHECK_ODB ?= $(BUILD)/3_place.odb
+CHECK_REPAIRED ?= 1
 
 # Each check only reads the database, so make -j runs them side by side.
 checks: check-floorplan check-flow-func check-flow-shift
 
 check-floorplan:
-	$(ODB_PY) scripts/check_floorplan.py $(CHECK_ODB) 2>&1 | tee $(LOGS)/check_floorplan.log
+	CHECK_REPAIRED=$(CHECK_REPAIRED) $(ODB_PY) scripts/check_floorplan.py $(CHECK_ODB) 2>&1 | tee $(LOGS)/check_floorplan.log
 
 check-flow-func:
 	CHECK_ODB=$(CHECK_ODB) SDC_FILE=$(SDC_FUNC) $(OPENROAD) scripts/check_flow.tcl 2>&1 \
@@ -169,7 +170,7 @@ ci-function:
 # rows are legal and the supplies connected.
 ci-flow:
 	$(MAKE) $(BUILD)/3_2_legal.odb PLACE_TIMING_DRIVEN=0
-	$(MAKE) checks ci-early CHECK_ODB=$(BUILD)/3_2_legal.odb
+	$(MAKE) checks ci-early CHECK_ODB=$(BUILD)/3_2_legal.odb CHECK_REPAIRED=0
 
 ci-early:
 	signoff run signoff/tce.toml --early $(CHECK_ODB) --out build/signoff/ci-early

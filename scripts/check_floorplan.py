@@ -67,10 +67,10 @@ def keepout(inst):
 # The requirement holds utilization at RTL freeze, where it sized the
 # outline: the floorplan database's cells (synthesized netlist, scan
 # twins and taps) with the repair allowance of the sizing, over the core
-# less each macro with its halo. The outline is now fixed, so a netlist
-# that grows past the tolerance fails here. The placed design's own
-# utilization, with every repair and clock buffer, must stay below the
-# global placer's density target.
+# less each macro with its halo. The placed design, with every repair and
+# clock buffer, is held to the same target. CI checks a legalized global
+# placement without the repair (CHECK_REPAIRED=0), where the placed figure
+# says nothing, so there it is reported and not judged.
 def cell_area_of(source):
     cells = taps = 0
     for inst in source.getInsts():
@@ -109,12 +109,25 @@ else:
 
 cells, taps = cell_area_of(block)
 utilization = (cells + taps) / free_area
-check("placed utilization", utilization <= number("place_density"),
-      f"{100 * utilization:.1f}% against the placer's density {100 * number('place_density'):.0f}%")
+detail = f"{100 * utilization:.1f}% against {100 * target:.0f}% +- {100 * tolerance:.0f}"
+if os.environ.get("CHECK_REPAIRED", "1") == "0":
+    print(f"SKIP  {'placed utilization':<34} {detail}, not judged: the database holds no repair")
+else:
+    check("placed utilization", abs(utilization - target) <= tolerance, detail)
+
+# The outline of RTL freeze: the core of the flow settings, and the die
+# against the locked goal and the requirement's 1.6:1 with the long edge
+# south, so that an edit of the settings alone cannot pass.
+with open("signoff/tce.limits.toml", "rb") as limits_file:
+    die_goal = [goal for goal in tomllib.load(limits_file).get("goal", []) if goal.get("figure") == "die_area_um2"]
+die_area = die.dx() * die.dy() / dbu / dbu
+aspect = die.dx() / die.dy()
 check("outline of RTL freeze",
       abs(core.dx() / dbu - number("core_width_fixed")) < 0.01
-      and abs(core.dy() / dbu - number("core_height_fixed")) < 0.01,
-      f"core {core.dx() / dbu:.2f} x {core.dy() / dbu:.2f} um")
+      and abs(core.dy() / dbu - number("core_height_fixed")) < 0.01
+      and len(die_goal) == 1 and abs(die_area - die_goal[0]["max"]) <= 1.0
+      and abs(aspect - number("core_aspect")) <= 0.02,
+      f"die {die.dx() / dbu:.2f} x {die.dy() / dbu:.2f} um, {die_area:.0f} um2, aspect {aspect:.3f}")
 
 # ============================================================================
 # Macros
