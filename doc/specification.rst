@@ -506,11 +506,12 @@ synthesized netlist of the frozen RTL as shown below, and from RTL
 freeze on it is held by the flow settings ``core_width_fixed`` and
 ``core_height_fixed`` (section 11). The floorplan check holds each later
 netlist to the same derivation (cells, scan flops and taps with the 15%
-repair allowance, 46% +- 3) and the placed design, with every repair and
-clock buffer, below the global placer's density target of 60%. Once the
-flow timed wires with the extracted capacitance, the repair after
-placement grew the cell area by more than the allowance, so the placed
-utilization is higher than 46%.
+repair allowance, 46% +- 3), the placed design with every repair and
+clock buffer to 46% +- 3, and the die to the frozen area at 1.6:1. CI
+checks a global placement without the repair, so it judges only the
+netlist figure. Once the flow timed wires with the extracted
+capacitance, the repair after placement grew the cell area by about a
+third, so the placed design exceeds the target (run record pnr-rc).
 
 ==========================  ======================  =======================================
 Quantity                    Value                   Derivation

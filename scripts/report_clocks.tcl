@@ -2,7 +2,7 @@
 # report_clocks.tcl  Clock insertion delay and skew by branch
 # ----------------------------------------------------------------------------
 
-# Usage: CHECK_ODB=... CHECK_SPEF=... CHECK_CORNER=slow|fast openroad report_clocks.tcl
+# Usage: CHECK_ODB=... [CHECK_SPEF=...] CHECK_CORNER=slow|fast openroad report_clocks.tcl
 # One corner a session, so that no other corner's delays mix in.
 
 source flow/common.tcl
@@ -11,7 +11,13 @@ set corner $::env(CHECK_CORNER)
 set timing_corners [list $corner]
 set ::clock_tree_built 1
 load_stage $::env(CHECK_ODB)
-read_spef $::env(CHECK_SPEF)
+
+# Without a SPEF, as after the tree, the wires are estimated from placement.
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+    read_spef $::env(CHECK_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 set_propagated_clock [all_clocks]
 
 # ============================================================================

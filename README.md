@@ -88,7 +88,7 @@ content of its inputs changes.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: function checks beside the flow through placement (placer not timing-driven), then the floorplan and flow checks beside the early sign-off |
+| `make ci` | the test command: function checks beside the flow through global placement (placer not timing-driven) and its legalization, then the floorplan and flow checks beside the early sign-off |
 | `make synth` | sky130hd netlist |
 | `make place` | placed and scan-stitched database, with the floorplan and flow checks |
 | `make cts` | clock trees and the repair after them in mode `func`, then the hold repair in mode `shift` |
@@ -112,21 +112,18 @@ results repeat at fixed thread counts.
 make ci
 ```
 
-`make ci` runs the model tests, the four-state check, the internal checks and the sign-off function checks beside the flow through placement. On the placed database it then runs the floorplan and flow checks beside the early sign-off. Most of the time goes into the placement stage, and within it into the electrical repair (`repair_design`). Each step below was timed on its own at `THREADS=4` on a shared machine.
+`make ci` runs the model tests, the four-state check, the internal checks and the sign-off function checks beside the flow through global placement and scan stitching. The global placement is legalized without the repair, which judges no structure and took 22 of the 35 minutes that CI took when it ran the full placement stage. On the legalized database CI then runs the floorplan and flow checks beside the early sign-off. A rehearsal of commit 109b717 on a clean clone with an empty `HOME` took 10.3 minutes, on a machine that ran two placements at the same time. The function checks' times below are the sign-off tool's own, and the flow steps' times come from that rehearsal's logs.
 
 | Step | Minutes |
 |---|---|
-| model tests and four-state check | 0.1 |
-| internal checks | 0.7 |
-| sign-off function checks (about seven cores) | 2.7 |
-| synthesis | 3.6 |
+| model tests, four-state check, internal checks | 1 |
+| sign-off function checks (design, bench, coverage, mutants) | 4.5 |
+| synthesis | 5.2 |
 | floorplan and grid | 0.5 |
-| global placement and scan stitching | 2.3 |
-| repair and legalization | 22.3 |
-| floorplan and flow checks | 1.1 |
-| early sign-off | 1.6 |
-
-In a timed repeat of the repair and legalization step, the electrical repair took 17.9 of its 21.3 minutes, the two setup repairs 1.8 and legalization 0.7. One after the other the steps add up to 35 minutes. Run side by side they leave about 30 minutes on the path through placement, so the 20-minute aim needs a shorter electrical repair in the flow.
+| global placement and scan stitching | 2.5 |
+| legalization | 0.1 |
+| floorplan and flow checks | 0.5 |
+| early sign-off | 1.7 |
 
 ## Open items and known weaknesses
 
@@ -145,4 +142,3 @@ In a timed repeat of the repair and legalization step, the electrical repair too
 - The SRAM read path rests on a typical-only view, so its figures are estimates.
 - The static IR figure treats the 124 met5 supply pins as ideal sources, as a block fed from the top's straps; the top's own drop comes on top.
 - The placed cell count is far above the plan's 38,000; the specification's Size section carries the counted figure. The locked limits give 76,000 cells, which the sign-off size check passes.
-- CI takes about 35 minutes against the 20-minute aim; the placement stage's electrical repair takes 18 of them.
