@@ -195,8 +195,11 @@ with its outcome.
 
 The floorplan change of run pnr-channel and the read-register change of
 review finding DR-13 were each read against the requirements, the plan
-and the specification before their runs. The findings and what was done
-with them are listed below.
+and the specification before their runs (CR-1 to CR-13). The flow
+changes of run pnr-rc were read the same way: the floorplan check's
+utilization items, the CI legalization, the cut band rows and the root
+buffer at the ``clk_core`` port (CR-14 to CR-20). The findings and what
+was done with them are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -301,4 +304,55 @@ with them are listed below.
        SRAM data into 256 read registers.
      - low
      - State the constraint in the integration notes.
-     - open
+     - closed: integration notes, scan section
+   * - CR-14
+     - A placed-utilization bound at the placer's density target of 60%
+       lets the repair grow the cell area by half without a failure.
+     - medium
+     - The placed design is held to 46% +- 3 again, beside the
+       freeze-time figure on the netlist with its repair allowance.
+     - closed: the check fails on run pnr-rc's placement (50.7%), and
+       the miss is listed in the pending list
+   * - CR-15
+     - An outline item that compares the core with the settings that
+       build it cannot fail through a settings edit.
+     - low
+     - The die is held to the locked die area and to 1.6:1.
+     - closed: seen to fail on a changed core width, aspect and goal
+   * - CR-16
+     - CI checks a placement without repair, so it cannot see the
+       repair's growth.
+     - medium
+     - CI judges the netlist figure and prints the placed one as not
+       judged; ``make place`` and ``make signoff`` judge the placed
+       design (Specification 10.1).
+     - closed
+   * - CR-17
+     - Band rows cut to the read registers' and taps' sites leave gaps
+       of one to three sites, below the n-well spacing, and 24 of 256
+       registers in row pieces whose well reaches no tap. Fill cannot
+       close the gaps, since they hold no rows.
+     - high
+     - Keep the rows and fix fill cells in the free band sites instead.
+     - open: the cut is in trial run B only, not in the flow of the
+       release run
+   * - CR-18
+     - With the stack bands cut, the nearest free site to a stack read
+       register is 160 to 360 um away, so its clock gate, leaf buffers
+       and hold buffers land far from it.
+     - medium
+     - Leave free sites beside each register group.
+     - open, with CR-17
+   * - CR-19
+     - A read register's reserved width leaves a pocket beside it, where
+       a small cell can be legalized and an upsize then collides.
+     - low
+     - Size the read registers to the reserved cell before placement.
+     - open, with CR-17
+   * - CR-20
+     - ``repair_clock_nets`` was expected to visit only the port net,
+       a stub once the root buffer stands at the port.
+     - low
+     - The tree log of run B was read.
+     - closed: the tool inserted 30 repeaters in 14 nets, three of them
+       on the root buffer's net to the tree roots

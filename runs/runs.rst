@@ -343,6 +343,61 @@ says otherwise. A dash means that the stage did not produce the figure.
      - --
      - 883,281
      - pnr-plan.rst
+   * - pnr-rc A (placement)
+     - a2ac5c0
+     - placement, fitted wire capacitance
+     - -3.783
+     - -198.9
+     - +2.785
+     - --
+     - --
+     - --
+     - 997,699
+     - pnr-rc.rst
+   * - pnr-rc A-td (placement)
+     - 6a7d10f (flow of a2ac5c0)
+     - placement, placer timing-driven
+     - -2.441
+     - -188.6
+     - +3.684
+     - --
+     - --
+     - --
+     - 998,519
+     - pnr-rc.rst
+   * - pnr-rc B (placement)
+     - 91240bb
+     - placement, band rows cut
+     - -3.018
+     - -188.1
+     - +3.602
+     - --
+     - --
+     - --
+     - 995,913
+     - pnr-rc.rst
+   * - pnr-rc A (tree)
+     - a2ac5c0
+     - clock trees, repair in both modes
+     - -2.962
+     - -227.1
+     - +2.342
+     - +0.050 (estimate)
+     - --
+     - --
+     - 1,046,275
+     - pnr-rc.rst
+   * - pnr-rc B (tree)
+     - c1cc216
+     - clock trees, root buffer at the port
+     - -2.554
+     - -200.7
+     - +3.193
+     - --
+     - --
+     - --
+     - 1,044,180
+     - pnr-rc.rst
 
 2 Sign-off Figures
 ==================

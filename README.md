@@ -127,16 +127,15 @@ make ci
 
 ## Open items and known weaknesses
 
-- `signoff/pending` lists each check that fails in the full sign-off run of run pnr-channel, with its figure: slack, electrical, clocks, routing, antenna, drc and lvs.
-- Wire loads: the flow estimates wires with the technology LEF's capacitance (0.076 to 0.086 fF/um), and the extracted wires carry 0.166 to 0.231 fF/um. clk_core read -2.198 ns on the global routes of run pnr-channel and -7.330 ns at sign-off. The fitted values are in the kit file with their generator (`scripts/fit_layer_rc.py`) behind the setting `layer_rc_fitted`, which is off: with them the CI placement reached 50.7% utilization (floorplan check 46% +- 3) and -3.783 ns placed. Closing the block needs room for that repair within the locked outline, or a netlist that needs less of it.
-- The ECO round (`make eco`) no longer stops with DRT-1010: it reroutes the 1,303 nets whose wires hold an extension point. On run pnr-channel its repair took the estimate from -6.089 ns to -4.093 ns, but legalization moved cells by up to 364 um, 22,550 nets lost their wires, and the incremental detailed route had 473,120 violations 80% into its first iteration after 51 minutes, so it was stopped. `make finish` reads the ECO database, so `make` stops there on that database; the sign-off run of that record used the detailed-route database.
-- The global route no longer overflows in the stack channel (DR-3), but the router's last violations and the sign-off shorts now lie in the south strip under the packer.
-- The antenna round at global route ran after the timing repair and undid part of it; it now runs first (commit 064696f), not yet routed.
+- `signoff/pending` lists each check that fails in the sign-off run of release 1.0 (run pnr-rc A), with its figure.
+- Setup at the slow corner. With the fitted wire loads the placement repair inserts about 16,000 buffers (cell area +32%), and the placed design reads -3.0 to -3.8 ns. The worst paths run through a lane's row select, vertical blend and template product. The lanes combine data from the even macros (west column, upper stack) and the odd macros (east column, lower stack), and the placer spreads each lane to both sides of the centre stack, so those paths cross the stack up to three times (run record pnr-rc). Holding each lane's logic together, which the unit guides of the placement plan did not do, is the next step.
+- Utilization. The outline was sized for a 15% repair allowance; the repair on the real loads adds about a third, so the placed design is at 50.7% against 46% +- 3, which the floorplan check reports as a failure in `make place` and `make signoff`.
+- Global route of the release run allows congestion: with the fitted loads it ended with 43 routing cells one or two tracks over capacity at the stack channel's west mouth and along the north edge. Cutting the read-register band rows to their registers (trial run B) removed that overflow but left n-well gaps and no free site for the stack registers' diodes (review findings CR-17 and CR-18), so it is not in the flow.
+- Clock tree. After the scan clock mux joins the `clk_core` port net, that net carries 0.36 pF and a 2.7 ns transition at the slow corner in the release run. A root buffer at the port (trial run B, commit c1cc216 on a branch) cut the port segment from 1.98 to 0.34 ns and is not in the release flow. The gated branches spread by 1.8 to 2.7 ns, and the tree builder delays the register tree to meet the slowest one.
+- The reset distribution is built by the electrical repair as a chain: 30 buffers in series carry the core reset to the fit solver's divider (11.5 ns at the slow corner).
 - Shift-mode hold is repaired after the tree only; the repairs at global route and in the ECO time mode func (review finding CR-6).
-- The clock trunks carry no non-default rule, the port registers are not placed at the mean clock arrival (port skew 1.693 ns at ss), the SRAM clock pins keep a branch of their own, and the clock-gate branches leave 2.57 ns of setup skew after the tree.
-- The read registers of DR-13 made the cycle into the lanes' horizontal blend longer (-1.248 ns placed); with the rotation folded into the crossbar positions (CR-4) the CI placement reads -0.781 ns, with the worst endpoints in a lane's compare stage and the tracker. That RTL has not been routed.
-- The unit guides of the placement plan did not hold the units and cost timing (run pnr-plan), so they are off.
 - The gated read-register clocks rise 0.37 ns after the macro clock at the fast corner, against the 1 ns that the macro's model holds its output; no flow check holds that margin (CR-11, an estimate).
+- The unit guides of the placement plan did not hold the units and cost timing (run pnr-plan), so they are off.
 - Three mutants survive the sign-off mutant check. One inverts bit 3 of a 14-bit partial sum of lane 5's x gradient after the last term that can carry into bit 6, so the rounded gradient never changes (an exhaustive check of the adder chain showed no input that reveals it). One holds the template store's read-pending condition at 1, and one inverts the test enable of the tracker's error clock gate. Neither changes a port of the design, which is all that the sign-off bench may observe. `scripts/check_internal.sh` catches both: it binds a store read check and a clock gate check into the RTL under every bench run and adds a test-mode run that holds `scan_en` high. The sign-off tool cannot count these catches, because it simulates its mutants on a flattened copy of the design.
 - The scan shift check needs the template store's read-pending flop loaded with 0, because the SRAM outputs are unknown in capture and there is no memory bypass in test mode.
 - The SRAM read path rests on a typical-only view, so its figures are estimates.
