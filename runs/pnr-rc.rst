@@ -18,20 +18,23 @@ crossbar positions.
 ==========  =========================  ==============================================
 Run         Commit                     What changed
 ==========  =========================  ==============================================
-A           a2ac5c0                    fitted wire capacitance in every stage;
-                                       ``make signoff`` from a clean checkout
-A-td        6a7d10f (same flow)        as A, placer timing-driven, placement only
+A           a2ac5c0, 6cf6f0c           fitted wire capacitance in every stage;
+                                       ``make signoff`` from a clean checkout;
+                                       congestion allowed at global route (6cf6f0c)
+A-td        6a7d10f (flow of a2ac5c0)  as A, placer timing-driven, placement only
 B           91240bb, c1cc216           as A, band rows cut to their read registers,
-                                       root buffer at the ``clk_core`` port; through
-                                       global route
+                                       root buffer at the ``clk_core`` port;
+                                       through global route
 B-td        91240bb                    as B, placer timing-driven, placement only
+C           bba4519                    as B, fixed fill cells in the free band
+                                       sites instead of cut rows; through global
+                                       route
 ==========  =========================  ==============================================
 
-Run A's own worktree was a fresh checkout with an empty build folder,
-and ``make signoff THREADS=4 DROUTE_THREADS=14`` built it from
-synthesis. Commit 109b717, which follows a2ac5c0, adds a legalization
-step to ``flow/place.tcl`` that only CI runs, and changes no stage of
-the full flow.
+Run A's worktree was a fresh checkout with an empty build folder, and
+``make signoff THREADS=4 DROUTE_THREADS=14`` built it from synthesis.
+Runs B and C are on a branch and their flow changes are not on the main
+line. No run of this record reached detailed routing.
 
 2 Placement with the Fitted Capacitance
 =======================================
@@ -79,24 +82,32 @@ core reset from ``u_core_reset_sync.release_n`` to the fit solver's
 divider in 11.5 ns, which leaves +1.148 ns of recovery with ideal
 clocks.
 
-3 Band Rows Cut to the Read Registers (B)
-=========================================
+3 Read-Register Bands Kept Free (B, C)
+=====================================
 
-Commit 91240bb cuts each band row, within its macro's span and halo,
-to the sites of its read registers and taps. The legalized global
-placement then holds 39 cells in the stack channel (433 before), and
-the placed design reads:
+Commit 91240bb (run B) cuts each band row, within its macro's span and
+halo, to the sites of its read registers and taps. Commit bba4519 (run
+C) keeps the rows and fixes fill cells in their free sites instead,
+after review findings CR-17 and CR-18 (section 5.2). Either way the
+legalized global placement holds 39 cells in the stack channel (433
+before). The placed designs read:
 
-==========================  =========  =========  =========  =========
-Placement, slow corner      A          A-td       B          B-td
-==========================  =========  =========  =========  =========
-first setup repair, end     -5.121     -4.712     -5.642     -5.363
-legalization, max move      519.8 um   515.4 um   389.0 um   406.3 um
-second setup repair, end    -3.298     -2.224     -3.043     -3.623
-placed WNS (ns)             -3.783     -2.441     -3.018     -3.649
-placed TNS (ns)             -198.9     -188.6     -188.1     -191.7
-cells                       132,219    132,346    132,162    132,145
-==========================  =========  =========  =========  =========
+==========================  =========  =========  =========  =========  =========
+Placement, slow corner      A          A-td       B          B-td       C
+==========================  =========  =========  =========  =========  =========
+first setup repair, end     -5.121     -4.712     -5.642     -5.363     -5.372
+legalization, max move      519.8 um   515.4 um   389.0 um   406.3 um   506.8 um
+second setup repair, end    -3.298     -2.224     -3.043     -3.623     -3.713
+second legalization         298.2 um   311.4 um   20.7 um    28.9 um    362.9 um
+placed WNS (ns)             -3.783     -2.441     -3.018     -3.649     -4.377
+placed TNS (ns)             -198.9     -188.6     -188.1     -191.7     -188.9
+cells                       132,219    132,346    132,162    132,145    132,001
+==========================  =========  =========  =========  =========  =========
+
+The worst slack moves by more than a nanosecond between runs that
+differ little, mostly with the last legalization's moves, while the
+total stays between -188 and -199 ns. Neither timing-driven placement
+nor the band change moves the total by more than 6%.
 
 In B the worst path is the same endpoint, but it now crosses the stack
 sideways: lane 1's row select and blend cells stand in both gaps beside
@@ -104,7 +115,13 @@ the stack at the height of its channel (x about 800 to 1,000 um and
 1,730 to 1,830 um), and the path hops between them three times (766,
 773 and 749 um). The lanes combine data from the even macros (west
 column and upper stack) and the odd macros (east column and lower
-stack), and without guides the placer pulls each lane towards both.
+stack), and without guides the placer pulls each lane towards both. Run C,
+with fill cells in the bands and a ten-site slot after every four
+registers, holds 137 other cells in the stack channel after the repair,
+and its worst path again crosses the stack three times (793, 697 and
+791 um), with one blend cell in a slot of the lower stack band at
+x = 1,263 um: the slots in the middle of the channel draw lane logic as
+the open rows did.
 
 4 Clock Trees
 =============
@@ -147,7 +164,10 @@ clk_core macros and gates     50     3.547  5.124  6.955  3.407
 clk_pix register tree         2,443  4.591  4.629  4.681  0.089
 ============================  =====  =====  =====  =====  ======
 
-Run B's tree stage reads -2.554 ns (TNS -200.7 ns). The options
+Run B's tree stage reads -2.554 ns (TNS -200.7 ns). Run C, with the
+same tree script on its own placement, reads -3.556 ns (TNS -224.2 ns),
+with the register tree at 4.492 to 5.451 ns and the gated branches at
+4.834 to 7.276 ns. The options
 ``-balance_levels`` and ``-obstruction_aware`` were tried on run A's
 placement first: this OpenROAD reports both as obsolete (CTS-0132,
 CTS-0128) and built the same tree, so they are not used. The gated
@@ -173,8 +193,7 @@ capacity, most at the stack channel's west mouth (x = 1,028 to
    comment: capacity:20 usage:21 overflow:1
    bbox = (1028.1000, 1200.6000) - (1035.0000, 1207.5000) on Layer -
 
-Commit 6cf6f0c then allowed congestion for the release run, and the
-route ended with the same warning that had been fatal:
+Commit 6cf6f0c then allowed congestion for run A, and the route ended with the same warning that had been fatal:
 
 ::
 
@@ -187,7 +206,11 @@ route ended with the same warning that had been fatal:
 The antenna round's reroute of the changed nets then ran on with the
 congestion still in the design, as in run pnr-freeze, where it had not
 ended after 50 minutes; a stack sample showed the router in its maze
-routing under ``repairAntennas``. {gr_a_end}
+routing under ``repairAntennas``. The reroute had not ended after 73 minutes (the stage after 114
+minutes) and was stopped. Run A has therefore no global-route timing
+and no routed database, and the chain of ``make signoff`` ended there.
+A global route that overflows is not usable in this flow while its
+antenna round reroutes with congestion left in the design.
 
 5.2 Run B
 ---------
@@ -220,14 +243,25 @@ change was not run.
 6 Detailed Route and ECO
 ========================
 
-{dr}
+No run of this record reached detailed routing, so the ECO stage was
+not run either.
 
 7 Sign-off
 ==========
 
-{signoff}
+No sign-off run was made on this flow. ``signoff/pending`` keeps the
+figures of the full sign-off run of run pnr-channel, and adds the
+floorplan check's placed utilization of run A (50.7% against
+46% +- 3), which the check now judges (review finding CR-14).
 
 8 Not Done
 ==========
 
-{notdone}
+- Detailed routing, the ECO round, sign-off and the hand-off views of
+  the current RTL with the fitted wire loads.
+- A fast-corner reading of the trees of this record.
+- The lane-crossing paths of section 3 need each lane's logic held on
+  one side of the stack, or fed from both sides at the same distance;
+  neither was tried here.
+- The reset distribution of section 2 was left to the electrical
+  repair.

@@ -398,6 +398,50 @@ says otherwise. A dash means that the stage did not produce the figure.
      - --
      - 1,044,180
      - pnr-rc.rst
+   * - pnr-rc B-td (placement)
+     - 91240bb
+     - placement, band rows cut, placer timing-driven
+     - -3.649
+     - -191.7
+     - +3.318
+     - --
+     - --
+     - --
+     - 996,291
+     - pnr-rc.rst
+   * - pnr-rc C (placement)
+     - bba4519
+     - placement, fill cells in the bands
+     - -4.377
+     - -188.9
+     - +3.242
+     - --
+     - --
+     - --
+     - 995,084
+     - pnr-rc.rst
+   * - pnr-rc A (global route)
+     - 6cf6f0c
+     - global route with congestion allowed; antenna reroute stopped after 73 minutes
+     - --
+     - --
+     - --
+     - --
+     - 43 cells (first route)
+     - --
+     - --
+     - pnr-rc.rst
+   * - pnr-rc B (global route)
+     - c1cc216
+     - global route without overflow; antenna diodes not placeable (DPL-0036)
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - pnr-rc.rst
 
 2 Sign-off Figures
 ==================

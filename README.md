@@ -11,20 +11,21 @@ RTL commit is synthesized for IHP SG13G2 as the reference netlist.
 ![Routed tce block of run pnr-channel, registers of seven unit groups](runs/images/tce_channel_route_small.png)
 
 The block is **not signed off**, and release 1.0 has not been made. The
-last routed design is that of run pnr-channel: the frozen RTL (commit
-c5cacde) with the flow of commit 2e9394e, routed with no overflow at
-global route and signed off in full on its detailed-route database,
-because its ECO round did not finish (SIGNOFF OPEN). `signoff/pending`
-lists every check that fails, with its figure from that run.
+last routed and signed-off design is that of run pnr-channel: the frozen
+RTL (commit c5cacde) with the flow of commit 2e9394e, signed off in full
+on its detailed-route database because its ECO round did not finish
+(SIGNOFF OPEN). `signoff/pending` lists every check that fails, with
+its figure from that run, and the target table below gives them.
 
-Since that run the RTL has changed twice for review findings: each SRAM
-macro has its own read register beside its read edge (DR-13), and the
-word rotation is folded into the crossbar positions (CR-4). `make`
-builds that RTL, which has been placed but not routed (run pnr-plan and
-the CI placement). Its wire loads are known to be underestimated by the
-flow: the extracted wires of run pnr-channel carried about twice the
-capacitance that every stage before extraction assumed, which is the
-main cause of the 5 ns between global route and sign-off.
+That run showed that the flow estimated every wire with half the
+capacitance that extraction finds, which put 5 to 6 ns between global
+route and sign-off. From commit a2ac5c0 every stage uses capacitances
+fitted to the extracted wires. On the current RTL (per-macro read
+registers, DR-13, and the rotation in the crossbar positions, CR-4) the
+placement then needs a third more cell area for its repair and reads
+-3.0 to -3.8 ns at the slow corner, and global route leaves a few
+routing cells over capacity at the stack channel's mouth (run record
+pnr-rc). No run of the current RTL has been routed in detail yet.
 
 ## Targets and measured results
 
@@ -42,7 +43,7 @@ row says otherwise.
 | uncertainty 0.4 / 0.5 ns setup, 50 ps hold | in the SDC of both modes | yes | constraints |
 | input delay 6.4 ns, output delay 5.3 ns | in the SDC; port skew at the port registers 1.693 ns at ss against 0.5 ns | no | pnr-channel, full sign-off |
 | recovery of the resets | -2.691 ns from rst_core_n into the FIFO's core link synchronizer (27 endpoints) | no | pnr-channel, full sign-off |
-| utilization 46% at RTL freeze | 45.3% placed (floorplan check, 46% +- 3) | yes | pnr-channel |
+| utilization 46% at RTL freeze | 45.5% on the placed design at freeze (run pnr-freeze); 45.3% for the netlist of commit a2ac5c0 with the outline's 15% repair allowance, but 50.7% once placed with the fitted wire loads | at freeze; no since | pnr-freeze, pnr-rc A |
 | outline 1.6:1, long edge south | die 2,736.08 x 1,719.04 um (4,703,431 um2, the locked goal) | yes | pnr-channel |
 | static IR drop 3% per rail | 0.42% on VDD and 0.43% on VSS (7.7 mV), with ideal sources at the 124 met5 pin shapes | yes | pnr-channel, full sign-off |
 | SRAM power estimate 5 mW a macro | 132.0 mW in the workload at tt (macros 41.2 mW, clock 20.3 mW) | estimate | pnr-channel, full sign-off |
@@ -97,7 +98,7 @@ content of its inputs changes.
 | `make finish` | fill and the routed GDS |
 | `make views` | hand-off views in `build/tce/views` from the final database: GDS, abstract LEF, netlist, SDC of both modes, and SPEF and timing model at the slow, typical and fast corners |
 | `make check-views` | each corner's timing model read back in sta, with its port paths and the clock arrival at the port registers against the routed block (`reports/views_ports.txt`) |
-| `make signoff` | the own scripts and `signoff run` on the final database and GDS |
+| `make signoff` | `signoff run` on the final database and GDS, beside the own scripts (floorplan and flow checks, four-state, internal and scan checks, the IHP netlist check and the port record) |
 | `make port-record` | the IHP netlist and `doc/port_record.rst` |
 | `scripts/report_clocks.tcl` | clock insertion delay by branch at one corner on a routed database and its SPEF (`CHECK_ODB`, `CHECK_SPEF`, `CHECK_CORNER`) |
 | `scripts/fit_layer_rc.py` | the wire capacitance per layer fitted to an extracted SPEF, the source of the kit file's values |
@@ -127,7 +128,7 @@ make ci
 
 ## Open items and known weaknesses
 
-- `signoff/pending` lists each check that fails in the sign-off run of release 1.0 (run pnr-rc A), with its figure.
+- `signoff/pending` lists each check that fails in the full sign-off run of run pnr-channel, with its figure, and the floorplan check's placed utilization on the current flow (run pnr-rc).
 - Setup at the slow corner. With the fitted wire loads the placement repair inserts about 16,000 buffers (cell area +32%), and the placed design reads -3.0 to -3.8 ns. The worst paths run through a lane's row select, vertical blend and template product. The lanes combine data from the even macros (west column, upper stack) and the odd macros (east column, lower stack), and the placer spreads each lane to both sides of the centre stack, so those paths cross the stack up to three times (run record pnr-rc). Holding each lane's logic together, which the unit guides of the placement plan did not do, is the next step.
 - Utilization. The outline was sized for a 15% repair allowance; the repair on the real loads adds about a third, so the placed design is at 50.7% against 46% +- 3, which the floorplan check reports as a failure in `make place` and `make signoff`.
 - Global route of the release run allows congestion: with the fitted loads it ended with 43 routing cells one or two tracks over capacity at the stack channel's west mouth and along the north edge. Cutting the read-register band rows to their registers (trial run B) removed that overflow but left n-well gaps and no free site for the stack registers' diodes (review findings CR-17 and CR-18), so it is not in the flow.
