@@ -5,14 +5,12 @@
 # Kept apart from settings.tcl, so that a change here reruns only the
 # stages from routing on.
 
-# With the fitted wire loads, global routing of run pnr-rc ended with
-# 43 routing cells one or two tracks over capacity (stack-channel mouth
-# and the north edge), and with congestion not allowed it stops the
-# flow. Those few cells are left to the detailed router. The detailed
-# router stops after nine iterations (end iteration 8): the fourth took
-# the frozen RTL's placement from 26,525 to 5,115 violations (run record
-# pnr-freeze), the later ones work on few.
-set route_allow_congestion 1
+# Global routing must end without overflow: the stack channel's overflow
+# became the detours and the routing, DRC and LVS faults of run
+# pnr-closure. The detailed router stops after nine iterations (end
+# iteration 8): the fourth took the frozen RTL's placement from 26,525 to
+# 5,115 violations (run record pnr-freeze), the later ones work on few.
+set route_allow_congestion 0
 set droute_iterations      8
 
 # Repair on global-route parasitics ahead of detailed routing: electrical
