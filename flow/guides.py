@@ -146,6 +146,54 @@ for macro in sorted(macros, key=lambda inst: inst.getName()) if int(setting("pla
         placed_registers += 1
 print(f"guides: {placed_registers} read registers placed beside the dout1 edges")
 
+# The band rows run on through the channel beside each macro, and global
+# placement filled the stack channel's bands with 433 lane cells, which
+# legalization then spread along their 1,229 um (run record pnr-rc).
+# Within each macro's span and halo, a band row keeps only the sites of
+# its read registers and taps, so no other cell is placed there.
+band_rows = {}
+for macro in macros:
+    box = macro.getBBox()
+    span = (max(box.xMin() - halo, core.xMin()), min(box.xMax() + halo, core.xMax()))
+    for iterm in macro.getITerms():
+        if not re.fullmatch(r"dout1\[\d+\]", iterm.getMTerm().getName()) or iterm.getNet() is None:
+            continue
+        for load in iterm.getNet().getITerms():
+            inst = load.getInst()
+            if inst.getPlacementStatus() == "FIRM" and not inst.getMaster().isBlock():
+                band_rows.setdefault(inst.getLocation()[1], set()).add(span)
+
+row_count = 0
+for y, spans in sorted(band_rows.items()):
+    for row in list(rows.get(y, [])):
+        box = row.getBBox()
+        cuts = [(max(low, box.xMin()), min(high, box.xMax())) for low, high in spans
+                if low < box.xMax() and high > box.xMin()]
+        if not cuts:
+            continue
+        keep = []
+        edge = box.xMin()
+        for low, high in sorted(cuts):
+            for a, b in occupied.get(y, []):
+                if a < low < b:
+                    low = a
+                if a < high < b:
+                    high = b
+            keep.append((edge, low))
+            keep += [(a, b) for a, b in sorted(occupied.get(y, [])) if a >= low and b <= high]
+            edge = high
+        keep.append((edge, box.xMax()))
+        site, orient, name = row.getSite(), row.getOrient(), row.getName()
+        odb.dbRow_destroy(row)
+        for index, (low, high) in enumerate(keep):
+            low = core.xMin() + (low - core.xMin() + site_width - 1) // site_width * site_width
+            sites = (high - low) // site_width
+            if sites > 0:
+                odb.dbRow_create(block, f"{name}_band_{index}", site, low, y, orient, "HORIZONTAL",
+                                 sites, site_width)
+                row_count += 1
+print(f"guides: {len(band_rows)} band rows cut to their read registers and taps, {row_count} row pieces")
+
 # ============================================================================
 # Unit areas
 # ============================================================================
