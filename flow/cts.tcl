@@ -82,6 +82,20 @@ for {set i 0} {$i < $repeaters} {incr i} {
 }
 puts "scan clock mux: $repeaters buffers over [format %.0f $span] um from the port"
 
+# The port net now reaches the mux branch and both tree roots. Driven by
+# the port alone it carried 0.358 pF and a 2.7 ns transition at the slow
+# corner (run record pnr-rc), so a root buffer at the port drives them,
+# and its long branches get repeaters.
+set port_net [[[$block findBTerm $scan_clock_port] getNet] getName]
+set port_loads [get_pins -of_objects [get_nets $port_net] -filter "direction == input"]
+insert_buffer -buffer_cell $cts_root_buffer \
+    -load_pins   $port_loads \
+    -location    [list $x0 $y0] \
+    -buffer_name clock_port_buffer \
+    -net_name    clock_port_net
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length $scan_clock_repeat
+
 set_placement_padding -masters $tie_high_cell -left $tie_padding -right $tie_padding
 detailed_placement -max_displacement $place_max_displacement
 
