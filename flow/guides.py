@@ -96,6 +96,7 @@ def reserved_width(master):
 
 
 placed_registers = 0
+register_starts = set()
 for macro in sorted(macros, key=lambda inst: inst.getName()) if int(setting("place_read_registers")) else []:
     registers = []
     for iterm in macro.getITerms():
@@ -142,6 +143,7 @@ for macro in sorted(macros, key=lambda inst: inst.getName()) if int(setting("pla
         register.setLocation(x, y)
         register.setPlacementStatus("FIRM")
         occupied.setdefault(y, []).append((x, x + width))
+        register_starts.add((y, x))
         cursors[level] = x + width
         placed_registers += 1
 print(f"guides: {placed_registers} read registers placed beside the dout1 edges")
@@ -149,8 +151,9 @@ print(f"guides: {placed_registers} read registers placed beside the dout1 edges"
 # The band rows run on through the channel beside each macro, and global
 # placement filled the stack channel's bands with 433 lane cells, which
 # legalization then spread along their 1,229 um (run record pnr-rc).
-# Within each macro's span and halo, a band row keeps only the sites of
-# its read registers and taps, so no other cell is placed there.
+# Within each macro's span and halo, the free band sites take fixed fill
+# cells, so the rows and their wells stay whole. A slot is left free
+# after every few registers for the registers' clock and antenna cells.
 band_rows = {}
 for macro in macros:
     box = macro.getBBox()
@@ -163,36 +166,39 @@ for macro in macros:
             if inst.getPlacementStatus() == "FIRM" and not inst.getMaster().isBlock():
                 band_rows.setdefault(inst.getLocation()[1], set()).add(span)
 
-row_count = 0
+band_slot = int(setting("band_slot_sites")) * site_width
+band_slot_every = int(setting("band_slot_every"))
+fill_masters = sorted((design.getDb().findMaster(name) for name in setting("fill_cells").split()),
+                      key=lambda master: -master.getWidth())
+fill_count = 0
 for y, spans in sorted(band_rows.items()):
-    for row in list(rows.get(y, [])):
-        box = row.getBBox()
-        cuts = [(max(low, box.xMin()), min(high, box.xMax())) for low, high in spans
-                if low < box.xMax() and high > box.xMin()]
-        if not cuts:
-            continue
-        keep = []
-        edge = box.xMin()
-        for low, high in sorted(cuts):
-            for a, b in occupied.get(y, []):
-                if a < low < b:
-                    low = a
-                if a < high < b:
-                    high = b
-            keep.append((edge, low))
-            keep += [(a, b) for a, b in sorted(occupied.get(y, [])) if a >= low and b <= high]
-            edge = high
-        keep.append((edge, box.xMax()))
-        site, orient, name = row.getSite(), row.getOrient(), row.getName()
-        odb.dbRow_destroy(row)
-        for index, (low, high) in enumerate(keep):
-            low = core.xMin() + (low - core.xMin() + site_width - 1) // site_width * site_width
-            sites = (high - low) // site_width
-            if sites > 0:
-                odb.dbRow_create(block, f"{name}_band_{index}", site, low, y, orient, "HORIZONTAL",
-                                 sites, site_width)
-                row_count += 1
-print(f"guides: {len(band_rows)} band rows cut to their read registers and taps, {row_count} row pieces")
+    row = next((row for row in rows.get(y, []) if any(row.getBBox().xMin() <= low < row.getBBox().xMax()
+                                                      for low, _ in spans)), None)
+    if row is None:
+        continue
+    for low, high in sorted(spans):
+        low = core.xMin() + (low - core.xMin() + site_width - 1) // site_width * site_width
+        blocked = sorted((a, b) for a, b in occupied.get(y, []) if b > low and a < high)
+        registers_passed = 0
+        x = low
+        for a, b in blocked + [(high, high)]:
+            end = min(a, high)
+            if registers_passed and registers_passed % band_slot_every == 0:
+                x += band_slot
+            while x < end:
+                master = next((m for m in fill_masters if x + m.getWidth() <= end), None)
+                if master is None:
+                    break
+                fill = odb.dbInst_create(block, master, f"band_fill_{fill_count}")
+                fill.setOrient(row.getOrient())
+                fill.setLocation(x, y)
+                fill.setPlacementStatus("FIRM")
+                fill_count += 1
+                x += master.getWidth()
+            if (y, a) in register_starts:
+                registers_passed += 1
+            x = max(x, b)
+print(f"guides: {fill_count} fill cells fix the free band sites of {len(band_rows)} band rows")
 
 # ============================================================================
 # Unit areas

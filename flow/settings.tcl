@@ -181,6 +181,8 @@ set place_max_displacement {800 200}
 set place_read_registers  1
 set read_register_band    8.16
 set read_register_reach   60.0
+set band_slot_sites       10
+set band_slot_every       4
 
 # Unit guides: the instances named for a unit start global placement in
 # its area, and the other cells at the mean of their nets' centres. On the
