@@ -334,15 +334,19 @@ was done with them are listed below.
        close the gaps, since they hold no rows.
      - high
      - Keep the rows and fix fill cells in the free band sites instead.
-     - open: the cut is in trial run B only, not in the flow of the
-       release run
+     - fill cells in the flow from commit bba4519; run C routed globally
+       without overflow. Not yet routed in detail, so the wells are not
+       checked by DRC
    * - CR-18
      - With the stack bands cut, the nearest free site to a stack read
        register is 160 to 360 um away, so its clock gate, leaf buffers
        and hold buffers land far from it.
      - medium
      - Leave free sites beside each register group.
-     - open, with CR-17
+     - open: with a slot after every four registers, run C's antenna
+       round could not legalize a repair buffer in a slot (DPL-0036),
+       and the slots drew lane logic. Removing the band fill after
+       global placement is the next step
    * - CR-19
      - A read register's reserved width leaves a pocket beside it, where
        a small cell can be legalized and an upsize then collides.

@@ -564,7 +564,11 @@ and fixed there. The read edge is the macro's own top edge, which a
 mirrored macro (MX, R180) has at the bottom of its placed box. The flow
 finds the registers by the ``dout1`` nets, and the floorplan check
 requires every ``dout1`` pin to drive exactly one register within
-60 um.
+60 um. Within each macro's span and halo, the free sites of these two
+rows hold fixed fill cells, with a free slot of ten sites after every
+four registers, so that global placement puts no other logic into the
+bands. Without them the stack channel's bands took 433 lane cells,
+which legalization spread along the channel (run record pnr-rc).
 
 10.2.2 Placement Plan
 ~~~~~~~~~~~~~~~~~~~~~

@@ -33,8 +33,9 @@ C           bba4519                    as B, fixed fill cells in the free band
 
 Run A's worktree was a fresh checkout with an empty build folder, and
 ``make signoff THREADS=4 DROUTE_THREADS=14`` built it from synthesis.
-Runs B and C are on a branch and their flow changes are not on the main
-line. No run of this record reached detailed routing.
+Runs B and C ran on a branch, which was merged after run C together
+with the return to a global route without congestion (commit c8e3600).
+No run of this record reached detailed routing.
 
 2 Placement with the Fitted Capacitance
 =======================================
@@ -239,6 +240,31 @@ the well gaps of CR-17 it makes the cut unusable as it stands. Fixed
 fill cells in the free band sites, with a few sites left free beside
 each register group, keep the logic out without either fault. That
 change was not run.
+
+5.3 Run C
+---------
+
+Run C keeps the band rows and fixes fill cells in their free sites,
+with a ten-site slot after every four registers. Its global route, with
+congestion not allowed, also ended without overflow, and the antenna
+round found fewer violations than in run A (1,187 against 1,389). Its
+legalization then failed on one cell, a repair buffer that stood in a
+slot of the upper stack band (x = 1,459.58 um, y = 1,221.28 um) and
+found no site within the round's reach once the diodes were placed:
+
+::
+
+   [INFO GRT-0012] Found 1187 antenna violations.
+   [INFO GRT-0302] Inserted 183 jumpers for 179 nets.
+   [INFO GRT-0012] Found 1025 antenna violations.
+   [INFO DPL-0035]  rebuffer16293
+   [ERROR DPL-0036] Detailed placement failed.
+
+The fill cells serve their purpose during global placement, but after
+it they keep the repair and the antenna round out of the only sites
+near the stack registers, and the slots draw lane logic (section 3).
+The next change removes the band fill after global placement, so that
+later cells may use those sites, and drops the slots. It was not run.
 
 6 Detailed Route and ECO
 ========================

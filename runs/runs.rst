@@ -442,6 +442,28 @@ says otherwise. A dash means that the stage did not produce the figure.
      - --
      - --
      - pnr-rc.rst
+   * - pnr-rc C (tree)
+     - bba4519
+     - clock trees, root buffer at the port
+     - -3.556
+     - -224.2
+     - +2.833
+     - --
+     - --
+     - --
+     - 1,043,700
+     - pnr-rc.rst
+   * - pnr-rc C (global route)
+     - bba4519
+     - global route without overflow; one repair buffer not placeable in the antenna round (DPL-0036)
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - pnr-rc.rst
 
 2 Sign-off Figures
 ==================
