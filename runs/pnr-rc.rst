@@ -124,6 +124,15 @@ and its worst path again crosses the stack three times (793, 697 and
 x = 1,263 um: the slots in the middle of the channel draw lane logic as
 the open rows did.
 
+The placed picture of run C shows the registers of seven unit groups:
+FIFO (light green), delay line (purple), packer (cyan), lanes
+(magenta), crossbars and template store (red, here the read-register
+bands), fit units (dark green), tracker and address generator (yellow).
+The other cells are not drawn. The lanes stand in both gaps beside the
+stack, from its top to below it.
+
+.. image:: images/tce_rc_bands_place.png
+
 4 Clock Trees
 =============
 
