@@ -124,6 +124,27 @@ and its worst path again crosses the stack three times (793, 697 and
 x = 1,263 um: the slots in the middle of the channel draw lane logic as
 the open rows did.
 
+Counted by their registers, most of each lane stands below the stack,
+and the rest in one of the gaps beside it, except lane 1, which is split
+between both gaps. Lane 1 holds the worst endpoint in every run:
+
+=====  =========  =========  ===========
+Lane   West gap   East gap   Below stack
+=====  =========  =========  ===========
+0      101        1          197
+1      34         65         192
+2      3          105        183
+3      3          122        166
+4      2          122        167
+5      111        1          179
+6      106        8          177
+7      5          118        168
+=====  =========  =========  ===========
+
+A region or guide that keeps each lane's registers on one side would
+remove the crossings; the unit guides of run pnr-plan did not hold the
+units, so a fence per lane is the next trial.
+
 The placed picture of run C shows the registers of seven unit groups:
 FIFO (light green), delay line (purple), packer (cyan), lanes
 (magenta), crossbars and template store (red, here the read-register
