@@ -126,7 +126,9 @@ the open rows did.
 
 Counted by their registers, most of each lane stands below the stack,
 and the rest in one of the gaps beside it, except lane 1, which is split
-between both gaps. Lane 1 holds the worst endpoint in every run:
+between both gaps. Lane 1 holds the worst endpoint in every run, and
+run A's placement splits it the same way (32 registers west, 66 east).
+Run C reads:
 
 =====  =========  =========  ===========
 Lane   West gap   East gap   Below stack
