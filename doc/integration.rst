@@ -374,14 +374,15 @@ The port paths of section 2.4 do not pass through an SRAM.
 10 Limitations and Open Items
 =============================
 
-- The block is not signed off. The full sign-off run of run
-  pnr-closure fails seven checks, and the sign-off pending list holds
-  each with its figure: slack (setup -8.370 ns at the slow corner,
-  hold -0.814 ns on scan-in pins, recovery -4.230 ns from
-  ``rst_core_n``), electrical (39,370 pins over the slew limit at the
-  slow corner), clocks (port skew 1.200 ns at the slow corner), routing
-  (112 violations), antenna (1,087 nets), LVS (195 faults at the stack
-  macros' edges, 3 shorts) and DRC (50 violations).
+- The block is not signed off. The last full sign-off run, that of
+  run pnr-channel (frozen RTL), fails seven checks, and the sign-off
+  pending list holds each with its figure: slack (setup -7.330 ns at
+  the slow corner, hold -0.665 ns on scan-in pins, recovery -2.691 ns
+  from ``rst_core_n``), electrical (37,098 pins over the slew limit at
+  the slow corner), clocks (port skew 1.693 ns at the slow corner),
+  routing (8 shorts, 29 spacing violations), antenna (322 nets), LVS
+  (5 shorts) and DRC (27 violations). The current RTL has not been
+  routed in detail (run record pnr-rc).
 - The views come from the routed database before any ECO round and
   will be built again from the release run.
 - The models describe the ports only, so the block's internal setup
@@ -392,5 +393,6 @@ The port paths of section 2.4 do not pass through an SRAM.
   pin.
 - The clock pins present 0.51 to 0.59 pF (``clk_core``) and 0.33 to
   0.39 pF (``clk_pix``), mostly the unbuffered wire to the scan clock
-  mux. Commit e87f078 buffers the ``clk_core`` branch to the mux and
-  has run through the clock-tree stage only.
+  mux. The current flow puts a root buffer at the ``clk_core`` pin
+  (commit c1cc216), so the next views will give that pin a buffer's
+  input capacitance. It has run through global route only.
