@@ -50,7 +50,11 @@ does not pass yet is marked open.
        and nets detoured around the stack. In run pnr-channel global
        route finished with congestion not allowed, which it does only
        with no overflow, and the sign-off run of that record gives the
-       routed figures
+       routed figures. With the fitted wire loads and the current RTL,
+       lane logic in the read-register bands made the stack channel's
+       west mouth overflow (run pnr-rc A); with fill cells in the bands
+       global route ends without overflow (run pnr-rc C). Open until a
+       routed run of the current RTL
    * - DR-4
      - A short core reset clears the read pointer while the pixel side
        writes, so stale entries from the previous lap are read.
