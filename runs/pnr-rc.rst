@@ -29,6 +29,8 @@ B-td        91240bb                    as B, placer timing-driven, placement onl
 C           bba4519                    as B, fixed fill cells in the free band
                                        sites instead of cut rows; through global
                                        route
+D           a29d4e2                    as C, band fill removed after global
+                                       placement, no slots
 ==========  =========================  ==============================================
 
 Run A's worktree was a fresh checkout with an empty build folder, and
@@ -197,7 +199,8 @@ clk_core macros and gates     50     3.547  5.124  6.955  3.407
 clk_pix register tree         2,443  4.591  4.629  4.681  0.089
 ============================  =====  =====  =====  =====  ======
 
-Run B's tree stage reads -2.554 ns (TNS -200.7 ns). Run C, with the
+Run B's tree stage reads -2.554 ns (TNS -200.7 ns), and run D, the
+best of this record, -2.348 ns (TNS -182.7 ns). Run C, with the
 same tree script on its own placement, reads -3.556 ns (TNS -224.2 ns),
 with the register tree at 4.492 to 5.451 ns and the gated branches at
 4.834 to 7.276 ns. The options
@@ -295,8 +298,13 @@ found no site within the round's reach once the diodes were placed:
 The fill cells serve their purpose during global placement, but after
 it they keep the repair and the antenna round out of the only sites
 near the stack registers, and the slots draw lane logic (section 3).
-The next change removes the band fill after global placement, so that
-later cells may use those sites, and drops the slots. It was not run.
+Run D (commit a29d4e2, on a branch) removes the band fill after global
+placement, so that later cells may use those sites, and drops the
+slots. It placed at -3.113 ns (TNS -200.0 ns, legalization moves of
+560.2 and 282.9 um), and the repair's legalization took 416 cells back
+into the stack channel's bands, so the keep-out holds for global
+placement only. Lane 1 stays split (35 registers west, 64 east).
+{run_d_gr}
 
 6 Detailed Route and ECO
 ========================

@@ -464,6 +464,28 @@ says otherwise. A dash means that the stage did not produce the figure.
      - --
      - --
      - pnr-rc.rst
+   * - pnr-rc D (placement)
+     - a29d4e2 (branch)
+     - placement, band fill removed after global placement
+     - -3.113
+     - -200.0
+     - +3.519
+     - --
+     - --
+     - --
+     - 995,193
+     - pnr-rc.rst
+   * - pnr-rc D (tree)
+     - a29d4e2 (branch)
+     - clock trees, root buffer at the port
+     - -2.348
+     - -182.7
+     - +3.220
+     - --
+     - --
+     - --
+     - 1,044,073
+     - pnr-rc.rst
 
 2 Sign-off Figures
 ==================
