@@ -304,7 +304,11 @@ slots. It placed at -3.113 ns (TNS -200.0 ns, legalization moves of
 560.2 and 282.9 um), and the repair's legalization took 416 cells back
 into the stack channel's bands, so the keep-out holds for global
 placement only. Lane 1 stays split (35 registers west, 64 east).
-{run_d_gr}
+Its global route was stopped 31 minutes in, before its end, to close
+this record. By then the router had taken the non-default rules off
+three clock nets to relieve congestion (GRT-0273), which run C's route
+never did, so the bands' cells may have brought the overflow back. It
+is not judged.
 
 6 Detailed Route and ECO
 ========================

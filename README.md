@@ -134,7 +134,7 @@ make ci
 - `signoff/pending` lists each check that fails in the full sign-off run of run pnr-channel, with its figure, and the floorplan check's placed utilization on the current flow (run pnr-rc).
 - Setup at the slow corner. With the fitted wire loads the placement repair inserts about 16,000 buffers (cell area +32%), and the placed design reads -2.4 to -4.4 ns (TNS about -190 ns). The worst paths run through a lane's row select, vertical blend and template product. The lanes combine data from the even macros (west column, upper stack) and the odd macros (east column, lower stack), and the placer spreads each lane to both sides of the centre stack, so those paths cross the stack up to three times (run record pnr-rc). Holding each lane's logic together, which the unit guides of the placement plan did not do, is the next step.
 - Utilization. The outline was sized for a 15% repair allowance, and the repair on the real loads adds about a third, so the placed design is at 50.7% against 46% +- 3. The floorplan check reports that as a failure in `make place` and `make signoff`.
-- Global route. Without the band keep-out, global route left 43 routing cells one or two tracks over capacity at the stack channel's west mouth and along the north edge (run pnr-rc A), and with congestion allowed its antenna round's reroute did not end in 73 minutes. With fixed fill cells in the free band sites (commit bba4519) it ends without overflow, but a repair buffer in one of the band's free slots cannot be legalized when the diodes go in (DPL-0036, review finding CR-18). Removing the band fill after global placement is the next step.
+- Global route. Without the band keep-out, global route left 43 routing cells one or two tracks over capacity at the stack channel's west mouth and along the north edge (run pnr-rc A), and with congestion allowed its antenna round's reroute did not end in 73 minutes. With fixed fill cells in the free band sites (commit bba4519) it ends without overflow, but a repair buffer in one of the band's free slots cannot be legalized when the diodes go in (DPL-0036, review finding CR-18). Removing the band fill after global placement (run D, on a branch) lets the repair's legalization put 416 cells back into the stack channel's bands; its global route was stopped before its end and is not judged.
 - Clock tree. A root buffer at the `clk_core` port (commit c1cc216) now drives the port's loads, which took the port segment of every branch from 1.98 to 0.34 ns at the slow corner (run pnr-rc B). The gated branches still spread by 1.8 to 2.4 ns, and the tree builder delays the register tree to meet the slowest one.
 - The reset distribution is built by the electrical repair as a chain: 30 buffers in series carry the core reset to the fit solver's divider (11.5 ns at the slow corner).
 - Shift-mode hold is repaired after the tree only; the repairs at global route and in the ECO time mode func (review finding CR-6).
