@@ -1,6 +1,6 @@
-==========================================
+============================================
 Run Record: Fitted Wire Capacitance (pnr-rc)
-==========================================
+============================================
 
 1 Runs
 ======
@@ -86,7 +86,7 @@ divider in 11.5 ns, which leaves +1.148 ns of recovery with ideal
 clocks.
 
 3 Read-Register Bands Kept Free (B, C)
-=====================================
+======================================
 
 Commit 91240bb (run B) cuts each band row, within its macro's span and
 halo, to the sites of its read registers and taps. Commit bba4519 (run
