@@ -9,6 +9,22 @@ set ::clock_tree_built 1
 load_stage $build_dir/4_cts.odb
 set_propagated_clock [all_clocks]
 
+# The band fill (guides.py) keeps other logic out of the read-register
+# bands through global placement, legalization and the tree. It goes
+# before global routing: with it, the antenna round's legalization found
+# no site for a repair buffer beside a band slot and stopped (DPL-0036,
+# run record pnr-rc, run C), and the diodes need the bands' free sites
+# beside the stack registers. A fill cell has no pins, so the routing
+# resources are the same without it.
+set band_fill_removed 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match band_fill_* [$inst getName]]} {
+        odb::dbInst_destroy $inst
+        incr band_fill_removed
+    }
+}
+puts "band fill removed: $band_fill_removed cells"
+
 # ============================================================================
 # Global route
 # ============================================================================
