@@ -47,15 +47,11 @@ global_route {*}$congestion_options \
     -congestion_iterations    $route_iterations \
     -congestion_report_file   $report_dir/5_route_congestion.rpt
 
-# The SRAM pins carry antenna area only in the run-time LEF, so nets that
-# end on a macro are repaired from that view. The round comes ahead of the
-# timing repair, since its reroute undid part of that repair (run record
-# pnr-channel).
-if {$antenna_iterations > 0} {
-    repair_antennas $antenna_diode_cell \
-        -iterations   $antenna_iterations \
-        -ratio_margin $antenna_margin
-}
+# The antenna round runs on the routed wires in the detailed-route stage
+# (detail_route.tcl): here its reroute of the changed nets did not end in
+# four of five runs (runs pnr-freeze and pnr-rc, and run K of run record
+# pnr-release, where a stack sample after 45 minutes showed
+# repairAntennas in updateDirtyRoutes, in the maze router).
 
 # Repairs on routed estimates are legalized and rerouted incrementally.
 if {$route_repair} {

@@ -21,11 +21,11 @@ set route_repair           1
 set route_repair_tns       20
 set route_repair_passes    4
 
-# One round of antenna repair on the global routes, with the SRAM pins'
-# antenna area from the run-time LEF. On 128,000 cells with congestion
-# allowed its reroute had not ended after 50 minutes (run record
-# pnr-freeze), so the round is kept to one.
-set antenna_iterations     1
+# Antenna repair runs on the routed wires, each round followed by an
+# incremental detailed route, with the SRAM pins' antenna area from the
+# run-time LEF. On the global routes its reroute did not end in four of
+# five runs (run record pnr-release). Two rounds at most.
+set antenna_iterations     2
 
 # The ECO round repairs the worst fifth of the violating endpoints in at
 # most six passes.
