@@ -17,7 +17,7 @@ set droute_iterations      8
 # repair, then setup at the slow corner and hold at both corners. The
 # setup repair works on the worst fifth of the violating endpoints and
 # stops after four passes, since each move is routed again.
-set route_repair           1
+set route_repair           0
 set route_repair_tns       20
 set route_repair_passes    4
 
