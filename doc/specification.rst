@@ -568,7 +568,10 @@ requires every ``dout1`` pin to drive exactly one register within
 rows hold fixed fill cells, with a free slot of ten sites after every
 four registers, so that global placement puts no other logic into the
 bands. Without them the stack channel's bands took 433 lane cells,
-which legalization spread along the channel (run record pnr-rc).
+which legalization spread along the channel (run record pnr-rc). The
+fill stays through placement and the tree and is removed at the start
+of the global-route stage, so that the antenna diodes and later repairs
+can use the band sites beside the registers (run record pnr-release).
 
 10.2.2 Placement Plan
 ~~~~~~~~~~~~~~~~~~~~~

@@ -14,6 +14,22 @@ set ::clock_tree_built 1
 load_stage $build_dir/5_route.odb
 set_propagated_clock [all_clocks]
 
+# The round is off (eco_round 0), and the finish stage then reads the
+# detailed-route database unchanged. Without repair on the global routes
+# the round meets about 24,500 pins over the transition limit, and the
+# round of run pnr-channel, on a change of 22,550 nets, reached 473,120
+# violations in its detailed route's first iteration, while the same
+# fresh-session route after 50 nets lost their wires ended its first
+# iteration with 494 (run record pnr-release, probe E1): the size of the
+# change, not the fresh session, breaks the route. The switch is here,
+# not in route_settings.tcl, so that it reruns no routing.
+set eco_round 0
+if {!$eco_round} {
+    puts "eco: round off, the detailed-route database is written unchanged"
+    write_stage $build_dir/5_eco.odb
+    exit
+}
+
 set_routing_layers -signal $signal_layer_min-$signal_layer_max \
                    -clock  $clock_layer_min-$clock_layer_max
 foreach layer [array names route_adjustment] {
