@@ -293,8 +293,12 @@ check-views: views
 signoff: $(BUILD)/6_final.gds
 	$(MAKE) -k -j 3 --output-sync=target signoff-run signoff-scripts signoff-ihp
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
+# the figures
+SIGNOFF_ARGS ?=
+
 signoff-run:
-	signoff run signoff/tce.toml
+	signoff run signoff/tce.toml $(SIGNOFF_ARGS)
 
 signoff-scripts:
 	$(MAKE) checks CHECK_ODB=$(BUILD)/6_final.odb

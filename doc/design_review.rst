@@ -364,3 +364,37 @@ was done with them are listed below.
      - The tree log of run B was read.
      - closed: the tool inserted 30 repeaters in 14 nets, three of them
        on the root buffer's net to the tree roots
+   * - CR-21
+     - With the band fill removed at the start of the global-route
+       stage, later legalizations can put cells into the stack bands
+       again, as in run pnr-rc D.
+     - medium
+     - Only the antenna diodes are legalized after the removal, since
+       the global-route stage no longer repairs.
+     - global route of run pnr-release K2 ended without overflow, with
+       congestion not allowed; the detailed route of that run gives the
+       rest
+   * - CR-22
+     - The antenna round on the routed wires moves cells that already
+       have wires, so their nets need routing again.
+     - medium
+     - The round legalizes with the router's own incremental route in
+       the same session, as the stock flow does, and ``check_antennas``
+       runs after the last round.
+     - run pnr-release K2
+   * - CR-23
+     - The detailed route starts from global routes that miss
+       ``clk_core`` by 11.3 ns with 24,488 pins over the transition
+       limit, against the rule of starting only within about 0.3 ns.
+     - high
+     - None in this run. The repair on the global routes did not end
+       (run pnr-release R), and the ECO round is off.
+     - open
+   * - CR-24
+     - With the ECO round off, the finish stage writes the
+       detailed-route database with no repair on extracted wires.
+     - high
+     - The round's switch is in the ECO stage's script, so turning it
+       on reruns no routing. A round of 50 changed nets routed in
+       6.5 minutes at four threads (probe E1).
+     - open

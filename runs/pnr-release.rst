@@ -1,0 +1,175 @@
+=========================================================
+Run Record: Global Route, Detailed Route and Release Run
+=========================================================
+
+1 Runs
+======
+
+Run record pnr-rc left the current RTL with a placement and a clock tree
+but no routed database: with fill cells in the read-register bands,
+global route ended without overflow, and its antenna round then stopped
+on a repair buffer that it could not legalize (DPL-0036, run C). This
+record covers the runs that took that design on to detailed routing.
+Placement and the tree ran at four threads (``THREADS=4``), seed 42,
+the same flow inputs as run pnr-rc C.
+
+==========  ==========================  ==============================================
+Run         Commit                      What changed
+==========  ==========================  ==============================================
+K           2c4af2c                     band fill removed at the start of the
+                                        global-route stage; from run C's tree
+                                        database (same stage inputs)
+R           2c4af2c, 8683cb8            ``make signoff`` from a clean checkout in an
+                                        empty build folder; antenna round moved to
+                                        the detailed-route stage (8683cb8)
+K2          8f4eea6                     as R, no repair on the global routes; from
+                                        run K's tree database; detailed router at
+                                        10 threads (``DROUTE_THREADS=10``)
+==========  ==========================  ==============================================
+
+2 Placement and Tree of Run R
+=============================
+
+Run R built the design from an empty build folder. Placement and tree
+repeat run pnr-rc C within the last digit:
+
+=================  ===========  ===========
+Stage              run C        run R
+=================  ===========  ===========
+placed, WNS        -4.377 ns    -4.377 ns
+placed, TNS        -188.920 ns  -188.869 ns
+after the tree     -3.556 ns    -3.556 ns
+cells after shift  134,971      134,972
+=================  ===========  ===========
+
+The databases differ in bytes but not in these figures, so runs K and
+K2 start from run C's tree database, whose stage inputs (stamps) are
+those of run R.
+
+3 Antenna Round on the Global Routes (Run K)
+============================================
+
+With the band fill removed (2,977 fill cells), the first global route
+ended without overflow, and the antenna round legalized its diodes
+where run C had stopped:
+
+::
+
+   [INFO GRT-0012] Found 1187 antenna violations.
+   [INFO GRT-0302] Inserted 183 jumpers for 179 nets.
+   [INFO GRT-0012] Found 1025 antenna violations.
+   Total Placement Failures:          0
+   [INFO GRT-0015] Inserted 3159 diodes.
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: delaynet_110_clk_core
+
+The round's reroute of the changed nets then ran for 45 minutes on one
+thread. A stack sample showed it in the maze router:
+
+::
+
+   grt::FastRouteCore::mazeRouteMSMD
+   grt::FastRouteCore::run
+   grt::GlobalRouter::findRouting
+   grt::GlobalRouter::updateDirtyRoutes
+   grt::GlobalRouter::repairAntennas
+
+This is the fourth antenna round on the global routes of the last five
+that did not end (runs pnr-freeze and pnr-rc A, where congestion was
+allowed, and runs pnr-rc D and K, where it was not). Run K was stopped.
+From commit 8683cb8 the antenna round runs on the routed wires, as in
+the stock flow: after the detailed route, ``repair_antennas`` with the
+SRAM pins' antenna area from the run-time LEF, legalization, and an
+incremental detailed route, at most two rounds.
+
+4 Repair on the Global Routes (Run R)
+=====================================
+
+On the global routes of run R, ``clk_core`` read -9.263 ns (TNS
+-1,467.8 ns) before the repair, where the tree had left -3.556 ns. The
+electrical repair then ran for 20 minutes without finishing its first
+table row. A stack sample showed it rerouting after each net it mended:
+
+::
+
+   grt::FastRouteCore::getOverflow2Dmaze
+   grt::FastRouteCore::run
+   grt::GlobalRouter::findRouting
+   grt::GlobalRouter::updateDirtyRoutes
+   est::EstimateParasitics::updateParasitics
+   rsz::RepairDesign::repairNet
+
+With about 24,500 pins over the transition limit, that is one
+incremental global route per mended net, so the stage would not have
+ended within the time of a run. Run R was stopped, and from commit
+8f4eea6 the global-route stage does not repair (``route_repair`` 0);
+the ECO round repairs on the extracted wires.
+
+5 Global Route without Repair (Run K2)
+======================================
+
+Global route ended without overflow, with congestion not allowed. The
+figures on the global routes, at the slow corner in mode ``func``:
+
+=========================  ==============
+Figure                     run K2
+=========================  ==============
+``clk_core`` WNS           -11.334 ns
+``clk_core`` TNS           -1,762.4 ns
+``clk_pix`` WNS            +2.222 ns
+slew over 0.5 ns           24,488 pins
+capacitance over limit     52 pins
+cells                      134,971
+=========================  ==============
+
+The worst path runs from the store's read register
+``u_store.read_word_even_bank0[17]`` into
+``g_lane[4].u_resample.h_even[12]``. Its Q pin drives 0.278 pF (1.56 ns)
+and a wire buffer further on drives 1.539 pF, about 7 mm of routed wire
+at the fitted capacitance, with a 6.3 ns transition:
+
+::
+
+   u_store.read_word_even_bank0[17]$_DFF_P_/Q   0.278 pF  1.232  1.560
+   wire6840/X (buf_4)                           1.539 pF  6.317  2.885
+   wire6839/X (buf_6)                           0.014 pF  0.234  4.972
+
+The signals may use met1 to met4, and the SRAM macros block those
+layers, so a net between the west and east gaps runs around a macro
+where the placement estimate crosses it. The repair after placement
+buffers these nets for the estimate, not for the route.
+
+6 Lane Fence Trial (Run F)
+==========================
+
+Lane 1's registers fall on both sides of the centre stack in run C
+(131 west and 160 east of the stack's centre line), so its paths cross
+the stack, and the macros block every signal layer. Run F fenced the
+lanes by side in ``flow/guides.py`` before global placement, lanes 0,
+1, 5 and 6 west and lanes 2, 3, 4 and 7 east. Lane 1 went west because
+533 of its register pairs reach the fit accumulator and 600 of 1,040
+reach the tracker's west part. Only the registers carry a lane's name
+(291 a lane), since synthesis flattens the lane logic.
+
+Both attempts stopped in global placement, and nothing after it ran:
+
+- Regions of every eighth row on each side: the lane groups filled under
+  2% of their boxes and settled long before the other cells, whose
+  wirelength then grew by more than 20% (GPL-0307, divergence).
+- One solid column along each side of the stack, sized for the
+  registers at half density: this OpenROAD takes every placement
+  blockage of the core (386,763 um2 of channel blockage) off each
+  region's area, so the column's usable area was negative (utilization
+  -9.362%) and the placer stopped with GPL-0305.
+
+::
+
+   [INFO GPL-0015] Region area:            61679.155 um^2
+   [INFO GPL-0017] Fixed instances area:  386763.437 um^2
+   [INFO GPL-0019] Utilization:              -9.362 %
+   [ERROR GPL-0305] RePlAce diverged ... invalid step length (Inf or NaN)
+
+The placer also keeps every ungrouped cell out of every region, whatever
+its type, so a full-height region per side cannot hold the other logic.
+A fence that works here needs the channel blockages kept out of global
+placement, or fences applied only at legalization. The change was not
+committed.
