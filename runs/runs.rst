@@ -486,6 +486,72 @@ says otherwise. A dash means that the stage did not produce the figure.
      - --
      - 1,044,073
      - pnr-rc.rst
+   * - pnr-release R (placement)
+     - 2c4af2c
+     - placement, clean checkout
+     - -4.377
+     - -188.9
+     - +3.242
+     - --
+     - --
+     - --
+     - 995,082
+     - pnr-release.rst
+   * - pnr-release R (tree)
+     - 2c4af2c
+     - clock trees, repair in both modes
+     - -3.556
+     - -223.8
+     - +2.833
+     - --
+     - --
+     - --
+     - 1,043,714
+     - pnr-release.rst
+   * - pnr-release K (global route)
+     - 2c4af2c
+     - band fill removed; antenna round's reroute stopped after 45 minutes
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - pnr-release.rst
+   * - pnr-release R (global route)
+     - 8683cb8
+     - before repair; repair stopped after 20 minutes
+     - -9.263
+     - -1,467.8
+     - +2.213
+     - --
+     - 0
+     - --
+     - 1,044,230
+     - pnr-release.rst
+   * - pnr-release K2 (global route)
+     - 8f4eea6
+     - no repair on the global routes
+     - -11.334
+     - -1,762.4
+     - +2.222
+     - --
+     - 0
+     - --
+     - 1,044,216
+     - pnr-release.rst
+   * - pnr-release F (placement)
+     - fe62cd4 and a trial change
+     - lane fences; global placement stopped (GPL-0307, GPL-0305)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - pnr-release.rst
 
 2 Sign-off Figures
 ==================

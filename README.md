@@ -18,17 +18,21 @@ on its detailed-route database because its ECO round did not finish
 its figure from that run, and the target table below gives them.
 
 That run showed that the flow estimated every wire with half the
-capacitance that extraction finds, which put 5 to 6 ns between global
-route and sign-off. From commit a2ac5c0 every stage uses capacitances
-fitted to the extracted wires. On the current RTL (per-macro read
-registers, DR-13, and the rotation in the crossbar positions, CR-4) the
-placement then needs a third more cell area for its repair and reads
--2.4 to -4.4 ns at the slow corner (TNS about -190 ns). With fill cells
-keeping lane logic out of the read-register bands, global route ends
-without overflow, but its antenna round then stops on a repair buffer
-that it cannot legalize (run record pnr-rc, run C). `make` therefore
-stops in the global-route stage on the current commit, and no run of
-the current RTL has been routed in detail yet.
+capacitance that extraction finds. From commit a2ac5c0 every stage uses
+capacitances fitted to the extracted wires. On the current RTL
+(per-macro read registers, DR-13, and the rotation in the crossbar
+positions, CR-4) the placement then needs a third more cell area for
+its repair and reads -2.4 to -4.4 ns at the slow corner (run record
+pnr-rc). On the global routes the same design reads -11.3 ns (TNS
+-1,762 ns) with 24,488 pins over the transition limit, because the
+macros block every signal layer and nets between the gaps beside the
+centre stack run around it (run record pnr-release, run K2). Global
+route ends without overflow. The antenna round and the repair on the
+global routes both stalled in the global router's incremental reroute,
+so the antenna round now runs on the routed wires, the global-route
+stage does not repair, and the ECO round is off (commits 8683cb8,
+8f4eea6, fe62cd4). Run K2 is the first detailed route of the current
+RTL. No sign-off run has read it yet.
 
 ## Targets and measured results
 
@@ -132,9 +136,13 @@ make ci
 ## Open items and known weaknesses
 
 - `signoff/pending` lists each check that fails in the full sign-off run of run pnr-channel, with its figure, and the floorplan check's placed utilization on the current flow (run pnr-rc).
-- Setup at the slow corner. With the fitted wire loads the placement repair inserts about 16,000 buffers (cell area +32%), and the placed design reads -2.4 to -4.4 ns (TNS about -190 ns). The worst paths run through a lane's row select, vertical blend and template product. The lanes combine data from the even macros (west column, upper stack) and the odd macros (east column, lower stack), and the placer spreads each lane to both sides of the centre stack, so those paths cross the stack up to three times (run record pnr-rc). Holding each lane's logic together, which the unit guides of the placement plan did not do, is the next step.
+- Setup at the slow corner. With the fitted wire loads the placement repair inserts about 16,000 buffers (cell area +32%), and the placed design reads -2.4 to -4.4 ns (TNS about -190 ns). The worst paths run through a lane's row select, vertical blend and template product. The lanes combine data from the even macros (west column, upper stack) and the odd macros (east column, lower stack), and the placer spreads each lane to both sides of the centre stack, so those paths cross the stack up to three times (run record pnr-rc). Holding each lane's logic together is still open: the unit guides of the placement plan did not do it, fences on the lane registers stopped the global placer (run pnr-release F), and only the registers carry a lane's name after flat synthesis.
 - Utilization. The outline was sized for a 15% repair allowance, and the repair on the real loads adds about a third, so the placed design is at 50.7% against 46% +- 3. The floorplan check reports that as a failure in `make place` and `make signoff`.
-- Global route. Without the band keep-out, global route left 43 routing cells one or two tracks over capacity at the stack channel's west mouth and along the north edge (run pnr-rc A), and with congestion allowed its antenna round's reroute did not end in 73 minutes. With fixed fill cells in the free band sites (commit bba4519) it ends without overflow, but a repair buffer in one of the band's free slots cannot be legalized when the diodes go in (DPL-0036, review finding CR-18). Removing the band fill after global placement (run D, on a branch) lets the repair's legalization put 416 cells back into the stack channel's bands; its global route was stopped before its end and is not judged.
+- Global route. Fill cells keep lane logic out of the read-register bands through placement and the tree, and are removed before global routing, which then ends without overflow (run pnr-release K2). Nets between the west and east gaps still run around the centre stack, since the macros block met1 to met4: on the global routes one buffer drives 1.5 pF, about 7 mm of wire.
+- Repair on the global routes is off. The electrical repair reroutes the design incrementally after each net that it mends, and with about 24,500 pins over the transition limit it did not finish its first table row in 20 minutes (run pnr-release R). Repairing on the global routes' parasitics read back as SPEF, with mended nets estimated from placement, is the next trial (review finding CR-23).
+- The ECO round is off, so the finish stage writes the detailed-route database without repair on extracted wires (CR-24). A fresh-session route of a small change works (50 nets, 494 violations after the first iteration, probe E1); the round of run pnr-channel changed 22,550 nets and its route diverged.
+- Antenna repair runs on the routed wires, at most two rounds, each with an incremental detailed route, because the round on the global routes stalled in the reroute in four of five runs. The detailed route of run K2 ended its nine iterations with 1,091 violations, and `check_antennas` then found 726 nets before the first round.
+- Lane fences stopped the global placer (run pnr-release F): the groups settle long before the other cells (GPL-0307), and the placer takes every placement blockage off each region's area (GPL-0305).
 - Clock tree. A root buffer at the `clk_core` port (commit c1cc216) now drives the port's loads, which took the port segment of every branch from 1.98 to 0.34 ns at the slow corner (run pnr-rc B). The gated branches still spread by 1.8 to 2.4 ns, and the tree builder delays the register tree to meet the slowest one.
 - The reset distribution is built by the electrical repair as a chain: 30 buffers in series carry the core reset to the fit solver's divider (11.5 ns at the slow corner).
 - Shift-mode hold is repaired after the tree only; the repairs at global route and in the ECO time mode func (review finding CR-6).
