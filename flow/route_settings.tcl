@@ -21,12 +21,6 @@ set route_repair           0
 set route_repair_tns       20
 set route_repair_passes    4
 
-# Antenna repair runs on the routed wires, each round followed by an
-# incremental detailed route, with the SRAM pins' antenna area from the
-# run-time LEF. On the global routes its reroute did not end in four of
-# five runs (run record pnr-release). Two rounds at most.
-set antenna_iterations     2
-
 # The ECO round repairs the worst fifth of the violating endpoints in at
 # most six passes.
 set eco_repair_tns         20

@@ -173,3 +173,38 @@ its type, so a full-height region per side cannot hold the other logic.
 A fence that works here needs the channel blockages kept out of global
 placement, or fences applied only at legalization. The change was not
 committed.
+
+7 Detailed Route of Run K2
+==========================
+
+The router ran at ten threads. Its nine iterations took 128 minutes,
+the first four at 19 to 20 minutes each; from the sixth on, the few
+regions left kept under three threads busy. The violation count by
+iteration is given below, against run pnr-channel (frozen RTL, LEF wire
+capacitances, 14 threads).
+
+=========  ==========  ============
+Iteration  run K2      pnr-channel
+=========  ==========  ============
+0          66,726      64,074
+1          37,735      37,571
+2          34,965      34,495
+3          9,739       6,976
+4          3,865       1,071
+5          2,345       292
+6          1,821       183
+7          1,367       61
+8          1,091       48
+=========  ==========  ============
+
+``check_antennas`` then found 726 nets and 849 pins over the ratio. The
+first antenna round on the routed wires inserted 3,392 diodes, which
+legalization placed without a failure, and its reroute ended, unlike
+the rounds on the global routes:
+
+::
+
+   [INFO ANT-0002] Found 726 net violations.
+   [INFO ANT-0001] Found 849 pin violations.
+   Total Placement Failures:          0
+   [INFO GRT-0015] Inserted 3392 diodes.
