@@ -381,7 +381,9 @@ was done with them are listed below.
      - The round legalizes with the router's own incremental route in
        the same session, as the stock flow does, and ``check_antennas``
        runs after the last round.
-     - run pnr-release K2
+     - held: the 3,392 diodes moved 1,126 cells, and the router's next
+       run became another full route (run pnr-release K2), so the round
+       was taken out. Antenna repair is open
    * - CR-23
      - The detailed route starts from global routes that miss
        ``clk_core`` by 11.3 ns with 24,488 pins over the transition

@@ -25,6 +25,9 @@ R           2c4af2c, 8683cb8            ``make signoff`` from a clean checkout i
 K2          8f4eea6                     as R, no repair on the global routes; from
                                         run K's tree database; detailed router at
                                         10 threads (``DROUTE_THREADS=10``)
+K3          a35faf7                     as K2, no antenna round; ``make signoff``
+                                        from run K's tree database, detailed
+                                        router at 14 threads
 ==========  ==========================  ==============================================
 
 2 Placement and Tree of Run R
@@ -208,3 +211,22 @@ the rounds on the global routes:
    [INFO ANT-0001] Found 849 pin violations.
    Total Placement Failures:          0
    [INFO GRT-0015] Inserted 3392 diodes.
+
+The diodes moved 1,126 cells, whose routed wires then no longer met
+their pins. The router's next run in the same session did not work
+incrementally: its first iteration started from the 1,091 violations
+and reached 44,092 at 80%, the start of another full route of about two
+hours, and a second round would have followed. Run K2 was stopped there
+without a database. From commit a35faf7 the detailed-route stage has no
+antenna round, and its ``check_antennas`` report counts the nets over
+the ratio. An antenna repair that moves no routed cell, such as diodes
+placed only in free sites beside the gate, or one made before detailed
+routing with a global router that finishes, is still to be found.
+
+8 Run K3
+========
+
+Run K3 repeats run K2 without the antenna round, as ``make signoff
+SIGNOFF_ARGS=--record`` from run K's tree database at commit a35faf7. Its
+detailed route was started at 02:05 and needs about two hours, so its
+figures are not in this record.

@@ -29,10 +29,14 @@ macros block every signal layer and nets between the gaps beside the
 centre stack run around it (run record pnr-release, run K2). Global
 route ends without overflow. The antenna round and the repair on the
 global routes both stalled in the global router's incremental reroute,
-so the antenna round now runs on the routed wires, the global-route
-stage does not repair, and the ECO round is off (commits 8683cb8,
-8f4eea6, fe62cd4). Run K2 is the first detailed route of the current
-RTL. No sign-off run has read it yet.
+and on the routed wires the antenna round's diodes turned the router's
+next pass into another full route. The global-route stage therefore does
+not repair, no antenna round runs, and the ECO round is off (commits
+8f4eea6, fe62cd4, a35faf7). Run K2 was the first detailed route of the
+current RTL (1,091 violations after nine iterations) and was stopped in
+its antenna round. Run K3, the same flow without that round, had not
+finished its detailed route when this commit landed, so no sign-off run
+has read a routed database of the current RTL.
 
 ## Targets and measured results
 
@@ -141,7 +145,7 @@ make ci
 - Global route. Fill cells keep lane logic out of the read-register bands through placement and the tree, and are removed before global routing, which then ends without overflow (run pnr-release K2). Nets between the west and east gaps still run around the centre stack, since the macros block met1 to met4: on the global routes one buffer drives 1.5 pF, about 7 mm of wire.
 - Repair on the global routes is off. The electrical repair reroutes the design incrementally after each net that it mends, and with about 24,500 pins over the transition limit it did not finish its first table row in 20 minutes (run pnr-release R). Repairing on the global routes' parasitics read back as SPEF, with mended nets estimated from placement, is the next trial (review finding CR-23).
 - The ECO round is off, so the finish stage writes the detailed-route database without repair on extracted wires (CR-24). A fresh-session route of a small change works (50 nets, 494 violations after the first iteration, probe E1); the round of run pnr-channel changed 22,550 nets and its route diverged.
-- Antenna repair runs on the routed wires, at most two rounds, each with an incremental detailed route, because the round on the global routes stalled in the reroute in four of five runs. The detailed route of run K2 ended its nine iterations with 1,091 violations, and `check_antennas` then found 726 nets before the first round.
+- No antenna repair runs. On the global routes its reroute stalled in four of five runs, and on the routed wires of run K2 (1,091 router violations after nine iterations, 726 nets over the antenna ratio) its 3,392 diodes moved 1,126 cells, so the router's next pass became another full route. An antenna repair that moves no routed cell is still to be found.
 - Lane fences stopped the global placer (run pnr-release F): the groups settle long before the other cells (GPL-0307), and the placer takes every placement blockage off each region's area (GPL-0305).
 - Clock tree. A root buffer at the `clk_core` port (commit c1cc216) now drives the port's loads, which took the port segment of every branch from 1.98 to 0.34 ns at the slow corner (run pnr-rc B). The gated branches still spread by 1.8 to 2.4 ns, and the tree builder delays the register tree to meet the slowest one.
 - The reset distribution is built by the electrical repair as a chain: 30 buffers in series carry the core reset to the fit solver's divider (11.5 ns at the slow corner).
