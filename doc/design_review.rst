@@ -369,8 +369,8 @@ was done with them are listed below.
        stage, later legalizations can put cells into the stack bands
        again, as in run pnr-rc D.
      - medium
-     - Only the antenna diodes are legalized after the removal, since
-       the global-route stage no longer repairs.
+     - No cell is legalized after the removal, since neither the
+       global-route stage nor the detailed-route stage repairs.
      - global route of run pnr-release K2 ended without overflow, with
        congestion not allowed; the detailed route of that run gives the
        rest

@@ -570,8 +570,9 @@ four registers, so that global placement puts no other logic into the
 bands. Without them the stack channel's bands took 433 lane cells,
 which legalization spread along the channel (run record pnr-rc). The
 fill stays through placement and the tree and is removed at the start
-of the global-route stage, so that the antenna diodes and later repairs
-can use the band sites beside the registers (run record pnr-release).
+of the global-route stage, so that a cell legalized later, such as an
+antenna diode or a repair buffer, can use the band sites beside the
+registers (run record pnr-release).
 
 10.2.2 Placement Plan
 ~~~~~~~~~~~~~~~~~~~~~
