@@ -227,6 +227,7 @@ routing with a global router that finishes, is still to be found.
 ========
 
 Run K3 repeats run K2 without the antenna round, as ``make signoff
-SIGNOFF_ARGS=--record`` from run K's tree database at commit a35faf7. Its
-detailed route was started at 02:05 and needs about two hours, so its
-figures are not in this record.
+SIGNOFF_ARGS=--record`` from run K's tree database at commit a35faf7. It
+was started about two hours before this record was last written, and
+its detailed route alone needs about two hours, so its figures are not
+in this record.
