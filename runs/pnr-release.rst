@@ -227,7 +227,7 @@ routing with a global router that finishes, is still to be found.
 ========
 
 Run K3 repeats run K2 without the antenna round, as ``make signoff
-SIGNOFF_ARGS=--record`` from run K's tree database at commit a35faf7. It
-was started about two hours before this record was last written, and
-its detailed route alone needs about two hours, so its figures are not
-in this record.
+SIGNOFF_ARGS=--record`` from run K's tree database at commit a35faf7.
+It had not finished its detailed route, which takes about two hours,
+when this record was last written, so its figures are not in this
+record.
