@@ -231,3 +231,30 @@ SIGNOFF_ARGS=--record`` from run K's tree database at commit a35faf7.
 It had not finished its detailed route, which takes about two hours,
 when this record was last written, so its figures are not in this
 record.
+
+9 Repair on Read-Back Global-Route Parasitics (Probe E2)
+========================================================
+
+Probe E2 tested a repair on the global routes that never reroutes
+incrementally. From run K's tree database it routed globally, wrote the
+global-route parasitics of each corner as SPEF, estimated every net
+from placement and then read the SPEF over them. A net that the repair
+changes is then estimated from placement again, with the fitted
+capacitances, and no incremental route runs. The electrical repair and
+four setup passes followed, then legalization and a new global route.
+The probe is a script outside the flow, run at four threads.
+
+=========================  ===========  ==============  ===========
+Step                       WNS (ns)     TNS (ns)        Cell area
+=========================  ===========  ==============  ===========
+global routes              -11.334      -1,762.4        1,044,216
+SPEF read back             -10.834      -1,417.8        1,044,216
+electrical repair          -4.252       -604.1          1,069,776
+setup repair, 4 passes     -3.390       -425.3          1,071,221
+=========================  ===========  ==============  ===========
+
+The electrical repair found 4,695 slew and 6 capacitance violations,
+resized 4,273 cells and inserted 431 buffers in a few minutes, and left
+434 pins over the transition limit by the estimate. Each mended net is
+timed by its placement estimate, which is optimistic for a net that the
+router takes around a macro.
