@@ -390,7 +390,9 @@ was done with them are listed below.
        limit, against the rule of starting only within about 0.3 ns.
      - high
      - None in this run. The repair on the global routes did not end
-       (run pnr-release R), and the ECO round is off.
+       (run pnr-release R), and the ECO round is off. A repair on the
+       global-route parasitics read back as SPEF reached -3.390 ns
+       (probe E2, not in the flow).
      - open
    * - CR-24
      - With the ECO round off, the finish stage writes the
