@@ -105,11 +105,11 @@ content of its inputs changes.
 | `make place` | placed and scan-stitched database, with the floorplan and flow checks |
 | `make cts` | clock trees and the repair after them in mode `func`, then the hold repair in mode `shift` |
 | `make route` | global route (`5_1_global.odb`), then detailed route (`5_route.odb`) |
-| `make eco` | one scripted ECO round on the routed database (`5_eco.odb`) |
+| `make eco` | the ECO stage (`5_eco.odb`); its round is off (`eco_round` in `flow/eco.tcl`), so it writes the detailed-route database unchanged |
 | `make finish` | fill and the routed GDS |
 | `make views` | hand-off views in `build/tce/views` from the final database: GDS, abstract LEF, netlist, SDC of both modes, and SPEF and timing model at the slow, typical and fast corners |
 | `make check-views` | each corner's timing model read back in sta, with its port paths and the clock arrival at the port registers against the routed block (`reports/views_ports.txt`) |
-| `make signoff` | `signoff run` on the final database and GDS, beside the own scripts (floorplan and flow checks, four-state, internal and scan checks, the IHP netlist check and the port record) |
+| `make signoff` | `signoff run` on the final database and GDS, beside the own scripts (floorplan and flow checks, four-state, internal and scan checks, the IHP netlist check and the port record); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make port-record` | the IHP netlist and `doc/port_record.rst` |
 | `scripts/report_clocks.tcl` | clock insertion delay by branch at one corner on a routed database and its SPEF (`CHECK_ODB`, `CHECK_SPEF`, `CHECK_CORNER`) |
 | `scripts/fit_layer_rc.py` | the wire capacitance per layer fitted to an extracted SPEF, the source of the kit file's values |
