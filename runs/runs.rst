@@ -541,6 +541,17 @@ says otherwise. A dash means that the stage did not produce the figure.
      - --
      - 1,044,216
      - pnr-release.rst
+   * - pnr-release K2 (detailed route)
+     - 8f4eea6
+     - detailed route, nine iterations; stopped in the antenna round's reroute
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - 1,091 (router)
+     - --
+     - pnr-release.rst
    * - pnr-release F (placement)
      - fe62cd4 and a trial change
      - lane fences; global placement stopped (GPL-0307, GPL-0305)
