@@ -258,3 +258,13 @@ resized 4,273 cells and inserted 431 buffers in a few minutes, and left
 434 pins over the transition limit by the estimate. Each mended net is
 timed by its placement estimate, which is optimistic for a net that the
 router takes around a macro.
+
+Legalization placed every cell (``Total Placement Failures: 0``). The
+new global route, which would give the repaired design's figures on its
+own routes, was still in the maze router's congestion passes 50 minutes
+later, where the first global route of the same design had taken about
+20, and had not ended when this record was last written. The probe's
+figures therefore rest on placement estimates for the mended nets and
+are not judged. A slower global route after the repair suggests that
+the upsized cells and new buffers crowd routing cells that were full
+before.
