@@ -220,13 +220,17 @@ $(BUILD)/5_route.odb: $(STAMPS)/route
 
 route: $(BUILD)/5_route.odb
 
-# One scripted ECO round on the routed database for the last violations;
-# the finish stage reads its database.
-$(STAMPS)/eco: FORCE $(BUILD)/5_route.odb $(ROUTE_SETTINGS) $(SDC_ALL) flow/eco.tcl
+# The ECO stage on the routed database: an antenna round, and a timing
+# round that is off (eco.tcl); the finish stage reads its database.
+# Its antenna round routes again, so it runs at the detailed router's
+# thread count.
+$(STAMPS)/eco: FORCE $(BUILD)/5_route.odb $(ROUTE_SETTINGS) $(SDC_ALL) flow/eco.tcl \
+        $(STAMPS)/droute-threads
 	$(stamp)
 
 $(BUILD)/5_eco.odb: $(STAMPS)/eco
-	$(OPENROAD) flow/eco.tcl > $(LOGS)/5_eco.log
+	THREADS=$(DROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(DROUTE_THREADS) \
+	    flow/eco.tcl > $(LOGS)/5_eco.log
 
 eco: $(BUILD)/5_eco.odb
 

@@ -1,8 +1,8 @@
 # ----------------------------------------------------------------------------
-# eco.tcl  Timing ECO on the routed database of tce
+# eco.tcl  Antenna and timing ECO on the routed database of tce
 # ----------------------------------------------------------------------------
 
-# One round: parasitics extracted from the routed wires at each corner,
+# An antenna round (below), and a timing round: parasitics extracted from the routed wires at each corner,
 # setup repair at the slow corner and hold repair at the fast one, the new
 # and resized cells legalized, and only the nets whose pins changed or
 # moved routed again.
@@ -13,25 +13,75 @@ source flow/route_settings.tcl
 set ::clock_tree_built 1
 load_stage $build_dir/5_route.odb
 set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layer_min-$signal_layer_max \
+                   -clock  $clock_layer_min-$clock_layer_max
 
-# The round is off (eco_round 0), and the finish stage then reads the
-# detailed-route database unchanged. Without repair on the global routes
-# the round meets about 24,500 pins over the transition limit, and the
-# round of run pnr-channel, on a change of 22,550 nets, reached 473,120
-# violations in its detailed route's first iteration, while the same
-# fresh-session route after 50 nets lost their wires ended its first
-# iteration with 494 (run record pnr-release, probe E1): the size of the
-# change, not the fresh session, breaks the route. The switch is here,
-# not in route_settings.tcl, so that it reruns no routing.
+# ============================================================================
+# Antenna round
+# ============================================================================
+
+# Diodes on the routed wires, with every placed cell locked while they are
+# legalized, so that a diode takes a free site and no routed cell moves;
+# the router then routes the nets that gained a diode. Jumpers would
+# change routed layers, so only diodes are inserted. On the global routes
+# the round's reroute stalled (run record pnr-release, runs K and R), and
+# in the detailed-route session of run K2 its diodes moved 1,126 cells
+# and the router's next pass became another full route; on the routed
+# database of run S in a session of its own, with the cells locked, no
+# cell moved (probe A).
+set antenna_rounds 2
+proc antenna_round {} {
+    global antenna_rounds antenna_diode_cell antenna_margin tie_high_cell tie_padding \
+        report_dir random_seed droute_iterations
+    set_placement_padding -masters $tie_high_cell -left $tie_padding -right $tie_padding
+    for {set round 1} {$round <= $antenna_rounds} {incr round} {
+        set antenna_nets [check_antennas]
+        puts "eco: antenna round $round, $antenna_nets nets over the ratio"
+        if {$antenna_nets == 0} {
+            return
+        }
+        set locked {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        set inserted [repair_antennas $antenna_diode_cell -ratio_margin $antenna_margin -diode_only]
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        check_placement -verbose
+        if {!$inserted} {
+            return
+        }
+        detailed_route \
+            -output_drc            $report_dir/5_eco_antenna_drc.rpt \
+            -or_seed               $random_seed \
+            -droute_end_iter       $droute_iterations \
+            -verbose               1
+    }
+}
+
+# The timing round is off (eco_round 0), and the stage then runs only the
+# antenna round on the detailed-route database. Without repair on the
+# global routes the timing round meets about 24,500 pins over the
+# transition limit, and the round of run pnr-channel, on a change of
+# 22,550 nets, reached 473,120 violations in its detailed route's first
+# iteration, while the same fresh-session route after 50 nets lost their
+# wires ended its first iteration with 494 (run record pnr-release, probe
+# E1): the size of the change, not the fresh session, breaks the route.
+# The switch is here, not in route_settings.tcl, so that it reruns no
+# routing.
 set eco_round 0
 if {!$eco_round} {
-    puts "eco: round off, the detailed-route database is written unchanged"
+    puts "eco: timing round off"
+    antenna_round
+    check_antennas -report_file $report_dir/5_eco_antenna.rpt
     write_stage $build_dir/5_eco.odb
     exit
 }
 
-set_routing_layers -signal $signal_layer_min-$signal_layer_max \
-                   -clock  $clock_layer_min-$clock_layer_max
 foreach layer [array names route_adjustment] {
     set_global_routing_layer_adjustment $layer $route_adjustment($layer)
 }
@@ -175,6 +225,7 @@ if {$touched > 0} {
         -droute_end_iter       $droute_iterations \
         -verbose               1
 }
+antenna_round
 
 check_antennas -report_file $report_dir/5_eco_antenna.rpt
 
