@@ -53,8 +53,13 @@ does not pass yet is marked open.
        routed figures. With the fitted wire loads and the current RTL,
        lane logic in the read-register bands made the stack channel's
        west mouth overflow (run pnr-rc A); with fill cells in the bands
-       global route ends without overflow (run pnr-rc C). Open until a
-       routed run of the current RTL
+       global route ends without overflow (run pnr-rc C). In run
+       pnr-release S, the first routed and signed-off run of the
+       current RTL, global route ended without overflow, but the
+       router's faults (268 shorts by sign-off's count, 205 DRC
+       violations, 62 LVS shorts) lie in the west and east gaps beside
+       the centre stack, where the nets that run around the stack meet
+       the read-register bands. Open
    * - DR-4
      - A short core reset clears the read pointer while the pixel side
        writes, so stale entries from the previous lap are read.
@@ -383,7 +388,8 @@ was done with them are listed below.
        runs after the last round.
      - held: the 3,392 diodes moved 1,126 cells, and the router's next
        run became another full route (run pnr-release K2), so the round
-       was taken out. Antenna repair is open
+       was taken out. From commit 0d75db9 the ECO stage runs the round
+       in a session of its own with every placed cell locked (CR-25)
    * - CR-23
      - The detailed route starts from global routes that miss
        ``clk_core`` by 11.3 ns with 24,488 pins over the transition
@@ -393,7 +399,12 @@ was done with them are listed below.
        (run pnr-release R), and the ECO round is off. A repair on the
        global-route parasitics read back as SPEF reached -3.390 ns
        (probe E2, not in the flow).
-     - open
+     - open: in run pnr-release E3 the same repair in the stage read
+       -3.319 ns by its estimate, its incremental reroute did not end
+       in 70 minutes, and a new global route of the repaired design
+       read -10.351 ns with 34 over capacity in the gaps beside the
+       stack (probe E3c). The nets that cross the stack are the cause,
+       so the fix lies in the floorplan
    * - CR-24
      - With the ECO round off, the finish stage writes the
        detailed-route database with no repair on extracted wires.
@@ -401,4 +412,17 @@ was done with them are listed below.
      - The round's switch is in the ECO stage's script, so turning it
        on reruns no routing. A round of 50 changed nets routed in
        6.5 minutes at four threads (probe E1).
-     - open
+     - open: the timing round is still off; from commit 0d75db9 the
+       stage runs the antenna round (CR-25)
+   * - CR-25
+     - Diodes legalized with every placed cell locked take the nearest
+       free site, which may lie far from the gate that they protect,
+       and a crowded region may have none.
+     - medium
+     - ``check_placement`` after each round, ``check_antennas`` before
+       each round and after the last, at most two rounds, and the
+       sign-off antenna check on the final database.
+     - probe A on run pnr-release S's routed database: no cell moved,
+       3,458 diodes placed without a failure, nets over the ratio from
+       695 to 44 after one round; run pnr-release U gives the flow's
+       figure

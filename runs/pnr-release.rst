@@ -27,7 +27,22 @@ K2          8f4eea6                     as R, no repair on the global routes; fr
                                         10 threads (``DROUTE_THREADS=10``)
 K3          a35faf7                     as K2, no antenna round; ``make signoff``
                                         from run K's tree database, detailed
-                                        router at 14 threads
+                                        router at 14 threads; lost with its machine
+S           7d3d0f9 (flow of a35faf7)   ``make signoff SIGNOFF_ARGS=--record`` from
+                                        a clean checkout in an empty build folder,
+                                        on a new machine
+E3          7d3d0f9 with a repair in    from run S's tree database: repair on the
+            the global-route stage      read-back global-route parasitics, unchanged
+            (not committed)             cells locked through legalization, then
+                                        the global router's incremental reroute
+A           0d75db9 (probe script)      antenna round on run S's routed database in
+                                        a session of its own, every placed cell
+                                        locked; detailed router at 8 threads
+T           0d75db9                     run S's build folder through the new ECO
+                                        stage (antenna round) to sign-off
+U           0d75db9                     ``make signoff SIGNOFF_ARGS=--record`` from
+                                        a clean checkout in an empty build folder;
+                                        the release run
 ==========  ==========================  ==============================================
 
 2 Placement and Tree of Run R
@@ -226,11 +241,11 @@ routing with a global router that finishes, is still to be found.
 8 Run K3
 ========
 
-Run K3 repeats run K2 without the antenna round, as ``make signoff
+Run K3 repeated run K2 without the antenna round, as ``make signoff
 SIGNOFF_ARGS=--record`` from run K's tree database at commit a35faf7.
-It had not finished its detailed route, which takes about two hours,
-when this record was last written, so its figures are not in this
-record.
+Its machine was replaced while it was in detailed routing, and its
+build folder went with it, so it has no figures. Run S repeats it from
+an empty build folder (section 10).
 
 9 Repair on Read-Back Global-Route Parasitics (Probe E2)
 ========================================================
@@ -268,3 +283,131 @@ figures therefore rest on placement estimates for the mended nets and
 are not judged. A slower global route after the repair suggests that
 the upsized cells and new buffers crowd routing cells that were full
 before.
+
+Run E3 and its probes (section 11) took the method on to new global routes.
+
+10 Run S: the Flow of Commit a35faf7 from an Empty Build Folder
+===============================================================
+
+Run S is ``make signoff SIGNOFF_ARGS=--record`` of commit 7d3d0f9
+(flow of a35faf7: no repair on the global routes, no antenna round, ECO
+round off) from a clean checkout in an empty build folder, with
+``THREADS=4``, ``DROUTE_THREADS=14`` and seed 42, on the machine that
+replaced run K3's. Synthesis took 2 minutes, placement 15, the trees 5,
+global route 11 and detailed route 55.
+
+=========================  ===========  ===========  ===========
+Stage, ``clk_core`` at ss  run R        run K2       run S
+=========================  ===========  ===========  ===========
+placed, WNS                -4.377 ns                 -4.377 ns
+placed, TNS                -188.869 ns               -188.939 ns
+after the tree             -3.556 ns                 -3.556 ns
+global routes, WNS                      -11.334 ns   -10.986 ns
+global routes, TNS                      -1,762.4 ns  -1,436.0 ns
+slew over 0.5 ns (GR)                   24,488       24,548
+=========================  ===========  ===========  ===========
+
+The placement and tree repeat run R; the global routes differ from run
+K2's, which started from run C's tree database on the earlier machine.
+Global route ended without overflow, with congestion not allowed. The
+detailed router's violations by iteration were 66,657, 37,859, 35,246,
+9,407, 3,889, 2,263, 1,605, 1,320 and 1,046, and ``check_antennas``
+found 695 nets (822 pins) over the ratio.
+
+The full sign-off run read the routed database (ECO round off) and gave
+SIGNOFF OPEN, with routing, antenna, drc, lvs, slack, clocks and
+electrical open and 22 checks passed. Its figures:
+
+=============================  ===================================================
+Check                          run S
+=============================  ===================================================
+setup ``func`` ss              -12.301 ns, 614 of 21,073 endpoints; worst path
+                               ``u_store.read_word_odd_bank0[6]`` to
+                               ``g_lane[5].u_resample.h_odd[13]``
+setup ``func`` tt, ff          -2.028 ns, +3.225 ns
+hold ss, tt, ff (both modes)   -0.685, -0.403, -0.229 ns, at the scan input (SCD)
+                               of ``u_fit_accum.mixed[124]``
+recovery ``func`` ss           -1.053 ns, ``rst_core_n`` into ``u_fifo.core_catch``
+slew over 0.5 ns               ss 11,440 pins, tt 650, ff 259
+capacitance                    ss 53 pins (wire5504/X 1,669 fF)
+port skew                      ``func`` ss 1.092 ns, tt 0.595 ns; ``shift`` ss 1.775 ns
+clock-pin slew at tt           168.6 ps at 58 pins
+routing                        268 shorts by the check's count (router: 972 at
+                               the end by sign-off's reading, 1,046 by its own)
+antenna                        695 nets
+DRC                            205 violations (141 m1.2, 49 m2.2)
+LVS                            62 shorts
+IR drop, power                 0.44% (7.9 mV); 135.2 mW in the workload at tt
+=============================  ===================================================
+
+The routing, DRC and LVS faults lie in two places: the west gap beside
+the centre stack (x = 936 to 954 um, y = 1,156 to 1,304 um) and the east
+gap (x = 1,766 to 1,794 um, y = 1,214 to 1,358 um), where the nets that
+run around the stack meet the read-register bands.
+
+11 Repair on the Global Routes, Judged on New Routes (Run E3)
+=============================================================
+
+Run E3 put the method of probe E2 into the global-route stage (the
+change is not committed). From run S's tree database it routed
+globally, wrote and read back the global-route parasitics, repaired,
+locked every cell that the repair left unchanged (104,863) through
+legalization, and handed the changed nets to the global router's
+incremental reroute.
+
+=========================  ===========  ==============  ===========
+Step                       WNS (ns)     TNS (ns)        Cell area
+=========================  ===========  ==============  ===========
+global routes              -10.986      -1,436.0        1,044,224
+electrical repair          -4.259       -601.1          1,070,126
+setup and hold repair      -3.319       -417.3          1,074,328
+=========================  ===========  ==============  ===========
+
+The electrical repair found 4,746 slew violations, resized 4,313 cells
+and inserted 446 buffers; the setup repair inserted 95 buffers and
+resized 227 cells; the hold repair inserted 281 buffers. Legalization
+placed every cell, with a mean displacement of 0.3 um and a largest
+of 201.3 um. The incremental reroute was still in the maze router 70
+minutes later (``endIncremental``, ``updateDirtyRoutes``,
+``mazeRouteMSMD`` in a stack sample) and was stopped.
+
+Two probes routed the legalized database again from scratch, at four
+threads:
+
+- E3b, the stage's own settings: after 44 minutes global route stopped
+  with GRT-0116 (finished with congestion), 78 over capacity in 21
+  routing cells.
+- E3c, with congestion allowed and no critical-net ordering
+  (``-critical_nets_percentage 0``): 14 minutes, 34 over capacity in 21
+  routing cells, all in the west and east gaps beside the centre stack
+  and at the north edge. On its own routes ``clk_core`` reads -10.351 ns
+  (TNS -1,600.4 ns), with 11,611 pins over the transition limit.
+
+The repair on the global routes thus gained 0.6 ns once the mended nets
+were routed, because the buffered nets again run around the stack, and
+its cells overfilled the gaps where the routing faults of run S lie.
+The global-route stage keeps no repair (``route_repair`` 0). The cause
+is the floorplan: nets between the two sides of the centre stack.
+
+12 Antenna Round on the Routed Wires with Every Cell Locked (Probe A)
+=====================================================================
+
+Probe A loaded run S's routed database in an OpenROAD session of its
+own, locked every placed cell (109,415), inserted diodes only
+(``repair_antennas -diode_only``, ratio margin 30), set the cells back
+to placed, and ran the detailed router at eight threads:
+
+::
+
+   [INFO GRT-0012] Found 1118 antenna violations.
+   Total Placement Failures:          0
+   [INFO GRT-0015] Inserted 3458 diodes.
+   [INFO ANT-0002] Found 44 net violations.
+   [INFO ANT-0001] Found 48 pin violations.
+
+A comparison of the two databases found no cell of run S moved or with
+its placement status changed. The router's first iteration had 22,362
+violations, against 66,657 in a full route, and its ninth 780, against
+run S's 1,046; it took 36 minutes. From commit 0d75db9 the ECO stage
+runs this round, twice at most, at the detailed router's thread count;
+the timing round stays off.

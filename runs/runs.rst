@@ -563,6 +563,61 @@ says otherwise. A dash means that the stage did not produce the figure.
      - --
      - --
      - pnr-release.rst
+   * - pnr-release S (global route)
+     - 7d3d0f9
+     - clean build, no repair on the global routes
+     - -10.986
+     - -1,436.0
+     - +2.213
+     - --
+     - 0
+     - --
+     - 1,044,224
+     - pnr-release.rst
+   * - pnr-release S (sign-off)
+     - 7d3d0f9
+     - detailed route, no antenna round, ECO round off; full sign-off
+     - -12.301
+     - -1,191
+     - --
+     - -0.685
+     - 0
+     - 205 (1,046 router)
+     - 1,012,570 (sign-off count)
+     - pnr-release.rst
+   * - pnr-release E3 (global route)
+     - 7d3d0f9 and a trial change
+     - repair on read-back global-route parasitics; incremental reroute stopped after 70 minutes
+     - -3.319 (estimate)
+     - -417.3
+     - +2.434
+     - --
+     - --
+     - --
+     - 1,074,328
+     - pnr-release.rst
+   * - pnr-release E3c (global route)
+     - probe on run E3's database
+     - new global route, congestion allowed
+     - -10.351
+     - -1,600.4
+     - +2.199
+     - --
+     - 34
+     - --
+     - 1,074,328
+     - pnr-release.rst
+   * - pnr-release A (antenna round)
+     - probe on run S's routed database
+     - diodes with every cell locked, detailed route at 8 threads
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 780 (router); 44 antenna nets
+     - --
+     - pnr-release.rst
 
 2 Sign-off Figures
 ==================
