@@ -28,8 +28,10 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max \
 # in the detailed-route session of run K2 its diodes moved 1,126 cells
 # and the router's next pass became another full route; on the routed
 # database of run S in a session of its own, with the cells locked, no
-# cell moved (probe A).
-set antenna_rounds 2
+# cell moved (probe A). One round: on run T a second round put 528 diodes
+# on the 44 nets left, took them to 16 and the router's violations from
+# 780 to 1,351 (run record pnr-release).
+set antenna_rounds 1
 proc antenna_round {} {
     global antenna_rounds antenna_diode_cell antenna_margin tie_high_cell tie_padding \
         report_dir random_seed droute_iterations
