@@ -39,10 +39,12 @@ A           0d75db9 (probe script)      antenna round on run S's routed database
                                         a session of its own, every placed cell
                                         locked; detailed router at 8 threads
 T           0d75db9                     run S's build folder through the new ECO
-                                        stage (antenna round) to sign-off
-U           0d75db9                     ``make signoff SIGNOFF_ARGS=--record`` from
-                                        a clean checkout in an empty build folder;
-                                        the release run
+                                        stage (two antenna rounds) to sign-off
+U           0d75db9, b3c334d            ``make signoff SIGNOFF_ARGS=--record`` from
+                                        a clean checkout of 0d75db9 in an empty
+                                        build folder; the checkout moved to b3c334d
+                                        (one antenna round) before its ECO stage
+                                        began; the release run
 ==========  ==========================  ==============================================
 
 2 Placement and Tree of Run R
@@ -409,5 +411,30 @@ A comparison of the two databases found no cell of run S moved or with
 its placement status changed. The router's first iteration had 22,362
 violations, against 66,657 in a full route, and its ninth 780, against
 run S's 1,046; it took 36 minutes. From commit 0d75db9 the ECO stage
-runs this round, twice at most, at the detailed router's thread count;
-the timing round stays off.
+runs this round at the detailed router's thread count, twice at most
+until run T (section 13) and once from commit b3c334d; the timing
+round stays off.
+
+13 Run T: Two Antenna Rounds in the ECO Stage
+=============================================
+
+Run T took run S's build folder on through the ECO stage of commit
+0d75db9 (stages up to detailed routing unchanged by content), at 14
+threads. Its first round repeated probe A to the digit: 3,458 diodes,
+the router's violations by iteration 22,362, 6,027, 5,320, 2,152,
+1,615, 1,199, 1,040, 891 and 780, and 44 nets over the ratio. The
+second round then inserted 528 diodes on those 44 nets:
+
+=========================  ==============  ==============
+After                      router viol.    antenna nets
+=========================  ==============  ==============
+detailed route (run S)     1,046           695
+first round                780             44
+second round               1,351           16
+=========================  ==============  ==============
+
+The second round's first iteration had 9,354 violations; the diodes
+that find no site near their gate are wired across crowded regions.
+It removed 28 antenna nets and added 571 routing faults, so from commit
+b3c334d the stage runs one round. The ECO stage took 66 minutes, about
+half of them in each round.

@@ -105,7 +105,7 @@ content of its inputs changes.
 | `make place` | placed and scan-stitched database, with the floorplan and flow checks |
 | `make cts` | clock trees and the repair after them in mode `func`, then the hold repair in mode `shift` |
 | `make route` | global route (`5_1_global.odb`), then detailed route (`5_route.odb`) |
-| `make eco` | the ECO stage (`5_eco.odb`); its round is off (`eco_round` in `flow/eco.tcl`), so it writes the detailed-route database unchanged |
+| `make eco` | the ECO stage (`5_eco.odb`): one antenna round on the routed wires, diodes legalized with every placed cell locked and their nets routed again; the timing round is off (`eco_round` in `flow/eco.tcl`) |
 | `make finish` | fill and the routed GDS |
 | `make views` | hand-off views in `build/tce/views` from the final database: GDS, abstract LEF, netlist, SDC of both modes, and SPEF and timing model at the slow, typical and fast corners |
 | `make check-views` | each corner's timing model read back in sta, with its port paths and the clock arrival at the port registers against the routed block (`reports/views_ports.txt`) |
@@ -114,9 +114,13 @@ content of its inputs changes.
 | `scripts/report_clocks.tcl` | clock insertion delay by branch at one corner on a routed database and its SPEF (`CHECK_ODB`, `CHECK_SPEF`, `CHECK_CORNER`) |
 | `scripts/fit_layer_rc.py` | the wire capacitance per layer fitted to an extracted SPEF, the source of the kit file's values |
 
-The runs behind the figures used `THREADS=8`, `DROUTE_THREADS=14` (the
-detailed router's own count, an input of its stage) and `SEED=42`;
-results repeat at fixed thread counts.
+The runs behind the figures used the defaults `THREADS=4`,
+`DROUTE_THREADS=14` (the thread count of the detailed router and of the
+ECO stage, an input of both stages) and `SEED=42`. Two builds of the
+same commit from empty build folders on one machine (runs S and U of
+run record pnr-release) agree to the third decimal of the placed and
+tree WNS but not in every digit of TNS and cell count, so a figure names
+the run that made it.
 
 ## Test command
 
