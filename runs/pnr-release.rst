@@ -438,3 +438,29 @@ that find no site near their gate are wired across crowded regions.
 It removed 28 antenna nets and added 571 routing faults, so from commit
 b3c334d the stage runs one round. The ECO stage took 66 minutes, about
 half of them in each round.
+
+The change to one round was made on the router's own count, before run
+T's sign-off run ended. That run (SIGNOFF OPEN, same seven classes
+open as run S) reads run T's final database more kindly than the
+router's last iteration did:
+
+=============================  ==================  ==================
+Sign-off figure                run S               run T
+=============================  ==================  ==================
+router violations (sign-off)   972                 533
+shorts (routing check)         268                 155
+DRC                            205                 97
+LVS shorts                     62                  45
+antenna nets                   695                 16
+setup ``func`` ss              -12.301 ns          -10.840 ns
+hold, worst corner             -0.685 ns           -0.257 ns
+recovery ``func`` ss           -1.053 ns           -1.420 ns
+slew over 0.5 ns at ss         11,440 pins         11,994 pins
+=============================  ==================  ==================
+
+The setup and hold figures moved because the rerouted nets changed;
+the worst setup path is the same (``u_store.read_word_odd_bank0[6]``
+into ``g_lane[5].u_resample.h_odd[13]``). Run U, with one round, gives
+the other side of the comparison (section 14). The router's figure and
+sign-off's differ because the router counts each marker of its last
+iteration, sign-off each rule break in the wires as written.
