@@ -461,6 +461,5 @@ slew over 0.5 ns at ss         11,440 pins         11,994 pins
 The setup and hold figures moved because the rerouted nets changed;
 the worst setup path is the same (``u_store.read_word_odd_bank0[6]``
 into ``g_lane[5].u_resample.h_odd[13]``). Run U, with one round, gives
-the other side of the comparison (section 14). The router's figure and
-sign-off's differ because the router counts each marker of its last
-iteration, sign-off each rule break in the wires as written.
+the other side of the comparison (section 14). Why the router's figure
+(1,351) and sign-off's (533) differ so much was not examined.
