@@ -50,16 +50,20 @@ paths on the routed block (section 2.4).
 2.2 Source of the Figures
 -------------------------
 
-The figures in sections 2.4, 3 and 4 are taken from the views of
-the routed database below. They will be refreshed from the release run.
+The figures in sections 2.4, 4, 7 and 8 come from release 1.0: run U
+of run record pnr-release, ``make signoff`` and ``make views`` of
+commit b3c334d from a clean checkout in an empty build folder (the
+checkout moved from 0d75db9 to b3c334d, which changes only the ECO
+stage, before that stage began). Where a figure comes from an earlier
+run, the run is named.
 
 =====================  =========================================================
 Item                   Source
 =====================  =========================================================
-database               routed database of run pnr-closure, before any ECO round
-flow                   commit ade34d8
-RTL                    commit c5cacde
-views                  ``make views`` of commit 04bf4c2
+database               ``6_final.odb`` of run U, after the ECO stage's antenna
+                       round (no timing round)
+flow and RTL           commit b3c334d (RTL unchanged since the DR-13 change)
+views                  ``make views`` and ``make check-views`` of run U
 =====================  =========================================================
 
 2.3 Corners
@@ -86,8 +90,9 @@ written from ``tce_model.sdc``, the functional constraints without
 ``set_driving_cell``. OpenROAD's ``write_timing_model`` keeps the port
 driving cell in every arc, and the constraints drive each clock pin
 with a sky130_fd_sc_hd__buf_2 into the pin capacitance given at the end
-of this section. Written with it, the models carried that buffer's
-delay as below, and the chip would count its own clock driver on top.
+of this section. Written with it, the models of run pnr-closure carried
+that buffer's delay as below, and the chip would count its own clock
+driver on top.
 
 =========  =====================  ================  ================
 Corner     clk_core clock to out  s_axis setup      s_axis hold
@@ -108,20 +113,22 @@ derates.
 =========  ================================  =======  ==================  ====================
 Corner     Path                              Model    Block, model SDC    Block, func SDC
 =========  ================================  =======  ==================  ====================
-slow       s_axis_tdata[0] setup to clk_pix  0.052    0.052               -2.178
-slow       s_axis_tdata[0] hold to clk_pix   0.423    0.423               3.283
-slow       clk_core to m_axis_tdata[0]       4.421    4.422               8.811 (early 7.939)
-typical    s_axis_tdata[0] setup to clk_pix  -0.132   -0.132              -1.272
-typical    s_axis_tdata[0] hold to clk_pix   0.331    0.331               1.801
-typical    clk_core to m_axis_tdata[0]       2.446    2.446               4.745 (early 4.292)
-fast       s_axis_tdata[0] setup to clk_pix  -0.110   -0.110              -0.789
-fast       s_axis_tdata[0] hold to clk_pix   0.214    0.214               1.102
-fast       clk_core to m_axis_tdata[0]       1.597    1.597               2.986 (early 2.699)
+slow       s_axis_tdata[0] setup to clk_pix  -2.096   -2.096              -1.992
+slow       s_axis_tdata[0] hold to clk_pix   2.820    2.820               3.364
+slow       clk_core to m_axis_tdata[0]       6.905    6.906               7.361 (early 6.616)
+typical    s_axis_tdata[0] setup to clk_pix  -1.312   -1.312              -1.258
+typical    s_axis_tdata[0] hold to clk_pix   1.619    1.619               1.912
+typical    clk_core to m_axis_tdata[0]       3.785    3.785               4.035 (early 3.650)
+fast       s_axis_tdata[0] setup to clk_pix  -0.878   -0.878              -0.839
+fast       s_axis_tdata[0] hold to clk_pix   1.037    1.037               1.226
+fast       clk_core to m_axis_tdata[0]       2.475    2.475               2.639 (early 2.378)
 =========  ================================  =======  ==================  ====================
 
-Times are in ns, clock to output into 10 fF. The clock pins present the
-capacitance below, most of it the wire from each pin to the scan clock
-mux near the south-west corner.
+Times are in ns, clock to output into 10 fF. In run pnr-closure the
+clock pins presented the capacitance below, most of it the wire from
+each pin to the scan clock mux near the south-west corner; since commit
+c1cc216 a root buffer stands at the ``clk_core`` pin, and the pin
+capacitance of release 1.0 was not read.
 
 =========  ==============  ==============
 Corner     clk_core        clk_pix
@@ -213,16 +220,16 @@ and the skew is the spread from the earliest to the latest register.
 =========  ========  =======================  ========  ============
 Clock      Corner    Min / mean / max (ns)    Skew      Mean of all
 =========  ========  =======================  ========  ============
-clk_pix    slow      1.974 / 2.030 / 2.112    0.138     2.033
-clk_pix    typical   1.120 / 1.151 / 1.197    0.077     1.153
-clk_pix    fast      0.748 / 0.766 / 0.794    0.046     0.767
-clk_core   slow      3.417 / 3.478 / 3.742    0.324     3.881
-clk_core   typical   1.932 / 1.968 / 2.121    0.188     2.189
-clk_core   fast      1.269 / 1.295 / 1.413    0.144     1.444
+clk_pix    slow      4.434 / 4.485 / 4.531    0.097     4.486
+clk_pix    typical   2.428 / 2.456 / 2.483    0.055     2.456
+clk_pix    fast      1.583 / 1.599 / 1.618    0.035     1.600
+clk_core   slow      4.936 / 5.339 / 5.495    0.559     5.581
+clk_core   typical   2.768 / 2.972 / 3.061    0.293     3.109
+clk_core   fast      1.846 / 1.956 / 2.012    0.166     2.053
 =========  ========  =======================  ========  ============
 
 The last column is the mean over every flip-flop of the clock (2,443 on
-``clk_pix``, 7,872 on ``clk_core``). The chip's own driver adds its
+``clk_pix``, 7,866 on ``clk_core``). The chip's own driver adds its
 delay into the pin capacitance of section 2.4.
 
 4.2 Budget Reference
@@ -230,16 +237,14 @@ delay into the pin capacitance of section 2.4.
 
 Each port budget of section 6 counts from the mean clock arrival over
 all flip-flops of its clock. The written SDC names the register
-nearest that mean at every corner as ``-reference_pin`` of each
-``set_input_delay`` and ``set_output_delay``
-(``store_rd_data_even[78]$_DFFE_PP_/CLK`` for ``clk_core``,
-``u_fifo.storage[1][8]$_DFFE_PP_/CLK`` for ``clk_pix`` and
-``response_tag[2]$_DFF_P_/CLK`` for the shift clock). The chip must
-therefore clock its registers on the block's stream ports at that
-mean, so that each budget is the time the chip has from its own clock
-edge. With the constraints' buf_2 driver and derates the mean reads
-7.867, 4.264 and 2.689 ns on ``clk_core`` and 4.628, 2.483 and 1.566 ns
-on ``clk_pix`` at the slow, typical and fast corners.
+nearest that mean at every corner as
+``-reference_pin`` of each ``set_input_delay`` and
+``set_output_delay``. The chip must therefore clock its registers on
+the block's stream ports at that mean, so that each budget is the time
+the chip has from its own clock edge. With the constraints' buf_2
+driver and derates the mean reads 5.686, 3.166 and 2.091 ns on
+``clk_core`` and 4.762, 2.604 and 1.692 ns on ``clk_pix`` at the slow,
+typical and fast corners.
 
 5 Resets
 ========
@@ -308,23 +313,23 @@ and by 40 ns in shift, and their release is not hold-checked.
 7.1 Static Drop
 ---------------
 
-The block's own static drop is 0.41% of 1.8 V on each rail, with ideal
-sources at its 124 met5 pin shapes (full sign-off run of run
-pnr-closure). The limit is 3% per rail. The drop of the chip's grid up
+The block's own static drop is 0.44% of 1.8 V (7.9 mV), the worse
+rail, with ideal sources at its 124 met5 pin shapes (full sign-off run
+of run U). The limit is 3% per rail. The drop of the chip's grid up
 to these pins adds to the block's own.
 
 7.2 Power at the Workload
 -------------------------
 
 The power in the workload bench at the typical corner is given below
-(full sign-off run of run pnr-closure).
+(full sign-off run of run U).
 
 ====================  ===========
 Part                  Power
 ====================  ===========
-total                 130.3 mW
-SRAM macros           41.1 mW
-clock network         19.7 mW
+total                 134.3 mW
+SRAM macros           40.6 mW
+clock network         21.2 mW
 leakage               0.14 mW
 ====================  ===========
 
@@ -336,7 +341,7 @@ Full scan has eight chains, listed below.
 =======  ========  ===========================  ===========  =========
 Chain    Domain    Pins                         Length       Shifts on
 =======  ========  ===========================  ===========  =========
-0 to 5   core      scan_in[k] to scan_out[k]    1,312 each   clk_core
+0 to 5   core      scan_in[k] to scan_out[k]    1,311 each   clk_core
 6        pixel     scan_in[6] to scan_out[6]    1,222        clk_core
 7        pixel     scan_in[7] to scan_out[7]    1,221        clk_core
 =======  ========  ===========================  ===========  =========
@@ -348,7 +353,7 @@ A test runs as below.
    reset synchronizers are bypassed.
 2. Hold ``rst_core_n`` and ``rst_pix_n`` high while shifting, since in
    test mode they reach the flops' reset pins directly.
-3. Set ``scan_en`` to 1 and shift 1,312 cycles of ``clk_core`` at 25 MHz
+3. Set ``scan_en`` to 1 and shift 1,311 cycles of ``clk_core`` at 25 MHz
    at most. ``scan_en`` also enables every clock gate.
 4. Set ``scan_en`` to 0 for one capture edge, then back to 1 and shift
    the result out while the next pattern shifts in.
@@ -365,7 +370,7 @@ derate in the constraints, so the figures below are estimates.
 
 - The timing of the SRAM read path (the half-cycle read) at the slow
   and fast corners.
-- The SRAM macros' 41.1 mW, which counts each macro at the
+- The SRAM macros' 40.6 mW, which counts each macro at the
   specification's 5 mW, since the view gives about 4.1 mW at 75 MHz.
 - The macros' share of the static drop of section 7.1.
 
@@ -374,25 +379,21 @@ The port paths of section 2.4 do not pass through an SRAM.
 10 Limitations and Open Items
 =============================
 
-- The block is not signed off. The last full sign-off run, that of
-  run pnr-channel (frozen RTL), fails seven checks, and the sign-off
-  pending list holds each with its figure: slack (setup -7.330 ns at
-  the slow corner, hold -0.665 ns on scan-in pins, recovery -2.691 ns
-  from ``rst_core_n``), electrical (37,098 pins over the slew limit at
-  the slow corner), clocks (port skew 1.693 ns at the slow corner),
-  routing (8 shorts, 29 spacing violations), antenna (322 nets), LVS
-  (5 shorts) and DRC (27 violations). The current RTL has not been
-  routed in detail (run record pnr-rc).
-- The views come from the routed database before any ECO round and
-  will be built again from the release run.
+- The block is not signed off. The full sign-off run of release 1.0
+  (run U) fails seven checks, and the sign-off pending list holds each
+  with its figure: slack (setup -8.990 ns at the slow corner, hold
+  -0.696 ns at a scan input, recovery -0.895 ns from ``rst_core_n``),
+  electrical (11,781 pins over the slew limit at the slow corner),
+  clocks (port skew 1.104 ns at the slow corner), routing (243
+  shorts), antenna (44 nets), LVS (53 shorts) and DRC (151
+  violations). The faults lie in the gaps beside the centre stack,
+  whose macros block every signal layer.
 - The models describe the ports only, so the block's internal setup
   misses do not show in them.
 - The abstract carries no antenna values, so a chip check does not see
   the antenna ratio of nets into the block's pins. The chip must
   protect those nets itself, for example with a diode beside each input
   pin.
-- The clock pins present 0.51 to 0.59 pF (``clk_core``) and 0.33 to
-  0.39 pF (``clk_pix``), mostly the unbuffered wire to the scan clock
-  mux. The current flow puts a root buffer at the ``clk_core`` pin
-  (commit c1cc216), so the next views will give that pin a buffer's
-  input capacitance. It has run through global route only.
+- The clock pin capacitance of section 2.4 is that of run pnr-closure;
+  release 1.0 has a root buffer at the ``clk_core`` pin, whose
+  capacitance was not read from its views.

@@ -5,6 +5,12 @@ Run Record: IHP SG13G2 Netlist Check
 1 Run
 =====
 
+Release 1.0 (run U of run record pnr-release) ran the same script at
+commit b3c334d, whose RTL is that of 84c18d9: it printed ``ihp: commit
+b3c334d, 97884 instances``, ``ihp: 12 runs, 0 failed`` and ``IHP
+NETLIST PASS``. The figures below are those of the first run at
+84c18d9, which the release run repeats in the instance count.
+
 ``scripts/check_ihp_netlist.sh`` synthesized the RTL of commit 84c18d9
 for ihp-sg13g2 at 75 MHz with that kit's constraint values and ran all
 twelve runs of the top-level testbench on the netlist, with the kit's

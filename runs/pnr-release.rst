@@ -463,3 +463,61 @@ the worst setup path is the same (``u_store.read_word_odd_bank0[6]``
 into ``g_lane[5].u_resample.h_odd[13]``). Run U, with one round, gives
 the other side of the comparison (section 14). Why the router's figure
 (1,351) and sign-off's (533) differ so much was not examined.
+
+14 Run U: Release 1.0
+=====================
+
+Run U is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
+commit 0d75db9 in an empty build folder, at ``THREADS=4`` and
+``DROUTE_THREADS=14``; the checkout moved to commit b3c334d (one antenna
+round) after its detailed route and before its ECO stage began, so the
+ECO stage ran with one round. ``make views check-views`` followed.
+Placement read -4.377 ns (TNS -188.836 ns) and the tree -3.556 ns (TNS
+-223.258 ns, 134,914 cells), against -188.939 ns and -224.218 ns in run
+S: two builds of the same inputs on one machine agree in WNS but not in
+every digit. Global route took 9 minutes and ended without overflow;
+the detailed route ended at 1,085 violations, the antenna round found
+674 nets, inserted 3,276 diodes and left 44 nets, with 926 router
+violations at its end.
+
+The sign-off run gave SIGNOFF OPEN (22 passed; routing, antenna, drc,
+lvs, slack, clocks and electrical open), and ``runs/signoff.csv`` is
+its record:
+
+=============================  ============  ============  ============
+Sign-off figure                run S         run T         run U
+=============================  ============  ============  ============
+antenna rounds                 none          two           one
+router violations (sign-off)   972           533           867
+shorts (routing check)         268           155           243
+DRC                            205           97            151
+LVS shorts                     62            45            53
+antenna nets                   695           16            44
+setup ``func`` ss              -12.301 ns    -10.840 ns    -8.990 ns
+setup ``func`` tt              -2.028 ns     -1.048 ns     -1.271 ns
+hold, worst corner             -0.685 ns     -0.257 ns     -0.696 ns
+recovery ``func`` ss           -1.053 ns     -1.420 ns     -0.895 ns
+slew over 0.5 ns at ss         11,440        11,994        11,781
+port skew ``func`` ss          1.092 ns      1.091 ns      1.104 ns
+power at tt, IR drop           135.2 mW      134.3 mW      134.3 mW, 0.44%
+=============================  ============  ============  ============
+
+By sign-off's count run T's two rounds left fewer routing, DRC and LVS
+faults than run U's one, against the router's own count that decided
+the change to one round (section 13); with three runs of different
+placements this is not judged, and the number of rounds stays open.
+The worst setup path of run U starts at ``m_axis_tready`` and ends at
+the packer's output clock gate; the read-register paths into the
+lanes' blend follow it. The hold misses are at scan inputs behind the
+clock-gate branches' skew (2.77 ns across the ``clk_core`` tree).
+
+``runs/images/tce_release_route.png`` (small copy
+``tce_release_route_small.png``) shows run U's final database with
+met1 to met3 and the cells, drawn by ``make image
+IMAGE_ODB=build/tce/6_final.odb``. The macros are orange; the
+highlighted registers are, as drawn: bright green in the south-west
+the input FIFO, purple south of the centre the delay line, cyan in the
+south-east the packer, magenta in the gaps and under the stack the
+lanes, red along the macros' read edges the store's read registers and
+the crossbars, dark green in the east gap and under the stack the fit
+accumulator and solver, yellow the tracker and address generator.

@@ -618,10 +618,33 @@ says otherwise. A dash means that the stage did not produce the figure.
      - 780 (router); 44 antenna nets
      - --
      - pnr-release.rst
+   * - pnr-release T (sign-off)
+     - 0d75db9
+     - run S's routed database, ECO stage with two antenna rounds; full sign-off
+     - -10.840
+     - -822.4
+     - --
+     - -0.257
+     - 0
+     - 97 (1,351 router)
+     - --
+     - pnr-release.rst
+   * - pnr-release U (release 1.0)
+     - 0d75db9, b3c334d
+     - clean build, ECO stage with one antenna round; full sign-off, views
+     - -8.990
+     - -692.6
+     - +2.545
+     - -0.696
+     - 0
+     - 151 (926 router)
+     - 1,020,764 (sign-off count)
+     - pnr-release.rst
 
 2 Sign-off Figures
 ==================
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/tce.toml
---record`` wrote it in the full sign-off run of run pnr-channel, and
-each later full run with ``--record`` writes it again and compares.
+--record`` writes it in a full sign-off run, and a later full run
+without ``--record`` compares against it. The committed file is that of
+release 1.0 (run pnr-release U).

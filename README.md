@@ -8,65 +8,60 @@ defect flags and cell scores. The block is ported from IHP SG13G2 to
 sky130_fd_sc_hd at 75 MHz, with eight 512x32 SRAM macros, and the same
 RTL commit is synthesized for IHP SG13G2 as the reference netlist.
 
-![Routed tce block of run pnr-channel, registers of seven unit groups](runs/images/tce_channel_route_small.png)
+![Routed tce block of release 1.0 (run U), registers of seven unit groups](runs/images/tce_release_route_small.png)
 
-The block is **not signed off**, and release 1.0 has not been made. The
-last routed and signed-off design is that of run pnr-channel: the frozen
-RTL (commit c5cacde) with the flow of commit 2e9394e, signed off in full
-on its detailed-route database because its ECO round did not finish
-(SIGNOFF OPEN). `signoff/pending` lists every check that fails, with
-its figure from that run, and the target table below gives them.
+**Release 1.0. The block is not signed off.** Release 1.0 is the routed
+design of run U (run record pnr-release): commit b3c334d built by
+`make signoff` from a clean checkout in an empty build folder (the
+checkout moved from 0d75db9 to b3c334d, which changes only the ECO
+stage, before that stage began), then `make views`. Its sign-off run
+gives SIGNOFF OPEN: 22 checks pass, and slack, electrical, clocks,
+routing, antenna, drc and lvs are open. `signoff/pending` lists each
+with its figure, and `signoff run --release` was not run, since items
+are open. The release commit changes no build input of commit b3c334d.
 
-That run showed that the flow estimated every wire with half the
-capacitance that extraction finds. From commit a2ac5c0 every stage uses
-capacitances fitted to the extracted wires. On the current RTL
-(per-macro read registers, DR-13, and the rotation in the crossbar
-positions, CR-4) the placement then needs a third more cell area for
-its repair and reads -2.4 to -4.4 ns at the slow corner (run record
-pnr-rc). On the global routes the same design reads -11.3 ns (TNS
--1,762 ns) with 24,488 pins over the transition limit, because the
-macros block every signal layer and nets between the gaps beside the
-centre stack run around it (run record pnr-release, run K2). Global
-route ends without overflow. The antenna round and the repair on the
-global routes both stalled in the global router's incremental reroute,
-and on the routed wires the antenna round's diodes turned the router's
-next pass into another full route. The global-route stage therefore does
-not repair, no antenna round runs, and the ECO round is off (commits
-8f4eea6, fe62cd4, a35faf7). Run K2 was the first detailed route of the
-current RTL (1,091 violations after nine iterations) and was stopped in
-its antenna round. Run K3, the same flow without that round, had not
-finished its detailed route when this commit landed, so no sign-off run
-has read a routed database of the current RTL.
+Each open class has had three or more attempts (run records
+pnr-closure, pnr-channel, pnr-rc, pnr-release). Their common cause is
+the floorplan: the two centre-stack macros block met1 to met4, so nets
+between the west and east gaps run around the stack, the repair buffers
+them for the placement estimate, and the gaps beside the stack crowd.
+The routing, DRC and LVS faults lie there. A repair on the global
+routes' parasitics gains only 0.6 ns once its nets are routed again
+(run E3), so the global-route stage does not repair, and the ECO stage
+runs an antenna round with every placed cell locked (695 nets over the
+ratio before it, 44 after it) but no timing round. Closing the block
+needs a floorplan whose stack leaves a signal path across it, or lanes
+kept on one side of it.
 
 ## Targets and measured results
 
 Each figure names its run; the run records in `runs/` give the commits.
 Timing is at the slow corner (ss, 1.60 V, 100 C) with 5% OCV unless a
-row says otherwise.
+row says otherwise. Run U is release 1.0 (commit b3c334d).
 
 | Target (requirements) | Measured | Met | Run |
 |---|---|---|---|
-| clk_core 75 MHz (13.333 ns), setup at ss with OCV | -7.330 ns at ss (793 of 21,089 endpoints, the fit accumulator's tree and the lanes' blend); +2.472 ns at tt, +3.677 ns at ff | no | pnr-channel, full sign-off |
-| hold at ss and ff | ss -0.665 ns, tt -0.418 ns, ff -0.281 ns, on scan-in pins (SCD) of lane registers, in both modes | no | pnr-channel, full sign-off |
-| clk_pix 62.5 MHz, asynchronous | +2.958 ns at ss | yes | pnr-channel, full sign-off |
-| modes func and scan shift at 25 MHz | both timed in every corner; shift setup +13.453 ns at ss | no (hold) | pnr-channel, full sign-off |
-| full scan in 8 chains, with clock gating | 6 chains of 1,312 flops on clk_core and 2 of 1,221 and 1,222 on clk_pix; 32 clock gates, proved by sign-off | yes | pnr-channel |
+| clk_core 75 MHz (13.333 ns), setup at ss with OCV | -8.990 ns at ss (577 of 21,080 endpoints; `m_axis_tready` into the packer's output gate, then the read registers into the lanes' blend); -1.271 ns at tt, +3.317 ns at ff | no | U, full sign-off |
+| hold at ss and ff | ss -0.696 ns, tt -0.405 ns, ff -0.231 ns, at the scan input of `u_fit_accum.mixed[124]`, in both modes | no | U, full sign-off |
+| clk_pix 62.5 MHz, asynchronous | +2.545 ns at ss (worst clk_pix path of sign-off's setup report) | yes | U, full sign-off |
+| modes func and scan shift at 25 MHz | both timed in every corner; shift setup +3.444 ns at ss | no (hold) | U, full sign-off |
+| full scan in 8 chains, with clock gating | 6 chains of 1,311 flops on clk_core and 2 of 1,221 and 1,222 on clk_pix; clock gates proved by sign-off | yes | U |
 | uncertainty 0.4 / 0.5 ns setup, 50 ps hold | in the SDC of both modes | yes | constraints |
-| input delay 6.4 ns, output delay 5.3 ns | in the SDC; port skew at the port registers 1.693 ns at ss against 0.5 ns | no | pnr-channel, full sign-off |
-| recovery of the resets | -2.691 ns from rst_core_n into the FIFO's core link synchronizer (27 endpoints) | no | pnr-channel, full sign-off |
-| utilization 46% at RTL freeze | 45.5% on the placed design at freeze (run pnr-freeze); 45.3% for the netlist of commit a2ac5c0 with the outline's 15% repair allowance, but 50.7% once placed with the fitted wire loads | at freeze; no since | pnr-freeze, pnr-rc A |
-| outline 1.6:1, long edge south | die 2,736.08 x 1,719.04 um (4,703,431 um2, the locked goal) | yes | pnr-channel |
-| static IR drop 3% per rail | 0.42% on VDD and 0.43% on VSS (7.7 mV), with ideal sources at the 124 met5 pin shapes | yes | pnr-channel, full sign-off |
-| SRAM power estimate 5 mW a macro | 132.0 mW in the workload at tt (macros 41.2 mW, clock 20.3 mW) | estimate | pnr-channel, full sign-off |
-| about 38,000 placed cells (plan) | 90,076 logic cells at synthesis (commit 8627ff3), 125,595 cells placed (frozen RTL, run pnr-channel); the locked limit of 76,000 is passed by the size check | counted | pnr-channel, doc/port_record.rst |
-| throughput 8 px per clk_core cycle against a 500 Mpx/s tap | 500.000 Mpx/s on the workload, 594.9 Mpx/s capacity | yes | bench `test=workload`, `test=capacity` |
-| signals on met1 to met4, grid on met4 and met5 | wires within the layer limits (floorplan check) | yes | pnr-channel |
-| DRC clean | 27 violations (18 m1.2, 9 m2.2), at the routing violations | no | pnr-channel, full sign-off |
-| LVS clean | no macro-edge faults; 5 shorts from the routing violations | no | pnr-channel, full sign-off |
-| antenna clean | 322 nets over the ratio | no | pnr-channel, full sign-off |
-| routing clean | 48 violations at the router's end (8 shorts by sign-off's count) | no | pnr-channel, full sign-off |
-| measured result 1: IHP netlist passes the testbench | 97,884 instances at commit 84c18d9, all twelve runs pass | yes | runs/ihp-netlist.rst |
-| measured result 2: port record | `doc/port_record.rst` from its generator: 40 clock gates and 94,573 cells on sky130hd, 36 and 97,880 on IHP SG13G2 | yes | `make port-record` |
+| input delay 6.4 ns, output delay 5.3 ns | in the SDC; port skew at the port registers 1.104 ns at ss against 0.5 ns (shift 1.732 ns against 1.2 ns) | no | U, full sign-off |
+| recovery of the resets | -0.895 ns from rst_core_n into `u_fifo.core_catch` (21 endpoints) | no | U, full sign-off |
+| utilization 46% at RTL freeze | 45.5% on the placed design at freeze (run pnr-freeze); 45.3% for the netlist with the outline's 15% repair allowance, 53.5% placed and routed | at freeze; no since | pnr-freeze, U |
+| outline 1.6:1, long edge south | die 2,736.08 x 1,719.04 um (4,703,431 um2, the locked goal) | yes | U |
+| static IR drop 3% per rail | 0.44% (7.9 mV) on the worse rail, with ideal sources at the 124 met5 pin shapes | yes | U, full sign-off |
+| SRAM power estimate 5 mW a macro | 134.3 mW in the workload at tt (macros 40.6 mW, clock 21.2 mW) | estimate | U, full sign-off |
+| about 38,000 placed cells (plan) | 90,076 logic cells at synthesis, 112,947 placed cells by sign-off's count; the locked limit of 76,000 is passed by the size check | counted | U, doc/port_record.rst |
+| throughput 8 px per clk_core cycle against a 500 Mpx/s tap | 500.000 Mpx/s on the workload, 594.9 Mpx/s capacity | yes | bench `test=workload`, `test=capacity`, U |
+| signals on met1 to met4, grid on met4 and met5 | wires within the layer limits (floorplan check) | yes | U |
+| DRC clean | 151 violations (113 m1.2, 27 m2.2), at the routing violations | no | U, full sign-off |
+| LVS clean | no macro-edge faults; 53 shorts from the routing violations | no | U, full sign-off |
+| antenna clean | 44 nets over the ratio after the ECO antenna round | no | U, full sign-off |
+| routing clean | 243 shorts by sign-off's count (926 violations at the router's end) | no | U, full sign-off |
+| measured result 1: IHP netlist passes the testbench | 97,884 instances at commit b3c334d, all twelve runs pass | yes | U (`scripts/check_ihp_netlist.sh`), runs/ihp-netlist.rst |
+| measured result 2: port record | `doc/port_record.rst` from its generator at commit b3c334d: 94,573 cells on sky130hd, 97,880 on IHP SG13G2 | yes | U (`make port-record`) |
 
 RTL freeze: the RTL was frozen at commit c5cacde (specification, section
 11). The two later changes name their review findings.
@@ -143,13 +138,13 @@ make ci
 
 ## Open items and known weaknesses
 
-- `signoff/pending` lists each check that fails in the full sign-off run of run pnr-channel, with its figure, and the floorplan check's placed utilization on the current flow (run pnr-rc).
+- `signoff/pending` lists each check that fails in the full sign-off run of release 1.0 (run U), with its figure, and the floorplan check's placed utilization.
 - Setup at the slow corner. With the fitted wire loads the placement repair inserts about 16,000 buffers (cell area +32%), and the placed design reads -2.4 to -4.4 ns (TNS about -190 ns). The worst paths run through a lane's row select, vertical blend and template product. The lanes combine data from the even macros (west column, upper stack) and the odd macros (east column, lower stack), and the placer spreads each lane to both sides of the centre stack, so those paths cross the stack up to three times (run record pnr-rc). Holding each lane's logic together is still open: the unit guides of the placement plan did not do it, fences on the lane registers stopped the global placer (run pnr-release F), and only the registers carry a lane's name after flat synthesis.
 - Utilization. The outline was sized for a 15% repair allowance, and the repair on the real loads adds about a third, so the placed design is at 50.7% against 46% +- 3. The floorplan check reports that as a failure in `make place` and `make signoff`.
 - Global route. Fill cells keep lane logic out of the read-register bands through placement and the tree, and are removed before global routing, which then ends without overflow (run pnr-release K2). Nets between the west and east gaps still run around the centre stack, since the macros block met1 to met4: on the global routes one buffer drives 1.5 pF, about 7 mm of wire.
 - Repair on the global routes is off. The electrical repair reroutes the design incrementally after each net that it mends, and with about 24,500 pins over the transition limit it did not finish its first table row in 20 minutes (run pnr-release R). A probe that repaired on the global routes' parasitics read back as SPEF, with mended nets estimated from placement, took the estimate from -10.8 to -3.4 ns in minutes (run record pnr-release, probe E2), but the mended nets are timed by placement estimates and the global route after it had not ended in 50 minutes, so the figure is not judged and the method is not yet in the flow (review finding CR-23).
-- The ECO round is off, so the finish stage writes the detailed-route database without repair on extracted wires (CR-24). A fresh-session route of a small change works (50 nets, 494 violations after the first iteration, probe E1); the round of run pnr-channel changed 22,550 nets and its route diverged.
-- No antenna repair runs. On the global routes its reroute stalled in four of five runs, and on the routed wires of run K2 (1,091 router violations after nine iterations, 726 nets over the antenna ratio) its 3,392 diodes moved 1,126 cells, so the router's next pass became another full route. An antenna repair that moves no routed cell is still to be found.
+- The ECO stage's timing round is off, so no repair runs on extracted wires (CR-24); the stage runs one antenna round with every placed cell locked (CR-25). A fresh-session route of a small change works (50 nets, 494 violations after the first iteration, probe E1); the round of run pnr-channel changed 22,550 nets and its route diverged.
+- Antenna. The ECO stage's round locks every placed cell, so its diodes take free sites and no routed cell moves; it took run U from 674 nets over the ratio to 44. A second round (run T) took them to 16 but doubled the router's own violation count, so the stage runs one.
 - Lane fences stopped the global placer (run pnr-release F): the groups settle long before the other cells (GPL-0307), and the placer takes every placement blockage off each region's area (GPL-0305).
 - Clock tree. A root buffer at the `clk_core` port (commit c1cc216) now drives the port's loads, which took the port segment of every branch from 1.98 to 0.34 ns at the slow corner (run pnr-rc B). The gated branches still spread by 1.8 to 2.4 ns, and the tree builder delays the register tree to meet the slowest one.
 - The reset distribution is built by the electrical repair as a chain: 30 buffers in series carry the core reset to the fit solver's divider (11.5 ns at the slow corner).
