@@ -184,7 +184,7 @@ ci:
 # Clock tree, routing and finish
 # ============================================================================
 
-$(STAMPS)/cts: FORCE $(BUILD)/3_place.odb $(SETTINGS) $(SDC_ALL) flow/cts.tcl flow/cts_shift.tcl
+$(STAMPS)/cts: FORCE $(BUILD)/3_place.odb $(SETTINGS) $(SDC_ALL) flow/cts.tcl flow/cts_shift.tcl flow/clock_balance.tcl
 	$(stamp)
 
 # The trees and the repair in mode func, then the hold repair in mode

@@ -629,10 +629,19 @@ the root of the ``clk_core`` tree: a chain of clock buffers from the
 clock port drives it, so that in test mode the pixel tree behind the
 mux ends about when the core tree does. Hung behind 23 buffers of the
 macro branch, the input put the pixel registers several nanoseconds
-after the core registers (run record pnr-closure). The tree builder gives the macro clock pins a
-branch of their own, which it balances to the register tree with delay
-buffers (run record pnr-freeze); hanging them on the register tree is
-open. The strips between the top macros and the north core edge hold
+after the core registers (run record pnr-closure).
+
+The 16 SRAM clock pins leave the clock net before the tree is built and
+join the nearest leaf net of the register tree after it. The tree
+builder balances each clock gate's clock pin with the register sinks,
+so the registers behind a gate come later by the gate's own delay and
+its branch, up to 2.5 ns at the slow corner. After the tree is built,
+each gate is sized to ``sdlclkp_4`` and its clock pin moves to the tree
+net within 400 um whose arrival brings the gate's registers nearest to
+the median arrival of the free registers, in up to three passes, with
+long new wires buffered after each (run record pnr-clock).
+
+The strips between the top macros and the north core edge hold
 no rows, so the nets between the two gaps beside the stack keep the
 strip above it for routing.
 

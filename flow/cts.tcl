@@ -11,13 +11,33 @@ set scan_clock_port         clk_core
 set scan_clock_repeat       600
 
 load_stage $build_dir/3_place.odb
+set block [ord::get_db_block]
+
+# ============================================================================
+# SRAM clock pins
+# ============================================================================
+
+# Among the sinks, the 16 SRAM clock pins got a branch of their own and
+# spread over 2.0 ns at the slow corner (run record pnr-clock). They
+# leave the clock net here and join the nearest register leaf net once
+# the tree is built.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_cell} {
+        continue
+    }
+    foreach name {clk0 clk1} {
+        set iterm [$inst findITerm $name]
+        lappend sram_clock_pins $iterm
+        $iterm disconnect
+    }
+}
+puts "sram clocks: [llength $sram_clock_pins] pins off the clock net"
 
 # ============================================================================
 # Trees
 # ============================================================================
 
-# The tree builder gives the SRAM clock pins a tree of their own, apart
-# from the registers behind the same root.
 clock_tree_synthesis \
     -root_buf                     $cts_root_buffer \
     -buf_list                     $cts_buffer_cells \
@@ -34,7 +54,6 @@ clock_tree_synthesis \
 # net instead, the buffers left without a load are removed, and the new
 # long branch is buffered; the pixel tree behind the mux then takes
 # about as long as the core tree. Mode func does not use this input.
-set block [ord::get_db_block]
 set test_pin [[$block findInst $scan_clock_mux] findITerm $scan_clock_mux_test_pin]
 set net [$test_pin getNet]
 $test_pin disconnect
@@ -96,6 +115,15 @@ insert_buffer -buffer_cell $cts_root_buffer \
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length $scan_clock_repeat
 
+# ============================================================================
+# Clock gates and SRAM pins on the register tree
+# ============================================================================
+
+set_propagated_clock [all_clocks]
+source flow/clock_balance.tcl
+join_sram_clocks $sram_clock_pins
+balance_clock_gates
+
 set_placement_padding -masters $tie_high_cell -left $tie_padding -right $tie_padding
 detailed_placement -max_displacement $place_max_displacement
 
@@ -114,7 +142,11 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin \
     -repair_tns $place_repair_tns -max_passes $place_repair_passes
 repair_timing -hold  -hold_margin  $hold_margin
+detailed_placement -max_displacement $place_max_displacement
 
+# The repairs and legalization leave pins over the transition limit, as
+# in placement.
+repair_electrical
 detailed_placement -max_displacement $place_max_displacement
 optimize_mirroring
 check_placement -verbose

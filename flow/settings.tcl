@@ -277,6 +277,16 @@ set cts_buffer_cells      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 s
 set cts_root_buffer       sky130_fd_sc_hd__clkbuf_16
 set cts_cluster_size      30
 set cts_cluster_diameter  100
+
+# Clock gates and SRAM clock pins join the register tree by pass
+set balance_clock_port    clk_core
+set clock_gate_cell       sky130_fd_sc_hd__sdlclkp_4
+set balance_tolerance     0.10
+set balance_passes        3
+set balance_wire_delay    0.0004
+set balance_repeat        600
+set balance_reach         400.0
+
 set setup_margin          0.05
 set hold_margin           0.05
 

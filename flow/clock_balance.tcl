@@ -1,0 +1,242 @@
+# ----------------------------------------------------------------------------
+# clock_balance.tcl  Clock gates and SRAM pins balanced to the register tree
+# ----------------------------------------------------------------------------
+
+# Nets of the clk_core tree from the port down to the register leaves,
+# through buffers and inverters only, each with its driving pin. Clock
+# gates and the scan clock mux end the walk.
+proc clock_tree_nets {} {
+    global balance_clock_port
+    set block [ord::get_db_block]
+    set nets {}
+    set todo [list [[$block findBTerm $balance_clock_port] getNet]]
+    set seen [dict create]
+    while {[llength $todo]} {
+        set net [lindex $todo 0]
+        set todo [lrange $todo 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend nets [list $net $iterm]
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![clock_repeater [$inst getMaster]]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend todo [$output getNet]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+proc clock_repeater {master} {
+    return [regexp {__(clkbuf|buf|clkinv|inv|clkdlybuf4s|dlygate4sd|dlymetal6s)\d*_\d+$} [$master getName]]
+}
+
+proc pin_arrival {iterm} {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    if {$arrival eq ""} {
+        error "clock balance: no arrival at $name"
+    }
+    return $arrival
+}
+
+# Register clock pins reached from a net through buffers
+proc clock_sinks {net} {
+    set sinks {}
+    set todo [list $net]
+    while {[llength $todo]} {
+        set net [lindex $todo 0]
+        set todo [lrange $todo 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[clock_repeater $master]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend todo [$output getNet]
+                    }
+                }
+            } elseif {[$master isSequential] && ![$master isBlock] && [[$iterm getMTerm] getName] eq "CLK"
+                      && ![regexp {dlclkp} [$master getName]]} {
+                lappend sinks $iterm
+            }
+        }
+    }
+    return $sinks
+}
+
+proc median {values} {
+    set values [lsort -real $values]
+    return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance_um {a b} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / double($dbu)}]
+}
+
+proc register_leaf {net} {
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock]
+                && ![regexp {dlclkp} [$master getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Tree nets with the arrival at their driver and its position
+proc tree_candidates {} {
+    set candidates {}
+    foreach entry [clock_tree_nets] {
+        lassign $entry net driver
+        lappend candidates [list $net [pin_arrival $driver] [pin_centre $driver] [[$driver getInst] getName]]
+    }
+    return $candidates
+}
+
+# ============================================================================
+# SRAM clock pins
+# ============================================================================
+
+# Each pin joins the leaf net whose buffer stands nearest to it.
+proc join_sram_clocks {pins} {
+    estimate_parasitics -placement
+    set leaves {}
+    foreach candidate [tree_candidates] {
+        if {[register_leaf [lindex $candidate 0]]} {
+            lappend leaves $candidate
+        }
+    }
+    if {![llength $leaves]} {
+        error "clock balance: no leaf net of the register tree"
+    }
+    foreach iterm $pins {
+        set position [pin_centre $iterm]
+        set best {}
+        foreach candidate $leaves {
+            set distance [distance_um $position [lindex $candidate 2]]
+            if {$best eq {} || $distance < [lindex $best 1]} {
+                set best [list [lindex $candidate 0] $distance]
+            }
+        }
+        $iterm connect [lindex $best 0]
+        puts [format "sram clocks: %-36s on %-36s %6.0f um" \
+                  "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [[lindex $best 0] getName] [lindex $best 1]]
+    }
+}
+
+# ============================================================================
+# Clock gates
+# ============================================================================
+
+# The tree builder puts each gate's clock pin among the register sinks,
+# so the registers behind a gate are clocked later by the gate and its
+# own tree (up to 2.5 ns at the slow corner). Each gate whose registers
+# are off the median of the free registers by more than the tolerance
+# moves to the tree net within reach whose arrival, plus an estimate of
+# the new wire, brings them nearest to it. Without the reach, gates in
+# the south-east went to nets 1,500 um away, whose buffered wires then
+# missed the estimate, and the passes did not settle (run record
+# pnr-clock). A gate moves only if the estimate improves by a step.
+proc balance_clock_gates {} {
+    global clock_gate_cell balance_tolerance balance_passes balance_wire_delay balance_repeat balance_reach
+    set block [ord::get_db_block]
+    set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[regexp {__s?dlclkp_\d+$} [[$inst getMaster] getName]]} {
+            lappend gates $inst
+            if {[$inst getMaster] ne $gate_master} {
+                $inst swapMaster $gate_master
+            }
+        }
+    }
+    puts "clock balance: [llength $gates] clock gates as $clock_gate_cell"
+
+    for {set pass 1} {$pass <= $balance_passes} {incr pass} {
+        estimate_parasitics -placement
+        set free {}
+        foreach entry [clock_tree_nets] {
+            foreach iterm [clock_sinks [lindex $entry 0]] {
+                lappend free [pin_arrival $iterm]
+            }
+        }
+        set target [median $free]
+        set candidates [tree_candidates]
+        set moved 0
+        set worst 0.0
+        foreach gate $gates {
+            set clock_pin [$gate findITerm CLK]
+            set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
+            if {![llength $sinks]} {
+                continue
+            }
+            set arrivals {}
+            foreach iterm $sinks {
+                lappend arrivals [pin_arrival $iterm]
+            }
+            set late [expr {[mean $arrivals] - $target}]
+            set worst [expr {max($worst, abs($late))}]
+            if {abs($late) <= $balance_tolerance} {
+                continue
+            }
+            set now [pin_arrival $clock_pin]
+            set wanted [expr {$now - $late}]
+            set position [pin_centre $clock_pin]
+            set best {}
+            foreach candidate $candidates {
+                lassign $candidate net arrival driver_position
+                set distance [distance_um $position $driver_position]
+                if {$distance > $balance_reach} {
+                    continue
+                }
+                set cost [expr {abs($arrival + $balance_wire_delay * $distance - $wanted)}]
+                if {$best eq {} || $cost < [lindex $best 1]} {
+                    set best [list $net $cost $arrival $distance]
+                }
+            }
+            if {$best eq {}} {
+                continue
+            }
+            lassign $best net cost arrival distance
+            if {$net eq [$clock_pin getNet] || $cost > abs($late) - $balance_tolerance / 2.0} {
+                continue
+            }
+            $clock_pin disconnect
+            $clock_pin connect $net
+            incr moved
+            puts [format "clock balance: pass %d %-44s late %6.3f ns, to %-36s at %6.3f ns, %5.0f um" \
+                      $pass [$gate getName] $late [$net getName] $arrival $distance]
+        }
+        puts [format "clock balance: pass %d, target %.3f ns, worst gate offset %.3f ns, %d gates moved" \
+                  $pass $target $worst $moved]
+        if {!$moved} {
+            break
+        }
+        estimate_parasitics -placement
+        repair_clock_nets -max_wire_length $balance_repeat
+    }
+}
