@@ -639,7 +639,14 @@ its branch, up to 2.5 ns at the slow corner. After the tree is built,
 each gate is sized to ``sdlclkp_4`` and its clock pin moves to the tree
 net within 400 um whose arrival brings the gate's registers nearest to
 the median arrival of the free registers, in up to three passes, with
-long new wires buffered after each (run record pnr-clock).
+long new wires buffered after each. Buffers that a move leaves without
+loads are removed, and the stage lists every gate left more than 0.1 ns
+off the median. In run pnr-clock G the register clock pins of
+``clk_core`` arrived between 4.84 and 5.28 ns (10th and 90th
+percentile, slow corner, placement estimate), against 4.94 and
+6.62 ns before. The read-word gate of odd bank 1 stays 1.3 ns late,
+because no earlier tree net lies within reach, and the read-word gates
+of even banks 0 to 2 end 0.7 ns early (run record pnr-clock).
 
 The strips between the top macros and the north core edge hold
 no rows, so the nets between the two gaps beside the stack keep the

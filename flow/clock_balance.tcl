@@ -112,7 +112,8 @@ proc tree_candidates {} {
     set candidates {}
     foreach entry [clock_tree_nets] {
         lassign $entry net driver
-        lappend candidates [list $net [pin_arrival $driver] [pin_centre $driver] [[$driver getInst] getName]]
+        lappend candidates [list $net [pin_arrival $driver] [pin_centre $driver] [$net getName] \
+                                [[$driver getInst] getName]]
     }
     return $candidates
 }
@@ -152,17 +153,76 @@ proc join_sram_clocks {pins} {
 # Clock gates
 # ============================================================================
 
+# A net left without loads and the buffer that drives it go, back up
+# the tree while that leaves another net without loads.
+proc remove_unloaded {net} {
+    set removed 0
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set loads 0
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$loads || $driver eq "NULL" || ![clock_repeater [$driver getMaster]]} {
+            break
+        }
+        set input "NULL"
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set input [$iterm getNet]
+            }
+        }
+        dict set ::balance_removed [$net getName] 1
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr removed
+        set net $input
+    }
+    return $removed
+}
+
+# Offset of each gate's registers from the median of the free registers
+proc gate_offsets {gates} {
+    set free {}
+    foreach entry [clock_tree_nets] {
+        foreach iterm [clock_sinks [lindex $entry 0]] {
+            lappend free [pin_arrival $iterm]
+        }
+    }
+    set target [median $free]
+    set offsets {}
+    foreach gate $gates {
+        set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
+        if {![llength $sinks]} {
+            continue
+        }
+        set arrivals {}
+        foreach iterm $sinks {
+            lappend arrivals [pin_arrival $iterm]
+        }
+        lappend offsets [list $gate [expr {[mean $arrivals] - $target}]]
+    }
+    return [list $target $offsets]
+}
+
 # The tree builder puts each gate's clock pin among the register sinks,
 # so the registers behind a gate are clocked later by the gate and its
 # own tree (up to 2.5 ns at the slow corner). Each gate whose registers
 # are off the median of the free registers by more than the tolerance
 # moves to the tree net within reach whose arrival, plus an estimate of
-# the new wire, brings them nearest to it. Without the reach, gates in
-# the south-east went to nets 1,500 um away, whose buffered wires then
-# missed the estimate, and the passes did not settle (run record
-# pnr-clock). A gate moves only if the estimate improves by a step.
+# the new wire, brings them nearest to it, and keeps the error of that
+# estimate for the next pass. A gate moves only if the estimate gains by
+# half the tolerance. Without the reach, gates in the south-east went to
+# nets 1,500 um away, whose buffered wires missed the estimate, and the
+# passes did not settle (run record pnr-clock). The buffers that a move
+# leaves without loads are removed.
 proc balance_clock_gates {} {
-    global clock_gate_cell balance_tolerance balance_passes balance_wire_delay balance_repeat balance_reach
+    global clock_gate_cell balance_tolerance balance_passes balance_wire_delay balance_repeat \
+        balance_reach
     set block [ord::get_db_block]
     set gate_master [[ord::get_db] findMaster $clock_gate_cell]
     set gates {}
@@ -176,67 +236,81 @@ proc balance_clock_gates {} {
     }
     puts "clock balance: [llength $gates] clock gates as $clock_gate_cell"
 
+    set ::balance_removed [dict create]
+    set predicted [dict create]
+    set error [dict create]
     for {set pass 1} {$pass <= $balance_passes} {incr pass} {
         estimate_parasitics -placement
-        set free {}
-        foreach entry [clock_tree_nets] {
-            foreach iterm [clock_sinks [lindex $entry 0]] {
-                lappend free [pin_arrival $iterm]
-            }
-        }
-        set target [median $free]
+        lassign [gate_offsets $gates] target offsets
         set candidates [tree_candidates]
         set moved 0
+        set removed 0
         set worst 0.0
-        foreach gate $gates {
-            set clock_pin [$gate findITerm CLK]
-            set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
-            if {![llength $sinks]} {
-                continue
-            }
-            set arrivals {}
-            foreach iterm $sinks {
-                lappend arrivals [pin_arrival $iterm]
-            }
-            set late [expr {[mean $arrivals] - $target}]
+        foreach entry $offsets {
+            lassign $entry gate late
             set worst [expr {max($worst, abs($late))}]
             if {abs($late) <= $balance_tolerance} {
                 continue
             }
+            set clock_pin [$gate findITerm CLK]
             set now [pin_arrival $clock_pin]
             set wanted [expr {$now - $late}]
+            set name [$gate getName]
+            if {[dict exists $predicted $name]} {
+                dict set error $name [expr {$now - [dict get $predicted $name]}]
+            }
+            set correction [expr {[dict exists $error $name] ? [dict get $error $name] : 0.0}]
             set position [pin_centre $clock_pin]
             set best {}
             foreach candidate $candidates {
-                lassign $candidate net arrival driver_position
-                set distance [distance_um $position $driver_position]
-                if {$distance > $balance_reach} {
+                lassign $candidate net arrival driver_position net_name
+                if {[dict exists $::balance_removed $net_name]} {
                     continue
                 }
-                set cost [expr {abs($arrival + $balance_wire_delay * $distance - $wanted)}]
+                set distance [distance_um $position $driver_position]
+                if {$distance > $balance_reach || $net eq [$clock_pin getNet]} {
+                    continue
+                }
+                set estimate [expr {$arrival + $balance_wire_delay * $distance + $correction}]
+                set cost [expr {abs($estimate - $wanted)}]
                 if {$best eq {} || $cost < [lindex $best 1]} {
-                    set best [list $net $cost $arrival $distance]
+                    set best [list $net $cost $arrival $distance $driver_position $estimate]
                 }
             }
-            if {$best eq {}} {
+            if {$best eq {} || [lindex $best 1] > abs($late) - $balance_tolerance / 2.0} {
+                puts [format "clock balance: pass %d %-44s late %6.3f ns, no tree net within reach gains" \
+                          $pass [$gate getName] $late]
                 continue
             }
-            lassign $best net cost arrival distance
-            if {$net eq [$clock_pin getNet] || $cost > abs($late) - $balance_tolerance / 2.0} {
-                continue
-            }
+            lassign $best net cost arrival distance driver_position estimate
+            dict set predicted $name [expr {$estimate - $correction}]
+            set old_net [$clock_pin getNet]
             $clock_pin disconnect
             $clock_pin connect $net
+            incr removed [remove_unloaded $old_net]
             incr moved
             puts [format "clock balance: pass %d %-44s late %6.3f ns, to %-36s at %6.3f ns, %5.0f um" \
                       $pass [$gate getName] $late [$net getName] $arrival $distance]
         }
-        puts [format "clock balance: pass %d, target %.3f ns, worst gate offset %.3f ns, %d gates moved" \
-                  $pass $target $worst $moved]
+        puts [format "clock balance: pass %d, target %.3f ns, worst gate offset %.3f ns, %d gates moved, %d buffers removed" \
+                  $pass $target $worst $moved $removed]
         if {!$moved} {
             break
         }
         estimate_parasitics -placement
         repair_clock_nets -max_wire_length $balance_repeat
     }
+
+    # The figures that the stage leaves
+    estimate_parasitics -placement
+    lassign [gate_offsets $gates] target offsets
+    set worst 0.0
+    foreach entry $offsets {
+        lassign $entry gate late
+        set worst [expr {max($worst, abs($late))}]
+        if {abs($late) > $balance_tolerance} {
+            puts [format "clock balance: left %-44s late %6.3f ns" [$gate getName] $late]
+        }
+    }
+    puts [format "clock balance: final target %.3f ns, worst gate offset %.3f ns" $target $worst]
 }

@@ -49,16 +49,6 @@ proc release_scan_enable {} {
     unset_case_analysis [get_ports $scan_enable_port]
 }
 
-# test_mode is held by case analysis, which hides its long net from the
-# repair, so it is released for the electrical repair alone.
-proc repair_electrical {} {
-    global repair_slew_margin repair_cap_margin
-    estimate_parasitics -placement
-    unset_case_analysis [get_ports test_mode]
-    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-    set_case_analysis 0 [get_ports test_mode]
-}
-
 proc write_stage {odb_file} {
     write_db $odb_file.partial
     file rename -force $odb_file.partial $odb_file

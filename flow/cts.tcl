@@ -142,11 +142,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin \
     -repair_tns $place_repair_tns -max_passes $place_repair_passes
 repair_timing -hold  -hold_margin  $hold_margin
-detailed_placement -max_displacement $place_max_displacement
 
-# The repairs and legalization leave pins over the transition limit, as
-# in placement.
-repair_electrical
 detailed_placement -max_displacement $place_max_displacement
 optimize_mirroring
 check_placement -verbose

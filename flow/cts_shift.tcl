@@ -96,9 +96,6 @@ foreach net $kept {
 
 set_placement_padding -masters $tie_high_cell -left $tie_padding -right $tie_padding
 detailed_placement -max_displacement $place_max_displacement
-estimate_parasitics -placement
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-detailed_placement -max_displacement $place_max_displacement
 optimize_mirroring
 check_placement -verbose
 

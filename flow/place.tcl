@@ -41,7 +41,12 @@ if {$place_step eq "global"} {
 if {$place_step eq "detail"} {
     load_stage $build_dir/3_2_scan.odb
 
-    repair_electrical
+    # test_mode is held by case analysis, which hides its long net from
+    # the repair. It is released for the electrical repair alone.
+    estimate_parasitics -placement
+    unset_case_analysis [get_ports test_mode]
+    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+    set_case_analysis 0 [get_ports test_mode]
 
     repair_timing -setup -skip_last_gasp -repair_tns $place_repair_tns -max_passes $place_repair_passes
 
@@ -56,13 +61,6 @@ if {$place_step eq "detail"} {
     # its own changes are legalized again.
     estimate_parasitics -placement
     repair_timing -setup -repair_tns $place_repair_tns -max_passes $place_second_passes
-    detailed_placement -max_displacement $place_max_displacement
-
-    # The setup repair removes buffers, and legalization moved cells by up
-    # to 507 um, which left 3,994 pins over the transition limit (run
-    # record pnr-clock). A last electrical repair mends them on the
-    # legalized positions.
-    repair_electrical
     detailed_placement -max_displacement $place_max_displacement
     optimize_mirroring
     check_placement -verbose
