@@ -207,8 +207,10 @@ review finding DR-13 were each read against the requirements, the plan
 and the specification before their runs (CR-1 to CR-13). The flow
 changes of run pnr-rc were read the same way: the floorplan check's
 utilization items, the CI legalization, the cut band rows and the root
-buffer at the ``clk_core`` port (CR-14 to CR-20). The findings and what
-was done with them are listed below.
+buffer at the ``clk_core`` port (CR-14 to CR-20). The clock balance of
+run record pnr-clock was read after its first build (CR-26 to CR-31,
+CR-36), and the proposed macro edge offset before any run (CR-32 to
+CR-35). The findings and what was done with them are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -426,3 +428,97 @@ was done with them are listed below.
        3,458 diodes placed without a failure, nets over the ratio from
        695 to 44 after one round; run pnr-release U gives the flow's
        figure
+   * - CR-26
+     - Three read-word gates stay late after the balance without any
+       message, because no tree net lies within 400 um: odd bank 1 at
+       +1.516 ns from the register median in run pnr-clock V, later
+       than the +1.160 ns before the change, which takes the worst path
+       from its registers from -1.776 to -2.227 ns. The last pass's
+       figure is taken before its own move.
+     - medium
+     - The stage times every gate after the last pass and lists each one
+       left off the median by more than the tolerance, with the final
+       worst offset.
+     - open: run pnr-clock G lists the gates left; those without an
+       earlier net in reach stay late
+   * - CR-27
+     - Moved gates leave clock buffers that drive nothing: 16 in run
+       pnr-clock V, 0.20 mW and 383 um2, whose input pins still load the
+       branches of the late gates (cut, they bring those gates 0.15 ns
+       earlier).
+     - medium
+     - After each move the buffers left without loads are removed, up the
+       tree while a net is left without loads.
+     - closed in runs pnr-clock F and G (20 buffers removed in F)
+   * - CR-28
+     - A gate hung directly on a trunk of the register tree adds its
+       wire to the trunk's load: ``u_fit_solver.u_high_gate`` on a
+       level-2 trunk delays 609 registers by 0.125 ns, more than the
+       tolerance.
+     - medium
+     - Run pnr-clock F put a tap buffer between the tree net and each moved
+       gate; its global route then overflowed in 14 cells against 2
+       without it (run C2), so the flow keeps direct connections.
+     - open: the load added to trunk nets is not counted in the estimate
+   * - CR-29
+     - The commit message of 1cda553 quotes -2.977 ns at the tree, which
+       is run pnr-clock D with the first balance; the committed flow
+       (run V) reads -3.591 ns (TNS -188.5 ns) against -3.556 ns
+       (TNS -224.2 ns) before.
+     - medium
+     - The run record quotes run V's figures and claims no WNS gain for the
+       balance.
+     - closed in run record pnr-clock
+   * - CR-30
+     - Nothing checks hold after the electrical repair and legalization
+       that follow the hold repair of the tree stage: run pnr-clock D
+       ends at -0.012 ns, run V at +0.029 ns, under the 0.05 ns margin.
+     - low
+     - The electrical repairs after legalization are taken out of the
+       flow, since the global routes of runs D and V overflowed.
+     - closed by the removal; the pins over the transition limit after
+       legalization stay open (CR-31)
+   * - CR-31
+     - The legalization after each added electrical repair undoes part
+       of it: run pnr-clock V keeps 841, 755 and 691 pins over 0.5 ns at
+       placement, tree and shift, against 3,990 before.
+     - low
+     - As CR-30: the repairs are taken out.
+     - open: 3,990 pins over the limit at placement, with the flow as
+       before
+   * - CR-32
+     - The evidence for the 4.72 um edge offset does not show its cause:
+       neither zero-capacity overflow cell of runs pnr-clock B and C2
+       holds a macro pin, and both carry wires that cross the macros.
+     - high
+     - The offset change was dropped before its run.
+     - closed: not run; the offset stays at 0.8 um
+   * - CR-33
+     - The settings comment says offsets of 2.5 and 3.6 um overflowed,
+       but 3.6 um passes the proposal's own pin test, and no run record
+       holds either run.
+     - medium
+     - None; the offset is unchanged.
+     - open: the comment rests on no run record
+   * - CR-34
+     - Raising every macro by 3.92 um takes the north strip above the top
+       macros from 44.46 to 40.54 um and removes about 11 horizontal
+       tracks through which the nets between the gaps run.
+     - medium
+     - None needed, since the change was dropped.
+     - closed: not run
+   * - CR-35
+     - Run record pnr-first-placement gives 41.74 um for the north
+       clearance of the top macros; on the fixed core it is 44.46 um.
+     - low
+     - None; that record describes its own run.
+     - open
+   * - CR-36
+     - In mode ``func`` the flow releases ``scan_en`` without an input
+       delay, and no flow file sets ``test_inputs_free``, so the clock
+       gates' scan-enable paths are not timed in the flow in that mode,
+       although the SDC's comment says the flow sets it.
+     - medium
+     - None yet; found by the reading of the balance, and older than it.
+       Mode ``shift`` times those paths.
+     - open

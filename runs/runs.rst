@@ -640,6 +640,94 @@ says otherwise. A dash means that the stage did not produce the figure.
      - 151 (926 router)
      - 1,020,764 (sign-off count)
      - pnr-release.rst
+   * - pnr-clock B
+     - a1b375a
+     - release flow rebuilt, to global route (GRT-0116)
+     - -3.556 (tree)
+     - -224.2 (tree)
+     - +2.828
+     - --
+     - 3 cells
+     - --
+     - 1,044,237
+     - pnr-clock.rst
+   * - pnr-clock A
+     - a1b375a, macros turned
+     - read edges toward the centre, to the tree
+     - -4.062 (tree)
+     - -236.4 (tree)
+     - +2.374
+     - --
+     - --
+     - --
+     - 1,044,353
+     - pnr-clock.rst
+   * - pnr-clock C1
+     - a1b375a, balance
+     - clock gates and SRAM pins on the register tree, to the tree
+     - -3.588 (tree)
+     - -249.9 (tree)
+     - +2.829
+     - --
+     - --
+     - --
+     - 1,039,523
+     - pnr-clock.rst
+   * - pnr-clock C2
+     - a1b375a, balance
+     - as C1 with a 400 um reach; tree, global route (GRT-0116)
+     - -3.441 (tree)
+     - -187.8 (tree)
+     - +2.829
+     - --
+     - 2 cells
+     - --
+     - 1,035,546
+     - pnr-clock.rst
+   * - pnr-clock D
+     - a1b375a, balance, repairs
+     - C1 and an electrical repair after each legalization; global route (GRT-0116)
+     - -2.977 (tree)
+     - -204.4 (tree)
+     - +2.830
+     - --
+     - 1,777 cells
+     - --
+     - 1,050,072
+     - pnr-clock.rst
+   * - pnr-clock V
+     - 1cda553
+     - clean build, stopped at global route (GRT-0116)
+     - -3.591 (tree)
+     - -188.5 (tree)
+     - +2.830
+     - --
+     - 160 cells
+     - --
+     - 1,044,566
+     - pnr-clock.rst
+   * - pnr-clock F
+     - 1cda553, balance changed
+     - tap buffers; tree, global route (GRT-0116)
+     - -3.472 (tree)
+     - -176.4 (tree)
+     - +2.829
+     - --
+     - 14 cells
+     - --
+     - 1,035,793
+     - pnr-clock.rst
+   * - pnr-clock G
+     - ab03449
+     - tree, global route (database written)
+     - -8.831
+     - -1,170.9
+     - +2.229
+     - +0.085
+     - 62 cells in the report
+     - --
+     - 1,035,738
+     - pnr-clock.rst
 
 2 Sign-off Figures
 ==================
