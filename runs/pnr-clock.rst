@@ -267,6 +267,12 @@ router stopped on two or three such cells in runs B and C2 and not on
 free of overflow. The earlier run records judged global routes by the
 router's stop alone; their congestion reports were not kept.
 
+Run G ran the stage scripts by hand on run B's placement. A later
+``make build/tce/4_cts.odb`` from a clean clone, whose build inputs are
+those of commit ab03449, repeated its tree stage at -3.390 ns (TNS
+-177.299 ns against -177.353 ns, same final gate offsets); its global
+route was not run.
+
 No run went on to detailed routing. The flow's rule is to start it only
 with no overflow and ``clk_core`` within about 0.3 ns at the slow
 corner, and run G misses by 8.8 ns. Commit ab03449 holds run G's flow:
