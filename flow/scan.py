@@ -134,12 +134,12 @@ def serpentine(insts, band):
     def key(inst):
         x, y = inst.getLocation()
         row = -(y // band)
-        return (row, x if row % 2 == 0 else -x)
+        return (row, x if row % 2 == 0 else -x, inst.getName())
     return sorted(insts, key=key)
 
 
 def split_by_x(insts, count):
-    ordered = sorted(insts, key=lambda inst: inst.getLocation()[0])
+    ordered = sorted(insts, key=lambda inst: (inst.getLocation()[0], inst.getName()))
     size, extra = divmod(len(ordered), count)
     parts = []
     start = 0
