@@ -28,6 +28,37 @@ if {$place_step eq "global"} {
         -pad_left  $place_padding \
         -pad_right $place_padding
 
+    # Lane anchors
+    if {$lane_anchor} {
+        set anchors {}
+        array set lanes {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[regexp $lane_anchor_pattern [string map {\\ ""} [$inst getName]] -> lane]} {
+                $inst setPlacementStatus FIRM
+                lappend anchors $inst
+                incr lanes($lane)
+            }
+        }
+        set expected {}
+        for {set lane 0} {$lane < $lane_count} {incr lane} {
+            lappend expected $lane
+        }
+        if {[lsort -integer [array names lanes]] ne $expected} {
+            error "place: lane anchors found for lanes [lsort -integer [array names lanes]], expected $expected"
+        }
+        puts "place: [llength $anchors] lane registers fixed for the second pass"
+
+        set restart_options [lsearch -all -inline -not -exact $timing_options -skip_initial_place]
+        global_placement {*}$restart_options -skip_initial_place \
+            -density   $place_density \
+            -pad_left  $place_padding \
+            -pad_right $place_padding
+
+        foreach inst $anchors {
+            $inst setPlacementStatus PLACED
+        }
+    }
+
     estimate_parasitics -placement
     report_stage 3_1_global
     write_stage $build_dir/3_1_global.odb

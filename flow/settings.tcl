@@ -210,6 +210,13 @@ set unit_guides {
 }
 set tie_padding           1
 
+# After the first global placement the lanes' resample registers are
+# fixed where it put them, and a second pass places every other cell
+# again from its position, so each lane's logic gathers at its own
+# registers (run record pnr-lanes).
+set lane_anchor           1
+set lane_anchor_pattern   {^g_lane\[(\d+)\]\.u_resample\.}
+
 # Setup repair after placement works on the worst fifth of the violating
 # endpoints and stops after six passes, so a missed clock cannot hold the
 # stage for hours.
