@@ -210,7 +210,10 @@ utilization items, the CI legalization, the cut band rows and the root
 buffer at the ``clk_core`` port (CR-14 to CR-20). The clock balance of
 run record pnr-clock was read after its first build (CR-26 to CR-31,
 CR-36), and the proposed macro edge offset before any run (CR-32 to
-CR-35). The findings and what was done with them are listed below.
+CR-35). The lane-side placement change of run record pnr-lanes was
+read after its run G (CR-37 to CR-41), and the second global placement
+before its run (CR-42 to CR-46). The findings and what was done with
+them are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -521,4 +524,80 @@ CR-35). The findings and what was done with them are listed below.
      - medium
      - None yet; found by the reading of the balance, and older than it.
        Mode ``shift`` times those paths.
+     - open
+   * - CR-37
+     - The second global placement of the lane-side change moves the
+       other cells a median of 110 um, so its gain cannot be credited to
+       the mirrored registers without a control run.
+     - high
+     - Control runs H (registers fixed, none moved) and J (second pass
+       alone) were made. Run H matched run G and run J was worse than
+       none, so the mirror was dropped.
+     - closed in run record pnr-lanes
+   * - CR-38
+     - The change does not place each lane's resample and compare stages
+       together. The compare stages stay spread under the stack, and the
+       resample stages lie in the gaps that the placement plan gives to
+       the tracker and the fit units.
+     - high
+     - Section 10.2.2 of the specification says where the lanes lie and
+       that the table is not met.
+     - open
+   * - CR-39
+     - The mirror moves the stack crossing into the horizontal stage:
+       run G's worst path ends at a mirrored register of lane 7, 756 um
+       from its input logic, which stayed in the west gap.
+     - high
+     - The mirror was dropped.
+     - closed: not taken
+   * - CR-40
+     - The mirror's exemption catches registers at the halo's edge
+       rather than under the stack, its side test ignores y and works
+       against the unit guides, a missing stack passes silently, and it
+       assumes a symmetric floorplan.
+     - medium
+     - The mirror was dropped. The lane check of the committed step
+       stops the stage unless exactly lanes 0 to 7 are found.
+     - closed: not taken
+   * - CR-41
+     - Run G read -2.065 ns where run F had read -2.102 ns on the same
+       first pass, so either the code differed or the placer does not
+       repeat.
+     - high
+     - A repeat of run G's global step gave a byte-identical database.
+       The difference is the five registers that run G left free.
+     - closed in run record pnr-lanes
+   * - CR-42
+     - The second global placement alone (run J) reads -5.282 ns against
+       -4.377 ns without it, so the proposal's comment, which credited
+       the restart, has no support.
+     - high
+     - The second pass runs only with the lane registers fixed.
+     - closed
+   * - CR-43
+     - Two runs per arm lie within the known run-to-run swing, and the
+       seed does not change the placement, so the gain is not shown.
+     - medium
+     - Three more starts per arm (runs A18 to H21) through the tree and
+       global route, against a criterion stated first.
+     - closed: every pair improved at placement, after the tree and
+       on the global routes (run record pnr-lanes)
+   * - CR-44
+     - Scan stitching is not repeatable: flops at equal positions keep
+       the order of a Python set, which changes with each process, and
+       two stitches of one placement differed in 54 scan connections.
+     - medium
+     - Flops at equal positions are ordered by name.
+     - closed
+   * - CR-45
+     - The placer raises the target density from 0.60 to 0.64
+       (GPL-0302), so the setting ``place_density`` has no effect.
+     - low
+     - None yet.
+     - open
+   * - CR-46
+     - Timing-driven placement was not run with the second pass, which
+       would reweight the nets once more on the first pass's positions.
+     - low
+     - None. The flow places without timing weights.
      - open

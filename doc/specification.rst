@@ -603,13 +603,25 @@ no unit name. The plan is therefore applied as starting positions for
 global placement (setting ``place_unit_guides``). On the frozen netlist
 it left the fit solver's divider at -1.35 ns after the placement repair,
 against -0.27 ns without it (run record pnr-plan), so the flow places
-without it. The figure below shows where the placer puts the units
-without guides.
+without it.
 
-.. figure:: ../runs/images/tce_channel_place.png
+The flow holds each lane's logic at its registers instead. After the
+first global placement the 688 resample registers of the lanes
+(``g_lane[k].u_resample``) are fixed where it put them, and a second
+pass places every other cell again from its position around registers
+that no longer move (setting ``lane_anchor``). Without it, lane 1's
+vertical adder tree crossed the stack channel four times, and its path
+into the template product missed by 4.4 ns on placement estimates. Note that the lanes do not lie where the table puts
+them. Their resample stages stand in the gaps beside the stack, next to
+the read registers (lanes 0, 5 and 6 west, lanes 2, 3, 4 and 7 east,
+lane 1 on both sides), and their compare stages spread under the stack.
+The figures are given in run record pnr-lanes. The figure below shows
+where the placer puts the units.
+
+.. figure:: ../runs/images/tce_lanes_place.png
    :width: 100%
 
-   Registers of the unit groups after placement (run pnr-channel):
+   Registers of the unit groups after placement (run pnr-lanes P):
    FIFO light green, delay line purple, packer cyan, lanes magenta,
    crossbars and template store red, fit units dark green, tracker and
    address generator yellow.

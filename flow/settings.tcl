@@ -212,8 +212,8 @@ set tie_padding           1
 
 # After the first global placement the lanes' resample registers are
 # fixed where it put them, and a second pass places every other cell
-# again from its position, so each lane's logic gathers at its own
-# registers (run record pnr-lanes).
+# again from its position. A second pass with nothing fixed placed
+# worse than one pass (run record pnr-lanes).
 set lane_anchor           1
 set lane_anchor_pattern   {^g_lane\[(\d+)\]\.u_resample\.}
 

@@ -728,6 +728,138 @@ says otherwise. A dash means that the stage did not produce the figure.
      - --
      - 1,035,738
      - pnr-clock.rst
+   * - pnr-lanes A
+     - a3bbd35
+     - tree, global route (database written)
+     - -8.965
+     - -1,243.5
+     - +2.225
+     - -0.098
+     - 81 cells in the report
+     - --
+     - 1,035,712
+     - pnr-lanes.rst
+   * - pnr-lanes G
+     - a3bbd35, lane mirror (not committed)
+     - placement, tree, global route (GRT-0116)
+     - -2.061 (tree)
+     - -109.9 (tree)
+     - +3.316 (tree)
+     - --
+     - 117 cells in the report
+     - --
+     - 1,021,702 (tree)
+     - pnr-lanes.rst
+   * - pnr-lanes H
+     - a3bbd35, lane registers fixed (not committed)
+     - placement, tree, global route (database written)
+     - -4.315
+     - -763.8
+     - +2.837
+     - -0.066
+     - 15 cells in the report
+     - --
+     - 1,021,726
+     - pnr-lanes.rst
+   * - pnr-lanes J
+     - a3bbd35, second pass alone (not committed)
+     - placement
+     - -5.282 (placed)
+     - -184.2 (placed)
+     - +3.562 (placed)
+     - --
+     - --
+     - --
+     - 987,806 (placed)
+     - pnr-lanes.rst
+   * - pnr-lanes P
+     - d14848f
+     - tree, global route (database written)
+     - -3.697
+     - -969.7
+     - +2.389
+     - -0.350
+     - 31 cells in the report
+     - --
+     - 1,023,713
+     - pnr-lanes.rst
+   * - pnr-lanes K
+     - d14848f, ``route_repair`` 1
+     - global route, stopped in the repair
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - pnr-lanes.rst
+   * - pnr-lanes A18
+     - d14848f without anchors, 18 iterations
+     - tree, global route (database written)
+     - -5.933
+     - -1,088.4
+     - +1.869
+     - -0.382
+     - 92 cells in the report
+     - --
+     - 1,036,135
+     - pnr-lanes.rst
+   * - pnr-lanes H18
+     - d14848f, 18 iterations
+     - tree, global route (database written)
+     - -4.048
+     - -815.2
+     - +2.652
+     - -0.271
+     - 34 cells in the report
+     - --
+     - 1,020,376
+     - pnr-lanes.rst
+   * - pnr-lanes A19
+     - d14848f without anchors, 19 iterations
+     - tree, global route (GRT-0116)
+     - -4.864 (tree)
+     - -216.8 (tree)
+     - --
+     - --
+     - 1 cell in the report
+     - --
+     - --
+     - pnr-lanes.rst
+   * - pnr-lanes H19
+     - d14848f, 19 iterations
+     - tree, global route (database written)
+     - -4.647
+     - -991.4
+     - +2.673
+     - -0.172
+     - 14 cells in the report
+     - --
+     - 1,024,386
+     - pnr-lanes.rst
+   * - pnr-lanes A21
+     - d14848f without anchors, 21 iterations
+     - tree, global route (database written)
+     - -7.711
+     - -1,113.3
+     - +2.383
+     - -0.143
+     - 44 cells in the report
+     - --
+     - 1,034,380
+     - pnr-lanes.rst
+   * - pnr-lanes H21
+     - d14848f, 21 iterations
+     - tree, global route (database written)
+     - -5.116
+     - -933.9
+     - +1.804
+     - -0.138
+     - 30 cells in the report
+     - --
+     - 1,023,118
+     - pnr-lanes.rst
 
 2 Sign-off Figures
 ==================

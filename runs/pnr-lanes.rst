@@ -1,0 +1,267 @@
+============================
+Run Record: Lane Placement
+============================
+
+1 Runs
+======
+
+On the flow of commit ab03449 the worst placed path runs through lane 1,
+whose resample registers the global placer puts on both sides of the
+centre stack. This record covers the trials that tried to keep each
+lane's logic together, the controls that a reading of those trials
+asked for, and the change that was taken: the lanes' resample registers
+fixed after the first global placement, and a second pass for every
+other cell (setting ``lane_anchor``). Every run used the frozen RTL,
+the floorplan of commit ab03449, seed 42 and four threads. Slack is for
+``clk_core`` at the slow corner in mode ``func``. Runs B to F were made
+on an earlier machine, whose databases were not kept, so their figures
+come from the stage summaries of that session. The other runs were made
+side by side in build folders of their own.
+
+======  ==========================================  ================================
+Run     What changed against run A                  Stages
+======  ==========================================  ================================
+A       nothing: the flow of commit a3bbd35         placement, tree, global route
+B       unit guides on (``place_unit_guides``)      placement
+C       guides for each lane's resample registers   placement
+        on one side, lane 1 west
+D       as C, lane 1 east                           placement
+E       after the first pass, each lane's minority  placement
+        of resample registers mirrored to the other
+        side, all lanes' resample registers fixed,
+        and a second global placement from scratch
+F       as E, the second pass from the first one's  placement
+        positions (``-skip_initial_place``)
+G       as F, registers touching the stack's halo   placement, tree, global route
+        left free, the lane count checked           (stopped)
+H       as G without the mirror: the registers      placement, tree, global route
+        fixed where the first pass put them
+J       as H without fixing: the second pass alone  placement
+P       H as committed (d14848f), built by      placement, tree, global route
+        ``make``: 688 registers fixed where run H
+        fixed 683, and the scan chains ordered by
+        name at equal positions
+K       P with the repair on the global routes      global route (stopped)
+        (``route_repair`` 1)
+A18,    A and P with the first pass's initial       placement, tree, global route
+A19,    placement limited to 18, 19 or 21
+A21,    iterations (``-initial_place_max_iter``,
+H18,    20 by default)
+H19,
+H21
+======  ==========================================  ================================
+
+2 Cause
+=======
+
+Run A repeated the placement of run pnr-clock B to the last digit
+(-4.377 ns, TNS -188.9 ns, 258 failing endpoints). Its worst path starts
+at ``g_lane[1].u_resample.row_select[4]`` and ends at
+``g_lane[1].u_compare.template_value[10]``. Lane 1's resample registers
+lie 22 in the west gap beside the stack and 64 in the east gap, with the
+even data's horizontal registers on the west and the odd data's on the
+east, and its vertical adder tree crosses the stack channel four times.
+The other lanes lie on one side each, lanes 0, 5 and 6 west and lanes
+2, 3 and 4 east, and lane 7 has all but five registers east. Their
+worst paths cross the stack once, in the horizontal
+stage from the far column's read registers, and miss by 1.3 to 1.9 ns.
+
+3 Guides and Mirrors (Runs B to G)
+==================================
+
+Starting positions did not hold the lanes. With the unit guides of the
+placement plan (run B) the tracker, parser and fit units lost more than
+the lanes gained (-3.449 ns, TNS -640.4 ns). Guides for the resample
+registers alone (runs C and D) were undone by the placer, which split
+lanes 0, 3 and 7 instead, and lane 1 ended worse on either side
+(-8.636 and -4.587 ns).
+
+Runs E to G mirrored the minority of each lane's resample registers to
+the side of the majority (x' = xMin + xMax - x - width), fixed all
+lanes' resample registers and placed again. A second pass from scratch
+(run E) placed the whole design anew (-3.763 ns, TNS -592.8 ns). From
+the first pass's positions (runs F and G) it read -2.102 and -2.065 ns
+(TNS -135.0 and -119.1 ns). Run G differs from F only in five
+registers that touch the stack's halo, left free. A repeat of run G's
+global placement gave a byte-identical database, so the difference
+between F and G comes from those registers, not from the placer.
+
+The reading of run G (review findings CR-37 to CR-41) found that the
+second pass moves the other cells a median of 110 um, that the mirror
+moves the stack crossing into the horizontal stage (run G's worst path
+ends at a mirrored register of lane 7, 756 um from its input logic),
+and that the gain could not be credited to the mirror without a control
+run. Runs H and J are those controls.
+
+4 Controls (Runs H and J)
+=========================
+
+Run H fixes the same registers as run G where the first pass left them,
+and moves none. Run J runs the second pass with nothing fixed.
+
+==============================  ==========  ==========  ==========  ==========
+Figure                          run A       run G       run H       run J
+==============================  ==========  ==========  ==========  ==========
+HPWL after global placement     3.276e6 um  3.164e6 um  3.168e6 um  3.193e6 um
+placed WNS                      -4.377 ns   -2.065 ns   -1.932 ns   -5.282 ns
+placed TNS                      -188.9 ns   -119.1 ns   -124.3 ns   -184.2 ns
+failing endpoints, placed       258         195         206         --
+nets with pins in both gaps     254         198         216         265
+and none below the stack
+tree WNS                        -3.413 ns   -2.061 ns   -1.810 ns   --
+tree TNS                        -177.8 ns   -109.9 ns   -90.0 ns    --
+==============================  ==========  ==========  ==========  ==========
+
+The mirror adds nothing that run H lacks, and the second pass alone is
+worse than none. In run H lane 1 stays split, yet the register group
+of run A's worst path (``template_value``) reads -0.627 ns. How the
+cells of that path moved between the passes was not measured. The flow therefore keeps the fixing and the second pass and
+drops the mirror.
+
+5 Perturbations
+===============
+
+Placement results of this flow swing by more than a nanosecond between
+runs that differ little (run record pnr-rc), and the seed reaches only
+the unit guides and routing, so a second seed places identically. Each
+arm was therefore run from three more starts of the first pass, with
+its initial placement stopped after 18, 19 or 21 iterations. The change
+is credited only if every pair improves ``clk_core`` WNS and TNS on the
+global routes and leaves no more routing cells over capacity.
+
+The table below gives each pair. Runs A and P are the default start of
+20 iterations. Run A is the flow of commit a3bbd35, whose scan chains
+order flops at equal positions as a Python set does (CR-44); the other
+runs order them by name.
+
+=====  =====  =================  =================  ====================  ========  =========
+Run    Fixed  Placed WNS, TNS    Tree WNS, TNS      Global route WNS,     Cells     Nets
+       lanes  (ns)               (ns)               TNS (ns)              over      across
+=====  =====  =================  =================  ====================  ========  =========
+A18    no     -4.501, -215.1     -3.016, -200.9     -5.933, -1,088.4      92        250
+H18    yes    -1.871, -91.9      -2.292, -142.4     -4.048, -815.2        34        214
+A19    no     -5.230, -200.0     -4.864, -216.8     stopped (GRT-0116)    1         263
+H19    yes    -2.350, -171.8     -2.373, -201.9     -4.647, -991.4        14        215
+A      no     -4.377, -188.9     -3.413, -177.8     -8.965, -1,243.5      81        254
+P      yes    -1.775, -168.7     -1.793, -161.3     -3.697, -969.7        31        216
+A21    no     -6.927, -204.7     -5.630, -203.7     -7.711, -1,113.3      44        263
+H21    yes    -2.278, -164.2     -2.263, -174.4     -5.116, -933.9        30        215
+=====  =====  =================  =================  ====================  ========  =========
+
+"Cells over" counts the routing cells over capacity in the congestion
+report that the global router writes at its end, and "nets across" the
+nets with pins in both gaps beside the stack and none below it, on the
+placed database. Every anchored run beats its pair in WNS and TNS at
+placement, after the tree and on the global routes, and has fewer nets
+across the stack. In pair 19 the run without anchors stopped with
+congestion, with one cell in its report, so the count of cells cannot
+be compared there; in the other three pairs the anchored run has fewer.
+The change meets the criterion and is taken. The spread within each
+arm stays large (placed WNS -1.78 to -2.35 ns with anchors, -4.38 to
+-6.93 ns without), and no anchored run comes within 3.6 ns of closing
+on the global routes.
+
+6 Global Routes
+===============
+
+Run P is the committed flow, built by ``make`` to global route from
+the floorplan of run A. The picture ``runs/images/tce_lanes_place.png``
+is its placed database, drawn by ``make image`` and reduced to 1,000
+pixels in width. It shows the lanes' registers (magenta) in both gaps
+beside the stack and spread under it, the fit units (dark green) in
+the east gap and under the stack's east half, and the FIFO, delay line
+and packer along the south edge, as in run A.
+
+Run P's global route was let through by the router in 9 minutes,
+against 19 for run A, and its congestion report lists 31 routing cells
+over capacity, all vertical and by one track except one
+by two: 25 in the east gap, 3 under the stack, 2 in the west gap and 1
+in the east column. Run A's lists 81, 59 of them in the east gap. Run
+G's global route, with the mirror, stopped after 50 minutes:
+
+::
+
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Its report lists 117 cells over capacity by up to 33 tracks, 102 of
+them under the stack, so the mirror also costs routing.
+
+On run P's global routes the worst path starts at ``compare_first`` and
+ends at ``sum_o[20]`` (-3.697 ns), followed by the read registers of
+odd bank 0 into lane 5's horizontal blend (-3.643 ns). The electrical
+report lists 24,383 pins over the transition limit, since nothing
+repairs on the global routes. On placement estimates the worst groups
+are the tracker's ``accumulator_y`` (-1.775 ns), the fit accumulator's
+``tree_to`` (-1.624 ns) and the lanes' ``h_odd`` (-1.597 ns), and 245
+endpoints fail.
+
+The table below compares runs A and P.
+
+==================================  =================  =================
+Figure                              run A              run P
+==================================  =================  =================
+cells after placement               132,000            131,398
+placed WNS, TNS                     -4.377, -188.9 ns  -1.775, -168.7 ns
+tree WNS, TNS                       -3.413, -177.8 ns  -1.793, -161.3 ns
+global-route WNS, TNS               -8.965, -1,243.5   -3.697, -969.7
+                                    ns                 ns
+``clk_pix`` WNS, global routes      +2.225 ns          +2.389 ns
+pins over 0.5 ns, global routes     24,535             24,362
+cell area, global routes            1,035,712 um2      1,023,713 um2
+routing cells over capacity         81                 31
+global route time                   19 min             9 min
+==================================  =================  =================
+
+Run A's tree read -3.413 ns, where the same commit's tree read
+-3.390 ns on the earlier machine (run record pnr-clock).
+
+7 Repair on the Global Routes (Run K)
+=====================================
+
+Run K took run P's tree database through the global-route stage with
+the repair on (``route_repair`` 1), whose electrical repair reroutes
+each mended net at once. The stage wrote its figures before the repair
+(those of run P), and the repair then printed no row after its first
+in 45 minutes. A stack sample showed it in the maze router:
+
+::
+
+   grt::FastRouteCore::mazeRouteMSMD
+   grt::GlobalRouter::updateDirtyRoutes
+   est::EstimateParasitics::updateParasitics
+   rsz::RepairDesign::repairNet
+
+This is the behaviour of run pnr-release R on the release flow's
+placement, so the fewer crossings of run P do not change it. The run was
+stopped, and the committed flow keeps ``route_repair`` off.
+
+8 Checks
+========
+
+- The lane check stops the stage when the pattern finds other lanes
+  than 0 to 7. With the pattern limited to lanes 0 to 6 the global step
+  ended with ``place: lane anchors found for lanes 0 1 2 3 4 5 6,
+  expected 0 1 2 3 4 5 6 7`` and exit code 1.
+- Scan stitching took the order of flops at equal positions from a
+  Python set, whose order changes with each process, so two stitches of
+  one global placement differed in 54 scan connections (CR-44). The
+  chains are now ordered by name at equal positions.
+- The second pass alone (run J), the second pass from scratch (run E)
+  and the mirror were not taken. Timing-driven placement
+  (``PLACE_TIMING_DRIVEN`` 1) was not run with the second pass.
+
+9 What Is Open
+==============
+
+- Setup misses on every run. The best global route (run P) misses
+  ``clk_core`` by 3.697 ns with 24,362 pins over the transition limit,
+  far from the 0.3 ns at which the flow starts a detailed route, and no
+  repair runs on the global routes.
+- The global router still reports cells over capacity (31 in run P),
+  most of them in the east gap, and run A19 stopped with congestion on
+  the flow without anchors. Whether the router stops depends on more
+  than the count in its report, which was not examined.
+- The lanes do not lie where the placement plan puts them, and lane 1
+  stays split (CR-38).
+- Runs B to F rest on the summaries of a session whose databases were
+  not kept, and no run here was timing-driven (CR-46).

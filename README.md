@@ -21,7 +21,11 @@ with its figure, and `signoff run --release` was not run, since items
 are open. The release commit changes no build input of commit b3c334d.
 The commits after it change the clock-tree stage (run record
 pnr-clock); that flow has been run to global route only, so every
-figure below is still run U's.
+figure below is still run U's. From commit d14848f the lanes' resample
+registers are fixed for a second global placement, which took the
+global routes from -8.965 to -3.697 ns with 31 routing cells over
+capacity in the router's report against 81 (run record pnr-lanes).
+That flow too has been run to global route only.
 
 Each open class has had three or more attempts (run records
 pnr-closure, pnr-channel, pnr-rc, pnr-release). Their common cause is
@@ -143,15 +147,15 @@ make ci
 
 - `signoff/pending` lists each check that fails in the full sign-off run of release 1.0 (run U), with its figure, and the floorplan check's placed utilization.
 - The clock gates' scan-enable paths are not timed in mode `func` during the flow, since no flow file sets `test_inputs_free` though the SDC's comment says so (review finding CR-36).
-- Setup at the slow corner. With the fitted wire loads the placement repair inserts about 16,000 buffers (cell area +32%), and the placed design reads -2.4 to -4.4 ns (TNS about -190 ns). The worst paths run through a lane's row select, vertical blend and template product. The lanes combine data from the even macros (west column, upper stack) and the odd macros (east column, lower stack), and the placer spreads each lane to both sides of the centre stack, so those paths cross the stack up to three times (run record pnr-rc). Holding each lane's logic together is still open: the unit guides of the placement plan did not do it, fences on the lane registers stopped the global placer (run pnr-release F), and only the registers carry a lane's name after flat synthesis.
+- Setup at the slow corner. With the fitted wire loads the placement repair inserts about 16,000 buffers (cell area +32%), and the placed design reads -2.4 to -4.4 ns (TNS about -190 ns). The worst paths run through a lane's row select, vertical blend and template product. The lanes combine data from the even macros (west column, upper stack) and the odd macros (east column, lower stack), and the placer spreads each lane to both sides of the centre stack, so those paths cross the stack up to three times (run record pnr-rc). Holding each lane's logic together is still open: the unit guides of the placement plan did not do it, fences on the lane registers stopped the global placer (run pnr-release F), and only the registers carry a lane's name after flat synthesis. Fixing the lanes' resample registers for a second global placement took the placed miss to -1.8 to -2.4 ns in four runs, against -4.4 to -6.9 ns without (run record pnr-lanes), but lane 1 stays split across the stack and the compare stages spread under it (review finding CR-38).
 - Utilization. The outline was sized for a 15% repair allowance, and the repair on the real loads adds about a third, so the placed design is at 50.7% against 46% +- 3. The floorplan check reports that as a failure in `make place` and `make signoff`.
 - Global route. Fill cells keep lane logic out of the read-register bands through placement and the tree, and are removed before global routing, which then ends without overflow (run pnr-release K2). Nets between the west and east gaps still run around the centre stack, since the macros block met1 to met4: on the global routes one buffer drives 1.5 pF, about 7 mm of wire.
-- Repair on the global routes is off. The electrical repair reroutes the design incrementally after each net that it mends, and with about 24,500 pins over the transition limit it did not finish its first table row in 20 minutes (run pnr-release R). A probe that repaired on the global routes' parasitics read back as SPEF, with mended nets estimated from placement, took the estimate from -10.8 to -3.4 ns in minutes (run record pnr-release, probe E2), but the mended nets are timed by placement estimates and the global route after it had not ended in 50 minutes, so the figure is not judged and the method is not yet in the flow (review finding CR-23).
+- Repair on the global routes is off. The electrical repair reroutes the design incrementally after each net that it mends, and with about 24,500 pins over the transition limit it did not finish its first table row in 20 minutes (run pnr-release R). A probe that repaired on the global routes' parasitics read back as SPEF, with mended nets estimated from placement, took the estimate from -10.8 to -3.4 ns in minutes (run record pnr-release, probe E2), but the mended nets are timed by placement estimates and the global route after it had not ended in 50 minutes, so the figure is not judged and the method is not yet in the flow (review finding CR-23). On the lane-anchored placement the incremental repair again printed no row after its first in 45 minutes (run pnr-lanes K).
 - The ECO stage's timing round is off, so no repair runs on extracted wires (CR-24); the stage runs one antenna round with every placed cell locked (CR-25). A fresh-session route of a small change works (50 nets, 494 violations after the first iteration, probe E1); the round of run pnr-channel changed 22,550 nets and its route diverged.
 - Antenna. The ECO stage's round locks every placed cell, so its diodes take free sites and no routed cell moves; it took run U from 674 nets over the ratio to 44. A second round (run T) took them to 16 but doubled the router's own violation count, so the stage runs one.
 - Lane fences stopped the global placer (run pnr-release F): the groups settle long before the other cells (GPL-0307), and the placer takes every placement blockage off each region's area (GPL-0305).
 - Clock tree. A root buffer at the `clk_core` port (commit c1cc216) drives the port's loads (run pnr-rc B). From commit ab03449 the SRAM clock pins join the register tree after it is built, and each clock gate moves to an earlier tree net within 400 um, which took the register clock pins from 4.94 to 6.62 ns to 4.84 to 5.28 ns (10th to 90th percentile, slow corner, placement estimate) and the tree stage from -3.556 to -3.390 ns (run record pnr-clock, run G). The read-word gate of odd bank 1 stays 1.3 ns late, with no earlier net in reach. That flow has had no detailed route or sign-off run: release 1.0's figures are those of the flow before it.
-- Global route on a new machine. Rebuilt from an empty build folder, the release flow stopped at global route with three routing cells over capacity (run pnr-clock B), where run U had passed. Of the six global routes of run record pnr-clock only run G's was let through by the router, and its congestion report still lists 62 cells over capacity in and beside the gaps, so the margin at global route is a few tracks and the stage's result is not reproducible between builds. Earlier records judged global routes by the router's stop alone.
+- Global route on a new machine. Rebuilt from an empty build folder, the release flow stopped at global route with three routing cells over capacity (run pnr-clock B), where run U had passed. Of the six global routes of run record pnr-clock only run G's was let through by the router, and its congestion report still lists 62 cells over capacity in and beside the gaps, so the margin at global route is a few tracks and the stage's result is not reproducible between builds. Earlier records judged global routes by the router's stop alone. With the lane anchors all four global routes of run record pnr-lanes were let through, with 14 to 34 cells over capacity in their reports, while one of the four without them stopped with congestion.
 - The reset distribution is built by the electrical repair as a chain: 30 buffers in series carry the core reset to the fit solver's divider (11.5 ns at the slow corner).
 - Shift-mode hold is repaired after the tree only; the repairs at global route and in the ECO time mode func (review finding CR-6).
 - The gated read-register clocks rise 0.37 ns after the macro clock at the fast corner, against the 1 ns that the macro's model holds its output; no flow check holds that margin (CR-11, an estimate).
