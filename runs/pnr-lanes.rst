@@ -18,38 +18,41 @@ on an earlier machine, whose databases were not kept, so their figures
 come from the stage summaries of that session. The other runs were made
 side by side in build folders of their own.
 
-======  ==========================================  ================================
-Run     What changed against run A                  Stages
-======  ==========================================  ================================
-A       nothing: the flow of commit a3bbd35         placement, tree, global route
-B       unit guides on (``place_unit_guides``)      placement
-C       guides for each lane's resample registers   placement
+======  ===========================================  =============================
+Run     What changed against run A                   Stages
+======  ===========================================  =============================
+A       nothing: the flow of commit a3bbd35          placement, tree, global route
+B       unit guides on (``place_unit_guides``)       placement
+C       guides for each lane's resample registers    placement
         on one side, lane 1 west
-D       as C, lane 1 east                           placement
-E       after the first pass, each lane's minority  placement
+D       as C, lane 1 east                            placement
+E       after the first pass, each lane's minority   placement
         of resample registers mirrored to the other
         side, all lanes' resample registers fixed,
         and a second global placement from scratch
-F       as E, the second pass from the first one's  placement
+F       as E, the second pass from the first one's   placement
         positions (``-skip_initial_place``)
-G       as F, registers touching the stack's halo   placement, tree, global route
-        left free, the lane count checked           (stopped)
-H       as G without the mirror: the registers      placement, tree, global route
+G       as F, registers touching the stack's halo    placement, tree, global route
+        left free, the lane count checked            (stopped)
+H       as G without the mirror: the registers       placement, tree, global route
         fixed where the first pass put them
-J       as H without fixing: the second pass alone  placement
-P       H as committed (d14848f), built by      placement, tree, global route
+J       as H without fixing: the second pass alone   placement
+P       H as committed (d14848f), built by           placement, tree, global route
         ``make``: 688 registers fixed where run H
         fixed 683, and the scan chains ordered by
         name at equal positions
-K       P with the repair on the global routes      global route (stopped)
+K       P with the repair on the global routes       global route (stopped)
         (``route_repair`` 1)
-A18,    A and P with the first pass's initial       placement, tree, global route
-A19,    placement limited to 18, 19 or 21
-A21,    iterations (``-initial_place_max_iter``,
-H18,    20 by default)
-H19,
-H21
-======  ==========================================  ================================
+K2, K3  P with the repair on read-back global-route  global route
+        parasitics and a new route, at 50 (K2) and
+        100 (K3) congestion iterations
+X1, X2  P with every lane register (X1) or every     placement, tree, global route
+        placed register (X2) fixed                   (X1), global placement (X2)
+Axx     A (Axx) and P (Hxx) with the first pass's    placement, tree, global route
+        initial placement limited to xx = 18, 19 or
+        21 iterations (``-initial_place_max_iter``,
+        20 by default)
+======  ===========================================  =============================
 
 2 Cause
 =======
@@ -215,8 +218,8 @@ global route time                   19 min             9 min
 Run A's tree read -3.413 ns, where the same commit's tree read
 -3.390 ns on the earlier machine (run record pnr-clock).
 
-7 Repair on the Global Routes (Run K)
-=====================================
+7 Repair on the Global Routes (Runs K, K2 and K3)
+=================================================
 
 Run K took run P's tree database through the global-route stage with
 the repair on (``route_repair`` 1), whose electrical repair reroutes
@@ -233,9 +236,90 @@ in 45 minutes. A stack sample showed it in the maze router:
 
 This is the behaviour of run pnr-release R on the release flow's
 placement, so the fewer crossings of run P do not change it. The run was
-stopped, and the committed flow keeps ``route_repair`` off.
+stopped.
 
-8 Checks
+Runs K2 and K3 put the method of probe pnr-release E2 into the stage
+(the change is not committed). The stage writes the global-route
+parasitics as SPEF, estimates every net from placement, reads the SPEF
+back over the estimates, repairs, legalizes, and routes the whole
+design again, so that a mended net is timed by its placement estimate
+until the new route. On run P's tree database the repair took three
+minutes:
+
+=============================  ===========  ===========  ==============
+Step                           WNS (ns)     TNS (ns)     Cell area
+=============================  ===========  ===========  ==============
+global routes                  -3.697       -969.7       1,023,713 um2
+SPEF read back                 -3.175       -627.9       1,023,713 um2
+electrical, setup and hold     -2.482       -337.1       1,050,792 um2
+repair
+new global routes (run K3)     -5.660       -1,035.1     1,050,792 um2
+=============================  ===========  ===========  ==============
+
+The electrical repair found 4,519 slew and 4 capacitance violations,
+resized 4,105 cells and inserted 343 buffers. The setup repair worked on
+121 of 607 violating endpoints and inserted 72 buffers, and the hold
+repair inserted 263. Legalization moved cells by 0.3 um on average and
+by 187.9 um at most. Run K2 routed the repaired design with the stage's
+50 congestion iterations and stopped:
+
+::
+
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Its report lists two routing cells over capacity by one track, just
+south of the stack's lower macro (x = 1,132 to 1,173 um, y = 656 um).
+Run K3 allowed 100 iterations for the new route, which ended in
+14 minutes with 33 cells in its report. On its own routes the design
+reads -5.660 ns, 2 ns worse than before the repair, with 13,067 pins
+over the transition limit against 24,362. Its worst path runs from lane
+2's ``template_value`` into ``sum_t``, and the clock reaches the lane
+register at 6.51 ns, 1.83 ns later than the fit accumulator's gated
+register, and the trunk buffer ``clkbuf_1_1_0_clk_core_regs`` drives
+0.94 pF on the new routes against 0.49 pF before. On run P's routes the
+same kind of path (``compare_first`` into ``sum_o``) launches 1.16 ns
+after its capture. As in run pnr-release E3, the estimate's gain does
+not survive the new routes, so the committed flow keeps
+``route_repair`` off.
+
+8 Wider Anchors (Runs X1 and X2)
+================================
+
+Two trials widened the set of fixed registers on the committed flow,
+from the default start only (the changes are not committed). Run X1
+fixed every register of the lanes (2,336, the compare stages and
+gradients included), and run X2 every placed register of the design
+(10,093).
+
+==============================  ==========  ==========
+Figure                          run P       run X1
+==============================  ==========  ==========
+HPWL after global placement     3.165e6 um  3.255e6 um
+placed WNS                      -1.775 ns   -1.746 ns
+placed TNS                      -168.7 ns   -111.9 ns
+nets with pins in both gaps     216         231
+and none below the stack
+tree WNS                        -1.793 ns   -1.926 ns
+tree TNS                        -161.3 ns   -128.1 ns
+global route                    9 min,      stopped
+                                written     after 83 min
+==============================  ==========  ==========
+
+Run X1 placed with less TNS, but its global route was still in the
+maze router's congestion passes (``FastRouteCore::mazeRouteMSMD`` in a
+stack sample) after 83 minutes, against 9 for run P, and had dropped
+the wide-wire rule of six clock nets on the way (GRT-0273). It was
+stopped, so it is not taken. In run X2 the second pass could not spread
+the free cells among the 10,093 fixed registers: its overflow settled at
+0.17 from about iteration 700, the density penalty grew without bound,
+and the placer stopped at iteration 2,540:
+
+::
+
+   [ERROR GPL-0305] RePlAce diverged during gradient descent
+   calculation, resulting in an invalid step length (Inf or NaN).
+
+9 Checks
 ========
 
 - The lane check stops the stage when the pattern finds other lanes
@@ -250,8 +334,8 @@ stopped, and the committed flow keeps ``route_repair`` off.
   and the mirror were not taken. Timing-driven placement
   (``PLACE_TIMING_DRIVEN`` 1) was not run with the second pass.
 
-9 What Is Open
-==============
+10 What Is Open
+===============
 
 - Setup misses on every run. The best global route (run P) misses
   ``clk_core`` by 3.697 ns with 24,362 pins over the transition limit,
@@ -263,5 +347,8 @@ stopped, and the committed flow keeps ``route_repair`` off.
   than the count in its report, which was not examined.
 - The lanes do not lie where the placement plan puts them, and lane 1
   stays split (CR-38).
+- Repair on the global routes: neither the incremental repair (run K)
+  nor the read-back repair with a new route (run K3) gains on routes of
+  its own, and the rerouted clock trunks add skew.
 - Runs B to F rest on the summaries of a session whose databases were
   not kept, and no run here was timing-driven (CR-46).

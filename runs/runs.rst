@@ -794,6 +794,50 @@ says otherwise. A dash means that the stage did not produce the figure.
      - --
      - --
      - pnr-lanes.rst
+   * - pnr-lanes K2
+     - d14848f, read-back repair (not committed)
+     - global route, repair, new global route (GRT-0116)
+     - -2.482 (repair estimate)
+     - -337.1 (repair estimate)
+     - +2.603 (repair estimate)
+     - --
+     - 2 cells in the report
+     - --
+     - 1,050,792
+     - pnr-lanes.rst
+   * - pnr-lanes X1
+     - d14848f, every lane register fixed (not committed)
+     - placement, tree, global route (stopped after 83 min)
+     - -1.926 (tree)
+     - -128.1 (tree)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - pnr-lanes.rst
+   * - pnr-lanes X2
+     - d14848f, every placed register fixed (not committed)
+     - global placement (GPL-0305)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - pnr-lanes.rst
+   * - pnr-lanes K3
+     - as K2, 100 iterations for the new route (not committed)
+     - global route, repair, new global route (database written)
+     - -5.660
+     - -1,035.1
+     - +2.304
+     - -0.645
+     - 33 cells in the report
+     - --
+     - 1,050,792
+     - pnr-lanes.rst
    * - pnr-lanes A18
      - d14848f without anchors, 18 iterations
      - tree, global route (database written)
