@@ -611,12 +611,14 @@ first global placement the 688 resample registers of the lanes
 pass places every other cell again from its position around registers
 that no longer move (setting ``lane_anchor``). Without it, lane 1's
 vertical adder tree crossed the stack channel four times, and its path
-into the template product missed by 4.4 ns on placement estimates. Note that the lanes do not lie where the table puts
-them. Their resample stages stand in the gaps beside the stack, next to
-the read registers (lanes 0, 5 and 6 west, lanes 2, 3, 4 and 7 east,
-lane 1 on both sides), and their compare stages spread under the stack.
-The figures are given in run record pnr-lanes. The figure below shows
-where the placer puts the units.
+into the template product missed by 4.4 ns on placement estimates.
+
+Note that the lanes do not lie where the table puts them. Their
+resample stages stand in the gaps beside the stack, next to the read
+registers (lanes 0, 5 and 6 west, lanes 2, 3, 4 and 7 east, lane 1 on
+both sides), and their compare stages spread under the stack. The
+figures are given in run record pnr-lanes. The figure below shows where
+the placer puts the units.
 
 .. figure:: ../runs/images/tce_lanes_place.png
    :width: 100%

@@ -218,6 +218,12 @@ global route time                   19 min             9 min
 Run A's tree read -3.413 ns, where the same commit's tree read
 -3.390 ns on the earlier machine (run record pnr-clock).
 
+A ``make build/tce/5_1_global.odb`` of commit 3ce3952, whose settings
+differ from run P's only in the comment above ``lane_anchor``, repeated
+run P from the floorplan on: -1.775 ns placed, -1.793 ns after the tree
+and -3.697 ns (TNS -969.686 ns) on the global routes, with the same 31
+cells in the congestion report.
+
 7 Repair on the Global Routes (Runs K, K2 and K3)
 =================================================
 
