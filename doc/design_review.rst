@@ -413,7 +413,10 @@ them are listed below.
        router the read-back method gained 0.14 ns on its new routes
        (-3.197 to -3.056 ns) and the incremental repair stopped after
        70 minutes with GRT-0183 on a clock-gate net (run record
-       pnr-global-route, runs B and I)
+       pnr-global-route, runs B and I). With every routing rule taken
+       off, the repair gained 0.043 ns before the incremental route,
+       which had not ended after 67 minutes (run record pnr-loop, run
+       R1)
    * - CR-24
      - With the ECO round off, the finish stage writes the
        detailed-route database with no repair on extracted wires.
@@ -546,7 +549,10 @@ them are listed below.
      - high
      - Section 10.2.2 of the specification says where the lanes lie and
        that the table is not met.
-     - open
+     - open: unit guides with the lanes below the stack did not hold
+       them (run record pnr-loop, run G), and the loop registers fixed
+       there by plan for the second pass placed the outer lanes far from
+       the far column's read registers, -7.716 ns placed (run G2)
    * - CR-39
      - The mirror moves the stack crossing into the horizontal stage:
        run G's worst path ends at a mirrored register of lane 7, 756 um

@@ -1157,6 +1157,94 @@ says otherwise. A dash means that the stage did not produce the figure.
      - --
      - 1,025,964 (tree)
      - pnr-global-route.rst
+   * - pnr-loop E1
+     - W with a clock feed for the read-word gates
+     - tree, global route (GRT-0116)
+     - -1.782 (tree)
+     - -142.8 (tree)
+     - --
+     - --
+     - 81 (router's table)
+     - --
+     - --
+     - pnr-loop.rst
+   * - pnr-loop EH18
+     - E1 on the placement of run pnr-lanes H18
+     - global route (database written)
+     - -3.033
+     - -643.5
+     - +2.649
+     - --
+     - 0 (router's table)
+     - --
+     - 1,020,895
+     - pnr-loop.rst
+   * - pnr-loop EH19
+     - E1 on the placement of run pnr-lanes H19
+     - global route (database written)
+     - -3.820
+     - -836.3
+     - +2.608
+     - --
+     - 0 (router's table)
+     - --
+     - 1,025,530
+     - pnr-loop.rst
+   * - pnr-loop EH21
+     - E1 on the placement of run pnr-lanes H21
+     - global route (database written)
+     - -3.602
+     - -768.5
+     - +2.721
+     - --
+     - 0 (router's table)
+     - --
+     - 1,024,554
+     - pnr-loop.rst
+   * - pnr-loop N
+     - W synthesized without ABC's downsizing
+     - synthesis to global route (GRT-0116)
+     - -2.787 (tree)
+     - -135.5 (tree)
+     - --
+     - --
+     - 105 (router's table)
+     - --
+     - 1,037,063 (tree)
+     - pnr-loop.rst
+   * - pnr-loop G
+     - W with unit guides, lanes in the upper centre
+     - global placement (stopped)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - pnr-loop.rst
+   * - pnr-loop G2
+     - W with the loop registers fixed by plan
+     - placement (stopped)
+     - -7.716 (placed)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - pnr-loop.rst
+   * - pnr-loop R1
+     - W with rules taken off and repair on
+     - global route, repair (stopped at 90 min)
+     - -3.132 (repair)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - pnr-loop.rst
 
 2 Sign-off Figures
 ==================
