@@ -5,17 +5,19 @@ Run Record: Read Clock, Mapping and Lane Plan
 1 Runs
 ======
 
-Run W of run record pnr-global-route (commit 746a61d, built by
-``make``) misses ``clk_core`` by 3.239 ns on its global routes. Its
-worst paths run from the read registers beside the column macros into
-the lanes' horizontal blend, from the compare stage into the fit
-accumulator's sums, and inside the lanes from the row selects into the
-vertical blend. This record covers five trials against those paths: an
-early clock for the read registers, a mapping that keeps ABC's upsized
-gates, two placements of the tracking loop below the stack, and the
-repair on the global routes with the tree's routing rules taken off.
-Every run used seed 42 and four threads in a build folder of its own.
-Slack is for ``clk_core`` at the slow corner in mode ``func``.
+Run W of run record pnr-global-route (commit 746a61d, built by ``make``)
+misses ``clk_core`` by 3.239 ns on its global routes. Its worst paths
+run from the read registers beside the column macros into the lanes'
+horizontal blend, from the compare stage into the fit accumulator's
+sums, and inside the lanes from the row selects into the vertical blend.
+This record covers five trials against those paths: an early clock for
+the read registers, a mapping that keeps ABC's upsized gates, two
+placements of the tracking loop below the stack, and the repair on the
+global routes with the tree's routing rules taken off. Three runs with
+other router seeds on run W's tree measure the router's margin. Every
+run used seed 42 (the Q runs only in placement and tree) and four
+threads in a build folder of its own. Slack is for ``clk_core`` at the
+slow corner in mode ``func``.
 
 The runs are listed below.
 
@@ -32,6 +34,9 @@ G      unit guides with the lanes in the upper two thirds   global placement
 G2     registers of the tracking loop fixed in planned      placement
        areas below the stack for the second pass
 R1     repair on the global routes, tree rules taken off    global route, repair
+Q7,    the router's seed 7, 13 or 99 instead of 42          global route
+Q13,
+Q99
 =====  ===================================================  =========================
 
 2 Read Clock Feed
@@ -211,12 +216,16 @@ routes gains 0.04 ns before its incremental route, which did not end in
 3.239 ns (run W), so no detailed route was started.
 
 Every trial that moved the placement or the tree by a small step ran
-into the router's margin at the west gap's mouth below the stack: run
-W ended without overflow after 42 extra passes, and runs E1 and N,
-which changed the tree and the netlist a little, stopped with 81 and
-105 cells over capacity. Any change that is judged by one start at
-global route is judged as much by that margin as by its own effect.
-The paths that remain are set by the distance between the units of
-the tracking loop: the read registers stand at the macros on both
-sides and above the stack, the lanes beside the stack near them, and
-the compare stages, the tracker and the fit below it.
+into the router's margin at the west gap's mouth below the stack: run W
+ended without overflow after 42 extra passes, and runs E1 and N, which
+changed the tree and the netlist a little, stopped with 81 and 105 cells
+over capacity. Routed again with three other router seeds (runs Q7, Q13
+and Q99, trunk rule on), run W's tree ended without overflow in every
+case, at -3.267, -3.337 and -3.215 ns (TNS -810.1, -818.5 and -805.1
+ns), but seed 7 needed a second round of extra passes and seed 99 all 50
+passes of the first. Any change that is judged by one start at global
+route is judged as much by that margin as by its own effect. The paths
+that remain are set by the distance between the units of the tracking
+loop: the read registers stand at the macros on both sides and above the
+stack, the lanes beside the stack near them, and the compare stages, the
+tracker and the fit below it.

@@ -1245,6 +1245,39 @@ says otherwise. A dash means that the stage did not produce the figure.
      - --
      - --
      - pnr-loop.rst
+   * - pnr-loop Q7
+     - W with the router's seed 7
+     - global route (database written)
+     - -3.267
+     - -810.1
+     - --
+     - --
+     - 0 (router's table)
+     - --
+     - --
+     - pnr-loop.rst
+   * - pnr-loop Q13
+     - W with the router's seed 13
+     - global route (database written)
+     - -3.337
+     - -818.5
+     - --
+     - --
+     - 0 (router's table)
+     - --
+     - --
+     - pnr-loop.rst
+   * - pnr-loop Q99
+     - W with the router's seed 99
+     - global route (database written)
+     - -3.215
+     - -805.1
+     - --
+     - --
+     - 0 (router's table)
+     - --
+     - --
+     - pnr-loop.rst
 
 2 Sign-off Figures
 ==================
