@@ -603,8 +603,13 @@ them are listed below.
      - The placer raises the target density from 0.60 to 0.64
        (GPL-0302), so the setting ``place_density`` has no effect.
      - low
-     - None yet.
-     - open
+     - Runs pnr-estimate D075 and D085 set 0.75 and 0.85. The placer
+       diverged in both passes of each and kept a snapshot with 22% of
+       the cell area overlapping, legalization moved cells by up to
+       509 um, and neither global route ended without overflow
+       (GRT-0116). The setting stays at 0.60, which the placer raises
+       to 0.64.
+     - closed in run record pnr-estimate
    * - CR-46
      - Timing-driven placement was not run with the second pass, which
        would reweight the nets once more on the first pass's positions.
@@ -614,3 +619,18 @@ them are listed below.
        ended after 60 minutes. The flow keeps placing without timing
        weights.
      - closed in run record pnr-global-route
+   * - CR-47
+     - The stages before global route estimate signal wires with met2's
+       resistance and capacitance. On run W's global routes the wire
+       capacitance is 2.1 times that estimate on the 82,000 nets under
+       5 fF and 1.4 times on longer ones, and the long nets lie 54% on
+       met3 and met4, so the repairs size for half the load and buffer
+       long wires for 1.8 times their resistance.
+     - high
+     - Run pnr-estimate C1 gave the repairs the global routes'
+       effective resistance and capacitance. They inserted 5,700 more
+       buffers and ended at -4.534 ns after the tree, where run W's
+       tree reads -2.691 ns on the same estimate, so the change was not
+       taken. Pacing the repairs to the heavier loads, and a comparison
+       with the detailed routes' extraction, are not done.
+     - open

@@ -1278,6 +1278,50 @@ says otherwise. A dash means that the stage did not produce the figure.
      - --
      - --
      - pnr-loop.rst
+   * - pnr-estimate D075
+     - W with placement density 0.75
+     - global route (stopped, GRT-0116)
+     - -4.614 (tree)
+     - -206.2 (tree)
+     - --
+     - --
+     - 22 (router's table)
+     - --
+     - --
+     - pnr-estimate.rst
+   * - pnr-estimate D085
+     - W with placement density 0.85
+     - global route (stopped, GRT-0116)
+     - -3.977 (tree)
+     - -172.2 (tree)
+     - --
+     - --
+     - 1,794 (router's table)
+     - --
+     - --
+     - pnr-estimate.rst
+   * - pnr-estimate F
+     - W with a fit input stage (RTL, not committed)
+     - global route (database written)
+     - -5.717
+     - -1,621.7
+     - --
+     - --
+     - 0 (router's table)
+     - --
+     - 1,025,567
+     - pnr-estimate.rst
+   * - pnr-estimate C1
+     - W with the global routes' wire RC in the estimates
+     - global route (stopped at the 90-minute limit)
+     - -4.534 (tree)
+     - -659.4 (tree)
+     - --
+     - --
+     - not reported (fifth round of extra passes)
+     - --
+     - 1,107,563 (tree)
+     - pnr-estimate.rst
 
 2 Sign-off Figures
 ==================

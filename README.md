@@ -37,7 +37,9 @@ That flow too has been run to global route only. An early clock for
 the read registers, a mapping that keeps ABC's upsized gates, two
 placements of the tracking loop below the stack and the repair on the
 global routes with the routing rules taken off were tried on it and not
-taken (run record pnr-loop).
+taken (run record pnr-loop). Neither were a higher placement density,
+an input register stage for the fit sums, nor estimates that carry the
+global routes' wire loads into the repairs (run record pnr-estimate).
 
 Each open class has had three or more attempts (run records
 pnr-closure, pnr-channel, pnr-rc, pnr-release). Their common cause is
@@ -169,6 +171,8 @@ make ci
 - Clock tree. A root buffer at the `clk_core` port (commit c1cc216) drives the port's loads (run pnr-rc B). From commit ab03449 the SRAM clock pins join the register tree after it is built, and each clock gate moves to an earlier tree net within 400 um, which took the register clock pins from 4.94 to 6.62 ns to 4.84 to 5.28 ns (10th to 90th percentile, slow corner, placement estimate) and the tree stage from -3.556 to -3.390 ns (run record pnr-clock, run G). The read-word gate of odd bank 1 stays 1.3 ns late, with no earlier net in reach. That flow has had no detailed route or sign-off run: release 1.0's figures are those of the flow before it.
 - Global route on a new machine. Rebuilt from an empty build folder, the release flow stopped at global route with three routing cells over capacity (run pnr-clock B), where run U had passed. Of the six global routes of run record pnr-clock only run G's was let through by the router, and its congestion report still lists 62 cells over capacity in and beside the gaps, so the margin at global route is a few tracks and the stage's result is not reproducible between builds. Earlier records judged global routes by the router's stop alone. With the lane anchors all four global routes of run record pnr-lanes were let through, with 14 to 34 cells over capacity in their reports, while one of the four without them stopped with congestion.
 - Router margin. Run W's global route ended without overflow only after 42 extra passes, and small changes to the tree or the netlist stopped it with 81 and 105 cells over capacity at the west gap's mouth below the stack (runs pnr-loop E1 and N). A read-register clock feed that gained 0.72 and 0.18 ns in two other starts was dropped for that reason and for a third start without gain (run record pnr-loop).
+- Wire estimate. Every stage before global route times about half of the wire load that the global routes give (2.1 times the placement estimate's wire capacitance on the 82,000 nets under 5 fF, 1.4 times on longer ones, in run W), so the placement and tree figures overstate the design by about 1.5 ns. Repairs on an estimate with the global routes' effective resistance and capacitance added 5,700 buffers and ended worse, even on that estimate (run pnr-estimate C1). Whether the detailed routes follow the global routes on the short nets is not measured (review finding CR-47).
+- Placement density. At 0.75 and 0.85 the placer diverged and the global routes overflowed (runs pnr-estimate D075 and D085); the setting stays at 0.60, which the placer raises to 0.64.
 - The reset distribution is built by the electrical repair as a chain: 30 buffers in series carry the core reset to the fit solver's divider (11.5 ns at the slow corner).
 - Shift-mode hold is repaired after the tree only; the repairs at global route and in the ECO time mode func (review finding CR-6).
 - The gated read-register clocks rise 0.37 ns after the macro clock at the fast corner, against the 1 ns that the macro's model holds its output; no flow check holds that margin (CR-11, an estimate).
