@@ -416,7 +416,9 @@ them are listed below.
        pnr-global-route, runs B and I). With every routing rule taken
        off, the repair gained 0.043 ns before the incremental route,
        which had not ended after 67 minutes (run record pnr-loop, run
-       R1)
+       R1). The read-back SPEF lacks the pin half of each stub's
+       capacitance, so the read-back repairs timed about 0.5 ns too
+       light (run record pnr-budget)
    * - CR-24
      - With the ECO round off, the finish stage writes the
        detailed-route database with no repair on extracted wires.
@@ -631,6 +633,10 @@ them are listed below.
        effective resistance and capacitance. They inserted 5,700 more
        buffers and ended at -4.534 ns after the tree, where run W's
        tree reads -2.691 ns on the same estimate, so the change was not
-       taken. Pacing the repairs to the heavier loads, and a comparison
-       with the detailed routes' extraction, are not done.
+       taken. Run record pnr-budget found that 243.5 pF of the 516.9 pF
+       difference, and 1.0 ns of run W's 1.45 ns loss between the tree
+       and the global routes, are the router's stubs from each pin to
+       the centre of its routing cell. Pacing the repairs to the heavier
+       loads, and a comparison with the detailed routes' extraction, are
+       not done.
      - open

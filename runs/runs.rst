@@ -1322,6 +1322,39 @@ says otherwise. A dash means that the stage did not produce the figure.
      - --
      - 1,107,563 (tree)
      - pnr-estimate.rst
+   * - pnr-budget W-SPEF
+     - run W's global-route database, router's estimate read back as SPEF
+     - global route, analysis only
+     - -2.690
+     - -509.1
+     - --
+     - --
+     - --
+     - --
+     - --
+     - pnr-budget.rst
+   * - pnr-budget W-PINS
+     - run W's global-route database, as W-SPEF, pin halves of the stubs put back
+     - global route, analysis only
+     - -3.239
+     - -823.7
+     - --
+     - --
+     - --
+     - --
+     - --
+     - pnr-budget.rst
+   * - pnr-budget W-NOSTUB
+     - run W's global-route database, as W-SPEF, pin stubs removed
+     - global route, analysis only
+     - -2.244
+     - -292.1
+     - --
+     - --
+     - --
+     - --
+     - --
+     - pnr-budget.rst
 
 2 Sign-off Figures
 ==================

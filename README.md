@@ -40,6 +40,14 @@ global routes with the routing rules taken off were tried on it and not
 taken (run record pnr-loop). Neither were a higher placement density,
 an input register stage for the fit sums, nor estimates that carry the
 global routes' wire loads into the repairs (run record pnr-estimate).
+Read again without a new run, run W's global-route estimate holds
+243.5 pF of stubs from each pin to the centre of its routing cell, worth
+1.0 ns; without them `clk_core` still misses by 2.244 ns with 399
+failing endpoints, and on the router's own estimate every lane's
+tracking loop sums to -3.7 to -8.7 ns over its nine edges (run record
+pnr-budget). Closing the slow corner thus needs 2.2 to 3.2 ns on more
+than forty path classes, most of them edges of the tracking loop, whose
+stage count the requirements fix.
 
 Each open class has had three or more attempts (run records
 pnr-closure, pnr-channel, pnr-rc, pnr-release). Their common cause is
@@ -129,6 +137,8 @@ content of its inputs changes.
 | `make port-record` | the IHP netlist and `doc/port_record.rst` |
 | `scripts/report_clocks.tcl` | clock insertion delay by branch at one corner on a routed database and its SPEF (`CHECK_ODB`, `CHECK_SPEF`, `CHECK_CORNER`) |
 | `scripts/fit_layer_rc.py` | the wire capacitance per layer fitted to an extracted SPEF, the source of the kit file's values |
+| `scripts/report_loop.tcl` | the tracking loop's worst slack edge by edge for each lane, on any stage's database (`CHECK_ODB`, `CHECK_PARASITICS`, `CHECK_SPEF`, `CHECK_LANES`, `CHECK_OUT`) |
+| `scripts/spef_pin_stubs.py` | a global-route SPEF with the pin halves of the router's stubs put back, or with the stubs removed |
 
 The runs behind the figures used the defaults `THREADS=4`,
 `DROUTE_THREADS=14` (the thread count of the detailed router and of the
@@ -164,14 +174,14 @@ make ci
 - Setup at the slow corner. With the fitted wire loads the placement repair inserts about 16,000 buffers (cell area +32%), and the placed design reads -2.4 to -4.4 ns (TNS about -190 ns). The worst paths run through a lane's row select, vertical blend and template product. The lanes combine data from the even macros (west column, upper stack) and the odd macros (east column, lower stack), and the placer spreads each lane to both sides of the centre stack, so those paths cross the stack up to three times (run record pnr-rc). Holding each lane's logic together is still open: the unit guides of the placement plan did not do it, fences on the lane registers stopped the global placer (run pnr-release F), and only the registers carry a lane's name after flat synthesis. Fixing the lanes' resample registers for a second global placement took the placed miss to -1.8 to -2.4 ns in four runs, against -4.4 to -6.9 ns without (run record pnr-lanes), but lane 1 stays split across the stack and the compare stages spread under it (review finding CR-38).
 - Utilization. The outline was sized for a 15% repair allowance, and the repair on the real loads adds about a third, so the placed design is at 50.7% against 46% +- 3. The floorplan check reports that as a failure in `make place` and `make signoff`.
 - Global route. Fill cells keep lane logic out of the read-register bands through placement and the tree, and are removed before global routing, which then ends without overflow (run pnr-release K2). Nets between the west and east gaps still run around the centre stack, since the macros block met1 to met4: on the global routes one buffer drives 1.5 pF, about 7 mm of wire.
-- Repair on the global routes is off. The electrical repair reroutes the design incrementally after each net that it mends, and with about 24,500 pins over the transition limit it did not finish its first table row in 20 minutes (run pnr-release R). A probe that repaired on the global routes' parasitics read back as SPEF, with mended nets estimated from placement, took the estimate from -10.8 to -3.4 ns in minutes (run record pnr-release, probe E2), but the mended nets are timed by placement estimates and the global route after it had not ended in 50 minutes, so the figure is not judged and the method is not yet in the flow (review finding CR-23). On the lane-anchored placement the incremental repair again printed no row after its first in 45 minutes (run pnr-lanes K), and the read-back method, put into the stage with a new route of the whole design, took the estimate from -3.697 to -2.482 ns in three minutes but read -5.660 ns on its own new routes (run pnr-lanes K3), so the stage keeps no repair. With the resistance-aware router the same method gained 0.14 ns on its new routes (-3.197 to -3.056 ns), and the incremental repair stopped after 70 minutes with GRT-0183 (heap underflow) on a clock-gate net (runs pnr-global-route B and I).
+- Repair on the global routes is off. The electrical repair reroutes the design incrementally after each net that it mends, and with about 24,500 pins over the transition limit it did not finish its first table row in 20 minutes (run pnr-release R). A probe that repaired on the global routes' parasitics read back as SPEF, with mended nets estimated from placement, took the estimate from -10.8 to -3.4 ns in minutes (run record pnr-release, probe E2), but the mended nets are timed by placement estimates and the global route after it had not ended in 50 minutes, so the figure is not judged and the method is not yet in the flow (review finding CR-23). On the lane-anchored placement the incremental repair again printed no row after its first in 45 minutes (run pnr-lanes K), and the read-back method, put into the stage with a new route of the whole design, took the estimate from -3.697 to -2.482 ns in three minutes but read -5.660 ns on its own new routes (run pnr-lanes K3), so the stage keeps no repair. Each read-back also lacked the pin half of every stub's capacitance, about 0.5 ns of load (run record pnr-budget). With the resistance-aware router the same method gained 0.14 ns on its new routes (-3.197 to -3.056 ns), and the incremental repair stopped after 70 minutes with GRT-0183 (heap underflow) on a clock-gate net (runs pnr-global-route B and I).
 - The ECO stage's timing round is off, so no repair runs on extracted wires (CR-24); the stage runs one antenna round with every placed cell locked (CR-25). A fresh-session route of a small change works (50 nets, 494 violations after the first iteration, probe E1); the round of run pnr-channel changed 22,550 nets and its route diverged.
 - Antenna. The ECO stage's round locks every placed cell, so its diodes take free sites and no routed cell moves; it took run U from 674 nets over the ratio to 44. A second round (run T) took them to 16 but doubled the router's own violation count, so the stage runs one.
 - Lane fences stopped the global placer (run pnr-release F): the groups settle long before the other cells (GPL-0307), and the placer takes every placement blockage off each region's area (GPL-0305).
 - Clock tree. A root buffer at the `clk_core` port (commit c1cc216) drives the port's loads (run pnr-rc B). From commit ab03449 the SRAM clock pins join the register tree after it is built, and each clock gate moves to an earlier tree net within 400 um, which took the register clock pins from 4.94 to 6.62 ns to 4.84 to 5.28 ns (10th to 90th percentile, slow corner, placement estimate) and the tree stage from -3.556 to -3.390 ns (run record pnr-clock, run G). The read-word gate of odd bank 1 stays 1.3 ns late, with no earlier net in reach. That flow has had no detailed route or sign-off run: release 1.0's figures are those of the flow before it.
 - Global route on a new machine. Rebuilt from an empty build folder, the release flow stopped at global route with three routing cells over capacity (run pnr-clock B), where run U had passed. Of the six global routes of run record pnr-clock only run G's was let through by the router, and its congestion report still lists 62 cells over capacity in and beside the gaps, so the margin at global route is a few tracks and the stage's result is not reproducible between builds. Earlier records judged global routes by the router's stop alone. With the lane anchors all four global routes of run record pnr-lanes were let through, with 14 to 34 cells over capacity in their reports, while one of the four without them stopped with congestion.
 - Router margin. Run W's global route ended without overflow only after 42 extra passes, and small changes to the tree or the netlist stopped it with 81 and 105 cells over capacity at the west gap's mouth below the stack (runs pnr-loop E1 and N). A read-register clock feed that gained 0.72 and 0.18 ns in two other starts was dropped for that reason and for a third start without gain (run record pnr-loop).
-- Wire estimate. Every stage before global route times about half of the wire load that the global routes give (2.1 times the placement estimate's wire capacitance on the 82,000 nets under 5 fF, 1.4 times on longer ones, in run W), so the placement and tree figures overstate the design by about 1.5 ns. Repairs on an estimate with the global routes' effective resistance and capacitance added 5,700 buffers and ended worse, even on that estimate (run pnr-estimate C1). Whether the detailed routes follow the global routes on the short nets is not measured (review finding CR-47).
+- Wire estimate. Every stage before global route times about half of the wire load that the global routes give (2.1 times the placement estimate's wire capacitance on the 82,000 nets under 5 fF, 1.4 times on longer ones, in run W), so the placement and tree figures overstate the design by about 1.5 ns. Of that, 1.0 ns and 243.5 pF are the router's stubs from each pin to the centre of its 6.9 um routing cell, which a detailed route draws only to the nearest point of the route (run record pnr-budget). Repairs on an estimate with the global routes' effective resistance and capacitance added 5,700 buffers and ended worse, even on that estimate (run pnr-estimate C1). Whether the detailed routes follow the global routes on the short nets is not measured (review finding CR-47).
 - Placement density. At 0.75 and 0.85 the placer diverged and the global routes overflowed (runs pnr-estimate D075 and D085); the setting stays at 0.60, which the placer raises to 0.64.
 - The reset distribution is built by the electrical repair as a chain: 30 buffers in series carry the core reset to the fit solver's divider (11.5 ns at the slow corner).
 - Shift-mode hold is repaired after the tree only; the repairs at global route and in the ECO time mode func (review finding CR-6).
