@@ -104,10 +104,11 @@ W           -4.11   -3.84   -5.53   -8.70   -7.23   -5.68   -5.62   -3.66
 W-NOSTUB    3.18    3.30    1.88    -1.42   -0.14   2.22    2.10    3.36
 ==========  ======  ======  ======  ======  ======  ======  ======  ======
 
-On the router's estimate every lane's sum is negative, as run record
-pnr-estimate said. On the placement estimate, and on the global routes
-without the stubs in six lanes of eight, the bound is positive, so clock
-skew is not ruled out there by this bound. Placement, its repair and
+On the router's estimate every lane's bound is negative, so that view
+shows no room for clock skew either, though a negative bound alone does
+not prove a failing cycle. On the placement estimate, and on the global
+routes without the stubs in six lanes of eight, the bound is positive,
+so every register cycle of those lanes has slack to share. Placement, its repair and
 the clock tree take 23 to 28 ns from each lane's loop between the ideal
 netlist and the tree, about 3 ns an edge, while the six tightest edges
 hold 1.7 to 3.0 ns in the ideal netlist.

@@ -43,9 +43,9 @@ global routes' wire loads into the repairs (run record pnr-estimate).
 Read again without a new run, run W's global-route estimate holds
 243.5 pF of stubs from each pin to the centre of its routing cell, worth
 1.0 ns; without them `clk_core` still misses by 2.244 ns with 399
-failing endpoints, and on the router's own estimate every lane's
-tracking loop sums to -3.7 to -8.7 ns over its nine edges (run record
-pnr-budget). Closing the slow corner thus needs 2.2 to 3.2 ns on more
+failing endpoints, and on the router's own estimate the worst slacks
+of each lane's nine tracking-loop edges sum to -3.7 to -8.7 ns (run
+record pnr-budget). Closing the slow corner thus needs 2.2 to 3.2 ns on more
 than forty path classes, most of them edges of the tracking loop, whose
 stage count the requirements fix.
 
