@@ -76,14 +76,15 @@ module tce_output_packer
   // Output buffer
   // --------------------------------------------------------------------------
 
-  // The buffer holds OUT_DEPTH beats: the offered beat in the output
-  // register, which drives the port directly, and the rest in an array
-  // behind it. A beat written into an empty buffer goes straight to the
-  // output register.
-  localparam int ARRAY = OUT_DEPTH - 1;
+  // The buffer holds OUT_DEPTH beats: the port register, one skid entry and
+  // an array behind them. Only the port register and the skid entry load on
+  // the live m_axis_tready. The array, its clock gates and the head select
+  // move on the registered skid state alone, so that the port's ready with
+  // its external delay reaches no clock gate enable.
+  localparam int ARRAY = OUT_DEPTH - 2;
 
   logic             out_valid;
-  logic             out_free;
+  logic             skid_valid;
   logic             array_filled;
   logic [3:0]       array_count;
   logic [3:0]       write_pointer;
@@ -91,23 +92,24 @@ module tce_output_packer
   logic             array_write;
   logic             array_read;
   logic [ENTRY-1:0] array_head;
+  logic             head_valid;
+  logic [ENTRY-1:0] head;
+  logic             advance;
 
-  assign taken        = out_valid && m_axis_tready;
-  assign out_free     = !out_valid || m_axis_tready;
-  assign array_read   = out_free && array_filled;
-  assign array_write  = write && !(out_free && !array_filled);
+  // Head of the buffer, a new beat when the array is empty
+  assign head_valid  = array_filled || write;
+  assign head        = array_filled ? array_head : entry;
+  assign advance     = head_valid && !skid_valid;
+  assign array_read  = array_filled && !skid_valid;
+  assign array_write = write && (array_filled || skid_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_valid     <= 1'b0;
       array_filled  <= 1'b0;
       array_count   <= 4'd0;
       write_pointer <= 4'd0;
       read_pointer  <= 4'd0;
     end else begin
-      if (out_free) begin
-        out_valid <= array_filled || write;
-      end
       if (array_write) begin
         write_pointer <= write_pointer == 4'(ARRAY - 1) ? 4'd0 : write_pointer + 4'd1;
       end
@@ -141,28 +143,52 @@ module tce_output_packer
 
   assign array_head = array[read_pointer];
 
-  logic out_clock;
+  // --------------------------------------------------------------------------
+  // Port register and skid entry
+  // --------------------------------------------------------------------------
 
-  tce_clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (out_free && (array_filled || write)),
-    .test_enable (scan_en),
-    .gclk        (out_clock)
-  );
-
+  logic             out_free;
+  logic             out_load;
+  logic             skid_load;
+  logic [ENTRY-1:0] skid;
   logic [ENTRY-1:0] out_next;
 
-  assign out_next = array_filled ? array_head : entry;
+  // Live ready from here on, into load selects only
+  assign out_free  = !out_valid || m_axis_tready;
+  assign out_load  = out_free && (skid_valid || advance);
+  assign skid_load = advance && !out_free;
+  assign taken     = out_valid && m_axis_tready;
+  assign out_next  = skid_valid ? skid : head;
 
-  always_ff @(posedge out_clock) begin
-    m_axis_tdata <= out_next[127:0];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid  <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (out_free) begin
+        out_valid <= skid_valid || advance;
+      end
+      skid_valid <= !out_free && (skid_valid || advance);
+    end
   end
 
-  always_ff @(posedge out_clock or negedge rst_n) begin
+  always_ff @(posedge clk) begin
+    if (skid_load) begin
+      skid <= head;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      m_axis_tdata <= out_next[127:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_axis_tuser <= 8'd0;
       m_axis_tlast <= 1'b0;
-    end else begin
+    end else if (out_load) begin
       m_axis_tuser <= out_next[135:128];
       m_axis_tlast <= out_next[129:128] != BEAT_RESIDUAL;
     end

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// tce_internal_checks.sv  Store read and clock gate checks, bound into tce
+// tce_internal_checks.sv  Store, clock gate and output checks, bound into tce
 // ----------------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -79,6 +79,77 @@ module tce_gate_check (
 endmodule
 
 // ----------------------------------------------------------------------------
+// Output buffer
+// ----------------------------------------------------------------------------
+
+// Every beat written into the output buffer must leave the port exactly
+// once and in order, and the port must hold an offered beat until it is
+// taken. The skid entry is loaded only when empty and holds a beat only
+// behind a full port register. A core reset empties the buffer.
+module tce_output_check
+  import tce_pkg::*;
+(
+  input logic         clk,
+  input logic         rst_n,
+  input logic         write,
+  input logic [135:0] entry,
+  input logic         skid_valid,
+  input logic         skid_load,
+  input logic [127:0] m_axis_tdata,
+  input logic [7:0]   m_axis_tuser,
+  input logic         m_axis_tlast,
+  input logic         m_axis_tvalid,
+  input logic         m_axis_tready
+);
+
+  logic [135:0] buffered [$];
+  bit           armed       = 1'b0;
+  bit           held        = 1'b0;
+  logic [136:0] held_beat   = '0;
+  int unsigned  transfers   = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      buffered.delete();
+      held  = 1'b0;
+      armed = 1'b1;
+    end else if (armed) begin
+      // Hold rule
+      if (held && (m_axis_tvalid !== 1'b1 || {m_axis_tlast, m_axis_tuser, m_axis_tdata} !== held_beat))
+        $error("%m: offered beat changed or withdrawn before it was taken");
+
+      // Skid entry
+      if (skid_valid && skid_load)
+        $error("%m: skid entry loaded while it holds a beat");
+      if (skid_valid && !m_axis_tvalid)
+        $error("%m: skid entry holds a beat behind an empty port register");
+
+      // Order, loss and repetition
+      if (m_axis_tvalid && m_axis_tready) begin
+        transfers++;
+        if (buffered.size() == 0)
+          $error("%m: transfer %0d presents a beat that was already taken", transfers);
+        else begin
+          if ({m_axis_tuser, m_axis_tdata} !== buffered[0]
+              || m_axis_tlast !== (buffered[0][129:128] != BEAT_RESIDUAL))
+            $error("%m: transfer %0d is not the oldest beat in the buffer\n  expected %034h\n  offered  %034h",
+                   transfers, buffered[0], {m_axis_tuser, m_axis_tdata});
+          void'(buffered.pop_front());
+        end
+      end
+      if (write)
+        buffered.push_back(entry);
+      if (buffered.size() > OUT_DEPTH)
+        $error("%m: %0d beats in an output buffer of %0d", buffered.size(), OUT_DEPTH);
+
+      held      = m_axis_tvalid && !m_axis_tready;
+      held_beat = {m_axis_tlast, m_axis_tuser, m_axis_tdata};
+    end
+  end
+
+endmodule
+
+// ----------------------------------------------------------------------------
 // Binds
 // ----------------------------------------------------------------------------
 
@@ -106,3 +177,18 @@ bind tce_phase_tracker tce_gate_check u_error_gate_check (
   .test_enable (scan_en),
   .gclk        (u_error_gate.gclk)
 );
+
+bind tce_output_packer tce_output_check u_output_check (
+  .clk           (clk),
+  .rst_n         (rst_n),
+  .write         (write),
+  .entry         (entry),
+  .skid_valid    (skid_valid),
+  .skid_load     (skid_load),
+  .m_axis_tdata  (m_axis_tdata),
+  .m_axis_tuser  (m_axis_tuser),
+  .m_axis_tlast  (m_axis_tlast),
+  .m_axis_tvalid (m_axis_tvalid),
+  .m_axis_tready (m_axis_tready)
+);
+
