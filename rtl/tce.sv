@@ -72,11 +72,11 @@ module tce
   logic [72:0] fifo_rd_data;
   logic        fifo_rd_pop;
   logic        link_up;
-  logic        pixel_link_reset_n;
+  logic        core_up;
 
   tce_stream_in u_stream_in (
     .clk_pix       (pixel_clock),
-    .rst_pix_n     (pixel_link_reset_n),
+    .rst_pix_n     (pixel_reset_n),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tuser  (s_axis_tuser),
     .s_axis_tlast  (s_axis_tlast),
@@ -84,7 +84,8 @@ module tce
     .s_axis_tready (s_axis_tready),
     .wr_valid      (fifo_wr_valid),
     .wr_data       (fifo_wr_data),
-    .wr_space      (fifo_wr_space)
+    .wr_space      (fifo_wr_space),
+    .core_up       (core_up)
   );
 
   tce_async_fifo u_fifo (
@@ -102,7 +103,7 @@ module tce
     .rd_data        (fifo_rd_data),
     .rd_pop         (fifo_rd_pop),
     .link_up        (link_up),
-    .pix_link_rst_n (pixel_link_reset_n)
+    .core_up        (core_up)
   );
 
   // --------------------------------------------------------------------------

@@ -17,7 +17,7 @@ module tce_async_fifo (
   output logic [72:0] rd_data,
   input  logic        rd_pop,
   output logic        link_up,
-  output logic        pix_link_rst_n
+  output logic        core_up
 );
 
   localparam int DEPTH         = 32;
@@ -29,9 +29,10 @@ module tce_async_fifo (
   localparam logic [POINTER_WIDTH-1:0] FILL_LIMIT = POINTER_WIDTH'(DEPTH - 3);
 
   typedef enum logic [1:0] {
-    LINK_DOWN = 2'd0,
-    LINK_WAIT = 2'd1,
-    LINK_RUN  = 2'd2
+    LINK_DOWN  = 2'd0,
+    LINK_WAIT  = 2'd1,
+    LINK_RUN   = 2'd2,
+    LINK_QUIET = 2'd3
   } link_state_t;
 
   function automatic logic [POINTER_WIDTH-1:0] gray_to_binary(input logic [POINTER_WIDTH-1:0] gray);
@@ -59,7 +60,6 @@ module tce_async_fifo (
   logic [POINTER_WIDTH-1:0] pix_fill;
   logic                     pix_up;
   logic                     pix_up_at_core;
-  logic                     core_up;
   logic                     core_up_at_pix;
   logic                     write;
   logic                     core_run;
@@ -74,13 +74,10 @@ module tce_async_fifo (
   // Resets
   // --------------------------------------------------------------------------
 
-  logic reset_any_n;
   logic reset_both_n;
   logic pix_pointer_rst_n;
   logic core_pointer_rst_n;
-  logic core_link_rst_n;
 
-  assign reset_any_n  = rst_pix_raw_n & rst_core_raw_n;
   assign reset_both_n = rst_pix_raw_n | rst_core_raw_n;
 
   // Pointers, their synchronizers and the catchers' synchronizers keep running
@@ -99,23 +96,6 @@ module tce_async_fifo (
     .rst_n_out (core_pointer_rst_n)
   );
 
-  // A reset of either domain clears both link flags at once. The pixel copy
-  // also resets the input slice, so s_axis_tready falls at the reset itself
-  // and no beat is taken while the core side is still in reset.
-  tce_reset_sync u_pix_link_reset (
-    .clk       (clk_pix),
-    .rst_n_in  (reset_any_n),
-    .test_mode (test_mode),
-    .rst_n_out (pix_link_rst_n)
-  );
-
-  tce_reset_sync u_core_link_reset (
-    .clk       (clk_core),
-    .rst_n_in  (reset_any_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_link_rst_n)
-  );
-
   // --------------------------------------------------------------------------
   // Reset catchers
   // --------------------------------------------------------------------------
@@ -125,10 +105,13 @@ module tce_async_fifo (
   logic core_catch;
   logic core_caught;
 
-  // Each catcher holds a reset of either domain until its own synchronizer has
-  // reported it, so even a pulse far shorter than a clock period is seen.
-  always_ff @(posedge clk_pix or negedge reset_any_n) begin
-    if (!reset_any_n) begin
+  // Each side learns of the other side's reset only through its catcher, a
+  // flop set by the other raw reset that feeds nothing but its synchronizer,
+  // so the notice acts at this side's own clock edge. The catcher holds until
+  // the synchronizer has reported it, so a pulse far shorter than a clock
+  // period is still seen.
+  always_ff @(posedge clk_pix or negedge rst_core_raw_n) begin
+    if (!rst_core_raw_n) begin
       pix_catch <= 1'b1;
     end else if (pix_caught) begin
       pix_catch <= 1'b0;
@@ -145,8 +128,8 @@ module tce_async_fifo (
     .q     (pix_caught)
   );
 
-  always_ff @(posedge clk_core or negedge reset_any_n) begin
-    if (!reset_any_n) begin
+  always_ff @(posedge clk_core or negedge rst_pix_raw_n) begin
+    if (!rst_pix_raw_n) begin
       core_catch <= 1'b1;
     end else if (core_caught) begin
       core_catch <= 1'b0;
@@ -197,10 +180,13 @@ module tce_async_fifo (
           pix_state_next = LINK_RUN;
         end
       end
-      default: begin
+      LINK_RUN: begin
         if (!core_up_at_pix) begin
           pix_state_next = LINK_DOWN;
         end
+      end
+      default: begin
+        pix_state_next = LINK_DOWN;
       end
     endcase
     if (pix_caught) begin
@@ -216,17 +202,17 @@ module tce_async_fifo (
     end
   end
 
-  // The flag drops the moment either reset is asserted and rises again only
-  // once the state has been through DOWN, so the core side never acts on a
-  // flag from before the reset. Both catcher signals hold it low because a
-  // second reset near the end of a first can leave a one-cycle gap between
-  // them. It trails the state by one cycle, which keeps it two cycles behind
-  // the last write.
-  always_ff @(posedge clk_pix or negedge pix_link_rst_n) begin
-    if (!pix_link_rst_n) begin
+  // The flag falls at a pixel reset and at the edge that takes a core reset's
+  // notice, and rises again only once the state has been through DOWN. It
+  // trails the state by one cycle, which keeps it two cycles behind the last
+  // write. A one-cycle gap in the notice, from a second reset near the end
+  // of a first, cannot raise it, since the state needs that cycle to leave
+  // DOWN.
+  always_ff @(posedge clk_pix or negedge rst_pix_n) begin
+    if (!rst_pix_n) begin
       pix_up <= 1'b0;
     end else begin
-      pix_up <= (pix_state != LINK_DOWN) && !pix_catch && !pix_caught;
+      pix_up <= (pix_state != LINK_DOWN) && !pix_caught;
     end
   end
 
@@ -271,29 +257,37 @@ module tce_async_fifo (
   // Link state
   assign fifo_empty = rd_gray == wr_gray_at_core;
 
-  // DOWN waits only for the catcher. Both flags drop at the reset itself, so
-  // any pix_up seen after that is new, and a short pulse may already be over
-  // on the pixel side before this side leaves its own reset.
+  // A pix_up seen high is new only after it has been seen low since this
+  // side went DOWN, because a core reset reaches the pixel side a few
+  // clk_pix cycles late. QUIET keeps that sighting while a pixel reset is
+  // still being caught, since the pixel side may raise its flag again
+  // before the catcher clears.
   always_comb begin
     core_state_next = core_state;
     case (core_state)
       LINK_DOWN: begin
-        core_state_next = LINK_WAIT;
+        if (!pix_up_at_core) begin
+          core_state_next = LINK_QUIET;
+        end
+      end
+      LINK_QUIET: begin
+        if (!core_caught) begin
+          core_state_next = LINK_WAIT;
+        end
       end
       LINK_WAIT: begin
-        if (pix_up_at_core && fifo_empty) begin
+        if (core_caught) begin
+          core_state_next = LINK_DOWN;
+        end else if (pix_up_at_core && fifo_empty) begin
           core_state_next = LINK_RUN;
         end
       end
       default: begin
-        if (!pix_up_at_core) begin
+        if (core_caught || !pix_up_at_core) begin
           core_state_next = LINK_DOWN;
         end
       end
     endcase
-    if (core_caught) begin
-      core_state_next = LINK_DOWN;
-    end
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -304,15 +298,15 @@ module tce_async_fifo (
     end
   end
 
-  always_ff @(posedge clk_core or negedge core_link_rst_n) begin
-    if (!core_link_rst_n) begin
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       core_up <= 1'b0;
     end else begin
-      core_up <= (core_state == LINK_RUN) && !core_catch && !core_caught;
+      core_up <= (core_state == LINK_RUN) && !core_caught;
     end
   end
 
-  // Read pointer, discarding in DOWN and WAIT
+  // Read pointer, discarding outside RUN
   assign core_run     = core_state == LINK_RUN;
   assign rd_binary    = gray_to_binary(rd_gray);
   assign read_advance = !fifo_empty && (rd_pop || !core_run);

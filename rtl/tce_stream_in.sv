@@ -12,23 +12,32 @@ module tce_stream_in (
   output logic        s_axis_tready,
   output logic        wr_valid,
   output logic [72:0] wr_data,
-  input  logic        wr_space
+  input  logic        wr_space,
+  input  logic        core_up
 );
 
+  logic ready;
   logic accept;
 
-  assign accept = s_axis_tvalid && s_axis_tready;
+  assign accept = s_axis_tvalid && ready;
 
   // Ready and beat flag
   always_ff @(posedge clk_pix or negedge rst_pix_n) begin
     if (!rst_pix_n) begin
-      s_axis_tready <= 1'b0;
-      wr_valid      <= 1'b0;
+      ready    <= 1'b0;
+      wr_valid <= 1'b0;
     end else begin
-      s_axis_tready <= wr_space;
-      wr_valid      <= accept;
+      ready    <= wr_space;
+      wr_valid <= accept;
     end
   end
+
+  // A core reset clears core_up at once, which lowers TREADY without
+  // touching a pixel flop. The slice still takes beats on its own ready
+  // until the pixel side has caught the reset, and those beats are discarded
+  // with the rest of the FIFO. core_up rises again only after ready has
+  // fallen, so TREADY rises at a clk_pix edge.
+  assign s_axis_tready = ready && core_up;
 
   // Beat register
   always_ff @(posedge clk_pix) begin

@@ -50,6 +50,14 @@ reason = "the scan chains are stitched after global placement, and scan_en also 
 # Crossings
 # ----------------------------------------------------------------------------
 
+# The core_up entry comes first, because the synchroniser entry below
+# also names core_up.
+[[crossing]]
+scheme = "other"
+from   = ["u_fifo.core_up"]
+to     = ["s_axis_tready"]
+reason = "core_up gates the s_axis_tready port so that a core reset lowers it at once; it rises only after the slice's own ready has fallen, so the port rises at a clk_pix edge, and no pixel flop samples the gate"
+
 # The write pointer's flops carry the name of the synchronizer input that
 # they drive, and the top bit of the read pointer is one flop for the
 # binary and the Gray count, which synthesis merged.
@@ -74,7 +82,7 @@ scheme = "other"
 from   = ["rst_core_n", "rst_pix_n"]
 to     = ["u_fifo.core_catch", "u_fifo.pix_catch"]
 modes  = ["func"]
-reason = "pulse catchers of the link handshake: either raw reset sets both catchers at once, each catcher is cleared only after its own two-flop synchronizer has reported it, and the bench runs reset_pix and reset_core cover short pulses"
+reason = "pulse catchers of the link handshake: each catcher is set by the other domain's raw reset, feeds only its own two-flop synchronizer and is cleared in its own clock after the synchronizer has reported it; the bench runs reset_pix and reset_core cover short pulses"
 
 [[crossing]]
 scheme = "reset"

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// tce_internal_checks.sv  Store, clock gate and output checks, bound into tce
+// tce_internal_checks.sv  Checks bound into the tce RTL
 // ----------------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -150,6 +150,35 @@ module tce_output_check
 endmodule
 
 // ----------------------------------------------------------------------------
+// Reset domain
+// ----------------------------------------------------------------------------
+
+// A flop of one domain may change only at an edge of its own clock or
+// while its own reset is asserted, never at a reset of the other domain.
+module tce_domain_check #(
+  parameter int WIDTH = 1
+) (
+  input logic             clk,
+  input logic             rst_n,
+  input logic [WIDTH-1:0] state
+);
+
+  bit      armed     = 1'b0;
+  realtime last_edge = 0.0;
+
+  always @(posedge clk) begin
+    last_edge = $realtime;
+    if (rst_n === 1'b0)
+      armed = 1'b1;
+  end
+
+  always @(state)
+    if (armed && rst_n === 1'b1 && $realtime != last_edge)
+      $error("%m: changed to %b between edges of its own clock, outside its own reset", state);
+
+endmodule
+
+// ----------------------------------------------------------------------------
 // Binds
 // ----------------------------------------------------------------------------
 
@@ -192,3 +221,20 @@ bind tce_output_packer tce_output_check u_output_check (
   .m_axis_tready (m_axis_tready)
 );
 
+bind tce_async_fifo tce_domain_check #(.WIDTH (3)) u_pix_domain_check (
+  .clk   (clk_pix),
+  .rst_n (rst_pix_n),
+  .state ({pix_up, pix_state})
+);
+
+bind tce_async_fifo tce_domain_check #(.WIDTH (3)) u_core_domain_check (
+  .clk   (clk_core),
+  .rst_n (rst_core_n),
+  .state ({core_up, core_state})
+);
+
+bind tce_stream_in tce_domain_check #(.WIDTH (2)) u_slice_domain_check (
+  .clk   (clk_pix),
+  .rst_n (rst_pix_n),
+  .state ({ready, wr_valid})
+);
