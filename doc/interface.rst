@@ -26,7 +26,7 @@ s_axis_tlast           in   1      clk_pix     last beat of a packet
 s_axis_tvalid          in   1      clk_pix     beat offered
 s_axis_tready          out  1      clk_pix     beat accepted when high with TVALID
 m_axis_tdata[127:0]    out  128    clk_core    residual, score or response beat
-m_axis_tuser[7:0]      out  8      clk_core    beat kind and markers, see section 3.1
+m_axis_tuser[7:0]      out  8      clk_core    beat kind and markers, see section 3.2
 m_axis_tlast           out  1      clk_core    last beat of an output packet
 m_axis_tvalid          out  1      clk_core    beat offered
 m_axis_tready          in   1      clk_core    beat taken when high with TVALID
@@ -153,7 +153,39 @@ DROPPED counts at the first beat of a discarded packet and saturates at
 3 Output Stream
 ===============
 
-3.1 Markers
+3.1 Handshake
+-------------
+
+Output beats leave through the port register, which drives
+``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tlast`` and
+``m_axis_tvalid`` directly. Behind it are one skid entry and an array of
+14 entries, so the output buffer holds 16 beats. The stages are listed
+below.
+
+=============  =======  ===============  =========================================
+Stage          Entries  Clock            Loads on
+=============  =======  ===============  =========================================
+port register  1        clk_core         ``m_axis_tready`` at the edge
+skid entry     1        clk_core         ``m_axis_tready`` at the edge
+array          14       gated per entry  registered state of the skid entry
+=============  =======  ===============  =========================================
+
+While the port register holds a beat and ``m_axis_tready`` is low, the
+beat stays and the next beat goes into the skid entry. At the next edge
+with ``m_axis_tready`` high the skid entry moves into the port register,
+and the array moves again one cycle later. With ``m_axis_tready`` held
+high, one beat leaves at every ``clk_core`` edge. ``m_axis_tready``
+reaches only the load selects of the port register and the skid entry,
+never a clock gate, and has 7.6 ns to reach them after its 5.3 ns input
+budget and the clock uncertainty.
+
+``m_axis_tvalid`` is 0 while the core domain is in reset. The packet
+parser admits a beat only when the output buffer has room for every
+output beat that it and the beats in flight will produce. It holds 16
+credits, takes them at admission and gets one back for each transfer on
+the port, so back-pressure stops admission and no beat is lost.
+
+3.2 Markers
 -----------
 
 Every output beat carries the markers below in TUSER.
@@ -172,7 +204,7 @@ residual beats. A cell therefore appears on the output as one packet of
 its residual beats followed by its score beat, and a configuration
 packet as a one-beat packet.
 
-3.2 Residual Beat
+3.3 Residual Beat
 -----------------
 
 Input beat ``i`` of a cell produces the residual beat below. Lane ``k``
@@ -193,7 +225,7 @@ Bits      Field          Meaning
 When the cell started with no valid template, every RESIDUAL and DEFECT
 field is 0.
 
-3.3 Score Beat
+3.4 Score Beat
 --------------
 
 Each cell ends with one score beat in the format below.
@@ -232,7 +264,7 @@ Bit  Flag          Set when
 71   --            0
 ===  ============  ==========================================================
 
-3.4 Response Beat
+3.5 Response Beat
 -----------------
 
 Each configuration packet gives one response beat in the format below.
@@ -326,12 +358,43 @@ DROPPED, CELLS                    kept                                      0
 
 Both resets asserted together act as a core reset. A cell is cut by a
 reset only when the reset arrives before its last beat is admitted.
-After
-either reset, ``s_axis_tready`` rises only when both domains are out of
-reset and the FIFO is empty. The first beat accepted after that starts a
-packet.
+After either reset, ``s_axis_tready`` rises only when both domains are
+out of reset and the FIFO is empty. The first beat accepted after that
+starts a packet.
 
-5.2 Requests That Meet
+5.2 Reset Notice
+----------------
+
+A reset of one domain changes no flop of the other domain at once. The
+other domain catches it in a pulse catcher, a flop set by that reset
+which feeds only a two-flop synchronizer, and acts on it at its own
+clock edge, two to three of its cycles after the reset is asserted. A
+pulse of any width is caught. The pixel side then lowers ``pix_up`` and
+stops writing the FIFO, and the core side lowers ``core_up`` and cuts
+the packet in progress. Each side raises its flag again only after it
+has seen the other side's flag low since the reset. The parser admits
+beats, and ``s_axis_tready`` rises, only while both flags are high.
+
+``s_axis_tready`` is the ready of the input register slice gated by
+``core_up``. A core reset clears ``core_up`` at once, so the port falls
+at once as section 5.1 gives, while the slice's own ready runs on until
+the pixel side acts. Beats that the slice takes in that window were not
+transferred on the port, and they are discarded with the FIFO contents.
+
+The paths by which a reset reaches the other domain are listed below.
+In test mode the reset synchronizers are bypassed, and each reset port
+reaches its own flops directly.
+
+==============  =================  ==========================================================
+Reset           Reaches            Path
+==============  =================  ==========================================================
+``rst_core_n``  pixel domain       ``pix_catch`` and its synchronizer, at ``clk_pix`` edges
+``rst_core_n``  ``s_axis_tready``  ``core_up``, cleared by the core reset, gates the port
+``rst_pix_n``   core domain        ``core_catch`` and its synchronizer, at ``clk_core`` edges
+both together   both domains       FIFO pointers and all synchronizers of the FIFO
+==============  =================  ==========================================================
+
+5.3 Requests That Meet
 ----------------------
 
 Packets are processed strictly in arrival order, so no two packets meet
