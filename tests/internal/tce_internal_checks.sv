@@ -179,6 +179,40 @@ module tce_domain_check #(
 endmodule
 
 // ----------------------------------------------------------------------------
+// Link handshake
+// ----------------------------------------------------------------------------
+
+// From the fourth clk_core edge after a pixel reset is asserted until it is
+// released, the core side must stay in DOWN or QUIET. A pix_up that falls
+// while the core side waits for it does not take the core side down, so
+// this holds only through the catcher.
+module tce_link_check (
+  input logic       clk_core,
+  input logic       rst_core_n,
+  input logic       rst_pix_raw_n,
+  input logic       test_mode,
+  input logic [1:0] core_state
+);
+
+  localparam logic [1:0] LINK_DOWN  = 2'd0;
+  localparam logic [1:0] LINK_QUIET = 2'd3;
+  localparam int         NOTICE_EDGES = 3;
+
+  int edges_in_reset = 0;
+
+  always @(posedge clk_core) begin
+    if (rst_pix_raw_n !== 1'b0 || rst_core_n !== 1'b1 || test_mode !== 1'b0)
+      edges_in_reset = 0;
+    else begin
+      if (edges_in_reset >= NOTICE_EDGES && core_state != LINK_DOWN && core_state != LINK_QUIET)
+        $error("%m: core link state %0d at clk_core edge %0d of a pixel reset", core_state, edges_in_reset + 1);
+      edges_in_reset++;
+    end
+  end
+
+endmodule
+
+// ----------------------------------------------------------------------------
 // Binds
 // ----------------------------------------------------------------------------
 
@@ -237,4 +271,12 @@ bind tce_stream_in tce_domain_check #(.WIDTH (2)) u_slice_domain_check (
   .clk   (clk_pix),
   .rst_n (rst_pix_n),
   .state ({ready, wr_valid})
+);
+
+bind tce_async_fifo tce_link_check u_link_check (
+  .clk_core      (clk_core),
+  .rst_core_n    (rst_core_n),
+  .rst_pix_raw_n (rst_pix_raw_n),
+  .test_mode     (test_mode),
+  .core_state    (core_state)
 );
