@@ -91,6 +91,7 @@ real          pix_period          = 16.0;
 real          pix_phase           = 3.7;
 bit           extra_gaps          = 1'b0;
 bit           random_ready        = 1'b0;
+bit           pulse_ready         = 1'b0;
 bit           clocks_ready        = 1'b0;
 bit           first_reset_done    = 1'b0;
 bit           input_done          = 1'b0;
@@ -232,6 +233,7 @@ task automatic read_options();
   pix_period   = (test_name == "capacity") ? 10.0 : 16.0;
   extra_gaps   = (test_name == "gaps");
   random_ready = (test_name == "backpressure");
+  pulse_ready  = (test_name == "backpressure" || test_name == "reset_pix" || test_name == "reset_core");
   gap_random   = xorshift(32'h9E37_79B9 ^ (32'(seed) * 32'h85EB_CA6B));
   ready_random = xorshift(32'h7F4A_7C15 ^ (32'(seed) * 32'hC2B2_AE35));
   if (extra_gaps)
@@ -461,15 +463,40 @@ end
 // Output ready
 // ----------------------------------------------------------------------------
 
+// Ready runs of one or two cycles between one to three low cycles give the
+// single pulses and high-high-low patterns in which a registered or
+// late-sampled ready would repeat or drop a beat.
+function automatic logic next_pulse_ready(inout int left, inout logic level);
+  ready_random = xorshift(ready_random);
+  if (left == 0) begin
+    level = ~level;
+    if (level)
+      left = 1 + int'(ready_random[12]);
+    else
+      left = 1 + int'(ready_random[14:13] % 2'd3);
+  end
+  left--;
+  return level;
+endfunction
+
 initial begin : output_ready
-  static int stall = 0;
+  static int   stall      = 0;
+  static int   pulse_left = 0;
+  static logic pulse_high = 1'b1;
 
   wait (first_reset_done);
   m_axis_tready = 1'b1;
-  if (random_ready) begin
+  if (random_ready || pulse_ready) begin
     forever begin
       @(posedge clk_core);
       #(DRIVE_SKEW_NS);
+
+      // second half of the backpressure run
+      if (pulse_ready && (!random_ready || in_index >= input_count / 2)) begin
+        m_axis_tready = next_pulse_ready(pulse_left, pulse_high);
+        continue;
+      end
+
       ready_random = xorshift(ready_random);
       if (stall > 0) begin
         stall--;
@@ -674,6 +701,10 @@ int           beats_accepted      = 0;
 bit           reset_caught        = 1'b0;
 bit           output_held         = 1'b0;
 logic [136:0] held_beat           = '0;
+logic [3:0]   ready_history       = '0;
+logic [3:0]   transfer_history    = '0;
+int           single_transfers    = 0;
+int           double_transfers    = 0;
 
 always @(negedge rst_pix_n or negedge rst_core_n) begin
   if (first_reset_done) begin
@@ -744,6 +775,14 @@ always @(posedge clk_core) begin
     end
     else
       output_held = 1'b0;
+
+    // transfers on short ready pulses
+    ready_history    = {ready_history[2:0], m_axis_tready === 1'b1};
+    transfer_history = {transfer_history[2:0], rst_core_n && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1};
+    if (ready_history[2:0] == 3'b010 && transfer_history[1])
+      single_transfers++;
+    if (ready_history == 4'b0110 && transfer_history[2:1] == 2'b11)
+      double_transfers++;
   end
 end
 
@@ -780,6 +819,8 @@ task automatic print_summary();
       $display("  reference: %s", describe(output_beats[expect_index][136:0]));
   end
 
+  if (pulse_ready)
+    $display("ready pulses: %0d beats taken on one-cycle pulses, %0d pairs on high-high-low", single_transfers, double_transfers);
   $display("summary: %0d of %0d input beats accepted, %0d output beats checked (%0d residual), %0d cells, %0d responses, %0d errors",
            beats_accepted, input_count, beats_received, residuals_received, scores_checked, responses_checked, errors);
 
