@@ -20,6 +20,10 @@ localparam int  LONG_STALL_MIN = 40;
 localparam int  LONG_STALL_MAX = 200;
 localparam real DRIVE_SKEW_NS  = 1.0;
 localparam real SHORT_RESET_NS = 7.0;
+localparam real OUTPUT_SKEW_NS = 0.5;
+localparam int  PIX_SYNC_EDGES = 2;
+localparam int  CATCH_EDGES    = 4;
+localparam real RESET_LEAD_NS [3] = '{0.1, 0.3, 0.5};
 
 localparam logic [7:0] CHECK_EXACT  = 8'h00;
 localparam logic [7:0] CHECK_CUT    = 8'h01;
@@ -109,6 +113,10 @@ logic [31:0]  gap_random          = 32'h0;
 logic [31:0]  ready_random        = 32'h0;
 realtime      last_core_edge      = 0.0;
 realtime      last_pix_edge       = 0.0;
+realtime      last_core_rise      = 0.0;
+realtime      last_pix_rise       = 0.0;
+real          core_rise_period    = 13.333;
+real          pix_rise_period     = 16.0;
 int           core_edges          = 0;
 int           pix_edges           = 0;
 
@@ -317,12 +325,25 @@ always @(posedge clk_core or negedge clk_core)
 always @(posedge clk_pix or negedge clk_pix)
   last_pix_edge = $realtime;
 
+always @(posedge clk_core) begin
+  if (last_core_rise > 0.0)
+    core_rise_period = $realtime - last_core_rise;
+  last_core_rise = $realtime;
+end
+
+always @(posedge clk_pix) begin
+  if (last_pix_rise > 0.0)
+    pix_rise_period = $realtime - last_pix_rise;
+  last_pix_rise = $realtime;
+end
+
 // ----------------------------------------------------------------------------
 // Stimulus
 // ----------------------------------------------------------------------------
 
 int           in_index            = 0;
 int           core_resets         = 0;
+int           reset_events        = 0;
 
 function automatic bit near_clock_edge();
   realtime now = $realtime;
@@ -330,28 +351,114 @@ function automatic bit near_clock_edge();
       || (now - last_pix_edge < 1.0)  || (last_pix_edge + pix_period / 2.0 - now < 1.0);
 endfunction
 
-// Both reset edges are moved at least 1 ns away from every clock edge, so no
+function automatic bit near_own_edge(input bit core_clock);
+  realtime now = $realtime;
+  if (core_clock)
+    return (now - last_core_edge < 1.0) || (last_core_edge + core_period / 2.0 - now < 1.0);
+  return (now - last_pix_edge < 1.0) || (last_pix_edge + pix_period / 2.0 - now < 1.0);
+endfunction
+
+function automatic real other_edge_wait(input bit core_clock, input real lead);
+  realtime now  = $realtime;
+  realtime next = core_clock ? last_core_rise + core_rise_period : last_pix_rise + pix_rise_period;
+  while (next - lead < now + 0.01)
+    next += core_clock ? core_rise_period : pix_rise_period;
+  return next - lead - now;
+endfunction
+
+task automatic present(input logic [95:0] line);
+  s_axis_tdata  = line[63:0];
+  s_axis_tuser  = line[71:64];
+  s_axis_tlast  = line[72];
+  s_axis_tvalid = 1'b1;
+endtask
+
+// A reset of one domain alone falls 0.1 to 0.5 ns before a rising edge of
+// the other clock, so that any asynchronous path from it into the other
+// domain shows as a change between that domain's own edges. Its other edge,
+// and both edges of a joint reset, are kept 1 ns from every clock edge, so no
 // check samples a reset pin in the time step in which it moves.
-task automatic pulse_resets(input bit pix, input bit core, input bit long_pulse);
-  real slow  = (core_period > pix_period) ? core_period : pix_period;
-  real width = long_pulse ? 8.0 * slow : ((SHORT_RESET_NS < 0.8 * core_period) ? SHORT_RESET_NS : 0.5 * core_period);
+task automatic pulse_resets(input bit pix, input bit core, input bit long_pulse, input logic [95:0] line);
+  real     slow   = (core_period > pix_period) ? core_period : pix_period;
+  real     width  = long_pulse ? 8.0 * slow : ((SHORT_RESET_NS < 0.8 * core_period) ? SHORT_RESET_NS : 0.5 * core_period);
+  real     lead   = RESET_LEAD_NS[reset_events % 3];
+  bit      alone  = (pix != core);
+  string   other  = pix ? "clk_core" : "clk_pix";
+  realtime fell;
+  realtime rose;
+  logic    ready_before;
+  logic    valid_before;
+  int      ready_edges;
 
+  reset_events++;
   #(DRIVE_SKEW_NS);
-  while (near_clock_edge())
-    #(0.5);
 
+  // A reset of one domain alone waits until TREADY is high, so that a clear
+  // of TREADY at a core reset's own edge would show.
+  if (alone) begin
+    for (int edges = 0; edges < LINK_UP_CYCLES && s_axis_tready !== 1'b1; edges++) begin
+      @(posedge clk_pix);
+      #(DRIVE_SKEW_NS);
+    end
+    do
+      #(other_edge_wait(pix, lead));
+    while (near_own_edge(core));
+  end
+  else begin
+    while (near_clock_edge())
+      #(0.5);
+  end
+
+  ready_before = s_axis_tready;
+  valid_before = m_axis_tvalid;
   if (core)
     core_resets++;
   if (pix)
     rst_pix_n = 1'b0;
   if (core)
     rst_core_n = 1'b0;
+  fell = $realtime;
 
-  #(width);
-  while (near_clock_edge())
-    #(0.5);
-  rst_pix_n  = 1'b1;
-  rst_core_n = 1'b1;
+  fork
+    begin : release_resets
+      #(width);
+      while (near_clock_edge())
+        #(0.25);
+      rst_pix_n  = 1'b1;
+      rst_core_n = 1'b1;
+      rose = $realtime;
+    end
+
+    // The next beat is offered at once after a pixel reset falls, and
+    // CATCH_EDGES clk_pix edges after a core reset alone falls. Until the
+    // pixel side has caught a core reset, a beat could enter the FIFO that
+    // the reset is about to discard. A low TREADY does not show the catch,
+    // since a full FIFO also holds it low.
+    begin : offer_in_reset
+      ready_edges = -1;
+      if (pix) begin
+        #(0.05);
+      end
+      else begin
+        for (int edges = 1; edges <= CATCH_EDGES; edges++) begin
+          @(posedge clk_pix);
+          #(DRIVE_SKEW_NS);
+          if (s_axis_tready === 1'b0 && ready_edges < 0)
+            ready_edges = edges;
+        end
+      end
+      present(line);
+    end
+  join
+
+  if (alone)
+    $display("  asserted at %0.3f ns, %0.3f ns before a %s rising edge, for %0.3f ns, s_axis_tready %b m_axis_tvalid %b before it%s",
+             fell, lead, other, rose - fell, ready_before, valid_before,
+             ready_edges > 0 ? $sformatf(", s_axis_tready first seen low after clk_pix edge %0d", ready_edges) : "");
+  else
+    $display("  asserted at %0.3f ns for %0.3f ns", fell, rose - fell);
+  if (alone && !long_pulse && rose - fell >= (pix ? core_rise_period : pix_rise_period))
+    report_error($sformatf("short reset pulse of %0.3f ns not shorter than one %s period", rose - fell, other));
 endtask
 
 function automatic string event_text(input logic [7:0] event_code);
@@ -370,10 +477,7 @@ endfunction
 task automatic offer(input logic [95:0] line);
   int waited = 0;
 
-  s_axis_tdata  = line[63:0];
-  s_axis_tuser  = line[71:64];
-  s_axis_tlast  = line[72];
-  s_axis_tvalid = 1'b1;
+  present(line);
   do begin
     @(posedge clk_pix);
     waited++;
@@ -436,11 +540,11 @@ initial begin : stimulus
         repeat (DRAIN_CYCLES) @(posedge clk_core);
       packet_done = 1'b1;
       $display("event before input beat %0d: %s", in_index, event_text(event_code));
-      pulse_resets(event_code[0], event_code[1], event_code[2]);
+      pulse_resets(event_code[0], event_code[1], event_code[2], line);
     end
 
-    // After a reset the beat is offered at the release itself, so that the
-    // first clk_pix edge after the reset already sees TVALID high.
+    // After a reset the beat is already offered, so that the first clk_pix
+    // edge after the release sees TVALID high.
     offer(line);
 
     // packet framing as the parser sees it
@@ -698,7 +802,8 @@ endtask
 int           first_offer         = -1;
 int           last_accept         = -1;
 int           beats_accepted      = 0;
-bit           reset_caught        = 1'b0;
+int           pix_release_edges   = 0;
+int           core_reset_edges    = -1;
 bit           output_held         = 1'b0;
 logic [136:0] held_beat           = '0;
 logic [3:0]   ready_history       = '0;
@@ -706,40 +811,79 @@ logic [3:0]   transfer_history    = '0;
 int           single_transfers    = 0;
 int           double_transfers    = 0;
 
-always @(negedge rst_pix_n or negedge rst_core_n) begin
+// reset edges
+always @(negedge rst_pix_n) begin
   if (first_reset_done) begin
-    reset_caught = 1'b1;
     #0.05;
     if (s_axis_tready !== 1'b0)
-      report_error("s_axis_tready not low at once when a reset falls");
+      report_error("s_axis_tready not low at once when rst_pix_n falls");
   end
 end
 
+always @(posedge rst_pix_n)
+  if (first_reset_done)
+    pix_release_edges = PIX_SYNC_EDGES;
+
 always @(negedge rst_core_n) begin
   if (first_reset_done) begin
-    output_held = 1'b0;
+    core_reset_edges = 0;
+    output_held      = 1'b0;
     #0.05;
     if (m_axis_tvalid !== 1'b0)
       report_error("m_axis_tvalid not low at once when rst_core_n falls");
   end
 end
 
+// Outputs of a domain that is not in reset may move only in the time step
+// of that domain's rising edge or within OUTPUT_SKEW_NS after it. A change
+// at the other domain's reset edge lands just before the next own edge.
+always @(s_axis_tready) begin
+  if (first_reset_done && !run_over && rst_pix_n && $realtime - last_pix_rise > OUTPUT_SKEW_NS)
+    report_error($sformatf("s_axis_tready changed to %b %0.3f ns after a clk_pix rising edge, with rst_pix_n high and rst_core_n %b",
+                           s_axis_tready, $realtime - last_pix_rise, rst_core_n));
+end
+
+always @(m_axis_tvalid or m_axis_tdata or m_axis_tuser or m_axis_tlast) begin
+  if (first_reset_done && !run_over && rst_core_n && $realtime - last_core_rise > OUTPUT_SKEW_NS)
+    report_error($sformatf("m_axis changed %0.3f ns after a clk_core rising edge, with rst_core_n high and rst_pix_n %b (tvalid %b tlast %b tuser %02h)",
+                           $realtime - last_core_rise, rst_pix_n, m_axis_tvalid, m_axis_tlast, m_axis_tuser));
+end
+
 // input side
 always @(posedge clk_pix) begin
+  string reset_state;
+
   pix_edges++;
   if (first_reset_done && !run_over) begin
     if ($isunknown(s_axis_tready))
       report_error("s_axis_tready unknown");
 
-    // reset window
-    if ((!rst_pix_n || !rst_core_n || reset_caught) && s_axis_tready !== 1'b0)
-      report_error($sformatf("s_axis_tready high at a clk_pix edge %s",
-                             (!rst_pix_n || !rst_core_n) ? "with a reset low" : "just after a reset"));
+    // Reset windows. The pixel side learns of a core reset only through its
+    // catcher and synchronizer, so TREADY may stay high for CATCH_EDGES
+    // edges after rst_core_n falls. The bench offers no beat in that time.
+    reset_state = "";
+    if (core_reset_edges >= 0)
+      core_reset_edges++;
+    if (!rst_pix_n)
+      reset_state = "an edge with rst_pix_n low";
+    else if (pix_release_edges > 0)
+      reset_state = $sformatf("edge %0d after the rst_pix_n release", PIX_SYNC_EDGES - pix_release_edges + 1);
+    else if (core_reset_edges > CATCH_EDGES)
+      reset_state = $sformatf("edge %0d after rst_core_n fell (rst_core_n %s)", core_reset_edges, rst_core_n ? "released" : "low");
 
-    // The caught flag is cleared only at the first edge after the release, so
-    // that edge is checked too, even after a pulse that fell between edges.
-    if (rst_pix_n && rst_core_n)
-      reset_caught = 1'b0;
+    if (reset_state != "" && s_axis_tready !== 1'b0) begin
+      if (s_axis_tvalid)
+        report_error($sformatf("input beat %0d accepted at clk_pix %s", in_index, reset_state));
+      else
+        report_error($sformatf("s_axis_tready high at clk_pix %s", reset_state));
+    end
+
+    // Each window ends only after its last edge was checked, so a pulse
+    // that fell between two edges is checked too.
+    if (rst_pix_n && pix_release_edges > 0)
+      pix_release_edges--;
+    if (rst_core_n && core_reset_edges > CATCH_EDGES)
+      core_reset_edges = -1;
 
     // throughput
     if (s_axis_tvalid && first_offer < 0)
