@@ -341,7 +341,7 @@ alone is given below.
 ================================  ========================================  =======================================
 Item                              ``rst_pix_n`` alone                       ``rst_core_n`` alone
 ================================  ========================================  =======================================
-``s_axis_tready``                 low at once, until the link is up again   low at once, until the link is up again
+``s_axis_tready``                 low at once, until the link is up again   low within 3 ``clk_pix`` edges, until up
 FIFO contents                     discarded                                 discarded
 packet in progress                cut                                       cut
 cell in progress                  score beat with ABORTED                   no further output
@@ -375,11 +375,11 @@ the packet in progress. Each side raises its flag again only after it
 has seen the other side's flag low since the reset. The parser admits
 beats, and ``s_axis_tready`` rises, only while both flags are high.
 
-``s_axis_tready`` is the ready of the input register slice gated by
-``core_up``. A core reset clears ``core_up`` at once, so the port falls
-at once as section 5.1 gives, while the slice's own ready runs on until
-the pixel side acts. Beats that the slice takes in that window were not
-transferred on the port, and they are discarded with the FIFO contents.
+``s_axis_tready`` is the ready of the input register slice, a flop of
+the pixel domain. After a core reset alone it falls at the third
+``clk_pix`` edge after the reset is asserted at the latest. Beats
+accepted before that edge are discarded with the FIFO contents, so the
+neighbour must not count on them after a core reset.
 
 The paths by which a reset reaches the other domain are listed below.
 In test mode the reset synchronizers are bypassed, and each reset port
@@ -389,7 +389,6 @@ reaches its own flops directly.
 Reset           Reaches            Path
 ==============  =================  ==========================================================
 ``rst_core_n``  pixel domain       ``pix_catch`` and its synchronizer, at ``clk_pix`` edges
-``rst_core_n``  ``s_axis_tready``  ``core_up``, cleared by the core reset, gates the port
 ``rst_pix_n``   core domain        ``core_catch`` and its synchronizer, at ``clk_core`` edges
 both together   both domains       FIFO pointers and all synchronizers of the FIFO
 ==============  =================  ==========================================================

@@ -72,7 +72,6 @@ module tce
   logic [72:0] fifo_rd_data;
   logic        fifo_rd_pop;
   logic        link_up;
-  logic        core_up;
 
   tce_stream_in u_stream_in (
     .clk_pix       (pixel_clock),
@@ -84,8 +83,7 @@ module tce
     .s_axis_tready (s_axis_tready),
     .wr_valid      (fifo_wr_valid),
     .wr_data       (fifo_wr_data),
-    .wr_space      (fifo_wr_space),
-    .core_up       (core_up)
+    .wr_space      (fifo_wr_space)
   );
 
   tce_async_fifo u_fifo (
@@ -102,8 +100,7 @@ module tce
     .rd_valid       (fifo_rd_valid),
     .rd_data        (fifo_rd_data),
     .rd_pop         (fifo_rd_pop),
-    .link_up        (link_up),
-    .core_up        (core_up)
+    .link_up        (link_up)
   );
 
   // --------------------------------------------------------------------------

@@ -16,8 +16,7 @@ module tce_async_fifo (
   output logic        rd_valid,
   output logic [72:0] rd_data,
   input  logic        rd_pop,
-  output logic        link_up,
-  output logic        core_up
+  output logic        link_up
 );
 
   localparam int DEPTH         = 32;
@@ -59,6 +58,7 @@ module tce_async_fifo (
   logic [POINTER_WIDTH-1:0] rd_gray_at_pix;
   logic [POINTER_WIDTH-1:0] pix_fill;
   logic                     pix_up;
+  logic                     core_up;
   logic                     pix_up_at_core;
   logic                     core_up_at_pix;
   logic                     write;

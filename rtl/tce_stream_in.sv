@@ -12,8 +12,7 @@ module tce_stream_in (
   output logic        s_axis_tready,
   output logic        wr_valid,
   output logic [72:0] wr_data,
-  input  logic        wr_space,
-  input  logic        core_up
+  input  logic        wr_space
 );
 
   logic ready;
@@ -32,12 +31,10 @@ module tce_stream_in (
     end
   end
 
-  // A core reset clears core_up at once, which lowers TREADY without
-  // touching a pixel flop. The slice still takes beats on its own ready
-  // until the pixel side has caught the reset, and those beats are discarded
-  // with the rest of the FIFO. core_up rises again only after ready has
-  // fallen, so TREADY rises at a clk_pix edge.
-  assign s_axis_tready = ready && core_up;
+  // A core reset alone reaches TREADY only through the FIFO's catcher and
+  // synchronizer, so TREADY falls at a clk_pix edge. Beats taken before
+  // that edge are discarded with the rest of the FIFO.
+  assign s_axis_tready = ready;
 
   // Beat register
   always_ff @(posedge clk_pix) begin

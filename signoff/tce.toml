@@ -50,14 +50,6 @@ reason = "the scan chains are stitched after global placement, and scan_en also 
 # Crossings
 # ----------------------------------------------------------------------------
 
-# The core_up entry comes first, because the synchroniser entry below
-# also names core_up.
-[[crossing]]
-scheme = "other"
-from   = ["u_fifo.core_up"]
-to     = ["s_axis_tready"]
-reason = "core_up gates the s_axis_tready port so that a core reset lowers it at once; it rises only after the slice's own ready has fallen, so the port rises at a clk_pix edge, and no pixel flop samples the gate"
-
 # The write pointer's flops carry the name of the synchronizer input that
 # they drive, and the top bit of the read pointer is one flop for the
 # binary and the Gray count, which synthesis merged.
