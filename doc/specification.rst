@@ -428,11 +428,14 @@ the pixel domain and ``core_up`` in the core domain, each read through
 domain through a pulse catcher: a flop set asynchronously by the reset,
 followed by two synchronizing flops. A reset of any length is caught.
 
-A reset of either domain clears ``pix_up``, ``core_up`` and
-``s_axis_tready`` at once, through a reset synchronizer of the AND of
-both reset ports in each domain. A flag rises again only after its side
-has passed through DOWN and its catcher reports no reset, so neither
-side ever acts on a flag from before the reset.
+A reset of one domain clears only that domain's flags and states. The
+other domain learns of it through its pulse catcher, whose synchronizer
+output acts at that domain's own clock edge, two to three of its cycles
+after the reset is asserted. So ``s_axis_tready`` falls at a ``clk_pix``
+edge after a core reset alone, and no core flop changes between
+``clk_core`` edges after a pixel reset alone. A flag rises again only
+after its side has passed through DOWN and its catcher reports no reset,
+so neither side acts on a flag from before the reset.
 
 The pixel side steps through three states:
 
@@ -440,13 +443,14 @@ The pixel side steps through three states:
 * WAIT, with ``pix_up`` high and TREADY low, left when ``core_up`` reads high.
 * RUN, with ``pix_up`` high and TREADY high unless the FIFO holds more than 29 entries.
 
-The core side steps through three states:
+The core side steps through four states:
 
-* DOWN. It is entered on a core reset, on a caught reset, and when ``pix_up`` falls while running. It is left when no reset is caught.
-* WAIT, left when ``pix_up`` reads high and the FIFO is empty.
+* DOWN. It is entered on a core reset, on a caught reset, and when ``pix_up`` falls while running. It is left when ``pix_up`` reads low.
+* QUIET, left when no reset is caught. It keeps the sighting of ``pix_up`` low while a pixel reset is still being caught, because a core reset alone does not clear ``pix_up`` and the pixel side may raise it again before the core's catcher clears.
+* WAIT, left for DOWN on a caught reset, or for RUN when ``pix_up`` reads high and the FIFO is empty.
 * RUN, with ``core_up`` high, in which the parser may admit beats.
 
-In DOWN and WAIT the core side reads and discards one entry per cycle
+In DOWN, QUIET and WAIT the core side reads and discards one entry per cycle
 until the FIFO is empty. Because the pixel side writes only in RUN and
 raises ``pix_up`` at least two ``clk_pix`` cycles after its last write,
 every entry written before a reset is discarded, and no entry written
