@@ -88,7 +88,7 @@ set tracker(7) [cells_matching "^(u_store\\.read_word_|u_xbar_(even|odd)\\..*pos
 # Edges
 # ============================================================================
 
-puts $out [format "%-5s %-5s %10s  %-60s %s" lane edge "slack (ns)" start end]
+puts $out [format "%-5s %-5s %10s %10s  %-60s %s" lane edge "slack (ns)" "skew (ns)" start end]
 foreach lane $::env(CHECK_LANES) {
     set lane_prefix "^g_lane\\\[$lane\\\]\\."
     set compare "${lane_prefix}u_compare\\."
@@ -134,9 +134,12 @@ foreach lane $::env(CHECK_LANES) {
                 break
             }
         }
+        # Skew is the launch clock's arrival less the capture clock's, as the
+        # timer gives it for the path, so a positive skew is time lost.
         set slack [expr {[$worst_path slack] * 1e9}]
+        set skew [expr {[$worst_path clk_skew] * 1e9}]
         set sum [expr {$sum + $slack}]
-        puts $out [format "%-5s %-5s %10.3f  %-60s %s" $lane $k $slack \
+        puts $out [format "%-5s %-5s %10.3f %10.3f  %-60s %s" $lane $k $slack $skew \
                        [get_full_name $start] [get_full_name [lindex $pins 0]]]
     }
     puts $out [format "%-5s %-5s %10.3f" $lane sum $sum]
