@@ -640,3 +640,99 @@ them are listed below.
        loads, and a comparison with the detailed routes' extraction, are
        not done.
      - open
+
+3 Redesign for Closure
+======================
+
+The redesign for closure at the slow corner (a centre-open floorplan,
+a loop budget and two interface fixes) was reviewed in one round
+against the requirements before its first run. The findings and their
+covering tests or runs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-16
+     - The open middle (1,229.6 x 496.5 um) would hold the lanes,
+       crossbars, tracker and address generator at about 80% before
+       repair, with the template bits and the phase fan-out crossing it.
+     - high
+     - The loop logic takes the open middle and the gap segments above
+       and below it, the fit units move to the south band, and each
+       kept hierarchy's synthesized area is set against its region
+       before placement (Specification 10).
+     - the region area table of the specification's floorplan section;
+       the congestion map of the first global route of the new
+       floorplan (run record pnr-centre)
+   * - DR-17
+     - Nine edges at 3.5 ns need 31.5 ns, more than the 30.8 ns that the
+       loop holds, and edges 6 and 7 cannot lend their slack.
+     - high
+     - A per-edge budget that adds up (Specification 5.6), with the
+       plan's sources of room tried on the RTL.
+     - run record rtl-budget: seven RTL trials, none taken, because
+       synthesis relaxes every path to the netlist's critical delay,
+       so an edge's ideal slack does not measure its own logic; the
+       loop report on the tree and the global routes of the new
+       floorplan (run record pnr-centre). Open
+   * - DR-18
+     - With the port register advanced by a registered ready, ready
+       high for two edges then low sends beat A twice and lets beat B
+       leave without a handshake.
+     - high
+     - The port register and one skid entry take ``m_axis_tready``
+       directly; the buffer and its clock gates move on a registered
+       "skid entry empty" (Interface 3.1).
+     - bench ``test=backpressure`` (random stalls, then one-cycle and
+       high-high-low ready pulses) and the ready pulses of
+       ``test=reset_pix`` and ``test=reset_core``, every beat compared
+       once and in order with the model; the bound output check of
+       ``scripts/check_internal.sh``; all passing
+   * - DR-19
+     - A core reset alone cleared ``s_axis_tready`` asynchronously at
+       any point of the ``clk_pix`` cycle, and a pixel reset alone
+       cleared ``core_up``, which the running parser samples.
+     - high
+     - Each domain's flags take only its own reset. The other domain's
+       reset reaches it through a pulse catcher and a two-flop
+       synchronizer and acts at its own clock edge; ``s_axis_tready``
+       is the input slice's own ready (Interface 5.2, Specification
+       8.3).
+     - the reading of the reset paths below; bench ``test=reset_pix``
+       and ``test=reset_core`` with each reset asserted 0.1 to 0.5 ns
+       before the other clock's edge and pulses shorter than its
+       period, checking that no beat is accepted in reset, none is
+       lost or repeated, and outputs move only at their own clock's
+       edges; the bound domain and link checks; all passing. The
+       sign-off crossing check has not been run on this RTL
+
+The paths by which one domain's reset reaches a flop of the other
+domain were read in the RTL of commit 02028ec and are listed below.
+"Both together" is the FIFO pointer reset, asserted only while both
+reset ports are low.
+
+==============================================  ==================  ==========================================================  ======
+Flop                                            Reset               Path from the other domain's reset                          Domain
+==============================================  ==================  ==========================================================  ======
+``u_fifo.pix_up``, ``u_fifo.pix_state``         ``rst_pix_n``       ``rst_core_n``, ``pix_catch``, its synchronizer, D input    pix
+``u_stream_in.ready`` (``s_axis_tready``)       ``rst_pix_n``       as above, through ``wr_space``, at a ``clk_pix`` edge       pix
+``u_stream_in.wr_valid``                        ``rst_pix_n``       as above                                                    pix
+``u_fifo.pix_catch``                            set by              none other; a catcher that feeds only its synchronizer      pix
+                                                ``rst_core_n``      and is cleared at a ``clk_pix`` edge
+pixel-side synchronizers, ``wr_gray``           both together       none for one reset alone                                    pix
+``u_fifo.core_up``, ``u_fifo.core_state``       ``rst_core_n``      ``rst_pix_n``, ``core_catch``, its synchronizer, D input    core
+parser, packer and the other core units         ``rst_core_n``      through ``link_up``, at a ``clk_core`` edge                 core
+``u_fifo.core_catch``                           set by              none other; a catcher that feeds only its synchronizer      core
+                                                ``rst_pix_n``       and is cleared at a ``clk_core`` edge
+core-side synchronizers, ``rd_gray``            both together       none for one reset alone                                    core
+==============================================  ==================  ==========================================================  ======
+
+No flop of a running domain is cleared by the other domain's reset
+except its own catcher. In test mode the reset synchronizers are
+bypassed and each reset port reaches its own flops directly.

@@ -1355,6 +1355,39 @@ says otherwise. A dash means that the stage did not produce the figure.
      - --
      - --
      - pnr-budget.rst
+   * - rtl-budget
+     - 261844d and seven uncommitted RTL trials
+     - synthesis and floorplan, ideal clocks
+     - +1.707 (ideal, before); trials +0.70 to +1.80
+     - 0.0
+     - --
+     - --
+     - --
+     - --
+     - --
+     - rtl-budget.rst
+   * - pnr-calibration U2
+     - a1b375a (release 1.0), rebuilt
+     - clock trees
+     - -3.556
+     - -223.3
+     - +2.833
+     - --
+     - --
+     - --
+     - 1,043,697
+     - pnr-calibration.rst
+   * - pnr-calibration C
+     - 261844d (flow of 746a61d)
+     - detailed route, no repair, extracted at ss
+     - -2.439 (extracted); -3.239 (global routes)
+     - -386.2 (extracted); -816.8 (global routes)
+     - +2.396 (global routes)
+     - --
+     - none at global route
+     - 645 router violations, 711 antenna nets
+     - 1,023,713
+     - pnr-calibration.rst
 
 2 Sign-off Figures
 ==================
