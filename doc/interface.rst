@@ -367,13 +367,16 @@ starts a packet.
 
 A reset of one domain changes no flop of the other domain at once. The
 other domain catches it in a pulse catcher, a flop set by that reset
-which feeds only a two-flop synchronizer, and acts on it at its own
-clock edge, two to three of its cycles after the reset is asserted. A
-pulse of any width is caught. The pixel side then lowers ``pix_up`` and
-stops writing the FIFO, and the core side lowers ``core_up`` and cuts
-the packet in progress. Each side raises its flag again only after it
-has seen the other side's flag low since the reset. The parser admits
-beats, and ``s_axis_tready`` rises, only while both flags are high.
+which feeds only two-flop synchronizers, and acts on it at its own clock
+edge, two to three of its cycles after the reset is asserted. A pulse of
+any width is caught. The pixel side then lowers ``pix_up`` and stops
+writing the FIFO, and the core side lowers ``core_up`` and cuts the
+packet in progress. The catcher clears at that edge and is read back in
+the domain of the reset, and the side that was reset raises its flag
+again only after it has read the catcher clear. After the last of
+several resets, however close together and of either domain, the link
+therefore comes up once and stays up. The parser admits beats, and
+``s_axis_tready`` rises, only while both flags are high.
 
 ``s_axis_tready`` is the ready of the input register slice, a flop of
 the pixel domain. After a core reset alone it falls at the third

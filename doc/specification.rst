@@ -433,20 +433,30 @@ other domain learns of it through its pulse catcher, whose synchronizer
 output acts at that domain's own clock edge, two to three of its cycles
 after the reset is asserted. So ``s_axis_tready`` falls at a ``clk_pix``
 edge after a core reset alone, and no core flop changes between
-``clk_core`` edges after a pixel reset alone. A flag rises again only
-after its side has passed through DOWN and its catcher reports no reset,
-so neither side acts on a flag from before the reset.
+``clk_core`` edges after a pixel reset alone.
+
+Each catcher is also read back through ``tce_sync`` in the domain whose
+reset sets it (``pix_catch`` in the core domain, ``core_catch`` in the
+pixel domain), and a side leaves DOWN only when the other side's catcher
+reads clear there. This is correct for any pulse widths and spacings. A
+catcher is held set through every reset and clears only at the edge at
+which the other side is forced DOWN with its flag low, and a side reads
+it only after its own reset is released, so a clear reading shows that
+the notice of the latest reset has been taken. A flag read high after
+that was raised after the other side went down. A flag seen low is not
+such proof, because it may still be low from the notice of an earlier
+reset.
 
 The pixel side steps through three states:
 
-* DOWN, with TREADY low. It is entered on a pixel reset, on a caught reset, and when ``core_up`` falls while running. It is left when no reset is caught and ``core_up`` reads low.
+* DOWN, with TREADY low. It is entered on a pixel reset, on a caught reset, and when ``core_up`` falls while running. It is left when no reset is caught and ``core_catch`` reads clear.
 * WAIT, with ``pix_up`` high and TREADY low, left when ``core_up`` reads high.
 * RUN, with ``pix_up`` high and TREADY high unless the FIFO holds more than 29 entries.
 
 The core side steps through four states:
 
-* DOWN. It is entered on a core reset, on a caught reset, and when ``pix_up`` falls while running. It is left when ``pix_up`` reads low.
-* QUIET, left when no reset is caught. It keeps the sighting of ``pix_up`` low while a pixel reset is still being caught, because a core reset alone does not clear ``pix_up`` and the pixel side may raise it again before the core's catcher clears.
+* DOWN. It is entered on a core reset, on a caught reset, and when ``pix_up`` falls while running. It is left when ``pix_catch`` reads clear.
+* QUIET, left when no reset is caught. A pixel reset that is still being caught holds the core side here, so the ``pix_up`` that it next reads was raised after that reset.
 * WAIT, left for DOWN on a caught reset, or for RUN when ``pix_up`` reads high and the FIFO is empty.
 * RUN, with ``core_up`` high, in which the parser may admit beats.
 

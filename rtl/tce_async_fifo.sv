@@ -104,9 +104,11 @@ module tce_async_fifo (
   logic pix_caught;
   logic core_catch;
   logic core_caught;
+  logic pix_catch_at_core;
+  logic core_catch_at_pix;
 
   // Each side learns of the other side's reset only through its catcher, a
-  // flop set by the other raw reset that feeds nothing but its synchronizer,
+  // flop set by the other raw reset that feeds nothing but synchronizers,
   // so the notice acts at this side's own clock edge. The catcher holds until
   // the synchronizer has reported it, so a pulse far shorter than a clock
   // period is still seen.
@@ -146,6 +148,29 @@ module tce_async_fifo (
     .q     (core_caught)
   );
 
+  // Each catcher is also read back in the domain whose reset sets it. Read
+  // clear after that reset, it shows that the other side has taken the
+  // notice and gone DOWN, which leaving DOWN waits for.
+  tce_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
+  ) u_pix_catch_return_sync (
+    .clk   (clk_core),
+    .rst_n (core_pointer_rst_n),
+    .d     (pix_catch),
+    .q     (pix_catch_at_core)
+  );
+
+  tce_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
+  ) u_core_catch_return_sync (
+    .clk   (clk_pix),
+    .rst_n (pix_pointer_rst_n),
+    .d     (core_catch),
+    .q     (core_catch_at_pix)
+  );
+
   // --------------------------------------------------------------------------
   // Pixel side
   // --------------------------------------------------------------------------
@@ -171,7 +196,7 @@ module tce_async_fifo (
     pix_state_next = pix_state;
     case (pix_state)
       LINK_DOWN: begin
-        if (!core_up_at_pix) begin
+        if (!core_catch_at_pix) begin
           pix_state_next = LINK_WAIT;
         end
       end
@@ -257,16 +282,15 @@ module tce_async_fifo (
   // Link state
   assign fifo_empty = rd_gray == wr_gray_at_core;
 
-  // A pix_up seen high is new only after it has been seen low since this
-  // side went DOWN, because a core reset reaches the pixel side a few
-  // clk_pix cycles late. QUIET keeps that sighting while a pixel reset is
-  // still being caught, since the pixel side may raise its flag again
-  // before the catcher clears.
+  // DOWN is left only once pix_catch reads clear, so every pix_up sampled
+  // later was raised after the pixel side took the latest core reset. A
+  // low pix_up alone is no such proof, since it may still be low from an
+  // earlier notice. QUIET holds while a pixel reset is still being caught.
   always_comb begin
     core_state_next = core_state;
     case (core_state)
       LINK_DOWN: begin
-        if (!pix_up_at_core) begin
+        if (!pix_catch_at_core) begin
           core_state_next = LINK_QUIET;
         end
       end

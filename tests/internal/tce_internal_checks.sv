@@ -212,6 +212,86 @@ module tce_link_check (
 
 endmodule
 
+// Once a side is up, the other side must stay up with it until a reset
+// arrives. The pixel side may sit in RUN with the core side elsewhere only
+// within a core reset's notice, and core_up may be high with the pixel
+// side in DOWN only within a pixel reset's notice. A reset asserted a few
+// edges before the side went up is counted as well, because that side may
+// have read the other's flag just before the reset.
+module tce_link_pair_check (
+  input logic       clk_pix,
+  input logic       clk_core,
+  input logic       rst_pix_raw_n,
+  input logic       rst_core_raw_n,
+  input logic       test_mode,
+  input logic [1:0] pix_state,
+  input logic [1:0] core_state,
+  input logic       core_up
+);
+
+  localparam logic [1:0] LINK_DOWN    = 2'd0;
+  localparam logic [1:0] LINK_RUN     = 2'd2;
+  localparam int         NOTICE_EDGES = 4;
+
+  bit core_was_reset   = 1'b0;
+  bit pix_was_reset    = 1'b0;
+  bit core_reset_seen  = 1'b0;
+  bit pix_reset_seen   = 1'b0;
+  int pix_quiet_edges  = 0;
+  int pix_run_edges    = 0;
+  int core_quiet_edges = 0;
+  int core_up_edges    = 0;
+
+  always @(negedge rst_core_raw_n) begin
+    core_reset_seen = 1'b1;
+    core_was_reset  = 1'b1;
+  end
+
+  always @(negedge rst_pix_raw_n) begin
+    pix_reset_seen = 1'b1;
+    pix_was_reset  = 1'b1;
+  end
+
+  // Pixel side in RUN
+  always @(posedge clk_pix) begin
+    if (core_reset_seen || rst_core_raw_n !== 1'b1 || test_mode !== 1'b0)
+      pix_quiet_edges = 0;
+    else
+      pix_quiet_edges++;
+    core_reset_seen = 1'b0;
+    if (rst_core_raw_n === 1'b0)
+      core_was_reset = 1'b1;
+    if (rst_pix_raw_n === 1'b0)
+      pix_was_reset = 1'b1;
+
+    if (pix_state == LINK_RUN) begin
+      if (core_was_reset && pix_was_reset && core_state != LINK_RUN && pix_quiet_edges > pix_run_edges + NOTICE_EDGES)
+        $error("%m: pixel side in RUN for %0d clk_pix edges with the core side in state %0d and no core reset",
+               pix_run_edges + 1, core_state);
+      pix_run_edges++;
+    end else
+      pix_run_edges = 0;
+  end
+
+  // Core side up
+  always @(posedge clk_core) begin
+    if (pix_reset_seen || rst_pix_raw_n !== 1'b1 || test_mode !== 1'b0)
+      core_quiet_edges = 0;
+    else
+      core_quiet_edges++;
+    pix_reset_seen = 1'b0;
+
+    if (core_up === 1'b1) begin
+      if (core_was_reset && pix_was_reset && pix_state == LINK_DOWN && core_quiet_edges > core_up_edges + NOTICE_EDGES)
+        $error("%m: core_up high for %0d clk_core edges with the pixel side in DOWN and no pixel reset",
+               core_up_edges + 1);
+      core_up_edges++;
+    end else
+      core_up_edges = 0;
+  end
+
+endmodule
+
 // ----------------------------------------------------------------------------
 // Binds
 // ----------------------------------------------------------------------------
@@ -279,4 +359,15 @@ bind tce_async_fifo tce_link_check u_link_check (
   .rst_pix_raw_n (rst_pix_raw_n),
   .test_mode     (test_mode),
   .core_state    (core_state)
+);
+
+bind tce_async_fifo tce_link_pair_check u_link_pair_check (
+  .clk_pix        (clk_pix),
+  .clk_core       (clk_core),
+  .rst_pix_raw_n  (rst_pix_raw_n),
+  .rst_core_raw_n (rst_core_raw_n),
+  .test_mode      (test_mode),
+  .pix_state      (pix_state),
+  .core_state     (core_state),
+  .core_up        (core_up)
 );
