@@ -24,6 +24,8 @@ localparam real OUTPUT_SKEW_NS = 0.5;
 localparam int  PIX_SYNC_EDGES = 2;
 localparam int  CATCH_EDGES    = 4;
 localparam real RESET_LEAD_NS [3] = '{0.1, 0.3, 0.5};
+localparam real GROUP_LEAD    [4] = '{0.2, 0.45, 0.7, 0.95};
+localparam int  LINK_WATCH_EDGES = 128;
 
 localparam logic [7:0] CHECK_EXACT  = 8'h00;
 localparam logic [7:0] CHECK_CUT    = 8'h01;
@@ -344,6 +346,11 @@ end
 int           in_index            = 0;
 int           core_resets         = 0;
 int           reset_events        = 0;
+int           reset_groups        = 0;
+int           group_pulses        = 0;
+bit           hold_ready          = 1'b0;
+bit           link_watch          = 1'b0;
+int           link_watch_from     = 0;
 
 function automatic bit near_clock_edge();
   realtime now = $realtime;
@@ -391,6 +398,8 @@ task automatic pulse_resets(input bit pix, input bit core, input bit long_pulse,
   int      ready_edges;
 
   reset_events++;
+  link_watch = 1'b0;
+  hold_ready = 1'b0;
   #(DRIVE_SKEW_NS);
 
   // A reset of one domain alone waits until TREADY is high, so that a clear
@@ -459,6 +468,122 @@ task automatic pulse_resets(input bit pix, input bit core, input bit long_pulse,
     $display("  asserted at %0.3f ns for %0.3f ns", fell, rose - fell);
   if (alone && !long_pulse && rose - fell >= (pix ? core_rise_period : pix_rise_period))
     report_error($sformatf("short reset pulse of %0.3f ns not shorter than one %s period", rose - fell, other));
+endtask
+
+// Each short event of the reset runs is applied as a group of short pulses
+// (p pixel, c core), the first of them being the file's event. A later
+// pulse waits its space after the previous release and then its lead
+// against the other clock, so the real space can be up to two periods
+// longer. The spaces stay under the link bring-up after a pulse (about
+// 200 ns from the release with an empty FIFO), so the next packet is not
+// started between two pulses and the reference of a single event holds.
+// A core pulse followed by a pixel pulse acts as a core reset.
+task automatic group_plan(input bit pix, output string resets, output real space [2]);
+  space = '{0.0, 0.0};
+  if (pix)
+    case (reset_groups)
+      0:       begin resets = "pp";  space = '{0.0, 0.0};    end
+      1:       begin resets = "ppp"; space = '{40.0, 70.0};  end
+      default: begin resets = "pp";  space = '{120.0, 0.0};  end
+    endcase
+  else
+    case (reset_groups)
+      0:       begin resets = "cc";  space = '{120.0, 0.0};  end
+      default: begin resets = "cpc"; space = '{0.0, 40.0};   end
+    endcase
+endtask
+
+// TVALID rises just after the first pulse falls and stays high to the end
+// of the group. Beats taken before a core pulse is caught, or between two
+// pulses, are discarded by the design and offered again after the group.
+task automatic pulse_group(input bit pix, input logic [95:0] line);
+  real     width      = (SHORT_RESET_NS < 0.8 * core_period) ? SHORT_RESET_NS : 0.5 * core_period;
+  string   resets;
+  real     space [2];
+  realtime fell;
+  realtime rose       = 0.0;
+  int      taken      = 0;
+  bit      core_seen  = 1'b0;
+  int      core_fall_edge;
+  string   text       = "";
+
+  group_plan(pix, resets, space);
+  reset_groups++;
+  #(DRIVE_SKEW_NS);
+
+  for (int edges = 0; edges < LINK_UP_CYCLES && s_axis_tready !== 1'b1; edges++) begin
+    @(posedge clk_pix);
+    #(DRIVE_SKEW_NS);
+  end
+
+  // no output stall from here to the end of the link watch
+  hold_ready = 1'b1;
+  link_watch = 1'b0;
+
+  for (int pulse = 0; pulse < resets.len(); pulse++) begin
+    bit    pulse_pix = (resets[pulse] == "p");
+    real   other     = pulse_pix ? core_rise_period : pix_rise_period;
+    real   lead      = (pulse == 0) ? RESET_LEAD_NS[reset_events % 3] : GROUP_LEAD[group_pulses % 4] * other;
+    string name      = pulse_pix ? "rst_pix_n" : "rst_core_n";
+    string clock     = pulse_pix ? "clk_core" : "clk_pix";
+
+    reset_events++;
+    if (pulse > 0) begin
+      group_pulses++;
+      #(space[pulse - 1]);
+    end
+    do
+      #(other_edge_wait(pulse_pix, lead));
+    while (near_own_edge(!pulse_pix));
+
+    if (!pulse_pix && !core_seen)
+      core_resets++;
+    core_seen |= !pulse_pix;
+    if (pulse == 0)
+      taken = beats_accepted;
+
+    if (pulse_pix)
+      rst_pix_n = 1'b0;
+    else
+      rst_core_n = 1'b0;
+    fell = $realtime;
+    if (pulse == 0)
+      text = $sformatf("%s at %0.3f ns", name, fell);
+    else
+      text = {text, $sformatf(", %s %0.3f ns after the release", name, fell - rose)};
+    text = {text, $sformatf(" (%0.3f ns before a %s edge)", lead, clock)};
+    if (!pulse_pix)
+      core_fall_edge = pix_edges;
+
+    if (pulse == 0) begin
+      #(0.05);
+      present(line);
+    end
+    #(width - ((pulse == 0) ? 0.05 : 0.0));
+    while (near_clock_edge())
+      #(0.25);
+    rst_pix_n  = 1'b1;
+    rst_core_n = 1'b1;
+    rose = $realtime;
+    if (rose - fell >= (pulse_pix ? core_rise_period : pix_rise_period))
+      report_error($sformatf("short reset pulse of %0.3f ns not shorter than one %s period", rose - fell, clock));
+  end
+
+  // A beat taken before the last core pulse is caught is discarded, so the
+  // beat is offered again only after that.
+  if (core_seen) begin
+    while (pix_edges < core_fall_edge + CATCH_EDGES)
+      @(posedge clk_pix);
+    #(DRIVE_SKEW_NS);
+  end
+
+  taken = beats_accepted - taken;
+
+  // link watch from the first edge at which a core pulse must have been caught
+  link_watch_from = pix_edges + CATCH_EDGES;
+  link_watch      = 1'b1;
+  $display("  group of %0d pulses of %0.3f ns: %s, %0d beats taken and discarded",
+           resets.len(), width, text, taken);
 endtask
 
 function automatic string event_text(input logic [7:0] event_code);
@@ -540,7 +665,11 @@ initial begin : stimulus
         repeat (DRAIN_CYCLES) @(posedge clk_core);
       packet_done = 1'b1;
       $display("event before input beat %0d: %s", in_index, event_text(event_code));
-      pulse_resets(event_code[0], event_code[1], event_code[2], line);
+      if (event_code[0] != event_code[1] && !event_code[2]
+          && (test_name == "reset_pix" || test_name == "reset_core"))
+        pulse_group(event_code[0], line);
+      else
+        pulse_resets(event_code[0], event_code[1], event_code[2], line);
     end
 
     // After a reset the beat is already offered, so that the first clk_pix
@@ -594,6 +723,11 @@ initial begin : output_ready
     forever begin
       @(posedge clk_core);
       #(DRIVE_SKEW_NS);
+
+      if (hold_ready) begin
+        m_axis_tready = 1'b1;
+        continue;
+      end
 
       // second half of the backpressure run
       if (pulse_ready && (!random_ready || in_index >= input_count / 2)) begin
@@ -891,6 +1025,40 @@ always @(posedge clk_pix) begin
     if (s_axis_tvalid && s_axis_tready) begin
       beats_accepted++;
       last_accept = pix_edges;
+    end
+  end
+end
+
+// Link watch after a reset group. The output is never stalled in the
+// watch, so the core side drains the FIFO faster than it is written and
+// TREADY is not held low by a full FIFO. A fall or a second rise of TREADY
+// then means the link went down again without a new reset.
+int           link_rises          = 0;
+int           link_up_edge        = 0;
+logic         link_ready_before   = 1'b0;
+
+always @(posedge clk_pix) begin
+  if (link_watch && !run_over && pix_edges > link_watch_from) begin
+    if (s_axis_tready === 1'b1 && link_ready_before !== 1'b1) begin
+      link_rises++;
+      if (link_rises == 1) begin
+        link_up_edge = pix_edges;
+        $display("  link up at %0.3f ns", $realtime);
+      end
+      else
+        report_error($sformatf("s_axis_tready rose again (rise %0d since the last reset pulse), %0d clk_pix edges after the link came up, with no reset and m_axis_tready held high",
+                               link_rises, pix_edges - link_up_edge));
+    end
+    else if (s_axis_tready !== 1'b1 && link_ready_before === 1'b1)
+      report_error($sformatf("s_axis_tready fell %0d clk_pix edges after the link came up, with no reset and m_axis_tready held high (input beat %0d)",
+                             pix_edges - link_up_edge, in_index));
+    link_ready_before = s_axis_tready;
+
+    if (link_rises > 0 && pix_edges - link_up_edge >= LINK_WATCH_EDGES) begin
+      link_watch        = 1'b0;
+      hold_ready        = 1'b0;
+      link_rises        = 0;
+      link_ready_before = 1'b0;
     end
   end
 end
