@@ -55,8 +55,8 @@ reason = "the scan chains are stitched after global placement, and scan_en also 
 # binary and the Gray count, which synthesis merged.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_fifo.u_wr_gray_sync.d", "u_fifo.rd_gray", "u_fifo.rd_binary[5]", "u_fifo.pix_up", "u_fifo.core_up"]
-reason = "Gray pointers and link flags cross through two-flop synchronizers (tce_sync), as the specification's FIFO and link handshake sections give"
+from   = ["u_fifo.u_wr_gray_sync.d", "u_fifo.rd_gray", "u_fifo.rd_binary[5]", "u_fifo.pix_up", "u_fifo.core_up", "u_fifo.pix_catch", "u_fifo.core_catch"]
+reason = "Gray pointers, link flags and the pulse catchers cross through two-flop synchronizers (tce_sync), as the specification's FIFO and link handshake sections give"
 
 [[crossing]]
 scheme = "other"
@@ -74,7 +74,7 @@ scheme = "other"
 from   = ["rst_core_n", "rst_pix_n"]
 to     = ["u_fifo.core_catch", "u_fifo.pix_catch"]
 modes  = ["func"]
-reason = "pulse catchers of the link handshake: each catcher is set by the other domain's raw reset, feeds only its own two-flop synchronizer and is cleared in its own clock after the synchronizer has reported it; the bench runs reset_pix and reset_core cover short pulses"
+reason = "pulse catchers of the link handshake: each catcher is set by the other domain's raw reset, feeds only two-flop synchronizers (one in its own clock, one back in the clock of the reset that sets it) and is cleared in its own clock after its synchronizer has reported it; the bench runs reset_pix and reset_core cover short and close pulses"
 
 [[crossing]]
 scheme = "reset"
