@@ -736,3 +736,56 @@ core-side synchronizers, ``rd_gray``            both together       none for one
 No flop of a running domain is cleared by the other domain's reset
 except its own catcher. In test mode the reset synchronizers are
 bypassed and each reset port reaches its own flops directly.
+
+The RTL change for findings DR-18 and DR-19 (commits 29f4693 to
+02028ec) was read against the requirements before the first placement
+of the new floorplan. Its findings and what was done with them are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Finding
+     - Severity
+     - Action
+     - Status
+   * - CR-48
+     - Two resets close together (two 5 ns core pulses 70 ns apart, or
+       two pixel pulses 105 ns apart) let one side leave DOWN on a flag
+       left low by the first notice and go up on a flag raised before
+       the second notice was taken. The link went up, down and up
+       again, and beats accepted 147 to 227 ns after the last reset
+       were lost: 76 of 404 two-pulse cases lost 1 to 7 beats.
+     - high
+     - Each pulse catcher is also synchronized back into the clock of
+       the reset that sets it, and a side leaves DOWN only when it
+       reads the other side's catcher clear (Specification 8.3).
+     - closed: bench ``test=reset_pix`` and ``test=reset_core`` with
+       groups of two and three close pulses and a link watch after the
+       last one failed on the RTL before the fix and pass after it;
+       the bound link pair check of ``scripts/check_internal.sh``
+       passes
+   * - CR-49
+     - After a core reset alone, the input port accepts beats for up to
+       three ``clk_pix`` edges while the core domain is in reset, and
+       those beats are discarded. The requirements say that no port
+       accepts a transfer while the logic behind it is in reset.
+     - high
+     - Not changed. The input slice and the FIFO's write side behind
+       the port are in the pixel domain, which is not in reset, and
+       finding DR-19 bars an asynchronous path from the core reset into
+       them, so the pixel side can act only at its own edges after a
+       synchronizer. The window and the discard are stated in
+       Interface 5.1 and 5.2, so the neighbour must not count on beats
+       accepted in it.
+     - open: a deviation from the requirements' wording, kept for
+       DR-19; the bench holds TVALID low in the window
+   * - CR-50
+     - The file of checks bound into the RTL holds five modules, where
+       the RTL keeps one module per file.
+     - low
+     - Not changed: the rule is kept for the RTL, and the bound checks
+       are test code compiled by ``scripts/check_internal.sh``.
+     - closed
