@@ -781,7 +781,8 @@ listed below.
        Interface 5.1 and 5.2, so the neighbour must not count on beats
        accepted in it.
      - open: a deviation from the requirements' wording, kept for
-       DR-19; the bench holds TVALID low in the window
+       DR-19; the bench counts the beats taken and discarded in the
+       window and compares none of them
    * - CR-50
      - The file of checks bound into the RTL holds five modules, where
        the RTL keeps one module per file.
