@@ -24,7 +24,7 @@ read_liberty -lib $liberty(slow)
 read_liberty -lib $sram_liberty(slow)
 
 set sources [concat [lsort [glob rtl/*.sv]] [lsort [glob rtl/kit/$kit/*.sv]]]
-read_slang --top tce --ignore-assertions -j $threads {*}$sources
+read_slang --top tce --ignore-assertions --keep-hierarchy -j $threads {*}$sources
 hierarchy -check -top tce
 
 # ============================================================================
@@ -32,6 +32,30 @@ hierarchy -check -top tce
 # ============================================================================
 
 yosys proc
+
+# Each instance is its own module after reading. A kept unit is mapped on
+# its own, and once flattened every cell it holds carries the instance
+# path, by which placement finds the unit. The template store stays flat,
+# because kept whole its read registers would take its output port names
+# (u_store.rd_data_even) in place of read_word_*.
+set unit_modules {
+    tce_resample_lane
+    tce_compare_lane
+    tce_align_xbar
+    tce_phase_tracker
+    tce_addr_gen
+    tce_fit_accum
+    tce_fit_solver
+    tce_cell_score
+    tce_async_fifo
+    tce_stream_in
+    tce_packet_parser
+    tce_config_regs
+    tce_template_loader
+    tce_delay_line
+    tce_output_packer
+}
+setattr -mod -set keep_hierarchy 1 {*}[lmap module $unit_modules { string cat $module {$*} }]
 flatten
 
 # Registers that the RTL copies on purpose, in generate blocks named
@@ -112,10 +136,19 @@ splitnets
 opt_clean -purge
 
 # ============================================================================
-# Ties and pass-through wires
+# Ties, unit names and pass-through wires
 # ============================================================================
 
 hilomap -hicell $tie_high_cell $tie_high_port -locell $tie_low_cell $tie_low_port
+
+# Mapped cells get public names inside their unit, so that flattening puts
+# the instance path in front of each. Pass-through buffers come after the
+# flattening, because a unit port's wire joins the top net there.
+yosys rename -enumerate -pattern _%_ A:keep_hierarchy t:* %i
+setattr -mod -unset keep_hierarchy *
+flatten
+opt_clean -purge
+
 insbuf -buf $buffer_cell $buffer_in_pin $buffer_out_pin
 opt_clean -purge
 
@@ -155,3 +188,4 @@ close $figures
 # ============================================================================
 
 write_verilog -noattr -noexpr -nohex -nodec $out/tce.v
+exec python3 flow/unit_area.py $out/tce.v $liberty(slow) $sram_liberty(slow) > $out/units.txt

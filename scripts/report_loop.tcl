@@ -92,7 +92,7 @@ puts $out [format "%-5s %-5s %10s  %-60s %s" lane edge "slack (ns)" start end]
 foreach lane $::env(CHECK_LANES) {
     set lane_prefix "^g_lane\\\[$lane\\\]\\."
     set compare "${lane_prefix}u_compare\\."
-    set edge(0) [cells_matching "${compare}template_value\\\["]
+    set edge(0) [cells_matching "${lane_prefix}u_(compare|resample)\\.template_value\\\["]
     set edge(1) [cells_matching "${compare}(scaled_sum|scaled_carry|level|level_high|level_low|threshold_full|gain_gradient_y)$end"]
     set edge(2) [cells_matching "${compare}(residual|defect|residual_gradient_x|residual_gradient_y)$end"]
     set edge(3) [cells_matching "${compare}product_\[xy\]\\\["]
