@@ -3,7 +3,6 @@
 # ----------------------------------------------------------------------------
 
 import math
-import re
 import sys
 
 import odb
@@ -28,9 +27,7 @@ site = round(float(setting("site_width")) * dbu)
 halo = round(float(setting("macro_halo")) * dbu)
 clearance = round(float(setting("macro_edge_clearance")) * dbu)
 channel = round(float(setting("macro_channel")) * dbu)
-stack_channel = round(float(setting("macro_stack_channel")) * dbu)
 mouth = round(float(setting("channel_mouth")) * dbu)
-band = round(float(setting("read_register_band")) * dbu)
 row_pitch = round(float(setting("macro_row_pitch")) * dbu)
 row_offset = round(float(setting("macro_row_offset")) * dbu)
 core = block.getCoreArea()
@@ -50,31 +47,26 @@ def site_below(x):
 
 
 # ============================================================================
-# Banks by group
+# Banks
 # ============================================================================
 
 sram_cell = setting("sram_cell")
-macros = [inst for inst in block.getInsts() if inst.getMaster().getName() == sram_cell]
-groups = {"even": [], "odd": []}
-for inst in macros:
-    name = inst.getName().replace("\\", "")
-    bank = int(re.search(setting("sram_bank_pattern"), name).group(1))
-    if re.search(setting("sram_even_pattern"), name):
-        groups["even"].append((bank, inst))
-    elif re.search(setting("sram_odd_pattern"), name):
-        groups["odd"].append((bank, inst))
-    else:
-        sys.exit(f"macros: {name} is in neither row group")
-for group, members in groups.items():
-    if len(members) != 4:
-        sys.exit(f"macros: {len(members)} banks in the {group} group, expected 4")
-    members.sort(key=lambda member: member[0])
+macros = {}
+for inst in block.getInsts():
+    if inst.getMaster().getName() == sram_cell:
+        macros[inst.getName().replace("\\", "").split(".")[-1]] = inst
 
-master = macros[0].getMaster()
+plan = setting("macro_plan").split()
+plan = [(plan[index], plan[index + 1], int(plan[index + 2]), plan[index + 3]) for index in range(0, len(plan), 4)]
+missing = sorted({bank for bank, _, _, _ in plan} ^ set(macros))
+if missing:
+    sys.exit(f"macros: plan and netlist differ in {' '.join(missing)}")
+
+master = next(iter(macros.values())).getMaster()
 width, height = master.getWidth(), master.getHeight()
 
 # ============================================================================
-# Rows of the floorplan
+# Grid
 # ============================================================================
 
 # Three levels from the north edge down, each top edge on the permitted
@@ -89,29 +81,13 @@ bottoms = [top - height for top in tops]
 if bottoms[2] - core.yMin() < clearance:
     sys.exit("macros: the core is too low for three macro levels")
 
-stack_bottom = top_edge_below(bottoms[0] - stack_channel) - height
-
-west_x = site_above(core.xMin() + clearance)
-east_x = site_below(core.xMax() - clearance - width)
-centre_x = site_below((core.xMin() + core.xMax() - width) // 2)
-
-# Columns from south to north alternate so that the middle and top macros
-# share a read channel and the bottom and middle ones a write channel.
-# The east column is the west one mirrored, so that the read address pins
-# face the centre and the write port's side pins face the core edge. In
-# the stack the read ports face each other, and each macro keeps its read
-# address, select and clock pins on its own group's side, so that no read
-# net of one group has to cross the stack.
-placements = [
-    (groups["even"][0][1], west_x, bottoms[2], "MX"),
-    (groups["even"][1][1], west_x, bottoms[1], "R0"),
-    (groups["even"][2][1], west_x, bottoms[0], "MX"),
-    (groups["odd"][0][1], east_x, bottoms[2], "R180"),
-    (groups["odd"][1][1], east_x, bottoms[1], "MY"),
-    (groups["odd"][2][1], east_x, bottoms[0], "R180"),
-    (groups["even"][3][1], centre_x, bottoms[0], "R180"),
-    (groups["odd"][3][1], centre_x, stack_bottom, "R0"),
-]
+columns = {
+    "west": site_above(core.xMin() + clearance),
+    "centre": site_below((core.xMin() + core.xMax() - width) // 2),
+    "east": site_below(core.xMax() - clearance - width),
+}
+west_x, centre_x, east_x = columns["west"], columns["centre"], columns["east"]
+placements = [(macros[bank], columns[column], bottoms[level], orient) for bank, column, level, orient in plan]
 
 for inst, x, y, orient in placements:
     if x % grid or y % grid:
@@ -138,25 +114,20 @@ column_left = east_x
 for lower, upper in ((bottoms[2], bottoms[1]), (bottoms[1], bottoms[0])):
     soft_blockage(core.xMin(), lower + height, column_right + mouth, upper)
     soft_blockage(column_left - mouth, lower + height, core.xMax(), upper)
-soft_blockage(centre_x - mouth, stack_bottom + height, centre_x + width + mouth, bottoms[0])
 
 soft_blockage(core.xMin(), bottoms[2] - halo, west_x, core.yMax())
 soft_blockage(east_x + width, bottoms[2] - halo, core.xMax(), core.yMax())
+
 # Areas without rows hold no cell, and global placement already keeps out
-# of them, so legalization never has to empty them.
-# - The strips between the top macros and the north core edge: nets
-#   between the two gaps beside the stack route through the strip above
-#   it, and legalization once moved 205 cells there (run record
-#   pnr-second-pass).
-# - The stack channel and its mouths: under a soft blockage it held repair
-#   buffers and overflowed at global route (run record pnr-closure). Only
-#   the bands for the read registers beside the two halos keep rows.
+# of them, so legalization never has to empty them. These are the strips
+# between the top macros and the north core edge: the nets between the
+# two gaps route through the strip above the centre macro, and
+# legalization once moved 205 cells there (run record pnr-second-pass).
 # Each row that reaches into one of them keeps only its spans outside.
 keepouts = [
     (core.xMin(), tops[0], column_right, core.yMax()),
     (centre_x, tops[0], centre_x + width, core.yMax()),
     (column_left, tops[0], core.xMax(), core.yMax()),
-    (centre_x - mouth, stack_bottom + height + halo + band, centre_x + width + mouth, bottoms[0] - halo - band),
 ]
 cut_rows = 0
 for row in list(block.getRows()):
@@ -189,6 +160,6 @@ for row in list(block.getRows()):
     for part, (first, end) in enumerate(spans):
         odb.dbRow_create(block, f"{name}_{part}", site, origin_x + first * pitch, origin_y,
                          orient, direction, end - first, pitch)
-print(f"macros: {cut_rows} rows cut under the north strips and the stack channel")
+print(f"macros: {cut_rows} rows cut under the north strips")
 
 design.writeDb(target_odb)

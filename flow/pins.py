@@ -87,7 +87,7 @@ for index, name in enumerate(south):
 # North edge
 # ============================================================================
 
-# The two gaps that border the centre stack take the clock and scan
+# The two gaps that border the centre-top macro take the clock and scan
 # groups, so that no north pin stands over a macro.
 sram_cell = setting("sram_cell")
 spans = sorted((inst.getBBox().xMin(), inst.getBBox().xMax())

@@ -71,22 +71,35 @@ set core_height_fixed     1697.28
 set macro_halo            20.0
 set macro_edge_clearance  40.0
 set macro_channel         60.0
-# The stack channel carries both stack macros' read pins and the nets
-# between the west and east gaps. At 60 um it overflowed at global route
-# in 265 routing cells (run record pnr-closure).
-set macro_stack_channel   100.0
 
 # Top edges 0.8 um above a multiple of 6.9 um let the router reach the
-# met4 pins along that edge; offsets of 2.5 and 3.6 um overflowed.
+# met4 pins along that edge; offsets of 2.5 and 3.6 um overflowed. With
+# this step the channels in a column come to 66.46 um.
 set macro_row_pitch       6.9
 set macro_row_offset      0.8
 
-# Banks by group and position: column from south to north, then stack.
+# Banks by group
 set sram_even_pattern     {u_even_bank[0-9]}
 set sram_odd_pattern      {u_odd_bank[0-9]}
 set sram_bank_pattern     {_bank([0-9]+)}
 
 set allowed_orientations  {R0 MX MY R180}
+
+# Macro grid by bank: column, level from the north (0 to 2), orientation.
+# The centre column leaves its middle level free for the loop logic, and
+# its two read edges face that open middle. In the side columns the top
+# and middle macros share a read channel, and the bottom macro reads into
+# the lower channel. Every read address edge faces a gap.
+set macro_plan {
+    u_even_bank2  west    0  MX
+    u_even_bank1  west    1  R0
+    u_even_bank0  west    2  R0
+    u_even_bank3  centre  0  R180
+    u_odd_bank3   centre  2  R0
+    u_odd_bank2   east    0  R180
+    u_odd_bank1   east    1  MY
+    u_odd_bank0   east    2  MY
+}
 
 # Soft blockage reaching out of each channel mouth into the logic
 set channel_mouth         30.0
@@ -114,7 +127,7 @@ set south_pins {
     m_axis_tdata[0:127]
 }
 
-# North pins sit over the two channels beside the centre stack, so that
+# North pins sit over the two gaps beside the centre-top macro, so that
 # no clock or scan net starts above a macro. Each clock is the middle pin
 # of its group.
 set north_west_pins {
@@ -172,8 +185,7 @@ set place_keep_resize     0.0
 set place_reweight        {30}
 set place_padding         1
 # Cells that repair puts into an area without rows must reach its edge,
-# up to 372 um away in the stack channel, so the legalizer's reach is
-# wider than its default.
+# so the legalizer's reach is wider than its default.
 set place_max_displacement {800 200}
 
 # Each macro's read register stands in the rows beside its dout1 edge, in

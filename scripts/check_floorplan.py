@@ -201,36 +201,62 @@ def group(inst):
     return "none"
 
 
-centre_x = (core.xMin() + core.xMax()) // 2
+def bank(inst):
+    return inst.getName().replace("\\", "").split(".")[-1]
+
+
+# Columns west to east and levels north to south, as the macros stand
+xs = sorted({inst.getLocation()[0] for inst in macros})
+ys = sorted({inst.getLocation()[1] for inst in macros}, reverse=True)
+column_names = dict(zip(xs, ("west", "centre", "east"))) if len(xs) == 3 else {}
+plan = setting("macro_plan").split()
+plan = {plan[index]: (plan[index + 1], int(plan[index + 2]), plan[index + 3]) for index in range(0, len(plan), 4)}
+bad = []
+for inst in macros:
+    x, y = inst.getLocation()
+    found = (column_names.get(x), ys.index(y), inst.getOrient())
+    if plan.get(bank(inst)) != found:
+        bad.append(f"{bank(inst)} {found[0]} {found[1]} {found[2]}")
+check("macro grid and orientations", len(xs) == 3 and len(ys) == 3 and not bad,
+      f"{len(xs)} columns, {len(ys)} levels {' '.join(bad)}")
+
 columns = {}
 for inst in macros:
-    columns.setdefault(inst.getLocation()[0], []).append(inst)
-ordered = sorted(columns.items())
-layout_ok = len(ordered) == 3 and [len(members) for _, members in ordered] == [3, 2, 3]
+    columns.setdefault(column_names.get(inst.getLocation()[0]), []).append(inst)
+for members in columns.values():
+    members.sort(key=lambda inst: inst.getLocation()[1])
+layout_ok = sorted(len(members) for members in columns.values()) == [2, 3, 3] and None not in columns
 if layout_ok:
-    west, stack, east = (sorted(members, key=lambda inst: inst.getLocation()[1]) for _, members in ordered)
+    west, centre, east = columns["west"], columns["centre"], columns["east"]
     layout_ok = (all(group(inst) == "even" for inst in west) and all(group(inst) == "odd" for inst in east)
-                 and group(stack[0]) == "odd" and group(stack[1]) == "even")
-check("macro columns and stack", layout_ok, "even west, odd east, even over odd in the centre")
+                 and group(centre[0]) == "odd" and group(centre[1]) == "even")
+check("macro columns", layout_ok, "even west, odd east, even over odd in the centre")
 
 if layout_ok:
     bad = [inst.getName() for inst in west if address_side(inst) != "east"]
     bad += [inst.getName() for inst in east if address_side(inst) != "west"]
-    bad += [inst.getName() for inst in stack if address_side(inst) != ("west" if group(inst) == "even" else "east")]
+    bad += [inst.getName() for inst in centre if address_side(inst) != ("west" if group(inst) == "even" else "east")]
     check("read address sides", not bad, " ".join(bad))
 
+    # Each read edge faces a channel of its column or, in the centre, the
+    # open middle; none faces a core edge or the band under the macros.
     bad = []
-    for members in (west, stack, east):
-        for lower, upper in zip(members, members[1:]):
-            gap = upper.getBBox().yMin() - lower.getBBox().yMax()
-            facing = {read_edge(lower) == "north", read_edge(upper) == "south"}
-            if len(facing) != 1 or gap < channel:
-                bad.append(f"{lower.getName()}/{upper.getName()}")
-    check("paired channels", not bad, " ".join(bad))
+    for members in (west, centre, east):
+        for place, inst in enumerate(members):
+            neighbour = place + 1 if read_edge(inst) == "north" else place - 1
+            if not 0 <= neighbour < len(members):
+                bad.append(f"{inst.getName()} {read_edge(inst)}")
+                continue
+            a, b = inst.getBBox(), members[neighbour].getBBox()
+            if max(b.yMin() - a.yMax(), a.yMin() - b.yMax()) < channel:
+                bad.append(f"{inst.getName()}/{members[neighbour].getName()}")
+    open_middle = centre[1].getBBox().yMin() - centre[0].getBBox().yMax() - 2 * halo
+    check("read edges face channels", not bad and read_edge(centre[0]) == "north" and read_edge(centre[1]) == "south",
+          f"open middle {open_middle / dbu:.1f} um high {' '.join(bad)}")
 
     soft = [blockage.getBBox() for blockage in block.getBlockages() if blockage.isSoft()]
     bad = []
-    for members in (west, stack, east):
+    for members in (west, east):
         for lower, upper in zip(members, members[1:]):
             low, high = lower.getBBox().yMax(), upper.getBBox().yMin()
             covered = any(box.yMin() <= low and box.yMax() >= high
@@ -312,6 +338,7 @@ bad = [name for name, box in boxes.items() if box is None or box.yMax() != die.y
 check("north pins on the north edge", not bad, " ".join(bad))
 
 spans = [(inst.getBBox().xMin(), inst.getBBox().xMax()) for inst in macros]
+centre_x = (core.xMin() + core.xMax()) // 2
 bad = []
 for name in ("clk_core", "clk_pix"):
     box = boxes.get(name)
@@ -319,7 +346,7 @@ for name in ("clk_core", "clk_pix"):
         bad.append(name)
 if not bad and not boxes["clk_pix"].xMax() < centre_x < boxes["clk_core"].xMin():
     bad.append("clk_pix west of clk_core")
-check("clock pins over channels", not bad, " ".join(bad))
+check("clock pins over the gaps", not bad, " ".join(bad))
 
 bad = []
 for bterm in block.getBTerms():
