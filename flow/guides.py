@@ -204,38 +204,47 @@ print(f"guides: {fill_count} fill cells fix the free band sites of {len(band_row
 # Unit areas
 # ============================================================================
 
-# The logic between the columns below the stack holds the lanes and the
-# crossbars; the gaps beside the stack hold the tracker and the fit; the
-# strips under the lowest macros hold the stream units along the pins.
+# The open middle between the columns and the two centre macros, with
+# the gaps above and below it, holds the loop logic: the tracker, the
+# address generator and both crossbars in a hub at its centre, and the
+# lanes around the hub. The band under the lowest macros holds the other
+# units along the stream pins.
 west_right = max(inst.getBBox().xMax() for inst in macros
-                 if inst.getBBox().xMax() < core.xMin() + (core.dx()) // 3) + halo
+                 if inst.getBBox().xMax() < core.xMin() + core.dx() // 3) + halo
 east_left = min(inst.getBBox().xMin() for inst in macros
                 if inst.getBBox().xMin() > core.xMin() + 2 * core.dx() // 3) - halo
-centre_macros = [inst for inst in macros if inst.getBBox().xMin() > west_right]
-centre_macros = [inst for inst in centre_macros if inst.getBBox().xMax() < east_left]
-stack_low = min(inst.getBBox().yMin() for inst in centre_macros) - halo
-stack_left = min(inst.getBBox().xMin() for inst in centre_macros) - halo
-stack_right = max(inst.getBBox().xMax() for inst in centre_macros) + halo
-lowest = min(inst.getBBox().yMin() for inst in macros) - halo
+centre_macros = [inst for inst in macros if west_right < inst.getBBox().xMin() and inst.getBBox().xMax() < east_left]
+centre_left = min(inst.getBBox().xMin() for inst in centre_macros) - halo
+centre_right = max(inst.getBBox().xMax() for inst in centre_macros) + halo
+middle_low = min(inst.getBBox().yMax() for inst in centre_macros) + halo
+middle_high = max(inst.getBBox().yMin() for inst in centre_macros) - halo
+band_top = min(inst.getBBox().yMin() for inst in macros) - halo
+if len(centre_macros) != 2 or middle_high <= middle_low:
+    sys.exit("guides: no open middle between two centre macros")
 
+hub_half = round(float(setting("hub_width")) * dbu) // 2
+hub_centre = (west_right + east_left) // 2
+hub_left, hub_right = hub_centre - hub_half, hub_centre + hub_half
+middle_y = (middle_low + middle_high) // 2
 areas = {
-    "centre": (west_right, core.yMin(), east_left, stack_low),
-    "centre_north": (stack_left, (core.yMin() + 3 * stack_low) // 4, stack_right, stack_low),
-    "west_gap": (west_right, stack_low, stack_left, (stack_low + core.yMax()) // 2),
-    "east_gap": (stack_right, stack_low, east_left, (stack_low + core.yMax()) // 2),
-    "south_west": (core.xMin(), core.yMin(), west_right, lowest),
-    "south_east": (east_left, core.yMin(), core.xMax(), lowest),
+    "hub": (hub_left, middle_low, hub_right, middle_high),
+    "west_flank_upper": (west_right, middle_y, hub_left, middle_high),
+    "west_flank_lower": (west_right, middle_low, hub_left, middle_y),
+    "east_flank_upper": (hub_right, middle_y, east_left, middle_high),
+    "east_flank_lower": (hub_right, middle_low, east_left, middle_y),
+    "upper_west_gap": (west_right, middle_high, centre_left, core.yMax()),
+    "lower_west_gap": (west_right, band_top, centre_left, middle_low),
+    "upper_east_gap": (centre_right, middle_high, east_left, core.yMax()),
+    "lower_east_gap": (centre_right, band_top, east_left, middle_low),
 }
-# The lanes stand side by side in the lower two thirds of the centre, and
-# the crossbars that feed every lane in the middle of them.
 lane_count = int(setting("lane_count"))
-x1, y1, x2, y2 = areas["centre"]
-lane_top = (y1 + 2 * y2) // 3
-for lane in range(lane_count):
-    left = x1 + (x2 - x1) * lane // lane_count
-    right = x1 + (x2 - x1) * (lane + 1) // lane_count
-    areas[f"lane{lane}"] = (left, y1, right, lane_top)
-areas["hub"] = ((5 * x1 + 3 * x2) // 8, (2 * y1 + lane_top) // 3, (3 * x1 + 5 * x2) // 8, (y1 + 2 * lane_top) // 3)
+lane_areas = setting("lane_areas").split()
+if len(lane_areas) != lane_count:
+    sys.exit(f"guides: {len(lane_areas)} lane areas for {lane_count} lanes")
+for lane, area in enumerate(lane_areas):
+    areas[f"lane{lane}"] = areas[area]
+
+band_parts = setting("band_parts").split()
 
 guides = []
 for line in setting("unit_guides").splitlines():
@@ -249,9 +258,85 @@ for line in setting("unit_guides").splitlines():
     else:
         guides.append((pattern, area))
 for pattern, area in guides:
-    if area not in areas:
+    if area not in areas and area not in band_parts:
         sys.exit(f"guides: unknown area {area} for {pattern}")
 expressions = [re.compile(re.escape(pattern).replace(r"\*", ".*")) for pattern, _ in guides]
+
+# ============================================================================
+# Units by name
+# ============================================================================
+
+movable = [inst for inst in block.getInsts()
+           if not inst.getMaster().isBlock() and inst.getPlacementStatus() not in ("FIRM", "FIXED", "LOCKED", "COVER")]
+unit_of = [None] * len(movable)
+counts = {pattern: 0 for pattern, _ in guides}
+unit_area = {pattern: 0 for pattern, _ in guides}
+for number, inst in enumerate(movable):
+    name = inst.getName().replace("\\", "")
+    for guide, expression in enumerate(expressions):
+        if expression.fullmatch(name):
+            unit_of[number] = guide
+            pattern = guides[guide][0]
+            counts[pattern] += 1
+            unit_area[pattern] += inst.getMaster().getWidth() * inst.getMaster().getHeight()
+            break
+for pattern, area in guides:
+    if counts[pattern] == 0:
+        sys.exit(f"guides: {pattern} matches no instance")
+
+# The band is cut west to east into its parts in proportion to their
+# units' area, so that every part is planned at the same density.
+part_area = {part: sum(unit_area[pattern] for pattern, area in guides if area == part) for part in band_parts}
+total = sum(part_area.values())
+left = core.xMin()
+for part in band_parts:
+    right = left + round(core.dx() * part_area[part] / total) if part != band_parts[-1] else core.xMax()
+    areas[part] = (left, core.yMin(), right, band_top)
+    left = right
+
+# ============================================================================
+# Planned density
+# ============================================================================
+
+# Each area against the cells planned for it, before any repair. Fixed
+# cells inside it (taps, read registers and band fill) count as well.
+fixed_area = {}
+for inst in block.getInsts():
+    if inst.getMaster().isBlock() or inst.getPlacementStatus() not in ("FIRM", "FIXED", "LOCKED", "COVER"):
+        continue
+    box = inst.getBBox()
+    for area, (x1, y1, x2, y2) in areas.items():
+        if area.startswith("lane"):
+            continue
+        if x1 <= box.xMin() < x2 and y1 <= box.yMin() < y2:
+            fixed_area[area] = fixed_area.get(area, 0) + box.getDX() * box.getDY()
+planned = {}
+for pattern, area in guides:
+    region = lane_areas[int(area[4:])] if area.startswith("lane") else area
+    planned.setdefault(region, []).append(pattern)
+limit = float(setting("region_density_limit"))
+over = []
+report = open(f"{setting('report_dir')}/regions.txt", "w")
+report.write("# Written by flow/guides.py before global placement; areas in um2\n")
+report.write(f"{'region':<18} {'x1':>8} {'y1':>8} {'x2':>8} {'y2':>8} {'area':>10} {'units':>10} "
+             f"{'fixed':>8} {'density':>8}  units\n")
+for region, patterns in planned.items():
+    x1, y1, x2, y2 = areas[region]
+    size = (x2 - x1) * (y2 - y1)
+    cells = sum(unit_area[pattern] for pattern in patterns)
+    fixed = fixed_area.get(region, 0)
+    density = (cells + fixed) / size
+    if density > limit:
+        over.append(region)
+    report.write(f"{region:<18} {x1 / dbu:8.1f} {y1 / dbu:8.1f} {x2 / dbu:8.1f} {y2 / dbu:8.1f} "
+                 f"{size / dbu / dbu:10.0f} {cells / dbu / dbu:10.0f} {fixed / dbu / dbu:8.0f} "
+                 f"{100 * density:7.1f}%  {' '.join(patterns)}\n")
+report.close()
+for pattern, area in guides:
+    print(f"guides: {pattern:24s} {area:18s} {counts[pattern]:6d} instances "
+          f"{unit_area[pattern] / dbu / dbu:10.0f} um2")
+if over:
+    sys.exit(f"guides: {' '.join(over)} planned above {100 * limit:.0f}%")
 
 # ============================================================================
 # Starting positions
@@ -261,27 +346,17 @@ expressions = [re.compile(re.escape(pattern).replace(r"\*", ".*")) for pattern, 
 # area, and every other movable cell at the mean of its nets' centres,
 # found by repeated averaging. Global placement starts from these
 # positions, so the units keep their areas while the cells spread.
-movable = [inst for inst in block.getInsts()
-           if not inst.getMaster().isBlock() and inst.getPlacementStatus() not in ("FIRM", "FIXED", "LOCKED", "COVER")]
 index = {inst.getName(): number for number, inst in enumerate(movable)}
 position_x = [0.0] * len(movable)
 position_y = [0.0] * len(movable)
 anchored = [False] * len(movable)
-counts = {pattern: 0 for pattern, _ in guides}
-for number, inst in enumerate(movable):
-    name = inst.getName().replace("\\", "")
-    for (pattern, area), expression in zip(guides, expressions):
-        if expression.fullmatch(name):
-            x1, y1, x2, y2 = areas[area]
-            position_x[number] = random.uniform(x1, x2)
-            position_y[number] = random.uniform(y1, y2)
-            anchored[number] = True
-            counts[pattern] += 1
-            break
-for pattern, area in guides:
-    print(f"guides: {pattern:24s} {area:14s} {counts[pattern]:6d} instances")
-    if counts[pattern] == 0:
-        sys.exit(f"guides: {pattern} matches no instance")
+for number, guide in enumerate(unit_of):
+    if guide is None:
+        continue
+    x1, y1, x2, y2 = areas[guides[guide][1]]
+    position_x[number] = random.uniform(x1, x2)
+    position_y[number] = random.uniform(y1, y2)
+    anchored[number] = True
 
 if not int(setting("place_unit_guides")):
     print("guides: unit guides off, global placement starts from its own initial placement")

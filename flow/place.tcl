@@ -33,7 +33,8 @@ if {$place_step eq "global"} {
         set anchors {}
         array set lanes {}
         foreach inst [[ord::get_db_block] getInsts] {
-            if {[regexp $lane_anchor_pattern [string map {\\ ""} [$inst getName]] -> lane]} {
+            if {[[$inst getMaster] isSequential]
+                && [regexp $lane_anchor_pattern [string map {\\ ""} [$inst getName]] -> lane]} {
                 $inst setPlacementStatus FIRM
                 lappend anchors $inst
                 incr lanes($lane)

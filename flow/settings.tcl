@@ -196,36 +196,54 @@ set read_register_reach   60.0
 set band_slot_sites       10
 set band_slot_every       4
 
-# Unit guides: the instances named for a unit start global placement in
-# its area, and the other cells at the mean of their nets' centres. On the
-# frozen netlist and floorplan they left the fit solver's divider at
-# -1.35 ns after the second setup repair, where the same placement
-# without them ended at -0.27 ns (run record pnr-plan), so they are off.
-set place_unit_guides     0
+# Unit guides: every cell of a unit carries the unit's instance name, and
+# starts global placement at a random point of its unit's area. The loop
+# units take the open middle and the gaps above and below it, the lanes
+# in a ring round a hub that holds the tracker, the address generator and
+# both crossbars. The other units take the band under the lowest macros,
+# cut west to east in proportion to their area. No area may be planned
+# above the density limit. On the flat netlist, where only registers
+# carried unit names, the guides left the fit solver's divider at
+# -1.35 ns after repair (run record pnr-plan).
+set place_unit_guides     1
 set lane_count            8
 set guide_net_fanout      40
 set guide_iterations      30
+set hub_width             360.0
+set region_density_limit  0.60
+set lane_areas {
+    upper_west_gap
+    west_flank_upper
+    west_flank_lower
+    lower_west_gap
+    lower_east_gap
+    east_flank_lower
+    east_flank_upper
+    upper_east_gap
+}
+set band_parts            {south_west south_middle south_east}
 set unit_guides {
     g_lane[{lane}].*      lane{lane}
     u_xbar_*              hub
-    u_addr_gen.*          centre_north
-    u_tracker.*           west_gap
-    u_fit_accum.*         east_gap
-    u_fit_solver.*        east_gap
-    u_cell_score.*        east_gap
+    u_tracker.*           hub
+    u_addr_gen.*          hub
+    u_stream_in.*         south_west
     u_fifo.*              south_west
     u_parser.*            south_west
     u_config.*            south_west
     u_loader.*            south_west
-    u_delay_line.*        south_east
+    u_delay_line.*        south_middle
+    u_fit_accum.*         south_middle
+    u_fit_solver.*        south_middle
+    u_cell_score.*        south_middle
     u_packer.*            south_east
 }
 set tie_padding           1
 
-# After the first global placement the lanes' resample registers are
-# fixed where it put them, and a second pass places every other cell
-# again from its position. A second pass with nothing fixed placed
-# worse than one pass (run record pnr-lanes).
+# After the first global placement the lanes' resample registers (flops
+# only) are fixed where it put them, and a second pass places every
+# other cell again from its position. A second pass with nothing fixed
+# placed worse than one pass (run record pnr-lanes).
 set lane_anchor           1
 set lane_anchor_pattern   {^g_lane\[(\d+)\]\.u_resample\.}
 
