@@ -10,6 +10,9 @@ set scan_clock_mux_test_pin A1
 set scan_clock_port         clk_core
 set scan_clock_repeat       600
 
+# Clock root below the centre-top macro's halo, past its read registers
+set clock_root_inset        20.0
+
 load_stage $build_dir/3_place.odb
 set block [ord::get_db_block]
 
@@ -33,6 +36,49 @@ foreach inst [$block getInsts] {
     }
 }
 puts "sram clocks: [llength $sram_clock_pins] pins off the clock net"
+
+# ============================================================================
+# Clock root
+# ============================================================================
+
+# The core tree starts from a buffer at the north of the open middle,
+# below the centre-top macro's read registers, and the trunk from the
+# port comes down the gap. The tree builder skips a net that already
+# holds one of its own buffers made by repair, so the root buffer is
+# marked as part of the netlist.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_boxes [$inst getBBox]
+    }
+}
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_top {}
+foreach box $macro_boxes {
+    if {[$box xMin] < $centre_x && [$box xMax] > $centre_x
+            && ($centre_top eq {} || [$box yMin] > [$centre_top yMin])} {
+        set centre_top $box
+    }
+}
+set root_x [expr {$centre_x / double($dbu)}]
+set root_y [expr {[$centre_top yMin] / double($dbu) - $macro_halo - $clock_root_inset}]
+
+set root_loads {}
+set clock_net [[[$block findBTerm $scan_clock_port] getNet] getName]
+foreach pin [get_pins -of_objects [get_nets $clock_net] -filter "direction == input"] {
+    if {[get_full_name $pin] ne "$scan_clock_mux/$scan_clock_mux_test_pin"} {
+        lappend root_loads $pin
+    }
+}
+set root_buffer [insert_buffer -buffer_cell $cts_root_buffer \
+                     -load_pins   $root_loads \
+                     -location    [list $root_x $root_y] \
+                     -buffer_name clock_root_buffer \
+                     -net_name    clock_root_net]
+[$block findInst [get_full_name $root_buffer]] setSourceType NETLIST
+puts [format "clock root: %d loads at (%.1f, %.1f) um" [llength $root_loads] $root_x $root_y]
 
 # ============================================================================
 # Trees
