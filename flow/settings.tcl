@@ -71,22 +71,35 @@ set core_height_fixed     1697.28
 set macro_halo            20.0
 set macro_edge_clearance  40.0
 set macro_channel         60.0
-# The stack channel carries both stack macros' read pins and the nets
-# between the west and east gaps. At 60 um it overflowed at global route
-# in 265 routing cells (run record pnr-closure).
-set macro_stack_channel   100.0
 
 # Top edges 0.8 um above a multiple of 6.9 um let the router reach the
-# met4 pins along that edge; offsets of 2.5 and 3.6 um overflowed.
+# met4 pins along that edge; offsets of 2.5 and 3.6 um overflowed. With
+# this step the channels in a column come to 66.46 um.
 set macro_row_pitch       6.9
 set macro_row_offset      0.8
 
-# Banks by group and position: column from south to north, then stack.
+# Banks by group
 set sram_even_pattern     {u_even_bank[0-9]}
 set sram_odd_pattern      {u_odd_bank[0-9]}
 set sram_bank_pattern     {_bank([0-9]+)}
 
 set allowed_orientations  {R0 MX MY R180}
+
+# Macro grid by bank: column, level from the north (0 to 2), orientation.
+# The centre column leaves its middle level free for the loop logic, and
+# its two read edges face that open middle. In the side columns the top
+# and middle macros share a read channel, and the bottom macro reads into
+# the lower channel. Every read address edge faces a gap.
+set macro_plan {
+    u_even_bank2  west    0  MX
+    u_even_bank1  west    1  R0
+    u_even_bank0  west    2  R0
+    u_even_bank3  centre  0  R180
+    u_odd_bank3   centre  2  R0
+    u_odd_bank2   east    0  R180
+    u_odd_bank1   east    1  MY
+    u_odd_bank0   east    2  MY
+}
 
 # Soft blockage reaching out of each channel mouth into the logic
 set channel_mouth         30.0
@@ -114,7 +127,7 @@ set south_pins {
     m_axis_tdata[0:127]
 }
 
-# North pins sit over the two channels beside the centre stack, so that
+# North pins sit over the two gaps beside the centre-top macro, so that
 # no clock or scan net starts above a macro. Each clock is the middle pin
 # of its group.
 set north_west_pins {
@@ -172,8 +185,7 @@ set place_keep_resize     0.0
 set place_reweight        {30}
 set place_padding         1
 # Cells that repair puts into an area without rows must reach its edge,
-# up to 372 um away in the stack channel, so the legalizer's reach is
-# wider than its default.
+# so the legalizer's reach is wider than its default.
 set place_max_displacement {800 200}
 
 # Each macro's read register stands in the rows beside its dout1 edge, in
@@ -184,36 +196,54 @@ set read_register_reach   60.0
 set band_slot_sites       10
 set band_slot_every       4
 
-# Unit guides: the instances named for a unit start global placement in
-# its area, and the other cells at the mean of their nets' centres. On the
-# frozen netlist and floorplan they left the fit solver's divider at
-# -1.35 ns after the second setup repair, where the same placement
-# without them ended at -0.27 ns (run record pnr-plan), so they are off.
-set place_unit_guides     0
+# Unit guides: every cell of a unit carries the unit's instance name, and
+# starts global placement at a random point of its unit's area. The loop
+# units take the open middle and the gaps above and below it, the lanes
+# in a ring round a hub that holds the tracker, the address generator and
+# both crossbars. The other units take the band under the lowest macros,
+# cut west to east in proportion to their area. No area may be planned
+# above the density limit. On the flat netlist, where only registers
+# carried unit names, the guides left the fit solver's divider at
+# -1.35 ns after repair (run record pnr-plan).
+set place_unit_guides     1
 set lane_count            8
 set guide_net_fanout      40
 set guide_iterations      30
+set hub_width             360.0
+set region_density_limit  0.60
+set lane_areas {
+    upper_west_gap
+    west_flank_upper
+    west_flank_lower
+    lower_west_gap
+    lower_east_gap
+    east_flank_lower
+    east_flank_upper
+    upper_east_gap
+}
+set band_parts            {south_west south_middle south_east}
 set unit_guides {
     g_lane[{lane}].*      lane{lane}
     u_xbar_*              hub
-    u_addr_gen.*          centre_north
-    u_tracker.*           west_gap
-    u_fit_accum.*         east_gap
-    u_fit_solver.*        east_gap
-    u_cell_score.*        east_gap
+    u_tracker.*           hub
+    u_addr_gen.*          hub
+    u_stream_in.*         south_west
     u_fifo.*              south_west
     u_parser.*            south_west
     u_config.*            south_west
     u_loader.*            south_west
-    u_delay_line.*        south_east
+    u_delay_line.*        south_middle
+    u_fit_accum.*         south_middle
+    u_fit_solver.*        south_middle
+    u_cell_score.*        south_middle
     u_packer.*            south_east
 }
 set tie_padding           1
 
-# After the first global placement the lanes' resample registers are
-# fixed where it put them, and a second pass places every other cell
-# again from its position. A second pass with nothing fixed placed
-# worse than one pass (run record pnr-lanes).
+# After the first global placement the lanes' resample registers (flops
+# only) are fixed where it put them, and a second pass places every
+# other cell again from its position. A second pass with nothing fixed
+# placed worse than one pass (run record pnr-lanes).
 set lane_anchor           1
 set lane_anchor_pattern   {^g_lane\[(\d+)\]\.u_resample\.}
 
