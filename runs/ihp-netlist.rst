@@ -46,3 +46,37 @@ template_cell                   pass    4,098 (4,096)
 
 The script ended with ``IHP NETLIST PASS``. The netlist carries no
 delays, so the check covers function, not timing.
+
+3 Netlist of the Interface Changes and the Kept Hierarchies
+===========================================================
+
+``bash scripts/check_ihp_netlist.sh`` was run again at commit 0e09cd5:
+the output handshake of review finding DR-18, the reset notices of
+DR-19 and CR-48, and synthesis that keeps each lane, both crossbars,
+the tracker and the address generator whole through mapping. The
+netlist has 101,650 instances: 101,646 standard cells (87,137 logic
+cells, 3,756 buffers, 10,753 ties) and the 4 macros. All twelve runs
+pass, with the output beats below, and the script ended with ``IHP
+NETLIST PASS``.
+
+==============================  ======  ===================================
+Run                             Result  Output beats checked (residual)
+==============================  ======  ===================================
+workload                        pass    8,198 (8,192)
+capacity, case=loop             pass    8,201 (8,192)
+gaps, case=workload, seed=1     pass    8,198 (8,192)
+backpressure, seed=2            pass    5,174 (4,868)
+reset_pix                       pass    7,265 (7,251)
+reset_core                      pass    4,531 (4,500)
+edges                           pass    9,401 (9,376)
+malformed                       pass    4,578 (4,560)
+fit                             pass    12,299 (12,288)
+registers                       pass    109 (48)
+loop                            pass    8,201 (8,192)
+template_cell                   pass    4,098 (4,096)
+==============================  ======  ===================================
+
+The reset runs check fewer beats than before because their close reset
+groups discard the beats taken before each last notice. The 3,634 more
+logic cells than in section 2 come from the RTL changes and the kept
+hierarchies together; their shares were not measured.

@@ -1,0 +1,175 @@
+=====================================
+Open Items and Known Weaknesses
+=====================================
+
+The items below were found by the runs and reviews of release 1.0 and
+of the flows that followed it on the release floorplan (centre stack),
+each with the run record that holds its figures. They were moved here
+from the README, unchanged, when the centre-open floorplan was begun,
+so some describe the release floorplan only. ``signoff/pending`` lists
+the sign-off checks that fail.
+
+* ``signoff/pending`` lists each check that fails in the full sign-off
+  run of release 1.0 (run U), with its figure, and the floorplan check's
+  placed utilization.
+* The clock gates' scan-enable paths are not timed in mode ``func``
+  during the flow, since no flow file sets ``test_inputs_free`` though
+  the SDC's comment says so (review finding CR-36).
+* Setup at the slow corner. With the fitted wire loads the placement
+  repair inserts about 16,000 buffers (cell area +32%), and the placed
+  design reads -2.4 to -4.4 ns (TNS about -190 ns). The worst paths run
+  through a lane's row select, vertical blend and template product. The
+  lanes combine data from the even macros (west column, upper stack) and
+  the odd macros (east column, lower stack), and the placer spreads each
+  lane to both sides of the centre stack, so those paths cross the stack
+  up to three times (run record pnr-rc). Holding each lane's logic
+  together is still open: the unit guides of the placement plan did not
+  do it, fences on the lane registers stopped the global placer (run
+  pnr-release F), and only the registers carry a lane's name after flat
+  synthesis. Fixing the lanes' resample registers for a second global
+  placement took the placed miss to -1.8 to -2.4 ns in four runs,
+  against -4.4 to -6.9 ns without (run record pnr-lanes), but lane 1
+  stays split across the stack and the compare stages spread under it
+  (review finding CR-38).
+* Utilization. The outline was sized for a 15% repair allowance, and the
+  repair on the real loads adds about a third, so the placed design is
+  at 50.7% against 46% +- 3. The floorplan check reports that as a
+  failure in ``make place`` and ``make signoff``.
+* Global route. Fill cells keep lane logic out of the read-register
+  bands through placement and the tree, and are removed before global
+  routing, which then ends without overflow (run pnr-release K2). Nets
+  between the west and east gaps still run around the centre stack,
+  since the macros block met1 to met4: on the global routes one buffer
+  drives 1.5 pF, about 7 mm of wire.
+* Repair on the global routes is off. The electrical repair reroutes the
+  design incrementally after each net that it mends, and with about
+  24,500 pins over the transition limit it did not finish its first
+  table row in 20 minutes (run pnr-release R). A probe that repaired on
+  the global routes' parasitics read back as SPEF, with mended nets
+  estimated from placement, took the estimate from -10.8 to -3.4 ns in
+  minutes (run record pnr-release, probe E2), but the mended nets are
+  timed by placement estimates and the global route after it had not
+  ended in 50 minutes, so the figure is not judged and the method is not
+  yet in the flow (review finding CR-23). On the lane-anchored placement
+  the incremental repair again printed no row after its first in 45
+  minutes (run pnr-lanes K), and the read-back method, put into the
+  stage with a new route of the whole design, took the estimate from
+  -3.697 to -2.482 ns in three minutes but read -5.660 ns on its own new
+  routes (run pnr-lanes K3), so the stage keeps no repair. Each read-
+  back also lacked the pin half of every stub's capacitance, about 0.5
+  ns of load (run record pnr-budget). With the resistance-aware router
+  the same method gained 0.14 ns on its new routes (-3.197 to -3.056
+  ns), and the incremental repair stopped after 70 minutes with GRT-0183
+  (heap underflow) on a clock-gate net (runs pnr-global-route B and I).
+* The ECO stage's timing round is off, so no repair runs on extracted
+  wires (CR-24); the stage runs one antenna round with every placed cell
+  locked (CR-25). A fresh-session route of a small change works (50
+  nets, 494 violations after the first iteration, probe E1); the round
+  of run pnr-channel changed 22,550 nets and its route diverged.
+* Antenna. The ECO stage's round locks every placed cell, so its diodes
+  take free sites and no routed cell moves; it took run U from 674 nets
+  over the ratio to 44. A second round (run T) took them to 16 but
+  doubled the router's own violation count, so the stage runs one.
+* Lane fences stopped the global placer (run pnr-release F): the groups
+  settle long before the other cells (GPL-0307), and the placer takes
+  every placement blockage off each region's area (GPL-0305).
+* Clock tree. A root buffer at the ``clk_core`` port (commit c1cc216)
+  drives the port's loads (run pnr-rc B). From commit ab03449 the SRAM
+  clock pins join the register tree after it is built, and each clock
+  gate moves to an earlier tree net within 400 um, which took the
+  register clock pins from 4.94 to 6.62 ns to 4.84 to 5.28 ns (10th to
+  90th percentile, slow corner, placement estimate) and the tree stage
+  from -3.556 to -3.390 ns (run record pnr-clock, run G). The read-word
+  gate of odd bank 1 stays 1.3 ns late, with no earlier net in reach.
+  That flow has had no detailed route or sign-off run: release 1.0's
+  figures are those of the flow before it.
+* Global route on a new machine. Rebuilt from an empty build folder, the
+  release flow stopped at global route with three routing cells over
+  capacity (run pnr-clock B), where run U had passed. Of the six global
+  routes of run record pnr-clock only run G's was let through by the
+  router, and its congestion report still lists 62 cells over capacity
+  in and beside the gaps, so the margin at global route is a few tracks
+  and the stage's result is not reproducible between builds. Earlier
+  records judged global routes by the router's stop alone. With the lane
+  anchors all four global routes of run record pnr-lanes were let
+  through, with 14 to 34 cells over capacity in their reports, while one
+  of the four without them stopped with congestion.
+* Router margin. Run W's global route ended without overflow only after
+  42 extra passes, and small changes to the tree or the netlist stopped
+  it with 81 and 105 cells over capacity at the west gap's mouth below
+  the stack (runs pnr-loop E1 and N). A read-register clock feed that
+  gained 0.72 and 0.18 ns in two other starts was dropped for that
+  reason and for a third start without gain (run record pnr-loop).
+* Wire estimate. Every stage before global route times about half of the
+  wire load that the global routes give (2.1 times the placement
+  estimate's wire capacitance on the 82,000 nets under 5 fF, 1.4 times
+  on longer ones, in run W), so the placement and tree figures overstate
+  the design by about 1.5 ns. Of that, 1.0 ns and 243.5 pF are the
+  router's stubs from each pin to the centre of its 6.9 um routing cell,
+  which a detailed route draws only to the nearest point of the route
+  (run record pnr-budget). Repairs on an estimate with the global
+  routes' effective resistance and capacitance added 5,700 buffers and
+  ended worse, even on that estimate (run pnr-estimate C1). Whether the
+  detailed routes follow the global routes on the short nets is not
+  measured (review finding CR-47).
+* Placement density. At 0.75 and 0.85 the placer diverged and the global
+  routes overflowed (runs pnr-estimate D075 and D085); the setting stays
+  at 0.60, which the placer raises to 0.64.
+* The reset distribution is built by the electrical repair as a chain:
+  30 buffers in series carry the core reset to the fit solver's divider
+  (11.5 ns at the slow corner).
+* Shift-mode hold is repaired after the tree only; the repairs at global
+  route and in the ECO time mode func (review finding CR-6).
+* The gated read-register clocks rise 0.37 ns after the macro clock at
+  the fast corner, against the 1 ns that the macro's model holds its
+  output; no flow check holds that margin (CR-11, an estimate).
+* The unit guides of the placement plan did not hold the units and cost
+  timing (run pnr-plan), so they are off.
+* Three mutants survive the sign-off mutant check. One inverts bit 3 of
+  a 14-bit partial sum of lane 5's x gradient after the last term that
+  can carry into bit 6, so the rounded gradient never changes (an
+  exhaustive check of the adder chain showed no input that reveals it).
+  One holds the template store's read-pending condition at 1, and one
+  inverts the test enable of the tracker's error clock gate. Neither
+  changes a port of the design, which is all that the sign-off bench may
+  observe. ``scripts/check_internal.sh`` catches both: it binds a store
+  read check and a clock gate check into the RTL under every bench run
+  and adds a test-mode run that holds ``scan_en`` high. The sign-off
+  tool cannot count these catches, because it simulates its mutants on a
+  flattened copy of the design.
+* The scan shift check needs the template store's read-pending flop
+  loaded with 0, because the SRAM outputs are unknown in capture and
+  there is no memory bypass in test mode.
+* The SRAM read path rests on a typical-only view, so its figures are
+  estimates.
+* The static IR figure treats the 124 met5 supply pins as ideal sources,
+  as a block fed from the top's straps; the top's own drop comes on top.
+* The placed cell count is far above the plan's 38,000; the
+  specification's Size section carries the counted figure. The locked
+  limits give 76,000 cells, which the sign-off size check passes.
+
+The items below were added with the interface changes and the
+centre-open floorplan.
+
+* After a core reset alone, the input port accepts beats for up to
+  three ``clk_pix`` edges while the core domain is in reset, and they are
+  discarded (review finding CR-49). This keeps finding DR-19, which bars
+  an asynchronous path from one domain's reset into the other, and
+  deviates from the requirements' wording that no port accepts a
+  transfer while the logic behind it is in reset.
+* Synthesis relaxes every path to the netlist's critical delay (9,566 ps
+  in ABC), so an edge's slack on the synthesized netlist does not
+  measure its own logic, and seven RTL trials on the tracking loop
+  gained nothing that stood out of that spread (run record rtl-budget).
+  The one-hot crossbar positions were not measured after placement.
+* Two mutants survive the sign-off mutant check within its bars at
+  commit STATUS_COMMIT: bit 3 of a partial sum of lane 5's x gradient
+  (known since release 1.0, revealed by no input) and the test enable of
+  a clock gate inverted at the tracker's error clock gate, which
+  ``scripts/check_internal.sh`` catches in its test-mode run, a catch
+  that the sign-off tool cannot count.
+* The crossings check reads the final database, so the new pulse-catcher
+  synchronizers have not been through it.
+* The integration notes describe release 1.0. The clock and reset pins
+  moved with the centre-open floorplan, so their pin table is out of
+  date until the next release.
