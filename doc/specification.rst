@@ -233,6 +233,49 @@ queue is empty. Because edge 5 of beat ``n`` coincides with the
 admission of beat ``n + 9`` at full rate, no stage can be added to this
 loop.
 
+5.6 Loop Budget
+---------------
+
+Each loop edge must fit its logic, its longest wire and the clock loss
+into the ``clk_core`` period less the setup uncertainty, 12.933 ns at
+the slow corner. The budget of each edge is given below. The ideal
+slack is that of the worst lane on the synthesized netlist with ideal
+clocks (run record rtl-budget), so it already carries the register's
+clock-to-output and setup. The wire is the longest that the floorplan
+of section 10 implies for the edge, driven by a repeater at the slow
+corner (``flow/loop_wires.py``). The clock loss is the largest skew of
+the edge's worst path over the eight lanes on release 1.0's tree with
+5% OCV (run record pnr-calibration, section 5). All figures are in ns.
+
+====  ================================  ===========  =====  ==========  ======
+Edge  Work in the cycle before it       Ideal slack  Wire   Clock loss  Margin
+====  ================================  ===========  =====  ==========  ======
+1     multiply                          4.052        0.084  0.55        3.42
+2     offset, residual, saturation      2.642        0.084  0.88        1.68
+3     error products                    2.024        0.084  0.93        1.01
+4     adder trees across the lanes      2.024        0.194  0.39        1.44
+5     loop filter                       1.707        0.101  0.81        0.80
+6     address to the macros             7.003        0.339  0.41        6.25
+7     SRAM read, crossbar positions     5.402        0.006  1.39        4.01
+8     crossbar, horizontal blend        1.847        0.811  3.13        -2.09
+9     vertical blend                    2.178        0.084  1.11        0.98
+====  ================================  ===========  =====  ==========  ======
+
+Edge 8 cannot close on this budget, with a shortfall of 2.09 ns. Its
+clock loss is the late clock of the read registers, which sit behind
+their read-word clock gates and rose up to 3.1 ns after the lanes'
+clock on release 1.0's tree. With a clock loss of about 0.5 ns, as the
+other edges have, edge 8 would keep about 0.5 ns, and an earlier clock on
+them would move slack from edge 7, whose half-cycle read holds 4.01 ns
+of margin. The macro's own read takes 0.53 ns after the falling edge on
+its typical-only view, so any share of edge 7 given away is an estimate
+and the main silicon risk of the loop. The ideal slacks of edges 2 to 5,
+8 and 9 lie within 1.7 to 2.7 ns because synthesis relaxes every path
+toward the netlist's critical delay, so they measure the mapping rather
+than each edge's own logic. Placement and its repair take more than the
+wire column shows (about 3 ns an edge on the release floorplan), and
+the margins above are what remains for that loss.
+
 6 Fit
 =====
 
