@@ -790,3 +790,72 @@ listed below.
      - Not changed: the rule is kept for the RTL, and the bound checks
        are test code compiled by ``scripts/check_internal.sh``.
      - closed
+
+The centre-open floorplan (commits 3fb3ca9 to 1269ceb) was read
+against the requirements and the data flow after its first global
+placement (run record pnr-centre, run A), not before it as planned,
+because that run had already started. Wire lengths were measured on
+run A's legalized global placement and converted with the flow's
+repeater model, which assumes a ``buf_16`` driver and so flatters them.
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Finding
+     - Severity
+     - Action
+     - Status
+   * - CR-51
+     - The crossbars do not stand in the hub region but along the side
+       columns' upper read channels, so the longest edge-8 path runs
+       2,864 um (``u_store.read_word_odd_bank3[1]`` to
+       ``g_lane[2].u_resample.h_odd[9]``), about 1.07 ns against the
+       0.81 ns of the loop budget, and the budget's margin on that edge
+       falls from -2.09 to about -2.35 ns.
+     - high
+     - Hold the crossbars, tracker and address generator at the hub,
+       and the lanes' horizontal-blend registers on the hub side of
+       their regions; take edge 8's wire from placed positions.
+     - open: run pnr-centre B
+   * - CR-52
+     - The south band is planned at 58.7% before repair (67% with the
+       flow's 15% allowance). The configuration, cell score and most of
+       the parser land in the lower-east gap, the fit accumulator puts
+       30,099 um2 into the lower-west gap, lanes 3 and 4 keep 2.5% and
+       1.2% of their area in their regions, and lane-to-fit paths reach
+       3,477 um.
+     - medium
+     - Move the fit accumulator and the cell score into the loop area,
+       count the repair allowance in the region density check, and
+       report each unit's in-region fraction.
+     - open: run pnr-centre B
+   * - CR-53
+     - The lane regions are larger than a lane needs at the placement
+       density, so in-lane edges reach 1,359 um (edge 3, lane 5) and
+       the tracker's edge 5 reaches 1,531 um, against the 490 and
+       578 um of the loop budget.
+     - medium
+     - Size the lane regions at the placement density and take the
+       budget's wires from placed positions.
+     - open: run pnr-centre B
+   * - CR-54
+     - The parser feeds the tracker's integrator over 2,849 um, a path
+       that the loop budget does not count.
+     - low
+     - Plan the parser next to the hub if it fits.
+     - open
+   * - CR-55
+     - The band is cut by area and not by pin span, so the packer is
+       split between the middle and east parts of the band.
+     - low
+     - Cut the band at the pin boundaries.
+     - open: run pnr-centre B
+
+The same reading found no fault in the macro positions and
+orientations, the pin order and pitch (214 south pins at 12.6 um), the
+clock and reset pins over the gaps, the clock root, the grid's join to
+every macro, the taps in the 66.46 um channels, the keep-outs or the
+routing layers.
