@@ -546,6 +546,20 @@ which gives 40 clock gates on sky130hd and 36 on IHP. The rotation then
 moved into the crossbar positions, and two registers in the address
 generator replace the store's rotation-select registers on both kits.
 
+The netlists of commit 0e09cd5 keep the lanes, crossbars, tracker and
+address generator whole through mapping (section 10.2.2) and carry the
+output skid entry and the reset notices of Interface 3.1 and 5.2. They
+count as given below.
+
+=======================================  ===========  ============
+Figure                                   sky130hd     ihp-sg13g2
+=======================================  ===========  ============
+logic cells at synthesis                 92,036       87,137
+flip-flops                               10,407       10,407
+clock gates                              38           34
+standard-cell area at synthesis (um2)    712,566      1,446,111
+=======================================  ===========  ============
+
 Most of the area is in the datapath: the compare lanes, the resample
 lanes, the fit sums and the fit solver take about two thirds of the
 cells. The FIFO holds 2,336 storage flops and the output buffer 2,176.
@@ -589,27 +603,66 @@ The placed design of the frozen RTL (run record pnr-freeze) measures
 core up to whole rows and sites gives 0.4 points of that shortfall.
 After the clock tree and its repair the same measure reads 47.7%.
 
+The netlist of commit 0e09cd5, with its units kept whole through
+mapping (section 10.2.2), has 712,566 um2 of standard cells. With its
+scan flops, taps and the 15% repair allowance it fills 47.1% of the
+frozen outline, as the floorplan check in CI reports.
+
 10.2 Macros and Channels
 ------------------------
 
 Each macro has signal pins on all four edges and blocks met1 to met4,
 so every macro stands at least 40 um from the core edge and 60 um from
-its neighbours in a column. The three even-group macros stand in a
-column on the west side and the three odd-group macros on the east side,
-with bank 3 of each group stacked at the north of the centre, even above
-odd. Mirroring pairs the read edges of two macros on one channel and
-turns the read address pins toward the centre. No macro is turned by 90
-degrees.
+its neighbours in a column. No macro is turned by 90 degrees. The
+macros stand in three columns and three levels. The even group takes
+the west column and the north level of the centre column, and the odd
+group the east column and the south level of the centre column. The
+middle of the centre column is left free, so the middle of the die is
+open between the columns and the two centre macros. Each top edge lies
+0.8 um above a multiple of 6.9 um, where the router reaches the met4
+pins along it, so the channels in a column are 66.46 um high and the top
+macros stand 44.46 um below the core edge.
 
-The two stacked macros stand 100 um apart, because their channel carries
-both macros' read pins and every net between the west and east gaps. At
-60 um it overflowed at global route in 265 routing cells and held repair
-buffers under its soft blockage (run record pnr-closure). The stack
-channel and its 30 um mouths therefore hold no rows, so neither global
-placement nor legalization can put a cell there, except one band of
-three rows beside each halo for the read registers. The other channels
-and their mouths have soft blockages, and the halos and channels carry
-only routing, buffers and the read registers.
+The macros are placed as listed below (setting ``macro_plan``, lower
+left corners in die coordinates). ``dout1``, ``clk1`` and
+``addr1[0:1]`` lie on the read edge, ``addr1[2:6]`` and ``csb1`` on the
+read address edge, and ``addr1[7:8]`` on the write edge.
+
+======  ======  ==========  ==========  ======  ======================  ==================
+Bank    Column  x (um)      y (um)      Orient  Read edge faces         Address edge faces
+======  ======  ==========  ==========  ======  ======================  ==================
+even 2  west    50.14       1,247.16    MX      upper west channel      west gap
+even 1  west    50.14       764.16      R0      upper west channel      west gap
+even 0  west    50.14       281.16      R0      lower west channel      west gap
+even 3  centre  1,026.26    1,247.16    R180    open middle             west gap
+odd 3   centre  1,026.26    281.16      R0      open middle             east gap
+odd 2   east    2,002.84    1,247.16    R180    upper east channel      east gap
+odd 1   east    2,002.84    764.16      MY      upper east channel      east gap
+odd 0   east    2,002.84    281.16      MY      lower east channel      east gap
+======  ======  ==========  ==========  ======  ======================  ==================
+
+The upper channel of each side column carries the read edges of two
+macros and the lower channel that of one. Every channel mouth opens onto
+a gap beside the open middle, and every read address edge faces a gap.
+The free regions between the halos are given below.
+
+===========================  ======================  ====================  ==========
+Region                       x (um)                  y (um)                Area (um2)
+===========================  ======================  ====================  ==========
+open middle                  753.24 to 1,982.84      717.70 to 1,227.16    626,432
+west gap, above and below    753.24 to 1,006.26      1,227.16 to 1,708.16  237,217
+                                                     and 261.16 to 717.70
+east gap, above and below    1,729.36 to 1,982.84    as the west gap       237,648
+band under the macros        10.12 to 2,725.96       10.88 to 261.16       679,720
+===========================  ======================  ====================  ==========
+
+The channels with their 30 um mouths and the 40 um strips between the
+side columns and the core edge have soft blockages, so the halos and
+channels carry only routing, buffers and the read registers. The strips
+between the top macros and the north core edge hold no rows, so the
+nets between the two gaps keep the strip above the centre-top macro for
+routing. Legalization once moved 205 cells into such a strip (run record
+pnr-second-pass).
 
 10.2.1 Read Registers
 ~~~~~~~~~~~~~~~~~~~~~
@@ -618,72 +671,167 @@ Each macro's 32 read registers (``u_store.read_word_GROUP_bankN``) are
 placed before global placement in the two rows just outside the halo on
 the macro's read edge, alternately, in the order of the ``dout1`` pins,
 and fixed there. The read edge is the macro's own top edge, which a
-mirrored macro (MX, R180) has at the bottom of its placed box. The flow
+mirrored macro (MX, R180) has at the bottom of its placed box. An upper
+channel thus holds four register rows, two beside each halo, with
+13.6 um of free rows between them, and the registers of the centre
+macros stand at the north and south edges of the open middle. The flow
 finds the registers by the ``dout1`` nets, and the floorplan check
 requires every ``dout1`` pin to drive exactly one register within
 60 um. Within each macro's span and halo, the free sites of these two
 rows hold fixed fill cells, with a free slot of ten sites after every
 four registers, so that global placement puts no other logic into the
-bands. Without them the stack channel's bands took 433 lane cells,
-which legalization spread along the channel (run record pnr-rc). The
-fill stays through placement and the tree and is removed at the start
-of the global-route stage, so that a cell legalized later, such as an
-antenna diode or a repair buffer, can use the band sites beside the
-registers (run record pnr-release).
+bands. Without them the bands of the former stack channel took 433 lane
+cells, which legalization spread along the channel (run record pnr-rc).
+The fill stays through placement and the tree and is removed at the
+start of the global-route stage, so that a cell legalized later, such
+as an antenna diode or a repair buffer, can use the band sites beside
+the registers (run record pnr-release).
 
 10.2.2 Placement Plan
 ~~~~~~~~~~~~~~~~~~~~~
 
-The plan follows the data flow. The table below gives the area of each
-unit, by the names of its registers.
+Synthesis keeps each unit below whole through mapping and flattens the
+netlist afterwards, so every cell of a unit carries its instance name
+(``g_lane[3].u_compare._1234_``) and the flow finds a unit by name. The
+template store stays flat, because kept whole its read registers would
+take its output port names; they are placed by their ``dout1`` nets
+(section 10.2.1). The units of the netlist of commit 0e09cd5 are listed
+below, as ``flow/unit_area.py`` counts them in the netlist of ``make
+synth``.
 
-=====================================  ====================================
-Units                                  Area
-=====================================  ====================================
-lanes 0 to 7 (``g_lane[k]``)           side by side in the lower two thirds
-                                       of the centre below the stack
-crossbars (``u_xbar_even``,            among the lanes, in the middle
-``u_xbar_odd``)
-address generator                      below the stack, by its read address
-                                       pins
-tracker                                west gap beside the stack
-fit accumulators, solver, cell score   east gap beside the stack
-FIFO, parser, configuration, loader    south-west strip, by the ``s_axis``
-                                       pins
-delay line, packer                     south-east strip, by the ``m_axis``
-                                       pins
-=====================================  ====================================
+=============================  ========  =======  ==========
+Unit                           Cells     Flops    Area (um2)
+=============================  ========  =======  ==========
+resample lane, each of 8       2,094     101      14,776.7
+compare lane, each of 8        3,081     175      20,487.1
+crossbar, each of 2            1,574     36       11,549.8
+tracker                        6,494     684      47,174.0
+address generator              255       149      3,606.0
+stream input                   310       75       2,578.7
+FIFO                           13,399    2,398    96,581.4
+parser                         325       123      3,767.4
+configuration                  1,501     333      14,101.0
+loader                         77        77       1,546.5
+delay line                     367       366      7,433.4
+fit accumulators               12,602    522      79,944.2
+fit solver                     9,432     881      65,409.0
+cell score                     1,474     82       10,518.8
+packer                         5,675     2,206    68,971.1
+store, reset and clock cells   342       269      5,724.2
+total                          96,801    10,445   712,565.9
+=============================  ========  =======  ==========
 
-The placer of the flow has no soft regions: a region closes its area to
-every other cell, and the combinational cells of the flat netlist carry
-no unit name. The plan is therefore applied as starting positions for
-global placement (setting ``place_unit_guides``). On the frozen netlist
-it left the fit solver's divider at -1.35 ns after the placement repair,
-against -0.27 ns without it (run record pnr-plan), so the flow places
-without it.
+The loop logic takes the open middle and the gaps above and below it.
+The tracker, the address generator and both crossbars stand in a hub
+360 um wide at the centre of the open middle, and the eight lanes in a
+ring round the hub, each lane's resample and compare stages together.
+The open middle alone would hold the loop units at 60% before any
+repair, taps and register bands included, which leaves no room for the
+repair. The other units take the band under the lowest macros, cut west
+to east in proportion to their area: the stream input, FIFO, parser,
+configuration and loader under the input pins, the delay line and the
+fit units in the middle, and the packer under the output pins.
 
-The flow holds each lane's logic at its registers instead. After the
-first global placement the 688 resample registers of the lanes
-(``g_lane[k].u_resample``) are fixed where it put them, and a second
-pass places every other cell again from its position around registers
-that no longer move (setting ``lane_anchor``). Without it, lane 1's
-vertical adder tree crossed the stack channel four times, and its path
-into the template product missed by 4.4 ns on placement estimates.
+Every unit starts global placement as one block at the placement
+density in the middle of its region, or of its slice where a region
+holds several units, cut along the region's longer side in proportion
+to their area (setting ``place_unit_guides``). The few cells without a
+unit name start at the mean of their nets' centres. The placer of the
+flow has no soft regions, since a region closes its area to every other
+cell, so the regions act only as starting positions. Each region is
+planned before placement against the area of its units as they enter
+global placement (scan flops, synthesis buffers removed) and of the
+fixed cells in it (taps, read registers and band fill). No region may
+be planned above 60% (setting ``region_density_limit``). The plan is
+given below, from the report of ``flow/guides.py``.
 
-Note that the lanes do not lie where the table puts them. Their
-resample stages stand in the gaps beside the stack, next to the read
-registers (lanes 0, 5 and 6 west, lanes 2, 3, 4 and 7 east, lane 1 on
-both sides), and their compare stages spread under the stack. The
-figures are given in run record pnr-lanes. The figure below shows where
-the placer puts the units.
+=================================  =================  ==========  ===========  ===========  =======
+Region                             Size (um)          Area (um2)  Units        Units (um2)  Planned
+=================================  =================  ==========  ===========  ===========  =======
+west gap above the open middle     253.0 x 481.0      121,703     lane 0       35,595       30.9%
+west of the hub, north half        434.8 x 254.7      110,757     lane 1       35,595       34.7%
+west of the hub, south half        434.8 x 254.7      110,757     lane 2       35,595       34.7%
+west gap below the open middle     253.0 x 456.5      115,514     lane 3       35,595       32.4%
+east gap below the open middle     253.5 x 456.5      115,724     lane 4       35,595       32.4%
+east of the hub, south half        434.8 x 254.7      110,757     lane 5       35,595       34.5%
+east of the hub, north half        434.8 x 254.7      110,757     lane 6       35,595       34.5%
+east gap above the open middle     253.5 x 481.0      121,924     lane 7       35,595       30.8%
+hub                                360.0 x 509.5      183,406     crossbars,   76,497       45.3%
+                                                                  tracker,
+                                                                  address
+                                                                  generator
+band, west                         954.0 x 250.3      238,769     stream       133,300      57.5%
+                                                                  input to
+                                                                  loader
+band, middle                       1,225.9 x 250.3    306,822     delay line,  171,293      57.5%
+                                                                  fit units
+band, east                         536.0 x 250.3      134,129     packer       74,882       57.5%
+=================================  =================  ==========  ===========  ===========  =======
 
-.. figure:: ../runs/images/tce_lanes_place.png
+After the first global placement the lanes' resample registers are
+fixed where it put them, and a second pass places every other cell
+again from its position (setting ``lane_anchor``). A second pass with
+nothing fixed placed worse than one pass (run record pnr-lanes).
+
+The figure below shows where the placer puts the units.
+
+.. figure:: ../runs/images/tce_centre_m_place_units.png
    :width: 100%
 
-   Registers of the unit groups after placement (run pnr-lanes P):
-   FIFO light green, delay line purple, packer cyan, lanes magenta,
-   crossbars and template store red, fit units dark green, tracker and
-   address generator yellow.
+   Cells of the units after placement on this floorplan (run
+   pnr-centre M), coloured by their instance names. The placer keeps the
+   plan's sides, but not each lane as one block: every lane spreads over
+   several hundred micrometres of its side, and the crossbars stand by
+   the side columns' upper channels instead of in the hub.
+
+10.2.3 Loop Wires
+~~~~~~~~~~~~~~~~~
+
+The loop edges of section 5.5 imply the longest wires below, estimated
+from the plan before the first placement (``flow/loop_wires.py``). A
+wire inside one unit is taken from corner to corner of the unit packed
+into a square at the placement density of 0.60. A wire between units
+runs from centre to centre of their regions, and a wire to a macro from
+the hub centre to the pin, whose position the database gives for the
+macro's orientation. All lengths are Manhattan, and each has a route
+through the gaps, channels or the strips beyond the macros without a
+detour. The delay is what the wire adds at the slow corner to a
+repeater that drives a local load. It takes the wire values of the
+placement estimate (met2, 0.893 ohm/um and 0.1665 fF/um) and the best of
+``buf_4``, ``buf_8`` and ``buf_16`` at the best spacing, with 0.3 ns
+into the first, so it is a lower bound. Every wire below came out
+fastest as one segment on a ``buf_16``.
+
+====  =================================  ===============================================  ===========  ==========
+Edge  Work before the edge               Longest wire                                     Length (um)  Delay (ns)
+====  =================================  ===============================================  ===========  ==========
+1     gain product                       within a lane                                    487          0.084
+2     residual                           within a lane                                    487          0.084
+3     error products                     within a lane                                    487          0.084
+4     lane products to the adder trees   lane 0 or 7 to the hub                           984          0.194
+5     loop filter                        within the tracker                               578          0.101
+6     address to the macros              hub to ``addr1[7]`` of a top or bottom macro     1,392        0.339
+7     SRAM read                          ``dout1`` to its read register                   37           0.006
+8     crossbar, horizontal blend         farthest read register to the hub, then to       2,410        0.811
+                                         lane 0 or 7
+9     vertical blend                     within a lane                                    487          0.084
+====  =================================  ===============================================  ===========  ==========
+
+Edge 8 carries the longest wire, because every lane takes the window of
+all eight macros through the crossbars. The lane weights of edge 6 come
+from the hub as well, over at most 984 um. The address wire depends on
+the edge that holds the pin, as shown below. ``addr1[7:8]`` lie on the
+write edge, so for the six macros of the top and bottom levels, whose
+write edges face the core edge or the band, the wire runs round the
+macro.
+
+============================  ==============  ==============  ===============
+Macros                        Read edge (um)  Side edge (um)  Write edge (um)
+============================  ==============  ==============  ===============
+side columns, top and bottom  1,001           1,258           1,392
+side columns, middle          933             775             909
+centre                        532             964             966
+============================  ==============  ==============  ===============
 
 10.3 Pins, Grid and Clocks
 --------------------------
@@ -691,11 +839,17 @@ the placer puts the units.
 The south edge holds the 214 stream pins in the neighbour's bit order,
 from ``s_axis_tdata[0]`` at the west end to ``m_axis_tdata[127]`` at the
 east end. The clocks, resets and scan ports are on the north edge over
-the two channels beside the centre stack, so that no clock starts above
+the two gaps beside the centre-top macro, so that no clock starts above
 a macro. Signals use met1 to met4. The grid has met1 rails, met4 straps
 over the logic and met5 straps at 54.4 um over the whole block, joined
 to each macro's met4 ring and fed at both ends of every met5 strap on
-the west and east edges. The scan clock mux takes its test input from
+the west and east edges.
+
+The ``clk_core`` tree starts from a root buffer at the north of the
+open middle, at x = 1,368.0 um and 20 um below the centre-top macro's
+halo (y = 1,207.2 um), which takes every load of the clock port but the
+scan clock mux's test input. The trunk from the port comes down the
+east gap to it. The scan clock mux takes its test input from
 the root of the ``clk_core`` tree: a chain of clock buffers from the
 clock port drives it, so that in test mode the pixel tree behind the
 mux ends about when the core tree does. Hung behind 23 buffers of the
@@ -726,13 +880,25 @@ with the default width on met1 and met2, where they reach the cells'
 pins. The global router weighs each net's wire resistance in its layer
 choice. On the tree of run pnr-lanes P the two settings gave the
 global routes -3.239 ns at the slow corner with no overflow in the
-router's final table (run record pnr-global-route, run W). The router may still drop a trunk's rule
-under congestion, which one of four starts showed on a trunk of the
-register tree; no detailed route has been run with the rule.
+router's final table (run record pnr-global-route, run W). The router
+may still drop a trunk's rule under congestion, which one of four
+starts showed on a trunk of the register tree; no detailed route has
+been run with the rule.
 
-The strips between the top macros and the north core edge hold
-no rows, so the nets between the two gaps beside the stack keep the
-strip above it for routing.
+10.4 Route Gate
+---------------
+
+A detailed route starts only from a global route that passes three
+tests. The router must end with no overflow with congestion not allowed,
+and again with every routing layer's capacity reduced by a further 10%.
+``clk_core`` setup at the slow corner on the global-route estimate, plus
+the estimate's pessimism against extraction, must be at least -0.3 ns.
+That pessimism is 0.800 ns, measured on run W's flow routed in detail
+and extracted at the slow corner (run record pnr-calibration), so the
+global routes must read -1.100 ns or better. Nearly all of it sits on
+nets under 50 um, where the estimate joins each pin to the centre of its
+routing cell. It is measured again on the first detailed route of this
+floorplan.
 
 11 RTL Freeze
 =============

@@ -163,7 +163,7 @@ centre-open floorplan.
   gained nothing that stood out of that spread (run record rtl-budget).
   The one-hot crossbar positions were not measured after placement.
 * Two mutants survive the sign-off mutant check within its bars at
-  commit STATUS_COMMIT: bit 3 of a partial sum of lane 5's x gradient
+  commit 0e09cd5: bit 3 of a partial sum of lane 5's x gradient
   (known since release 1.0, revealed by no input) and the test enable of
   a clock gate inverted at the tracker's error clock gate, which
   ``scripts/check_internal.sh`` catches in its test-mode run, a catch

@@ -1388,6 +1388,39 @@ says otherwise. A dash means that the stage did not produce the figure.
      - 645 router violations, 711 antenna nets
      - 1,023,713
      - pnr-calibration.rst
+   * - pnr-centre A
+     - 1269ceb (RTL of 261844d)
+     - global route, stopped with overflow; diagnostic route with congestion allowed
+     - -1.962 (tree); -12.770 (diagnostic global routes)
+     - -327.2 (tree); -5,780.2 (diagnostic global routes)
+     - +1.270 (diagnostic global routes)
+     - --
+     - 278 (diagnostic), 130 of 203 cells in the hub
+     - --
+     - 1,053,682
+     - pnr-centre.rst
+   * - pnr-centre M
+     - 39b57b9 (build inputs of 0e09cd5)
+     - global route, ended with overflow (GRT-0116)
+     - -1.866 (tree); placed -1.648
+     - -136.2 (tree); placed -122.6
+     - +3.694 (tree)
+     - --
+     - 54, at the centre-bottom macro's south-west corner
+     - --
+     - 1,063,760 (tree)
+     - pnr-centre.rst
+   * - pnr-centre B
+     - 7512d29 (branch, not merged)
+     - detailed placement
+     - -2.404
+     - -468.0
+     - +4.776
+     - --
+     - not run
+     - --
+     - --
+     - pnr-centre.rst
 
 2 Sign-off Figures
 ==================

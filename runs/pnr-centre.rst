@@ -1,0 +1,184 @@
+==============================================
+Run Record: Centre-Open Floorplan, First Runs
+==============================================
+
+1 Runs
+======
+
+The centre column's middle slot was freed (specification, section 10),
+synthesis keeps each lane, both crossbars, the tracker and the address
+generator whole through mapping, and global placement starts each unit
+in a region of the open middle, the gaps or the south band
+(``flow/guides.py``). The runs below judge that floorplan at placement,
+the tree and global route. Each ran with ``THREADS=4`` and seed 42 in a
+build folder of its own. Slack is for ``clk_core`` at the slow corner
+in mode ``func``.
+
+===  ========================================  ==================================
+Run  Commit                                    What it holds
+===  ========================================  ==================================
+A    1269ceb (RTL of release 1.0's freeze      the floorplan and region plan as
+     and its two later changes)                first committed
+M    0e09cd5 and later commits with the same   run A's flow with the RTL of the
+     flow (RTL of findings DR-18, DR-19,       output handshake and the reset
+     CR-48)                                    notices
+B    7512d29 (branch, not merged)              run M's RTL with the region plan
+                                               changed for review findings
+                                               CR-51 to CR-55
+===  ========================================  ==================================
+
+2 Figures
+=========
+
+The figures of each stage are given below, from the stages' own
+reports.
+
+================================  ==============  ==============  ==============  ==============
+Stage, ``clk_core`` at ss         W (release      A               M               B
+                                  floorplan)
+================================  ==============  ==============  ==============  ==============
+placed WNS (ns)                   -1.775          -1.785          -1.648          -2.404
+placed TNS (ns)                   -168.7          -150.7          -122.6          -468.0
+after the tree WNS (ns)           -1.793          -1.962          -1.866          not run
+after the tree TNS (ns)           -161.3          -327.2          -136.2          not run
+global route                      no overflow,    stopped with    stopped with    not run
+                                  9 minutes       overflow        overflow 54
+                                                  after 45 min    (GRT-0116)
+================================  ==============  ==============  ==============  ==============
+
+3 Run A
+=======
+
+Run A placed at -1.785 ns and reached -1.962 ns after the tree, close to
+run W on the release floorplan at both stages, but its TNS after the
+tree doubled. Its global route with congestion not allowed had not
+ended after about 45 minutes in the router's extra passes to remove
+overflow, and was stopped. A
+diagnostic route of the same tree with congestion allowed ended after
+14 minutes with this table:
+
+::
+
+   [INFO GRT-0096] Final congestion report:
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            390955        236172           60.41%             1 /  0 / 24
+   met2            419321        259086           61.79%             1 /  5 / 93
+   met3            438137        207632           47.39%             2 /  1 / 69
+   met4            294929        102590           34.78%             0 /  3 / 92
+   Total          1543342        805480           52.19%             4 /  9 / 278
+
+On those routes ``clk_core`` reads -12.770 ns (TNS -5,780 ns). Of the
+203 routing cells over capacity in the congestion report, 130 lie in
+the hub region of the open middle (x 1,188 to 1,548 um, y 718 to
+1,227 um), where the crossbars, tracker and address generator were
+planned, 45 in the gaps and channels, 21 in the south band and 7 in the
+open middle's flanks. The nets there include the configuration's
+shadow registers and response data, which the region plan had put in
+the band, and the fit accumulator's sums.
+
+The floorplan review of run A's placement (findings CR-51 to CR-55)
+found why the plan did not hold. The crossbars stood by the side
+columns' upper channels and not in the hub, so edge 8's longest path
+ran 2,864 um. The band was planned at 58.7% before repair and spilled
+the configuration, parser, cell score and fit accumulator into the
+lower gaps, which pushed lanes 3 and 4 out of their regions (2.5% and
+1.2% of their area left in them). The lane regions were sized at 31 to
+35%, larger than a lane needs, so in-lane edges reached 1,359 um.
+
+4 Run M
+=======
+
+Run M is ``make build/tce/5_1_global.odb THREADS=4`` in the project's
+build folder at commit 39b57b9 (build inputs of 0e09cd5), run A's flow with the new RTL. It placed
+at -1.648 ns (TNS -122.6 ns), the best placement of any flow so far,
+and reached -1.866 ns after the tree (TNS -136.2 ns), against run W's
+-1.793 ns (TNS -161.3 ns). Its global route ended after 41 minutes with
+overflow, which the flow does not allow:
+
+::
+
+   [INFO GRT-0096] Final congestion report:
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            390715        244919           62.68%             9 /  0 / 13
+   met2            419321        267274           63.74%             0 /  5 / 10
+   met3            438137        204739           46.73%             9 /  0 / 13
+   met4            294929         96257           32.64%             0 /  4 / 18
+   Total          1543102        813189           52.70%            18 /  9 / 54
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Nine of the ten routing cells in its congestion report lie at x 1,000
+to 1,028 um, y 200 to 282 um, at the south-west corner of the
+centre-bottom macro, where the west gap opens onto the south band and
+the fit units that spilled into the lower west gap meet the band. The
+tenth lies at the band's south edge. The hub, which held run A's
+congestion, holds none, because the new placement put the tracker in
+the middle of the open region with the lanes round it (picture below).
+The crossbars still stand by the side columns' upper channels.
+
+Because the stage stops at the overflow, it reports no timing on the
+global routes. A diagnostic route of run M's tree with congestion
+allowed, in a folder of its own at eight threads, was started to read
+that timing and had not ended when this record was written.
+
+.. figure:: images/tce_centre_m_place_units.png
+
+   Run M placed, units coloured.
+
+5 Run B
+=======
+
+Run B took the review's fixes into the region plan: a hub of 680 x
+240 um at the top of the open middle for the crossbars, tracker and
+address generator, the fit accumulator below it, lane areas of about
+70,000 um2 on the side of their old areas nearest the middle, the band
+cut at the last ``s_axis`` pin, a starting density weight of 0.01, and
+the registers that the first pass put inside their areas fixed for the
+second (1,130 registers). The parser and the cell score stayed in the
+band, since in trials each followed its neighbours out of any area
+given to it. The region density check counts the 15% repair allowance
+with a limit of 62%, because with every loop unit in the middle no plan
+passes a lower one.
+
+The lanes held 41 to 67% of their cells in their areas (1 to 26% in the
+first plan at global placement), the tracker 85% and the fit
+accumulator 73%, but the crossbars only 34% and the address generator
+14%. Placement read -2.404 ns (TNS -468.0 ns) against run A's
+-1.785 ns, with 668 failing end points against 315, so the tree and
+global route were not run. The placed design also fails the floorplan
+check's placed utilization (52.1% against 46% +- 3; run A 51.0%).
+
+A diagnostic read of both placements with ideal clocks and placement
+estimates, from a copy of ``scripts/report_loop.tcl`` that is not
+committed, gives the worst slack of each loop edge over the eight lanes
+below (ns).
+
+==========  =====  =====  =====  =====  =====  =====  =====  =====  =====
+Run         1      2      3      4      5      6      7      8      9
+==========  =====  =====  =====  =====  =====  =====  =====  =====  =====
+A           6.27   1.66   0.90   -1.44  -1.15  2.28   5.36   -1.79  1.40
+B           5.59   3.17   0.03   -2.40  -1.83  0.89   5.36   -1.37  3.19
+==========  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+The ring of lane areas kept the lanes away from the tracker's adder
+trees (lane 6's product registers about 560 um from the tracker, where
+run A's placer had put them beside it), which cost edges 4 and 5, while
+edges 8 and 9 gained. Each crossbar was pulled toward its own side
+column's three banks, to the hub's west and east ends. A next plan
+should keep the eight lanes around the tracker, each fed from one side.
+
+.. figure:: images/tce_fp2_place_areas.png
+
+   Run B placed, units coloured, with the areas of its region plan.
+
+6 Result
+========
+
+Neither run passes the route gate of the specification's floorplan
+section. Run A's global route does not end without overflow, and its
+congestion lies in the hub, where the loop units and the configuration
+meet. Run B's region plan, from the floorplan review, placed worse than
+run A's. The loop budget's edge 8 holds a shortfall from the read
+registers' late clock that no placement removes (specification, section
+5.6). What was not run: a tree or global route of run B, the fast
+corner, and the global route with every layer's capacity reduced by a
+further 10%.

@@ -26,12 +26,17 @@ Main has since changed in three ways, none of them signed off:
   the other only through a pulse catcher and a synchronizer, so no flop
   of the running domain changes between its own clock edges (DR-19,
   CR-48). All twelve bench runs, coverage, mutants, the four-state and
-  internal checks pass at commit STATUS_COMMIT.
+  internal checks pass at commit 0e09cd5.
 - Floorplan. The centre column's middle slot is free, so the lanes,
   crossbars, tracker and address generator take the open middle and the
   gaps beside it, and synthesis keeps each lane's hierarchy so that
   placement holds a lane by its name (specification, section 10).
-  STATUS_FLOORPLAN
+  On it the new RTL placed at -1.648 ns (TNS -122.6 ns), the best
+  placement so far, and reached -1.866 ns after the tree, but its global
+  route ended with an overflow of 54 at the south-west corner of the
+  centre-bottom macro (run record pnr-centre, run M). The first region
+  plan overflowed in the hub (run A), and a second, from the floorplan
+  review, placed at -2.404 ns (run B).
 - Calibration. Run W's flow, routed in detail with no repair and
   extracted at the slow corner, misses `clk_core` by 2.439 ns against
   -3.239 ns on its global routes, so the global-route estimate is
@@ -142,4 +147,4 @@ record pnr-calibration, section 6).
 make ci
 ```
 
-`make ci` runs the model tests, the four-state check, the internal checks and the sign-off function checks (design, bench, coverage, mutants) beside the flow through global placement, scan stitching and a legalization without the repair. On the legalized database it then runs the floorplan and flow checks beside the early sign-off. At commit STATUS_COMMIT it took 4.3 minutes at `THREADS=8` on this project's build machine.
+`make ci` runs the model tests, the four-state check, the internal checks and the sign-off function checks (design, bench, coverage, mutants) beside the flow through global placement, scan stitching and a legalization without the repair. On the legalized database it then runs the floorplan and flow checks beside the early sign-off. At commit 0e09cd5 it took 4.3 minutes at `THREADS=8` on this project's build machine.
