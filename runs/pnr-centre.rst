@@ -41,6 +41,7 @@ placed WNS (ns)                   -1.775          -1.785          -1.648        
 placed TNS (ns)                   -168.7          -150.7          -122.6          -468.0
 after the tree WNS (ns)           -1.793          -1.962          -1.866          not run
 after the tree TNS (ns)           -161.3          -327.2          -136.2          not run
+after the shift hold repair (ns)  --              -11.457         -6.856          not run
 global route                      no overflow,    stopped with    stopped with    not run
                                   9 minutes       overflow        overflow 54
                                                   after 45 min    (GRT-0116)
@@ -114,6 +115,24 @@ tenth lies at the band's south edge. The hub, which held run A's
 congestion, holds none, because the new placement put the tracker in
 the middle of the open region with the lanes round it (picture below).
 The crossbars still stand by the side columns' upper channels.
+
+The tree stage's database, after its hold repair in mode ``shift``,
+reads much worse in mode ``func`` than the stage's report, which is
+taken before that repair. Timed with the placement estimate in a fresh
+session, it gives -6.856 ns (TNS -1,210.3 ns), and run A's gives
+-11.457 ns. The repair inserted 636 hold buffers at 163 end points,
+against 12 in run W, and seven of its delay cells (``dlygate4sd3_1``,
+about 1.2 ns each) sit on the path from ``u_fifo.rd_gray[0]`` through
+the FIFO's empty compare and the parser's admission into
+``u_tracker.accumulator_y[4]``, which arrives at 26.691 ns. The root
+buffer of commit 1269ceb, placed at the north of the open middle, puts
+nine balancing buffers and about 7.6 ns of insertion delay on the
+``clk_core`` register tree. The pixel tree, which takes ``clk_core``
+through the scan clock mux in test mode, does not follow it, so
+``shift`` holds paths from the pixel domain into the core that the
+repair mends with delay cells on gates that ``func`` paths share. The
+scan mux's test input must be balanced to the new root before the next
+run.
 
 Because the stage stops at the overflow, it reports no timing on the
 global routes. A diagnostic route of run M's tree with congestion

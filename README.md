@@ -32,9 +32,10 @@ Main has since changed in three ways, none of them signed off:
   gaps beside it, and synthesis keeps each lane's hierarchy so that
   placement holds a lane by its name (specification, section 10).
   On it the new RTL placed at -1.648 ns (TNS -122.6 ns), the best
-  placement so far, and reached -1.866 ns after the tree, but its global
-  route ended with an overflow of 54 at the south-west corner of the
-  centre-bottom macro (run record pnr-centre, run M). The first region
+  placement so far, and reached -1.866 ns after the tree, but the tree
+  stage's hold repair in mode `shift` then took it to -6.856 ns, and its
+  global route ended with an overflow of 54 at the south-west corner of
+  the centre-bottom macro (run record pnr-centre, run M). The first region
   plan overflowed in the hub (run A), and a second, from the floorplan
   review, placed at -2.404 ns (run B).
 - Calibration. Run W's flow, routed in detail with no repair and
