@@ -732,11 +732,10 @@ to east in proportion to their area: the stream input, FIFO, parser,
 configuration and loader under the input pins, the delay line and the
 fit units in the middle, and the packer under the output pins.
 
-Every unit starts global placement as one block at the placement
-density in the middle of its region, or of its slice where a region
-holds several units, cut along the region's longer side in proportion
-to their area (setting ``place_unit_guides``). The few cells without a
-unit name start at the mean of their nets' centres. The placer of the
+Each cell of a unit starts global placement at a random point of its
+unit's region, or of its part of the band, which is cut west to east in
+proportion to the area of its units (setting ``place_unit_guides``). The few cells without a unit name start at the
+mean of their nets' centres. The placer of the
 flow has no soft regions, since a region closes its area to every other
 cell, so the regions act only as starting positions. Each region is
 planned before placement against the area of its units as they enter
