@@ -173,3 +173,13 @@ centre-open floorplan.
 * The integration notes describe release 1.0. The clock and reset pins
   moved with the centre-open floorplan, so their pin table is out of
   date until the next release.
+* The ``clk_core`` root buffer at the north of the open middle puts about
+  7.6 ns of insertion delay on the register tree, and the pixel tree
+  behind the scan clock mux does not follow it, so the tree stage's hold
+  repair in mode ``shift`` inserts 636 delay buffers, some on ``func``
+  paths: run M reads -6.856 ns after it against -1.866 ns before it (run
+  record pnr-centre).
+* The crossbars stand by the side columns' upper channels and not in the
+  hub (review finding CR-51), and the lanes spread over several hundred
+  micrometres each, so placement does not hold a lane together by its
+  name yet.

@@ -77,6 +77,32 @@ open middle's flanks. The nets there include the configuration's
 shadow registers and response data, which the region plan had put in
 the band, and the fit accumulator's sums.
 
+``scripts/report_loop.tcl`` on run A gives lane 3's worst slack of each
+loop edge below (ns): on the flat netlist of run record rtl-budget, on
+run A's netlist with its units kept whole (both with ideal clocks), on
+its tree with the placement estimate, and on the diagnostic global
+routes.
+
+====  ==========  ==========  =====  ==========
+Edge  Ideal flat  Ideal kept  Tree   Diagnostic
+====  ==========  ==========  =====  ==========
+1     4.53        7.41        6.24   5.69
+2     3.01        4.65        3.21   1.33
+3     2.32        2.87        1.68   0.24
+4     2.02        2.35        -1.69  -2.26
+5     1.71        1.32        -1.20  -3.40
+6     7.00        8.19        2.03   0.55
+7     5.40        5.40        4.37   3.97
+8     2.14        0.73        -0.64  -4.49
+9     2.63        3.49        1.81   -0.03
+====  ==========  ==========  =====  ==========
+
+Between the kept netlist and the tree, edges 4, 5 and 6 lose 4.0, 2.5
+and 6.2 ns, beyond the 2 ns an edge that the plan allows, and edge 8
+starts with 0.73 ns, because the crossbars and lanes mapped apart lose
+1.4 ns on it. The lane sums are 35.9 to 36.9 ns on the kept netlist and
+13.4 to 17.6 ns on the tree, against 2.8 to 7.7 ns on run W's tree.
+
 The floorplan review of run A's placement (findings CR-51 to CR-55)
 found why the plan did not hold. The crossbars stood by the side
 columns' upper channels and not in the hub, so edge 8's longest path
