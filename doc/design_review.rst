@@ -668,8 +668,10 @@ covering tests or runs are listed below.
        kept hierarchy's synthesized area is set against its region
        before placement (Specification 10).
      - the region area table of the specification's floorplan section;
-       the congestion map of the first global route of the new
-       floorplan (run record pnr-centre)
+       the congestion reports of the global routes of the new floorplan
+       (run record pnr-centre): run A's overflow lies in the hub (130 of
+       203 cells), run M's (54) at the centre-bottom macro's south-west
+       corner. Open
    * - DR-17
      - Nine edges at 3.5 ns need 31.5 ns, more than the 30.8 ns that the
        loop holds, and edges 6 and 7 cannot lend their slack.
@@ -819,7 +821,7 @@ The findings are listed below.
      - Hold the crossbars, tracker and address generator at the hub,
        and the lanes' horizontal-blend registers on the hub side of
        their regions; take edge 8's wire from placed positions.
-     - open: run pnr-centre B
+     - open: run pnr-centre B took the fix and placed worse (-2.404 ns against -1.785 ns), so it was not taken
    * - CR-52
      - The south band is planned at 58.7% before repair (67% with the
        flow's 15% allowance). The configuration, cell score and most of
@@ -831,7 +833,7 @@ The findings are listed below.
      - Move the fit accumulator and the cell score into the loop area,
        count the repair allowance in the region density check, and
        report each unit's in-region fraction.
-     - open: run pnr-centre B
+     - open: run pnr-centre B took the fix and placed worse (-2.404 ns against -1.785 ns), so it was not taken
    * - CR-53
      - The lane regions are larger than a lane needs at the placement
        density, so in-lane edges reach 1,359 um (edge 3, lane 5) and
@@ -840,7 +842,7 @@ The findings are listed below.
      - medium
      - Size the lane regions at the placement density and take the
        budget's wires from placed positions.
-     - open: run pnr-centre B
+     - open: run pnr-centre B took the fix and placed worse (-2.404 ns against -1.785 ns), so it was not taken
    * - CR-54
      - The parser feeds the tracker's integrator over 2,849 um, a path
        that the loop budget does not count.
@@ -852,7 +854,7 @@ The findings are listed below.
        split between the middle and east parts of the band.
      - low
      - Cut the band at the pin boundaries.
-     - open: run pnr-centre B
+     - open: run pnr-centre B took the fix and placed worse (-2.404 ns against -1.785 ns), so it was not taken
 
 The same reading found no fault in the macro positions and
 orientations, the pin order and pitch (214 south pins at 12.6 um), the
