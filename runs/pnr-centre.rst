@@ -162,8 +162,12 @@ run.
 
 Because the stage stops at the overflow, it reports no timing on the
 global routes. A diagnostic route of run M's tree with congestion
-allowed, in a folder of its own at eight threads, was started to read
-that timing and had not ended when this record was written.
+allowed, in a folder of its own at eight threads, ended after 41
+minutes with the same congestion table to the last digit as the stage
+at four threads, and reads -7.922 ns (TNS -1,804.7 ns) on the global
+routes. With the 0.800 ns pessimism of run record pnr-calibration that
+is -7.1 ns against the route gate's -0.3 ns, most of it from the shift
+hold repair's delay cells.
 
 .. figure:: images/tce_centre_m_place_units.png
 

@@ -1402,8 +1402,8 @@ says otherwise. A dash means that the stage did not produce the figure.
    * - pnr-centre M
      - 39b57b9 (build inputs of 0e09cd5)
      - global route, ended with overflow (GRT-0116)
-     - -1.866 (tree); -6.856 after the shift hold repair; placed -1.648
-     - -136.2 (tree); -1,210.3 after the shift hold repair; placed -122.6
+     - -1.866 (tree); -6.856 after the shift hold repair; -7.922 (diagnostic global routes); placed -1.648
+     - -136.2 (tree); -1,210.3 after the shift hold repair; -1,804.7 (diagnostic global routes); placed -122.6
      - +3.694 (tree)
      - --
      - 54, at the centre-bottom macro's south-west corner

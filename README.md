@@ -35,7 +35,8 @@ Main has since changed in three ways, none of them signed off:
   placement so far, and reached -1.866 ns after the tree, but the tree
   stage's hold repair in mode `shift` then took it to -6.856 ns, and its
   global route ended with an overflow of 54 at the south-west corner of
-  the centre-bottom macro (run record pnr-centre, run M). The first region
+  the centre-bottom macro, at -7.922 ns with congestion allowed (run
+  record pnr-centre, run M). The first region
   plan overflowed in the hub (run A), and a second, from the floorplan
   review, placed at -2.404 ns (run B).
 - Calibration. Run W's flow, routed in detail with no repair and
