@@ -38,7 +38,7 @@ SETTINGS  := flow/settings.tcl flow/common.tcl flow/kit/$(KIT).tcl
 SRAM_VIEW := $(KIT_VIEWS)/$(SRAM).lef $(KIT_VIEWS)/$(SRAM).lib
 SDC_ALL   := $(SDC_FUNC) $(SDC_SHIFT) $(wildcard constraints/*.sdc constraints/kit/*.sdc)
 
-.PHONY: all synth floorplan place trial-route image cts route eco finish signoff views check-views ci ci-function \
+.PHONY: all synth floorplan place trial-route image cts route capacity-test eco finish signoff views check-views ci ci-function \
         ci-flow ci-early signoff-run signoff-scripts signoff-ihp checks check-floorplan check-flow-func check-flow-shift port-record clean FORCE
 .DELETE_ON_ERROR:
 
@@ -203,6 +203,14 @@ $(STAMPS)/global-route: FORCE $(BUILD)/4_cts.odb $(ROUTE_SETTINGS) $(SDC_ALL) fl
 
 $(BUILD)/5_1_global.odb: $(STAMPS)/global-route
 	$(OPENROAD) flow/route.tcl > $(LOGS)/5_1_global_route.log
+
+# The route gate's capacity test: the same global route with a further
+# 10% of every layer's capacity held back (specification, section 10.4).
+# It keeps only its log and reports.
+$(REPORTS)/5_1_capacity_test.summary: $(STAMPS)/global-route
+	ROUTE_CAPACITY_CUT=0.10 $(OPENROAD) flow/route.tcl > $(LOGS)/5_1_capacity_test.log
+
+capacity-test: $(REPORTS)/5_1_capacity_test.summary
 
 # The detailed router's thread count is an input of its stage.
 $(STAMPS)/droute-threads: FORCE

@@ -314,3 +314,108 @@ proc balance_clock_gates {} {
     }
     puts [format "clock balance: final target %.3f ns, worst gate offset %.3f ns" $target $worst]
 }
+
+# ============================================================================
+# Scan clock mux
+# ============================================================================
+
+# In mode shift the pixel registers take clk_core through the scan clock
+# mux's test input. With that input on the port net, the pixel registers
+# were clocked about 2.8 ns before the core registers behind the root
+# buffer, and the shift hold repair put 636 delay cells into paths that
+# mode func shares (run record pnr-centre, run M). The input joins the
+# clk_core tree net whose arrival, plus a repeated branch to the mux,
+# brings it to the free registers' median less the pixel tree's own
+# depth from the mux (measured from the functional input, whose arc
+# through the mux is taken as equal). The error of each pass's estimate
+# corrects the next.
+proc balance_scan_clock_mux {test_pin func_pin} {
+    global balance_tolerance balance_passes balance_wire_delay balance_repeat cts_root_buffer
+    set block [ord::get_db_block]
+    set mux [$test_pin getInst]
+    set test_name "[$mux getName]/[[$test_pin getMTerm] getName]"
+    set func_name "[$mux getName]/$func_pin"
+    set output "NULL"
+    foreach iterm [$mux getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set output [$iterm getNet]
+        }
+    }
+    if {![info exists ::balance_removed]} {
+        set ::balance_removed [dict create]
+    }
+    set correction 0.0
+    set placed {}
+    set mux_position [pin_centre $test_pin]
+    for {set pass 1} {$pass <= $balance_passes} {incr pass} {
+        estimate_parasitics -placement
+        set free {}
+        foreach entry [clock_tree_nets] {
+            foreach iterm [clock_sinks [lindex $entry 0]] {
+                lappend free [pin_arrival $iterm]
+            }
+        }
+        set pixel {}
+        foreach iterm [clock_sinks $output] {
+            lappend pixel [pin_arrival $iterm]
+        }
+        if {![llength $free] || ![llength $pixel]} {
+            error "clock balance: no register behind the clk_core tree or the scan clock mux"
+        }
+        set depth [expr {[median $pixel] - [get_property [get_pins $func_name] arrival_max_rise]}]
+        set target [expr {[median $free] - $depth}]
+        if {$placed ne {}} {
+            set now [get_property [get_pins $test_name] arrival_max_rise]
+            set correction [expr {$correction + $now - $placed}]
+            puts [format "clock balance: scan mux pass %d, test input at %.3f ns, target %.3f ns, estimate %.3f ns" \
+                      $pass $now $target $placed]
+            if {abs($now - $target) <= $balance_tolerance} {
+                break
+            }
+            # Take the branch back to its tap
+            set old [$test_pin getNet]
+            $test_pin disconnect
+            remove_unloaded $old
+        }
+        set best {}
+        foreach candidate [tree_candidates] {
+            lassign $candidate net arrival driver_position net_name
+            set distance [distance_um $mux_position $driver_position]
+            set estimate [expr {$arrival + $balance_wire_delay * $distance + $correction}]
+            set cost [expr {abs($estimate - $target)}]
+            if {$best eq {} || $cost < [lindex $best 1]} {
+                set best [list $net $cost $arrival $distance $driver_position $estimate]
+            }
+        }
+        lassign $best net cost arrival distance driver_position estimate
+        # The branch is built in the database: insert_buffer after a
+        # database connect stopped with EST-0104 (inconsistent parasitics
+        # state), and the next estimate reads the new cells.
+        set dbu [$block getDbUnitsPerMicron]
+        set master [[ord::get_db] findMaster $cts_root_buffer]
+        lassign $driver_position x0 y0
+        lassign $mux_position x1 y1
+        set repeaters [expr {max(1, int(ceil($distance / $balance_repeat)))}]
+        set from $net
+        for {set i 0} {$i < $repeaters} {incr i} {
+            set f [expr {double($i) / $repeaters}]
+            set buffer [odb::dbInst_create $block $master scan_clock_buffer_${pass}_$i]
+            set branch [odb::dbNet_create $block scan_clock_branch_${pass}_$i]
+            $branch setSigType CLOCK
+            [$buffer findITerm A] connect $from
+            [$buffer findITerm X] connect $branch
+            set x [expr {int($x0 + $f * ($x1 - $x0))}]
+            set y [expr {int($y0 + $f * ($y1 - $y0))}]
+            $buffer setLocation [expr {$x - $x % [[$master getSite] getWidth]}] $y
+            $buffer setPlacementStatus PLACED
+            set from $branch
+        }
+        $test_pin connect $from
+        set placed $estimate
+        puts [format "clock balance: scan mux pass %d, pixel tree depth %.3f ns, target %.3f ns, tap %s at %.3f ns, %.0f um, %d repeaters" \
+                  $pass $depth $target [$net getName] $arrival $distance $repeaters]
+    }
+    estimate_parasitics -placement
+    set now [get_property [get_pins $test_name] arrival_max_rise]
+    puts [format "clock balance: scan mux test input at %.3f ns, target %.3f ns" $now $target]
+}

@@ -8,6 +8,7 @@ source flow/common.tcl
 set scan_clock_mux          u_pixel_clock_mux.u_mux
 set scan_clock_mux_test_pin A1
 set scan_clock_port         clk_core
+set scan_clock_mux_func_pin A0
 set scan_clock_repeat       600
 
 # Clock root below the centre-top macro's halo, past its read registers
@@ -65,12 +66,18 @@ foreach box $macro_boxes {
 set root_x [expr {$centre_x / double($dbu)}]
 set root_y [expr {[$centre_top yMin] / double($dbu) - $macro_halo - $clock_root_inset}]
 
+# The scan clock mux's test input leaves the port net before the tree is
+# built, so the port net reaches the root buffer alone and the tree
+# builder adds no branch toward the mux: with the mux among its sinks it
+# built an H-tree of two sinks whose detour put 2.9 ns between the port
+# and the root buffer (run record pnr-centre, run M). The input joins
+# the built tree at a balanced tap below.
+set test_pin [[$block findInst $scan_clock_mux] findITerm $scan_clock_mux_test_pin]
+$test_pin disconnect
 set root_loads {}
 set clock_net [[[$block findBTerm $scan_clock_port] getNet] getName]
 foreach pin [get_pins -of_objects [get_nets $clock_net] -filter "direction == input"] {
-    if {[get_full_name $pin] ne "$scan_clock_mux/$scan_clock_mux_test_pin"} {
-        lappend root_loads $pin
-    }
+    lappend root_loads $pin
 }
 set root_buffer [insert_buffer -buffer_cell $cts_root_buffer \
                      -load_pins   $root_loads \
@@ -92,65 +99,14 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -repair_clock_nets
 
-# The test input of the scan clock mux. The tree builder hangs it from
-# the macro branch behind some twenty delay buffers, so that in mode
-# shift the pixel registers took clk_core about 6 ns after the core
-# registers, and the shift hold repair then delayed core paths by up to
-# 3.7 ns (run record pnr-closure). The pin is joined to the clock port's
-# net instead, the buffers left without a load are removed, and the new
-# long branch is buffered; the pixel tree behind the mux then takes
-# about as long as the core tree. Mode func does not use this input.
-set test_pin [[$block findInst $scan_clock_mux] findITerm $scan_clock_mux_test_pin]
-set net [$test_pin getNet]
-$test_pin disconnect
-$test_pin connect [[$block findBTerm $scan_clock_port] getNet]
-set removed 0
-while {$net ne "NULL" && [llength [$net getBTerms]] == 0
-       && [llength [$net getITerms]] == 1
-       && [[lindex [$net getITerms] 0] isOutputSignal]} {
-    set inst [[lindex [$net getITerms] 0] getInst]
-    set input_net "NULL"
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
-            set input_net [$iterm getNet]
-        }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    incr removed
-    set net $input_net
-}
-puts "scan clock mux: test input on the $scan_clock_port port net, $removed buffers removed"
-
-# The mux stands far from the clock port: left unbuffered, the branch
-# loaded the port with 0.587 pF, a 4.4 ns transition at the slow corner
-# (run record pnr-closure). A chain of clock buffers, one at the port
-# and one about every $scan_clock_repeat um toward the mux, drives it;
-# the rest of the trees is left as built.
+# The port net reaches the root buffer from the clock pin over the
+# gap. Driven by the port alone a long clock net carried a 2.7 ns
+# transition at the slow corner (run record pnr-rc), so a root buffer at
+# the port drives it, and a long branch gets repeaters.
 set dbu [$block getDbUnitsPerMicron]
 set port_box [[lindex [[$block findBTerm $scan_clock_port] getBPins] 0] getBBox]
-set mux_box [[$block findInst $scan_clock_mux] getBBox]
 set x0 [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
 set y0 [expr {[$port_box yMin] / double($dbu) - 10.0}]
-set x1 [expr {[$mux_box xMin] / double($dbu)}]
-set y1 [expr {[$mux_box yMin] / double($dbu)}]
-set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-set repeaters [expr {int(ceil($span / $scan_clock_repeat))}]
-set test_load [get_pins $scan_clock_mux/$scan_clock_mux_test_pin]
-for {set i 0} {$i < $repeaters} {incr i} {
-    set f [expr {double($i) / $repeaters}]
-    insert_buffer -buffer_cell $cts_root_buffer \
-        -load_pins   $test_load \
-        -location    [list [expr {$x0 + $f * ($x1 - $x0)}] [expr {$y0 + $f * ($y1 - $y0)}]] \
-        -buffer_name scan_clock_buffer_$i \
-        -net_name    scan_clock_branch_$i
-}
-puts "scan clock mux: $repeaters buffers over [format %.0f $span] um from the port"
-
-# The port net now reaches the mux branch and both tree roots. Driven by
-# the port alone it carried 0.358 pF and a 2.7 ns transition at the slow
-# corner (run record pnr-rc), so a root buffer at the port drives them,
-# and its long branches get repeaters.
 set port_net [[[$block findBTerm $scan_clock_port] getNet] getName]
 set port_loads [get_pins -of_objects [get_nets $port_net] -filter "direction == input"]
 insert_buffer -buffer_cell $cts_root_buffer \
@@ -169,6 +125,7 @@ set_propagated_clock [all_clocks]
 source flow/clock_balance.tcl
 join_sram_clocks $sram_clock_pins
 balance_clock_gates
+balance_scan_clock_mux $test_pin $scan_clock_mux_func_pin
 
 set_placement_padding -masters $tie_high_cell -left $tie_padding -right $tie_padding
 detailed_placement -max_displacement $place_max_displacement

@@ -118,6 +118,24 @@ for lower, upper in ((bottoms[2], bottoms[1]), (bottoms[1], bottoms[0])):
 soft_blockage(core.xMin(), bottoms[2] - halo, west_x, core.yMax())
 soft_blockage(east_x + width, bottoms[2] - halo, core.xMax(), core.yMax())
 
+# The two corners where the lower gaps open onto the south band beside
+# the centre-bottom macro. Run M's global route overflowed at the
+# south-west one (usage 32 against a capacity of 14 in one routing
+# cell), where the nets of the fit units that spread into the lower west
+# gap turn under the macro beside its write pins (run record
+# pnr-centre). Global placement keeps out of a square this deep beyond
+# the halo, above and below the macro's lower edge, so the cells of the
+# pin side of the corner leave their routing tracks to the turning nets.
+corner = round(float(setting("gap_corner")) * dbu)
+bottom_centre = [(x, y) for inst, x, y, orient in placements if x == centre_x and y == bottoms[2]]
+if len(bottom_centre) != 1:
+    sys.exit("macros: no single centre-bottom macro for the gap corners")
+centre_bottom_y = bottom_centre[0][1]
+soft_blockage(centre_x - halo - corner, centre_bottom_y - halo - corner, centre_x, centre_bottom_y + corner)
+soft_blockage(centre_x + width, centre_bottom_y - halo - corner, centre_x + width + halo + corner,
+              centre_bottom_y + corner)
+print(f"macros: gap corners of {corner / dbu:.1f} um beside the centre-bottom macro")
+
 # Areas without rows hold no cell, and global placement already keeps out
 # of them, so legalization never has to empty them. These are the strips
 # between the top macros and the north core edge: the nets between the

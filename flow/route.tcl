@@ -70,8 +70,15 @@ if {$route_trunk_rule} {
 
 set_routing_layers -signal $signal_layer_min-$signal_layer_max \
                    -clock  $clock_layer_min-$clock_layer_max
-foreach layer [array names route_adjustment] {
-    set_global_routing_layer_adjustment $layer $route_adjustment($layer)
+# The route gate's capacity test (specification, section 10.4) routes
+# the same tree again with every layer's remaining capacity reduced by a
+# further fraction, ROUTE_CAPACITY_CUT, and keeps only its reports.
+set capacity_cut [expr {[info exists ::env(ROUTE_CAPACITY_CUT)] ? $::env(ROUTE_CAPACITY_CUT) : 0.0}]
+set route_stage [expr {$capacity_cut > 0.0 ? "5_1_capacity_test" : "5_1_global_route"}]
+foreach layer [lsort [array names route_adjustment]] {
+    set adjustment [expr {1.0 - (1.0 - $route_adjustment($layer)) * (1.0 - $capacity_cut)}]
+    set_global_routing_layer_adjustment $layer $adjustment
+    puts [format "route: %s capacity held back %.3f" $layer $adjustment]
 }
 set_global_routing_random -seed $random_seed
 
@@ -87,11 +94,21 @@ if {$route_resistance_aware} {
 }
 # The router does not write its congestion report in every run (run
 # record pnr-global-route, run W), so an old report is removed first.
-file delete -force $report_dir/5_route_congestion.rpt
+set congestion_report $report_dir/[expr {$capacity_cut > 0.0 ? "5_capacity_test_congestion.rpt" : "5_route_congestion.rpt"}]
+set guide_file $build_dir/[expr {$capacity_cut > 0.0 ? "5_capacity_test.guide" : "5_route.guide"}]
+file delete -force $congestion_report
 global_route {*}$congestion_options {*}$router_options -verbose \
-    -guide_file               $build_dir/5_route.guide \
+    -guide_file               $guide_file \
     -congestion_iterations    $route_iterations \
-    -congestion_report_file   $report_dir/5_route_congestion.rpt
+    -congestion_report_file   $congestion_report
+if {$capacity_cut > 0.0} {
+    # global_route stops with GRT-0116 on overflow, so reaching this line
+    # means the capacity test passed.
+    puts [format "route: capacity test passed with %.0f%% less capacity on every layer" [expr {100.0 * $capacity_cut}]]
+    estimate_parasitics -global_routing
+    report_stage $route_stage
+    exit 0
+}
 
 # The antenna round runs on the routed wires in the detailed-route stage
 # (detail_route.tcl): here its reroute of the changed nets did not end in

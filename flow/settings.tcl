@@ -103,6 +103,8 @@ set macro_plan {
 
 # Soft blockage reaching out of each channel mouth into the logic
 set channel_mouth         30.0
+# Soft blockage at the centre-bottom macro's lower corners, beyond the halo
+set gap_corner            60.0
 
 # ============================================================================
 # Pins
