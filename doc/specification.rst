@@ -658,7 +658,13 @@ band under the macros        10.12 to 2,725.96       10.88 to 261.16       679,7
 
 The channels with their 30 um mouths and the 40 um strips between the
 side columns and the core edge have soft blockages, so the halos and
-channels carry only routing, buffers and the read registers. The strips
+channels carry only routing, buffers and the read registers. So do the
+two lower corners of the centre-bottom macro, where the lower gaps open
+onto the band, in squares reaching 60 um beyond the halo on both sides
+of the macro's lower edge (setting ``gap_corner``): run M's global
+route overflowed at the south-west one, where the nets of the fit units
+in the lower west gap turn under the macro beside its write pins (run
+record pnr-centre). The strips
 between the top macros and the north core edge hold no rows, so the
 nets between the two gaps keep the strip above the centre-top macro for
 routing. Legalization once moved 205 cells into such a strip (run record
@@ -846,14 +852,26 @@ the west and east edges.
 
 The ``clk_core`` tree starts from a root buffer at the north of the
 open middle, at x = 1,368.0 um and 20 um below the centre-top macro's
-halo (y = 1,207.2 um), which takes every load of the clock port but the
-scan clock mux's test input. The trunk from the port comes down the
-east gap to it. The scan clock mux takes its test input from
-the root of the ``clk_core`` tree: a chain of clock buffers from the
-clock port drives it, so that in test mode the pixel tree behind the
-mux ends about when the core tree does. Hung behind 23 buffers of the
-macro branch, the input put the pixel registers several nanoseconds
-after the core registers (run record pnr-closure).
+halo (y = 1,207.2 um), which takes every load of the clock port. The
+scan clock mux's test input leaves the port net before the tree is
+built, so the port net reaches the root buffer alone; a buffer at the
+port drives it down the east gap, with repeaters on long wires. With
+the test input still on the port net, the tree builder made a tree of
+two sinks whose detour put 2.9 ns between the port and the root buffer
+(run record pnr-centre, run M).
+
+After the tree is built and the gates are balanced (below), the test
+input joins the ``clk_core`` tree net whose arrival, plus a branch of
+clock buffers every 600 um to the mux, brings it to the median arrival
+of the free core registers less the pixel tree's own depth behind the
+mux, so that in mode ``shift`` the pixel registers are clocked about
+when the core registers are. Each of up to three passes measures the
+input's arrival and carries the estimate's error into the next choice.
+Left on the port net, the input put the pixel registers 2.8 ns before
+the core registers in run M, and the shift hold repair inserted 636
+delay cells on paths that mode ``func`` shares; hung behind 23 buffers
+of the macro branch, it put them several nanoseconds after (run record
+pnr-closure).
 
 The 16 SRAM clock pins leave the clock net before the tree is built and
 join the nearest leaf net of the register tree after it. The tree
@@ -890,6 +908,8 @@ been run with the rule.
 A detailed route starts only from a global route that passes three
 tests. The router must end with no overflow with congestion not allowed,
 and again with every routing layer's capacity reduced by a further 10%.
+``make capacity-test`` runs the second test on the tree stage's
+database, with each layer's remaining capacity multiplied by 0.9.
 ``clk_core`` setup at the slow corner on the global-route estimate, plus
 the estimate's pessimism against extraction, must be at least -0.3 ns.
 That pessimism is 0.800 ns, measured on run W's flow routed in detail

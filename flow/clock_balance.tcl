@@ -297,8 +297,6 @@ proc balance_clock_gates {} {
         if {!$moved} {
             break
         }
-        estimate_parasitics -placement
-        repair_clock_nets -max_wire_length $balance_repeat
     }
 
     # The figures that the stage leaves
@@ -313,6 +311,37 @@ proc balance_clock_gates {} {
         }
     }
     puts [format "clock balance: final target %.3f ns, worst gate offset %.3f ns" $target $worst]
+}
+
+# A clock wire from a driving net to one load pin, repeated by clock
+# buffers every balance_repeat um along the straight line between two
+# points (database units). The wire is built in the database:
+# insert_buffer after a database connect stopped with EST-0104
+# (inconsistent parasitics state).
+proc repeat_clock_wire {from load x0 y0 x1 y1 prefix} {
+    global balance_repeat cts_root_buffer
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $cts_root_buffer]
+    set site [[$master getSite] getWidth]
+    set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    set repeaters [expr {max(1, int(ceil($distance / $balance_repeat)))}]
+    for {set i 0} {$i < $repeaters} {incr i} {
+        set f [expr {double($i) / $repeaters}]
+        set buffer [odb::dbInst_create $block $master ${prefix}_buffer_$i]
+        set branch [odb::dbNet_create $block ${prefix}_net_$i]
+        $branch setSigType CLOCK
+        [$buffer findITerm A] connect $from
+        [$buffer findITerm X] connect $branch
+        set x [expr {int($x0 + $f * ($x1 - $x0))}]
+        set y [expr {int($y0 + $f * ($y1 - $y0))}]
+        $buffer setLocation [expr {$x - $x % $site}] $y
+        $buffer setPlacementStatus PLACED
+        set from $branch
+    }
+    $load disconnect
+    $load connect $from
+    return $repeaters
 }
 
 # ============================================================================
@@ -388,29 +417,9 @@ proc balance_scan_clock_mux {test_pin func_pin} {
             }
         }
         lassign $best net cost arrival distance driver_position estimate
-        # The branch is built in the database: insert_buffer after a
-        # database connect stopped with EST-0104 (inconsistent parasitics
-        # state), and the next estimate reads the new cells.
-        set dbu [$block getDbUnitsPerMicron]
-        set master [[ord::get_db] findMaster $cts_root_buffer]
         lassign $driver_position x0 y0
         lassign $mux_position x1 y1
-        set repeaters [expr {max(1, int(ceil($distance / $balance_repeat)))}]
-        set from $net
-        for {set i 0} {$i < $repeaters} {incr i} {
-            set f [expr {double($i) / $repeaters}]
-            set buffer [odb::dbInst_create $block $master scan_clock_buffer_${pass}_$i]
-            set branch [odb::dbNet_create $block scan_clock_branch_${pass}_$i]
-            $branch setSigType CLOCK
-            [$buffer findITerm A] connect $from
-            [$buffer findITerm X] connect $branch
-            set x [expr {int($x0 + $f * ($x1 - $x0))}]
-            set y [expr {int($y0 + $f * ($y1 - $y0))}]
-            $buffer setLocation [expr {$x - $x % [[$master getSite] getWidth]}] $y
-            $buffer setPlacementStatus PLACED
-            set from $branch
-        }
-        $test_pin connect $from
+        set repeaters [repeat_clock_wire $net $test_pin $x0 $y0 $x1 $y1 scan_clock_${pass}]
         set placed $estimate
         puts [format "clock balance: scan mux pass %d, pixel tree depth %.3f ns, target %.3f ns, tap %s at %.3f ns, %.0f um, %d repeaters" \
                   $pass $depth $target [$net getName] $arrival $distance $repeaters]

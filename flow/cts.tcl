@@ -9,7 +9,6 @@ set scan_clock_mux          u_pixel_clock_mux.u_mux
 set scan_clock_mux_test_pin A1
 set scan_clock_port         clk_core
 set scan_clock_mux_func_pin A0
-set scan_clock_repeat       600
 
 # Clock root below the centre-top macro's halo, past its read registers
 set clock_root_inset        20.0
@@ -101,28 +100,27 @@ clock_tree_synthesis \
 
 # The port net reaches the root buffer from the clock pin over the
 # gap. Driven by the port alone a long clock net carried a 2.7 ns
-# transition at the slow corner (run record pnr-rc), so a root buffer at
-# the port drives it, and a long branch gets repeaters.
+# transition at the slow corner (run record pnr-rc), so a buffer at the
+# port drives it, with repeaters every 600 um to the root buffer. Only
+# this trunk is repeated: a repair of every clock net after the tree
+# (repair_clock_nets) put 13 buffers on single branches of the built
+# tree, which then missed its balance (run record pnr-centre, run C).
+source flow/clock_balance.tcl
 set dbu [$block getDbUnitsPerMicron]
 set port_box [[lindex [[$block findBTerm $scan_clock_port] getBPins] 0] getBBox]
-set x0 [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
-set y0 [expr {[$port_box yMin] / double($dbu) - 10.0}]
-set port_net [[[$block findBTerm $scan_clock_port] getNet] getName]
-set port_loads [get_pins -of_objects [get_nets $port_net] -filter "direction == input"]
-insert_buffer -buffer_cell $cts_root_buffer \
-    -load_pins   $port_loads \
-    -location    [list $x0 $y0] \
-    -buffer_name clock_port_buffer \
-    -net_name    clock_port_net
-estimate_parasitics -placement
-repair_clock_nets -max_wire_length $scan_clock_repeat
+set x0 [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set y0 [expr {[$port_box yMin] - round(10.0 * $dbu)}]
+set root_input [[$block findInst [get_full_name $root_buffer]] findITerm A]
+lassign [pin_centre $root_input] x1 y1
+set trunk_repeaters [repeat_clock_wire [[$block findBTerm $scan_clock_port] getNet] $root_input \
+                         $x0 $y0 $x1 $y1 clock_trunk]
+puts "clock trunk: $trunk_repeaters buffers from the $scan_clock_port port to the root buffer"
 
 # ============================================================================
 # Clock gates and SRAM pins on the register tree
 # ============================================================================
 
 set_propagated_clock [all_clocks]
-source flow/clock_balance.tcl
 join_sram_clocks $sram_clock_pins
 balance_clock_gates
 balance_scan_clock_mux $test_pin $scan_clock_mux_func_pin
