@@ -130,4 +130,20 @@ if {[catch {exec magick -background white mvg:$mvg_file -flatten $unit_png} mess
     puts "image: $message"
 }
 file delete $mvg_file
+
+# ============================================================================
+# Estimated congestion
+# ============================================================================
+
+# The GUI's estimate of routing demand from the placed pins (RUDY), with
+# the macros, read before global routing (the route gate, specification
+# section 10.4).
+gui::set_display_controls "*"                      visible false
+gui::set_display_controls "Instances/*"            visible true
+gui::set_display_controls "Misc/Scale bar"         visible true
+gui::set_heatmap RUDY rebuild
+gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
+save_image -width $width \
+    -area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]] \
+    [file rootname $::env(IMAGE_PNG)]_rudy.png
 exit

@@ -173,12 +173,25 @@ centre-open floorplan.
 * The integration notes describe release 1.0. The clock and reset pins
   moved with the centre-open floorplan, so their pin table is out of
   date until the next release.
-* The ``clk_core`` root buffer at the north of the open middle puts about
-  7.6 ns of insertion delay on the register tree, and the pixel tree
-  behind the scan clock mux does not follow it, so the tree stage's hold
-  repair in mode ``shift`` inserts 636 delay buffers, some on ``func``
-  paths: run M reads -6.856 ns after it against -1.866 ns before it (run
-  record pnr-centre).
+* Closed by runs C1, C and D of run record pnr-centre: the ``clk_core``
+  root buffer put about 7.6 ns of insertion delay on the register tree
+  while the scan mux's test input stayed on the port net, and the shift
+  hold repair of run M inserted 636 delay buffers. The test input is now
+  tapped from the built tree at a balanced arrival (19 hold buffers in
+  run D), and the trunk is 1.2 ns long.
+* The register tree of run D still spreads by 0.8 to 1.0 ns between the
+  leaves of the tracking loop's edges 3 to 6 and 8 on the global routes,
+  while every lane's nine edges sum to 2.8 to 8.8 ns of slack (run
+  record pnr-centre, section 6). No useful skew is scheduled.
+* The fit accumulator spreads from the south band into the lower west
+  gap, and the paths from the lanes and the delay line into its sums
+  carry about 4 ns of repeated wire (-3.488 ns in run D). The parser
+  stands about 1,000 um from the FIFO in runs M and C, so the FIFO's
+  read-pointer loop through the parser's admission crosses that
+  distance twice.
+* The capacity test of the route gate did not end in 75 minutes on run
+  C's tree (stopped), and run C1's global route was not timed (its
+  stage stopped on an edit of its script during the run).
 * The crossbars stand by the side columns' upper channels and not in the
   hub (review finding CR-51), and the lanes spread over several hundred
   micrometres each, so placement does not hold a lane together by its

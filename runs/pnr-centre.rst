@@ -219,15 +219,164 @@ should keep the eight lanes around the tracker, each fed from one side.
 
    Run B placed, units coloured, with the areas of its region plan.
 
-6 Result
+6 Runs C1, C and D: the Clock Root and the Gap Corners
+======================================================
+
+Run M showed two faults of its own flow: the tree stage's shift hold
+repair (section 4) and the overflow at the centre-bottom macro's
+south-west corner. Three runs followed, each with ``THREADS=4`` and
+seed 42.
+
+===  ====================================  ==========================================
+Run  Commit                                What it holds
+===  ====================================  ==========================================
+C1   2f800e5's tree and routing stages,    run M's placed database; the scan mux's
+     run M's placed database               test input off the port net while the
+                                           tree is built, then tapped from the tree
+C    2f800e5                               C1's tree, with soft blockages at the
+                                           centre-bottom macro's two lower corners,
+                                           from the floorplan on
+D    2ce53fe, run C's placed database      run C with only the clock trunk and the
+                                           scan mux branch repeated: no repair of
+                                           every clock net after the tree
+===  ====================================  ==========================================
+
+Run M's tree put 2.9 ns between the ``clk_core`` port and the root
+buffer, because the scan mux's test input stayed on the port net and
+the tree builder built a two-sink H-tree toward it, and the register
+tree's free registers had a median arrival of about 7.0 ns against the
+pixel registers' 4.3 ns behind the mux. In run C1 the test input leaves
+the port net before the tree is built and, after it, joins the tree net
+whose arrival plus a repeated branch meets the free registers' median
+less the pixel tree's depth (specification, section 10.3):
+
+::
+
+   clock balance: scan mux pass 1, pixel tree depth 2.169 ns, target 3.879 ns, tap delaynet_18_clk_core at 3.330 ns, 1252 um, 3 repeaters
+   clock balance: scan mux pass 2, test input at 4.398 ns, target 3.879 ns, estimate 3.831 ns
+   clock balance: scan mux pass 3, test input at 3.910 ns, target 3.896 ns, estimate 3.932 ns
+
+The free registers' median fell to 6.047 ns, and the shift hold repair
+inserted 57 hold buffers at 51 end points against run M's 636 at 163.
+Run C1's global route ended with no overflow after 28 minutes, on run
+M's placement, where run M's had ended with 54; the stage then stopped
+with a Tcl error, because its script was edited in that work folder
+while it ran. Its second run and its capacity test were stopped to free
+the cores for run D, so run C1 has no timing on global routes.
+
+Run C placed worse than run M (-2.704 against -1.648 ns). Its worst
+path runs from ``u_fifo.rd_gray[0]`` through the FIFO's empty compare
+and read multiplexer to the parser's admission and back into
+``u_fifo.rd_binary[5]``: the parser stands at (1,595, 233) um, under the
+centre-bottom macro, about 1,000 um from the FIFO's centre at (579,
+116) um, as it did in run M (1,549, 259). Its global route ended with no
+overflow in 15 minutes 40 seconds, at -3.831 ns (TNS -883.9 ns).
+
+On run C's tree, the tracker's edge-5 path (``u_tracker.queue_filled``
+to ``u_tracker.accumulator_y[4]``) lost 1.05 ns to skew on the global
+routes: its launch leaf arrived at 6.314 ns and its capture leaf at
+5.262 ns, and 0.365 ns of the launch branch was one buffer,
+``max_length16257``, that the flow's repair of every clock net after
+the tree (``repair_clock_nets`` at 600 um) had put on that branch alone.
+That repair had put 13 such buffers into the built tree. Run D repeats
+only the trunk from the port to the root buffer and the scan mux's
+branch, with the flow's own procedure, and leaves the tree as built.
+
+================================  ==========  ==========  ==========  ==========
+Stage, ``clk_core`` at ss         M           C1          C           D
+================================  ==========  ==========  ==========  ==========
+placed WNS (ns)                   -1.648      (M's)       -2.704      (C's)
+placed TNS (ns)                   -122.6      (M's)       -187.9      (C's)
+after the tree WNS (ns)           -1.866      -2.035      -2.516      -2.291
+after the tree TNS (ns)           -136.2      -137.1      -250.3      -241.2
+shift hold buffers                636         57          56          19
+global route overflow             54          0           0           0
+global route minutes              41          28          15.7        14.5
+global routes WNS (ns)            --          not timed   -3.831      -3.488
+global routes TNS (ns)            --          not timed   -883.9      -776.8
+``clk_pix`` on global routes (ns) --          --          +0.545      +2.862
+capacity test (10% less)          not run     stopped     did not     see below
+                                                          end
+================================  ==========  ==========  ==========  ==========
+
+Run C's capacity test (``make capacity-test``: every layer's remaining
+capacity times 0.9) had not ended after 75 minutes and 199 of the
+router's extra iterations, and was stopped; a test that does not end is
+not passed. The router had disabled the trunk rule on nine clock nets
+to relieve congestion (``GRT-0273``), among them the packer's entry
+clocks and the fit units' gated clocks in the band.
+
+``scripts/report_loop.tcl`` on run D's global routes gives the worst
+slack of each loop edge over the eight lanes, and the clock skew of
+that path, below, against run C's (ns).
+
+====  ============  =========  ============  =========
+Edge  C slack       C skew     D slack       D skew
+====  ============  =========  ============  =========
+1     4.368         0.420      3.903         0.419
+2     0.346         0.283      0.189         0.480
+3     -0.741        0.989      -0.815        0.977
+4     -2.575        1.114      -2.686        0.772
+5     -2.788        1.114      -2.608        1.026
+6     -1.180        1.033      -0.937        0.839
+7     3.630         0.893      4.127         0.669
+8     -3.079        0.880      -2.602        0.836
+9     1.042         0.507      0.877         0.669
+====  ============  =========  ============  =========
+
+Each lane's nine edges still sum to a positive slack on run D's global
+routes (2.78 ns for lane 5 to 8.75 ns for lane 0), so the loop misses
+by the way its slack is spread over the edges and by clock skew of 0.8
+to 1.0 ns on edges 3 to 6 and 8, and not by its total. The worst paths
+of run D lie outside the loop: from the lanes' ``template_value`` and
+the delay line into the fit accumulator's sums (-3.488 ns,
+``u_delay_line.observed[60]`` to ``u_fit_accum.mixed[159]``, with about
+2 ns of repeated wire at each end, since the fit accumulator spreads
+from the south band into the lower west gap), and from the FIFO's read
+pointer through the parser into the tracker (-3.237 ns).
+
+.. figure:: images/tce_centre_c_place_units.png
+
+   Run C placed (also run D's placement), units coloured. The parser
+   and configuration stand in the lower east gap, the fit accumulator
+   in the lower west gap and the band's middle.
+
+.. figure:: images/tce_centre_c_place_rudy.png
+
+   Run C placed: the GUI's estimate of routing demand (RUDY), from the
+   flow's ``make image``. The demand is highest along the lower edges of
+   the centre-bottom and centre-top macros, where the write pins and the
+   read pins lie, and at the mouth of the upper west gap; the soft
+   blockages at the centre-bottom macro's lower corners show as the two
+   cool squares.
+
+7 Result
 ========
 
-Neither run passes the route gate of the specification's floorplan
-section. Run A's global route does not end without overflow, and its
-congestion lies in the hub, where the loop units and the configuration
-meet. Run B's region plan, from the floorplan review, placed worse than
-run A's. The loop budget's edge 8 holds a shortfall from the read
-registers' late clock that no placement removes (specification, section
-5.6). What was not run: a tree or global route of run B, the fast
-corner, and the global route with every layer's capacity reduced by a
-further 10%.
+No run on the centre-open floorplan passes the route gate of the
+specification's floorplan section. Three runs on the new RTL and
+floorplan were made with different causes in view: run M (the first
+region plan), run B (the review's region plan, placed worse and not
+routed) and runs C and D (the clock root, the scan mux's tap, the gap
+corners and the tree left as built). Runs C and D end global route with
+no overflow at full capacity, but run C's capacity test did not end,
+and run D's global routes read -3.488 ns, which with the 0.800 ns
+pessimism of run record pnr-calibration is -2.688 ns against the gate's
+-0.3 ns. What limits them:
+
+- the fit accumulator, which the south band cannot hold beside the
+  FIFO, the fit solver and the packer, and which spreads into the lower
+  west gap, so that the paths from the lanes and the delay line into its
+  sums carry about 4 ns of wire;
+- the parser, which every placement puts about 1,000 um from the FIFO,
+  so that the FIFO's read-pointer loop through the parser's admission
+  crosses that distance twice;
+- the loop's edges 4, 5 and 8 (-2.6 to -2.7 ns), which lose 0.8 to
+  1.0 ns each to clock skew between leaves of the register tree, while
+  every lane's nine edges sum to a positive slack;
+- the capacity test, which ran out of time in the band, where the
+  packer's and fit units' gated clocks lost their trunk rule.
+
+What was not run: run D's capacity test to its end (see the run table),
+a placement of run D's flow from an empty folder, and hold at the fast
+corner on the global routes.

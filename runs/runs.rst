@@ -1421,6 +1421,39 @@ says otherwise. A dash means that the stage did not produce the figure.
      - --
      - --
      - pnr-centre.rst
+   * - pnr-centre C1
+     - 2f800e5 tree and routing stages on run M's placed database
+     - global route (no overflow); stage stopped by an edit of its script during the run, not timed
+     - -2.035 (tree)
+     - -137.1 (tree)
+     - --
+     - --
+     - 0
+     - --
+     - 1,062,212 (tree)
+     - pnr-centre.rst
+   * - pnr-centre C
+     - 2f800e5
+     - global route; capacity test did not end in 75 minutes (stopped); detailed route stopped after 15 minutes for run D
+     - -3.831 (global routes); -2.516 (tree); placed -2.704
+     - -883.9 (global routes); -250.3 (tree); placed -187.9
+     - +0.545 (global routes)
+     - --
+     - 0
+     - --
+     - 1,055,637 (global routes)
+     - pnr-centre.rst
+   * - pnr-centre D
+     - 2ce53fe (run C's placed database)
+     - global route
+     - -3.488 (global routes); -2.291 (tree)
+     - -776.8 (global routes); -241.2 (tree)
+     - +2.862 (global routes)
+     - --
+     - 0
+     - --
+     - 1,054,257 (global routes)
+     - pnr-centre.rst
 
 2 Sign-off Figures
 ==================

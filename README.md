@@ -30,15 +30,14 @@ Main has since changed in three ways, none of them signed off:
 - Floorplan. The centre column's middle slot is free, so the lanes,
   crossbars, tracker and address generator take the open middle and the
   gaps beside it, and synthesis keeps each lane's hierarchy so that
-  placement holds a lane by its name (specification, section 10).
-  On it the new RTL placed at -1.648 ns (TNS -122.6 ns), the best
-  placement so far, and reached -1.866 ns after the tree, but the tree
-  stage's hold repair in mode `shift` then took it to -6.856 ns, and its
-  global route ended with an overflow of 54 at the south-west corner of
-  the centre-bottom macro, at -7.922 ns with congestion allowed (run
-  record pnr-centre, run M). The first region
-  plan overflowed in the hub (run A), and a second, from the floorplan
-  review, placed at -2.404 ns (run B).
+  placement holds a lane by its name (specification, section 10). Its
+  best global route so far is run D of run record pnr-centre (commit
+  2ce53fe): no overflow, `clk_core` -3.488 ns (TNS -776.8 ns) on the
+  global routes. The clock root, the scan mux's tap and soft blockages
+  at the centre-bottom macro's corners removed run M's overflow and
+  its shift hold damage (636 hold buffers, now 19). What limits it: the
+  fit accumulator's wires, the parser about 1,000 um from the FIFO, and
+  0.8 to 1.0 ns of clock skew on loop edges 4, 5 and 8.
 - Calibration. Run W's flow, routed in detail with no repair and
   extracted at the slow corner, misses `clk_core` by 2.439 ns against
   -3.239 ns on its global routes, so the global-route estimate is
@@ -48,10 +47,11 @@ Main has since changed in three ways, none of them signed off:
   no ECO stage or sign-off run, so it is not a release.
 
 RTL changes to the tracking loop were tried and not taken (run record
-rtl-budget). The route gate of the specification's floorplan section
-(no global-route overflow, also with 10% less capacity, and `clk_core`
-setup on the global routes plus 0.800 ns at least -0.3 ns) is not yet
-passed. Open items and known weaknesses are listed in
+rtl-budget). The route gate of the specification's floorplan section (no
+global-route overflow, also with 10% less capacity, and `clk_core`
+setup on the global routes plus 0.800 ns at least -0.3 ns) is not
+passed: run D misses the timing test by 2.39 ns, and run C's capacity
+test did not end in 75 minutes. Open items and known weaknesses are listed in
 `runs/open-items.rst`.
 
 ## Targets and measured results
