@@ -912,12 +912,15 @@ and again with every routing layer's capacity reduced by a further 10%.
 database, with each layer's remaining capacity multiplied by 0.9.
 ``clk_core`` setup at the slow corner on the global-route estimate, plus
 the estimate's pessimism against extraction, must be at least -0.3 ns.
-That pessimism is 0.800 ns, measured on run W's flow routed in detail
-and extracted at the slow corner (run record pnr-calibration), so the
-global routes must read -1.100 ns or better. Nearly all of it sits on
-nets under 50 um, where the estimate joins each pin to the centre of its
-routing cell. It is measured again on the first detailed route of this
-floorplan.
+That pessimism was 0.800 ns on run W's flow on the release floorplan,
+routed in detail and extracted at the slow corner (run record
+pnr-calibration); nearly all of it sits on nets under 50 um, where the
+estimate joins each pin to the centre of its routing cell. On the
+centre-open floorplan's first detailed route (run record
+pnr-centre-route, run D) it is 0.210 ns, since the worst paths there
+are made of long repeated wires, where the estimate is within 2%. The
+gate takes the figure of the floorplan in use, so the global routes
+must now read -0.510 ns or better.
 
 11 RTL Freeze
 =============

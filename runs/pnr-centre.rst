@@ -295,14 +295,15 @@ global route minutes              41          28          15.7        14.5
 global routes WNS (ns)            --          not timed   -3.831      -3.488
 global routes TNS (ns)            --          not timed   -883.9      -776.8
 ``clk_pix`` on global routes (ns) --          --          +0.545      +2.862
-capacity test (10% less)          not run     stopped     did not     see below
-                                                          end
+capacity test (10% less)          not run     stopped     did not     did not
+                                                          end         end
 ================================  ==========  ==========  ==========  ==========
 
 Run C's capacity test (``make capacity-test``: every layer's remaining
 capacity times 0.9) had not ended after 75 minutes and 199 of the
 router's extra iterations, and was stopped; a test that does not end is
-not passed. The router had disabled the trunk rule on nine clock nets
+not passed. Run D's capacity test was stopped after 60 minutes and 165
+extra iterations in the same state. The router had disabled the trunk rule on nine clock nets
 to relieve congestion (``GRT-0273``), among them the packer's entry
 clocks and the fit units' gated clocks in the band.
 
@@ -360,9 +361,11 @@ region plan), run B (the review's region plan, placed worse and not
 routed) and runs C and D (the clock root, the scan mux's tap, the gap
 corners and the tree left as built). Runs C and D end global route with
 no overflow at full capacity, but run C's capacity test did not end,
-and run D's global routes read -3.488 ns, which with the 0.800 ns
-pessimism of run record pnr-calibration is -2.688 ns against the gate's
--0.3 ns. What limits them:
+and run D's global routes read -3.488 ns. With the 0.800 ns pessimism
+of run record pnr-calibration that is -2.688 ns against the gate's
+-0.3 ns; run D, routed in detail and extracted, reads -3.278 ns, so on
+this floorplan the pessimism is 0.210 ns and the miss 2.978 ns (run
+record pnr-centre-route). What limits them:
 
 - the fit accumulator, which the south band cannot hold beside the
   FIFO, the fit solver and the packer, and which spreads into the lower
@@ -377,6 +380,6 @@ pessimism of run record pnr-calibration is -2.688 ns against the gate's
 - the capacity test, which ran out of time in the band, where the
   packer's and fit units' gated clocks lost their trunk rule.
 
-What was not run: run D's capacity test to its end (see the run table),
-a placement of run D's flow from an empty folder, and hold at the fast
-corner on the global routes.
+What was not run: a capacity test to its end (both were stopped after
+an hour), a placement of run D's flow from an empty folder, and hold at
+the fast corner on the global routes.

@@ -1445,7 +1445,7 @@ says otherwise. A dash means that the stage did not produce the figure.
      - pnr-centre.rst
    * - pnr-centre D
      - 2ce53fe (run C's placed database)
-     - global route
+     - global route; capacity test did not end in 60 minutes (stopped)
      - -3.488 (global routes); -2.291 (tree)
      - -776.8 (global routes); -241.2 (tree)
      - +2.862 (global routes)
@@ -1454,6 +1454,17 @@ says otherwise. A dash means that the stage did not produce the figure.
      - --
      - 1,054,257 (global routes)
      - pnr-centre.rst
+   * - pnr-centre-route D
+     - 2ce53fe (run D's global route)
+     - detailed route, extracted at ss with no repair
+     - -3.278 (extracted)
+     - -479.9 (extracted)
+     - --
+     - --
+     - --
+     - 28 router violations, 599 antenna nets
+     - --
+     - pnr-centre-route.rst
 
 2 Sign-off Figures
 ==================

@@ -1,0 +1,122 @@
+==================================================
+Run Record: Centre-Open Floorplan, Detailed Route
+==================================================
+
+1 Run
+=====
+
+No global route of the centre-open floorplan passes the route gate of
+the specification's floorplan section (run record pnr-centre, section
+7). Run D, the best of them, was taken on to the detailed route so that
+the estimate's pessimism could be measured again on this floorplan, as
+the specification asks for its first detailed route, and so that the
+routing, antenna and timing classes of the closure have figures of
+this floorplan. It is ``make route THREADS=4 DROUTE_THREADS=10`` at
+commit 2ce53fe, from run D's global route (placement of run C, commit
+2f800e5, with the tree of 2ce53fe), seed 42, on this machine while
+other work ran beside it. It is not a release: it has had no sign-off
+run.
+
+2 Detailed Route
+================
+
+The detailed router ran nine iterations in 40 minutes at ten threads
+(``DRT-0267 cpu time = 05:22:01, elapsed time = 00:40:14``), against 66
+minutes and 645 violations at seven threads for run W's flow on the
+release floorplan (run record pnr-calibration).
+
+=========  ==========
+Iteration  Violations
+=========  ==========
+0          63,172
+1          32,832
+2          30,813
+3          6,505
+4          1,375
+5          507
+6          164
+7          135
+8          28
+=========  ==========
+
+The route ended with 28 violations and 599 nets over the antenna ratio
+(``ANT-0002 Found 599 net violations``), since the stage runs no
+antenna round. The wire lengths were 1.669 m on met1, 1.732 m on met2,
+1.313 m on met3 and 0.571 m on met4.
+
+3 Estimate Against Extraction
+=============================
+
+The routed database was extracted with the slow corner's rules (the
+kit's maximum calibre file) and timed in mode ``func`` at the slow
+corner, with no repair; ``scripts/report_wire_caps.tcl`` read the
+global routes and the extracted wires, and
+``scripts/compare_wire_caps.py`` compared them net by net.
+
+==========================  =================  =================
+``clk_core``, slow corner   Global routes (D)  Extracted (D)
+==========================  =================  =================
+WNS                         -3.488 ns          -3.278 ns
+TNS                         -799.1 ns          -479.9 ns
+failing end points          762                470
+wire capacitance            1,241.8 pF         1,061.9 pF
+==========================  =================  =================
+
+==============  =======  =============  ==============  =====
+HPWL (um)       Nets     Estimate (pF)  Extracted (pF)  Ratio
+==============  =======  =============  ==============  =====
+0 to 20         76,455   235.1          121.6           1.933
+20 to 50        14,441   119.2          92.6            1.288
+50 to 100       7,785    155.8          137.6           1.132
+100 to 200      6,585    246.6          230.0           1.072
+200 to 500      4,736    390.7          387.7           1.008
+500 to 1,000    484      92.4           90.7            1.019
+1,000 to 2,000  7        2.0            1.9             1.099
+all             110,493  1,241.8        1,061.9         1.169
+==============  =======  =============  ==============  =====
+
+The capacitance ratios by net length are those of run W to the second
+digit, but the pessimism on WNS is 0.210 ns here against 0.800 ns there,
+because run D's worst paths are made of long repeated wires, where the
+estimate is within 2%, and run W's of short nets. The route gate
+(specification, section 10.4) takes this figure from now on for the
+centre-open floorplan: the global routes must read -0.510 ns or better.
+Run D misses that by 2.978 ns.
+
+4 Tracking Loop on the Routed Wires
+===================================
+
+``scripts/report_loop.tcl`` on the extracted wires gives the worst slack
+of each loop edge over the eight lanes, and that path's clock skew,
+against run D's global routes (run record pnr-centre, section 6).
+
+====  ==========================  ==========================
+Edge  Global routes, slack/skew   Extracted, slack/skew
+====  ==========================  ==========================
+1     3.903 / 0.419               4.406 / 0.429
+2     0.189 / 0.480               0.729 / 0.408
+3     -0.815 / 0.977              -0.034 / 1.022
+4     -2.686 / 0.772              -1.693 / 0.788
+5     -2.608 / 1.026              -1.846 / 1.021
+6     -0.937 / 0.839              -0.589 / 0.872
+7     4.127 / 0.669               3.999 / 0.801
+8     -2.602 / 0.836              -1.834 / 1.050
+9     0.877 / 0.669               1.670 / 0.539
+====  ==========================  ==========================
+
+Each lane's nine edges sum to 8.75 ns (lane 5) to 14.15 ns (lane 0) of
+slack on the extracted wires. The loop's worst edges (4, 5 and 8, -1.7
+to -1.8 ns) each lose 0.8 to 1.05 ns to skew between the leaves of the
+register tree. The block's worst paths are not in the loop: they run
+from the lanes and the delay line into the fit accumulator's sums.
+
+.. figure:: images/tce_centre_d_route_small.png
+
+   Run D routed in detail, unit groups highlighted.
+
+5 Not Run
+=========
+
+Hold at the fast corner, the fast corner's extraction, sign-off's own
+extraction, and any sign-off check were not run on this route. The ECO
+stage is recorded in the run table when it has ended.

@@ -49,9 +49,13 @@ Main has since changed in three ways, none of them signed off:
 RTL changes to the tracking loop were tried and not taken (run record
 rtl-budget). The route gate of the specification's floorplan section (no
 global-route overflow, also with 10% less capacity, and `clk_core`
-setup on the global routes plus 0.800 ns at least -0.3 ns) is not
-passed: run D misses the timing test by 2.39 ns, and run C's capacity
-test did not end in 75 minutes. Open items and known weaknesses are listed in
+setup on the global routes plus the estimate's measured pessimism at
+least -0.3 ns) is not passed: run D's capacity test did not end in an
+hour, and run D, routed in detail at commit 2ce53fe (40 minutes, 28
+router violations, 599 antenna nets, no ECO stage), reads -3.278 ns
+extracted at the slow corner against -3.488 ns on its global routes, a
+pessimism of 0.210 ns on this floorplan (run record pnr-centre-route).
+Open items and known weaknesses are listed in
 `runs/open-items.rst`.
 
 ## Targets and measured results
