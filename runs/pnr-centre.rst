@@ -325,6 +325,33 @@ Edge  C slack       C skew     D slack       D skew
 9     1.042         0.507      0.877         0.669
 ====  ============  =========  ============  =========
 
+Against the loop budget, run D's netlist with its units kept whole and
+ideal clocks and wires (the floorplan database) gives the first column
+below; the loss from it to the tree, with the placement estimate, is
+the plan's measure, about 2 ns an edge at most (ns, worst of the eight
+lanes).
+
+====  ======  ======  ======  ===============  =========
+Edge  Ideal   Tree    Loss    Global routes    Extracted
+====  ======  ======  ======  ===============  =========
+1     7.41    4.54    2.87    3.90             4.41
+2     4.65    2.62    2.03    0.19             0.73
+3     2.87    0.41    2.46    -0.81            -0.03
+4     1.96    -1.31   3.27    -2.69            -1.69
+5     1.32    -1.50   2.82    -2.61            -1.85
+6     8.17    0.41    7.76    -0.94            -0.59
+7     5.40    5.05    0.35    4.13             4.00
+8     1.13    -1.16   2.29    -2.60            -1.83
+9     4.44    1.85    2.59    0.88             1.67
+====  ======  ======  ======  ===============  =========
+
+Every edge but 7 loses more than the plan's 2 ns between the ideal
+netlist and the tree. Edge 6 (the tracker's address to the eight
+macros' address pins across the die) loses 7.8 ns but keeps 0.4 ns;
+edges 4, 5 and 8, which start with 1.1 to 2.0 ns, lose 2.3 to 3.3 ns,
+of which 0.8 to 1.0 ns is skew between leaves of the register tree.
+The extracted column is from run record pnr-centre-route.
+
 Each lane's nine edges still sum to a positive slack on run D's global
 routes (2.78 ns for lane 5 to 8.75 ns for lane 0), so the loop misses
 by the way its slack is spread over the edges and by clock skew of 0.8
