@@ -196,3 +196,13 @@ centre-open floorplan.
   hub (review finding CR-51), and the lanes spread over several hundred
   micrometres each, so placement does not hold a lane together by its
   name yet.
+* The ECO stage's reroute after the antenna diodes left 45 of the 96
+  nets with the clock trunk rule (double width on met3 and met4) in two
+  pieces, with 88 minimum-area markers on them: the detailed-route
+  database before it had none (run record pnr-centre-route, run D). The
+  routing, LVS, DRC and parasitics rows of ``signoff/pending`` come
+  from this.
+* No repair follows the ECO stage's antenna round, so diodes on long
+  nets leave 12,050 pins over the 0.5 ns slew limit at the slow corner,
+  and sign-off's setup (-5.248 ns) reads 2 ns worse than the flow's own
+  extraction before the ECO stage (-3.278 ns, run D).

@@ -14,8 +14,8 @@ routing, antenna and timing classes of the closure have figures of
 this floorplan. It is ``make route THREADS=4 DROUTE_THREADS=10`` at
 commit 2ce53fe, from run D's global route (placement of run C, commit
 2f800e5, with the tree of 2ce53fe), seed 42, on this machine while
-other work ran beside it. It is not a release: it has had no sign-off
-run.
+other work ran beside it, followed by the ECO and finish stages and a
+full sign-off run (section 5). It is not a release.
 
 2 Detailed Route
 ================
@@ -114,9 +114,78 @@ from the lanes and the delay line into the fit accumulator's sums.
 
    Run D routed in detail, unit groups highlighted.
 
-5 Not Run
+5 ECO Stage, Finish and Sign-off Run
+====================================
+
+``make eco`` and ``make finish`` (``THREADS=4 DROUTE_THREADS=10``) took
+the routed database on. The ECO stage ran its one antenna round (its
+timing round is off): ``repair_antennas`` inserted 2,316 diodes on the
+599 nets over the ratio (``GRT-0015 Inserted 2316 diodes``), and the
+router's reroute took 17 minutes 25 seconds and ended with 95
+violations and 40 nets over the ratio. The finish stage placed 156,297
+filler cells and streamed the GDS.
+
+A full ``signoff run signoff/tce.toml -j 12`` of that build took 27
+minutes. It gave ``SIGNOFF FAIL tce (not signed off): 21 passed;
+failed: parasitics, record; open: routing, antenna, drc, lvs, slack,
+clocks, electrical``, since the parasitics class was not yet on the
+pending list and ``runs/signoff.csv`` held release 1.0's figures. The
+function, equivalence, crossings, gate-level simulation, scan, power and
+IR checks pass on the final database. With the pending list renewed
+from its figures, a second full run of the same build with ``--record``
+(29 minutes), which wrote ``runs/signoff.csv``, gave ``SIGNOFF OPEN tce
+(not signed off): 21 passed; open: routing, antenna, drc, lvs,
+parasitics, slack, clocks, electrical``. The figures:
+
+===============================  =========================  ==========================
+Figure                           Run D                      Release 1.0 (run U)
+===============================  =========================  ==========================
+setup func ss                    -5.248 ns, 465 endpoints   -8.990 ns, 577 endpoints
+setup func tt / ff               +3.044 / +4.417 ns         -1.271 / +3.317 ns
+hold ss / tt / ff                -0.510 / -0.359 / -0.238   -0.696 / -0.405 / -0.231
+recovery func ss                 -0.371 ns                  -0.895 ns
+port skew                        0.882 ns, passes           1.104 ns, fails
+clock-pin slew tt                275.8 ps at 119 pins       180.6 ps at 61 pins
+slew ss, pins over 0.5 ns        12,050                     11,781
+antenna nets                     40                         44
+routing                          45 opens, 28 shorts        243 shorts
+DRC                              108                        151
+LVS                              45 opens, 14 shorts        53 shorts
+IR drop, worse rail              0.41%                      0.44%
+power in the workload at tt      129.6 mW                   134.3 mW
+===============================  =========================  ==========================
+
+Sign-off reads -5.248 ns where the flow's own extraction of the
+detailed route read -3.278 ns: its worst path, from
+``g_lane[4].u_resample.template_value[3]`` into
+``u_fit_accum.sum_t[23]``, runs through a long net whose antenna diodes
+the ECO stage added, and the slew there reaches 10.36 ns
+(``wire10220/A``, ``ANTENNA_903/DIODE``), since no repair follows the
+antenna round.
+
+All 45 open nets carry the clock trunk rule (double width and spacing
+on met3 and met4), 45 of its 96 nets: a check of sign-off's slow-corner
+SPEF finds exactly these 45 nets extracted in two pieces, and the same
+check of the flow's extraction of the detailed-route database, before
+the ECO stage, finds none. The only routing between the two is the ECO
+stage's reroute after the diodes, which therefore broke them; the 55
+met3 and 33 met4 minimum-area markers of the DRC sit on the same nets.
+The shorts lie mostly at the mouth of the upper west gap by the
+centre-top macro's south-west corner (x 930 to 994, y 1,225 to
+1,269 um), where the estimate of routing demand of run C's placement is
+highest (run record pnr-centre, section 6), and at diodes in the band.
+
+6 Project Checks on the Final Database
+======================================
+
+``make checks CHECK_ODB=build/tce/6_final.odb`` ran the flow checks in
+both modes (6 passed, 0 failed in each) and the floorplan check, which
+fails one item: placed utilization 53.8% against 46% +- 3.
+``scripts/check_scan.sh`` on the final database flushed and unloaded
+every chain from four starts (``SCAN PASS``).
+
+7 Not Run
 =========
 
-Hold at the fast corner, the fast corner's extraction, sign-off's own
-extraction, and any sign-off check were not run on this route. The ECO
-stage is recorded in the run table when it has ended.
+Hold at the fast corner on the flow's own extraction and the fast
+corner's extraction against its estimate were not run on this build.

@@ -1456,14 +1456,14 @@ says otherwise. A dash means that the stage did not produce the figure.
      - pnr-centre.rst
    * - pnr-centre-route D
      - 2ce53fe (run D's global route)
-     - detailed route, extracted at ss with no repair
-     - -3.278 (extracted)
-     - -479.9 (extracted)
+     - full sign-off run after the ECO stage (one antenna round) and finish: SIGNOFF OPEN
+     - -5.248 (sign-off); -3.278 (flow's extraction of the detailed route)
+     - -479.9 (flow's extraction of the detailed route)
+     - +2.939 (sign-off)
+     - -0.510 (sign-off, ss)
      - --
-     - --
-     - --
-     - 28 router violations, 599 antenna nets
-     - --
+     - 108 (sign-off); 28 router violations after the detailed route
+     - 1,027,947 (sign-off)
      - pnr-centre-route.rst
 
 2 Sign-off Figures
@@ -1472,4 +1472,6 @@ says otherwise. A dash means that the stage did not produce the figure.
 ``runs/signoff.csv`` is generated: ``signoff run signoff/tce.toml
 --record`` writes it in a full sign-off run, and a later full run
 without ``--record`` compares against it. The committed file is that of
-release 1.0 (run pnr-release U).
+run pnr-centre-route D, recorded by its second full sign-off run
+(``signoff run signoff/tce.toml -j 12 --record``, SIGNOFF OPEN); release
+1.0's file (run pnr-release U) is in the history at commit b3c334d.

@@ -1,16 +1,16 @@
 name,figure,value
 tce,bench_core_mpx_per_s,594.916
 tce,bench_mpx_per_s,500
-tce,cell_area_um2,1.02076e+06
+tce,cell_area_um2,1.02795e+06
 tce,core_area_um2,4.60954e+06
 tce,die_area_um2,4.70343e+06
-tce,excepted_endpoints,1532
+tce,excepted_endpoints,1518
 tce,exceptions,13
-tce,hold_slack_ns,-0.695872
+tce,hold_slack_ns,-0.509623
 tce,max_delays_ns,53.333
 tce,period_ns,13.333
-tce,power_mw,134.333
-tce,setup_slack_ns,-8.98957
-tce,synth_cells,94573
-tce,timed_endpoints,53790
-tce,wire_length_um,5.58621e+06
+tce,power_mw,129.645
+tce,setup_slack_ns,-5.24779
+tce,synth_cells,96801
+tce,timed_endpoints,54287
+tce,wire_length_um,5.25319e+06

@@ -12,13 +12,17 @@ RTL commit is synthesized for IHP SG13G2 as the reference netlist.
 
 ## Status
 
-**The block is not signed off.** Release 1.0 (run U of run record
-pnr-release, commit b3c334d) is routed, and its sign-off run gives
-SIGNOFF OPEN: 22 checks pass, and slack, electrical, clocks, routing,
-antenna, drc and lvs are open. `signoff/pending` lists each with its
-figure. The target table below is that run's.
+**The block is not signed off.** The last full sign-off run is run D
+of run record pnr-centre-route: the centre-open floorplan built with
+commit 2ce53fe's flow, routed, with one ECO antenna round and no timing
+repair on the routed wires. It gives SIGNOFF OPEN: 21 checks pass, and
+slack, electrical, clocks, routing, parasitics, antenna, drc and lvs are
+open, each listed with its figure in `signoff/pending`; the target table
+below is that run's. It is not a release. Release 1.0 (run U of run
+record pnr-release, commit b3c334d) is the last release, also not
+signed off (setup at ss -8.990 ns against run D's -5.248 ns).
 
-Main has since changed in three ways, none of them signed off:
+Since release 1.0 main has changed in three ways:
 
 - Interface. The output port register and one skid entry take
   `m_axis_tready` directly, and the packer and its clock gates a
@@ -60,33 +64,37 @@ Open items and known weaknesses are listed in
 
 ## Targets and measured results
 
-Each figure names its run; the run records in `runs/` give the commits.
-Timing is at the slow corner (ss, 1.60 V, 100 C) with 5% OCV unless a
-row says otherwise. Run U is release 1.0 (commit b3c334d).
+The table is that of the last full sign-off run: run D of run record
+pnr-centre-route, the centre-open floorplan built with commit 2ce53fe's
+flow (ECO stage with one antenna round, no timing round) and judged by
+`signoff run signoff/tce.toml`. It is not a release; release 1.0's
+figures (run U, commit b3c334d) are in run record pnr-release. Timing is
+at the slow corner (ss, 1.60 V, 100 C) with 5% OCV unless a row says
+otherwise.
 
 | Target (requirements) | Measured | Met | Run |
 |---|---|---|---|
-| clk_core 75 MHz (13.333 ns), setup at ss with OCV | -8.990 ns at ss (577 of 21,080 endpoints; `m_axis_tready` into the packer's output gate, then the read registers into the lanes' blend); -1.271 ns at tt, +3.317 ns at ff | no | U, full sign-off |
-| hold at ss and ff | ss -0.696 ns, tt -0.405 ns, ff -0.231 ns, at the scan input of `u_fit_accum.mixed[124]`, in both modes | no | U, full sign-off |
-| clk_pix 62.5 MHz, asynchronous | +2.545 ns at ss (worst clk_pix path of sign-off's setup report) | yes | U, full sign-off |
-| modes func and scan shift at 25 MHz | both timed in every corner; shift setup +3.444 ns at ss | no (hold) | U, full sign-off |
-| full scan in 8 chains, with clock gating | 6 chains of 1,311 flops on clk_core and 2 of 1,221 and 1,222 on clk_pix; clock gates proved by sign-off | yes | U |
+| clk_core 75 MHz (13.333 ns), setup at ss with OCV | -5.248 ns at ss (465 of 21,271 endpoints; the lanes and the delay line into the fit accumulator's sums); +3.044 ns at tt, +4.417 ns at ff | no | D, full sign-off |
+| hold at ss and ff | ss -0.510 ns, tt -0.359 ns, ff -0.238 ns, at the scan inputs of `u_packer.array` from `u_packer.skid`, in both modes | no | D, full sign-off |
+| clk_pix 62.5 MHz, asynchronous | +2.939 ns at ss (worst clk_pix path of sign-off's setup report) | yes | D, full sign-off |
+| modes func and scan shift at 25 MHz | both timed in every corner; shift setup +4.066 ns at ss | no (hold) | D, full sign-off |
+| full scan in 8 chains, with clock gating | 6 chains of 1,327 or 1,328 flops on clk_core and 2 of 1,221 and 1,222 on clk_pix; clock gates proved by sign-off | yes | D (floorplan check), full sign-off |
 | uncertainty 0.4 / 0.5 ns setup, 50 ps hold | in the SDC of both modes | yes | constraints |
-| input delay 6.4 ns, output delay 5.3 ns | in the SDC; port skew at the port registers 1.104 ns at ss against 0.5 ns (shift 1.732 ns against 1.2 ns) | no | U, full sign-off |
-| recovery of the resets | -0.895 ns from rst_core_n into `u_fifo.core_catch` (21 endpoints) | no | U, full sign-off |
-| utilization 46% at RTL freeze | 45.5% on the placed design at freeze (run pnr-freeze); 45.3% for the netlist with the outline's 15% repair allowance, 53.5% placed and routed | at freeze; no since | pnr-freeze, U |
-| outline 1.6:1, long edge south | die 2,736.08 x 1,719.04 um (4,703,431 um2, the locked goal) | yes | U |
-| static IR drop 3% per rail | 0.44% (7.9 mV) on the worse rail, with ideal sources at the 124 met5 pin shapes | yes | U, full sign-off |
-| SRAM power estimate 5 mW a macro | 134.3 mW in the workload at tt (macros 40.6 mW, clock 21.2 mW) | estimate | U, full sign-off |
-| about 38,000 placed cells (plan) | 90,076 logic cells at synthesis, 112,947 placed cells by sign-off's count; the locked limit of 76,000 is passed by the size check | counted | U, doc/port_record.rst |
-| throughput 8 px per clk_core cycle against a 500 Mpx/s tap | 500.000 Mpx/s on the workload, 594.9 Mpx/s capacity | yes | bench `test=workload`, `test=capacity`, U |
-| signals on met1 to met4, grid on met4 and met5 | wires within the layer limits (floorplan check) | yes | U |
-| DRC clean | 151 violations (113 m1.2, 27 m2.2), at the routing violations | no | U, full sign-off |
-| LVS clean | no macro-edge faults; 53 shorts from the routing violations | no | U, full sign-off |
-| antenna clean | 44 nets over the ratio after the ECO antenna round | no | U, full sign-off |
-| routing clean | 243 shorts by sign-off's count (926 violations at the router's end) | no | U, full sign-off |
-| measured result 1: IHP netlist passes the testbench | 97,884 instances at commit b3c334d, all twelve runs pass | yes | U (`scripts/check_ihp_netlist.sh`), runs/ihp-netlist.rst |
-| measured result 2: port record | `doc/port_record.rst` from its generator at commit b3c334d: 94,573 cells on sky130hd, 97,880 on IHP SG13G2 | yes | U (`make port-record`) |
+| input delay 6.4 ns, output delay 5.3 ns | in the SDC; port skew at the port registers 0.882 ns, within sign-off's bound | yes | D, full sign-off |
+| recovery of the resets | -0.371 ns from `u_core_reset_sync.release_n` into the fit solver's divider (14 of 505 endpoints) | no | D, full sign-off |
+| utilization 46% at RTL freeze | 45.5% on the placed design at freeze (run pnr-freeze); 47.1% for the present netlist in the frozen outline; 53.8% placed and routed | at freeze; no since | pnr-freeze, D |
+| outline 1.6:1, long edge south | die 2,736.08 x 1,719.04 um (4,703,431 um2, the locked goal) | yes | D |
+| static IR drop 3% per rail | 0.41% (7.3 mV) on the worse rail | yes | D, full sign-off |
+| SRAM power estimate 5 mW a macro | 129.6 mW in the workload at tt (macros 40.6 mW, clock 18.1 mW) | estimate | D, full sign-off |
+| about 38,000 placed cells (plan) | 92,036 logic cells at synthesis, 112,961 placed cells by sign-off's count; the locked limit is passed by the size check | counted | D, full sign-off |
+| throughput 8 px per clk_core cycle against a 500 Mpx/s tap | 500.000 Mpx/s on the workload, 594.9 Mpx/s capacity | yes | bench `test=workload`, `test=capacity`, D |
+| signals on met1 to met4, grid on met4 and met5 | wires within the layer limits (floorplan check) | yes | D |
+| DRC clean | 108 violations: 88 minimum-area markers on the open clock trunk nets, 20 spacing markers at shorts | no | D, full sign-off |
+| LVS clean | 45 opens (clock trunk nets broken by the ECO stage's reroute) and 14 shorts; no macro-edge faults | no | D, full sign-off |
+| antenna clean | 40 nets over the ratio after the ECO antenna round (599 before it) | no | D, full sign-off |
+| routing clean | 45 opens and 28 shorts by sign-off's count | no | D, full sign-off |
+| measured result 1: IHP netlist passes the testbench | 101,650 instances at commit 0e09cd5, all twelve runs pass | yes | runs/ihp-netlist.rst, section 3 |
+| measured result 2: port record | `doc/port_record.rst` from its generator at commit b3c334d (release 1.0); not regenerated for the present RTL | yes, for release 1.0 | U (`make port-record`) |
 
 RTL freeze: the RTL was frozen at commit c5cacde (specification, section
 11). The two later changes name their review findings.
