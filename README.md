@@ -30,7 +30,9 @@ Since release 1.0 main has changed in three ways:
   the other only through a pulse catcher and a synchronizer, so no flop
   of the running domain changes between its own clock edges (DR-19,
   CR-48). All twelve bench runs, coverage, mutants, the four-state and
-  internal checks pass at commit 0e09cd5.
+  internal checks pass at commit 0e09cd5, and on run D's final database
+  sign-off's equivalence, crossings and gate-level simulation pass, as
+  does the project's scan check.
 - Floorplan. The centre column's middle slot is free, so the lanes,
   crossbars, tracker and address generator take the open middle and the
   gaps beside it, and synthesis keeps each lane's hierarchy so that
@@ -56,9 +58,10 @@ global-route overflow, also with 10% less capacity, and `clk_core`
 setup on the global routes plus the estimate's measured pessimism at
 least -0.3 ns) is not passed: run D's capacity test did not end in an
 hour, and run D, routed in detail at commit 2ce53fe (40 minutes, 28
-router violations, 599 antenna nets, no ECO stage), reads -3.278 ns
-extracted at the slow corner against -3.488 ns on its global routes, a
-pessimism of 0.210 ns on this floorplan (run record pnr-centre-route).
+router violations, 599 antenna nets), reads -3.278 ns extracted at the
+slow corner before its ECO stage against -3.488 ns on its global
+routes, a pessimism of 0.210 ns on this floorplan, and misses the gate
+by 2.978 ns (run record pnr-centre-route).
 Open items and known weaknesses are listed in
 `runs/open-items.rst`.
 
