@@ -201,7 +201,8 @@ centre-open floorplan.
   pieces, with 88 minimum-area markers on them: the detailed-route
   database before it had none (run record pnr-centre-route, run D). The
   routing, LVS, DRC and parasitics rows of ``signoff/pending`` come
-  from this.
+  from this. With the rule taken off before the round (trial E, not
+  committed) 12 nets stayed in pieces.
 * No repair follows the ECO stage's antenna round, so diodes on long
   nets leave 12,050 pins over the 0.5 ns slew limit at the slow corner,
   and sign-off's setup (-5.248 ns) reads 2 ns worse than the flow's own

@@ -184,7 +184,38 @@ fails one item: placed utilization 53.8% against 46% +- 3.
 ``scripts/check_scan.sh`` on the final database flushed and unloaded
 every chain from four starts (``SCAN PASS``).
 
-7 Not Run
+7 Trial E: the ECO Round without the Trunk Rule
+===============================================
+
+To test whether the trunk rule is what the ECO stage's reroute breaks,
+trial E ran the ECO stage on run D's detailed-route database in a work
+folder of its own, with one change that is not committed: every net's
+non-default rule was taken off before the antenna round, so that a
+ripped trunk net is routed again at the default width (the routed wires
+keep their width). The flow's own extraction of each ECO database at
+the slow corner, and a check of its SPEF for nets whose resistor network
+falls into pieces, gave:
+
+================================  ================  ================
+ECO database                      Run D             Trial E
+================================  ================  ================
+trunk-rule nets in pieces         45 of 96          12 of 96
+other nets in pieces              0                 0
+router violations at the end      95                160
+nets over the antenna ratio       40                36
+``clk_core`` WNS, flow's ss       -5.156 ns         -3.474 ns
+``clk_core`` TNS                  -549.8 ns         -479.1 ns
+================================  ================  ================
+
+Run D's own ECO database already holds the 45 broken nets, so the ECO
+stage broke them and not the finish stage. Taking the rule off cuts the
+broken nets to 12 but does not remove them, and the router ends with
+more violations, so the change was not taken. Why the incremental route
+leaves trunk nets open was not found; the ECO session's global route
+also disabled the rule on eight nets in run D (``GRT-0273``). The WNS
+difference was not traced path by path.
+
+8 Not Run
 =========
 
 Hold at the fast corner on the flow's own extraction and the fast
