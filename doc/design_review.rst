@@ -122,7 +122,8 @@ does not pass yet is marked open.
      - At least four cells back to back with TVALID high, inclusive
        counting, and a backlogged capacity run.
      - bench ``test=workload`` (500.000 Mpx/s) and ``test=capacity``
-       (595 Mpx/s), passing
+       (594.9 Mpx/s over the window from the first to the last residual
+       of five cells, against 593.6 Mpx/s sustained), passing
    * - DR-10
      - Unit estimates pick seven lanes, which leave a 1% rate margin and
        overfill the FIFO within four cells.
@@ -712,7 +713,8 @@ covering tests or runs are listed below.
        period, checking that no beat is accepted in reset, none is
        lost or repeated, and outputs move only at their own clock's
        edges; the bound domain and link checks; all passing. The
-       sign-off crossing check has not been run on this RTL
+       sign-off crossing check passes on run D's final database (run
+       record pnr-centre-route), which holds the pulse catchers
 
 The paths by which one domain's reset reaches a flop of the other
 domain were read in the RTL of commit 02028ec and are listed below.

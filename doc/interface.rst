@@ -269,20 +269,20 @@ Bit  Flag          Set when
 
 Each configuration packet gives one response beat in the format below.
 
-========  =============  ===================================================
+========  =============  ===============================================================
 Bits      Field          Meaning
-========  =============  ===================================================
+========  =============  ===============================================================
 31:0      READ_DATA      value of the last read, 0 without a read
 39:32     READ_ADDR      address of the last read, 0 without a read
 40        READ           the packet held a read
-41        COMMITTED      the packet's writes were committed
+41        COMMITTED      the packet had no error, so its writes, if any, were committed
 42        BAD_OP         a beat had OP equal to 3
 43        BAD_ADDR       unknown address, or a write to a read-only register
 44        MARKER         the packet had a marker error
 47:45     --             0
 63:48     BEATS          number of beats of the packet, saturating at 65,535
 127:64    --             0
-========  =============  ===================================================
+========  =============  ===============================================================
 
 A packet with no write and no error reports COMMITTED high.
 
@@ -322,6 +322,9 @@ FIT_EN       each cell uses the fitted gain and offset, else GAIN_SET and OFFSET
 KP_SHIFT     proportional gain is 2 to the power of minus KP_SHIFT
 KI_SHIFT     integral gain is 2 to the power of minus KI_SHIFT
 ===========  =================================================================
+
+The reset gains of LOOP_GAIN are a starting point, not tuned for any
+image. No tracking rate, capture range or accuracy is specified.
 
 PHASE_INIT reads back as written. A field of -512 is loaded into the
 phase as -511. STATUS, GAIN, OFFSET,

@@ -10,8 +10,9 @@ mask-inspection image processor. It takes the observed pixels of one
 sensor tap, resamples a stored 128 x 128 reference cell at the tracked
 sub-pixel phase, fits gain and offset per cell, and returns residuals,
 defect flags and cell scores. Eight lanes process eight pixels in every
-``clk_core`` cycle, which gives 600 Mpx/s at 75 MHz against a 500 Mpx/s
-tap.
+``clk_core`` cycle, 600 Mpx/s at 75 MHz within a cell. With the fit wait
+between cells (section 6.4) the sustained capacity is 600 x 2,048 /
+2,070 = 593.6 Mpx/s against a 500 Mpx/s tap.
 
 The block is one flat level with top module ``tce``. It is built for
 sky130_fd_sc_hd and, from the same RTL, for ihp-sg13g2 as the reference
@@ -316,8 +317,8 @@ and the phase of the previous cell are final. This fit wait, from
 admitting the last beat of a cell to admitting the next first beat, is
 exactly 23 ``clk_core`` cycles, within the limit of 24. The FIFO fills
 by at most 0.83 x 23 + 8 = 27.1 beats in that time, within its 32
-entries, and the backlog drains because a cell takes 2,048 + 23 cycles
-against 2,458 at the tap rate.
+entries, and the backlog drains because a cell takes 2,070 cycles
+(2,048 beats and 22 idle cycles) against 2,458 at the tap rate.
 
 The stages of the wait are listed below, counted in cycles after the
 admission of the last beat.

@@ -168,8 +168,6 @@ centre-open floorplan.
   a clock gate inverted at the tracker's error clock gate, which
   ``scripts/check_internal.sh`` catches in its test-mode run, a catch
   that the sign-off tool cannot count.
-* The crossings check reads the final database, so the new pulse-catcher
-  synchronizers have not been through it.
 * The integration notes describe release 1.0. The clock and reset pins
   moved with the centre-open floorplan, so their pin table is out of
   date until the next release.

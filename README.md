@@ -90,7 +90,7 @@ otherwise.
 | static IR drop 3% per rail | 0.41% (7.3 mV) on the worse rail | yes | D, full sign-off |
 | SRAM power estimate 5 mW a macro | 129.6 mW in the workload at tt (macros 40.6 mW, clock 18.1 mW) | estimate | D, full sign-off |
 | about 38,000 placed cells (plan) | 92,036 logic cells at synthesis, 112,961 placed cells by sign-off's count; the locked limit is passed by the size check | counted | D, full sign-off |
-| throughput 8 px per clk_core cycle against a 500 Mpx/s tap | 500.000 Mpx/s on the workload, 594.9 Mpx/s capacity | yes | bench `test=workload`, `test=capacity`, D |
+| throughput 8 px per clk_core cycle against a 500 Mpx/s tap | 500.000 Mpx/s on the workload; capacity 593.6 Mpx/s sustained (600 Mpx/s within a cell), 594.9 Mpx/s measured over the window from the first to the last residual of five cells | yes | bench `test=workload`, `test=capacity`, D |
 | signals on met1 to met4, grid on met4 and met5 | wires within the layer limits (floorplan check) | yes | D |
 | DRC clean | 108 violations: 88 minimum-area markers on the open clock trunk nets, 20 spacing markers at shorts | no | D, full sign-off |
 | LVS clean | 45 opens (clock trunk nets broken by the ECO stage's reroute) and 14 shorts; no macro-edge faults | no | D, full sign-off |
