@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------------
-# check_internal.sh  Store read and clock gate checks inside the RTL
+# check_internal.sh  Checks bound into the RTL, functional and scan runs
 # ----------------------------------------------------------------------------
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -102,9 +102,11 @@ for index in "${!RUNS[@]}"; do
   judge "${RUNS[$index]}" "$log" $? || run_failed=1
 done
 
-log="$OUT/run_test_mode.log"
-timeout "$RUN_SECONDS" "$OUT/test_mode/test_mode" > "$log" 2>&1
-judge "test mode" "$log" $? || run_failed=1
+for procedure in gates shift; do
+  log="$OUT/run_test_mode_$procedure.log"
+  timeout "$RUN_SECONDS" "$OUT/test_mode/test_mode" "+procedure=$procedure" > "$log" 2>&1
+  judge "test mode, $procedure" "$log" $? || run_failed=1
+done
 
 # ----------------------------------------------------------------------------
 # Verdict

@@ -85,12 +85,16 @@ endmodule
 // Every beat written into the output buffer must leave the port exactly
 // once and in order, and the port must hold an offered beat until it is
 // taken. The skid entry is loaded only when empty and holds a beat only
-// behind a full port register. A core reset empties the buffer.
+// behind a full port register. A core reset empties the buffer. None of
+// this is promised in test mode or with scan_en high, so either disarms
+// the check until the next functional reset.
 module tce_output_check
   import tce_pkg::*;
 (
   input logic         clk,
   input logic         rst_n,
+  input logic         scan_en,
+  input logic         test_mode,
   input logic         write,
   input logic [135:0] entry,
   input logic         skid_valid,
@@ -108,8 +112,16 @@ module tce_output_check
   logic [136:0] held_beat   = '0;
   int unsigned  transfers   = 0;
 
+  // Disarm on the level as well, since a test_mode pulse between two
+  // edges can pass a low rst_core_n to the buffer that no edge sees.
+  always @(scan_en, test_mode)
+    if (scan_en !== 1'b0 || test_mode !== 1'b0)
+      armed = 1'b0;
+
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (scan_en !== 1'b0 || test_mode !== 1'b0)
+      armed = 1'b0;
+    else if (!rst_n) begin
       buffered.delete();
       held  = 1'b0;
       armed = 1'b1;
@@ -321,9 +333,13 @@ bind tce_phase_tracker tce_gate_check u_error_gate_check (
   .gclk        (u_error_gate.gclk)
 );
 
+// The packer has no test_mode port, so it is taken from the top by an
+// upward reference.
 bind tce_output_packer tce_output_check u_output_check (
   .clk           (clk),
   .rst_n         (rst_n),
+  .scan_en       (scan_en),
+  .test_mode     (tce.test_mode),
   .write         (write),
   .entry         (entry),
   .skid_valid    (skid_valid),
