@@ -162,6 +162,7 @@ ci-function:
 	/usr/bin/python3 -m pytest -q model
 	bash scripts/check_xstate.sh
 	bash scripts/check_internal.sh
+	bash scripts/check_link.sh
 	signoff run signoff/tce.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 # CI places without timing weights, because the checks judge structure
@@ -316,6 +317,7 @@ signoff-scripts:
 	$(MAKE) checks CHECK_ODB=$(BUILD)/6_final.odb
 	bash scripts/check_xstate.sh
 	bash scripts/check_internal.sh
+	bash scripts/check_link.sh
 	bash scripts/check_scan.sh $(BUILD)/6_final.odb
 
 signoff-ihp:

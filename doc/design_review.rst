@@ -704,8 +704,11 @@ covering tests or runs are listed below.
      - high
      - Each domain's flags take only its own reset. The other domain's
        reset reaches it through a pulse catcher and a two-flop
-       synchronizer and acts at its own clock edge; ``s_axis_tready``
-       is the input slice's own ready (Interface 5.2, Specification
+       synchronizer and acts at its own clock edge. The pixel side's
+       catcher also gates ``s_axis_tready`` and the slice's accept at
+       once (finding CR-49), and the write pointer publishes an entry
+       one cycle after its write, so a write that either reset cuts
+       mid-cycle is never published (Interface 5.2, Specification
        8.3).
      - the reading of the reset paths below; bench ``test=reset_pix``
        and ``test=reset_core`` with each reset asserted 0.1 to 0.5 ns
@@ -717,7 +720,9 @@ covering tests or runs are listed below.
        record pnr-centre-route), which holds the pulse catchers
 
 The paths by which one domain's reset reaches a flop of the other
-domain were read in the RTL of commit 02028ec and are listed below.
+domain were read in the RTL of commit 02028ec, and those of the input
+slice and the pixel side's catcher again once the catcher gated the
+port (finding CR-49). They are listed below.
 "Both together" is the FIFO pointer reset, asserted only while both
 reset ports are low.
 
@@ -725,10 +730,11 @@ reset ports are low.
 Flop                                            Reset               Path from the other domain's reset                          Domain
 ==============================================  ==================  ==========================================================  ======
 ``u_fifo.pix_up``, ``u_fifo.pix_state``         ``rst_pix_n``       ``rst_core_n``, ``pix_catch``, its synchronizer, D input    pix
-``u_stream_in.ready`` (``s_axis_tready``)       ``rst_pix_n``       as above, through ``wr_space``, at a ``clk_pix`` edge       pix
-``u_stream_in.wr_valid``                        ``rst_pix_n``       as above                                                    pix
-``u_fifo.pix_catch``                            set by              none other; a catcher that feeds only its synchronizer      pix
-                                                ``rst_core_n``      and is cleared at a ``clk_pix`` edge
+``u_stream_in.ready``                           ``rst_pix_n``       as above, through ``wr_space``, at a ``clk_pix`` edge       pix
+``u_stream_in.wr_valid``, ``wr_data``           ``rst_pix_n``       ``pix_catch`` gates the accept at once                      pix
+``u_fifo.pix_catch``                            set by              none other; it feeds its synchronizers and gates            pix
+                                                ``rst_core_n``      ``s_axis_tready`` and the accept, cleared at a ``clk_pix``
+                                                                    edge
 pixel-side synchronizers, ``wr_gray``           both together       none for one reset alone                                    pix
 ``u_fifo.core_up``, ``u_fifo.core_state``       ``rst_core_n``      ``rst_pix_n``, ``core_catch``, its synchronizer, D input    core
 parser, packer and the other core units         ``rst_core_n``      through ``link_up``, at a ``clk_core`` edge                 core
@@ -738,7 +744,10 @@ core-side synchronizers, ``rd_gray``            both together       none for one
 ==============================================  ==================  ==========================================================  ======
 
 No flop of a running domain is cleared by the other domain's reset
-except its own catcher. In test mode the reset synchronizers are
+except its own catcher. The core reset reaches the port ``s_axis_tready``
+and the D inputs of the input slice at once through ``pix_catch``, so a
+beat can be cut at a ``clk_pix`` edge. The core side is down then, and
+the beat is discarded. In test mode the reset synchronizers are
 bypassed and each reset port reaches its own flops directly.
 
 The RTL change for findings DR-18 and DR-19 (commits 29f4693 to
@@ -777,16 +786,21 @@ listed below.
        those beats are discarded. The requirements say that no port
        accepts a transfer while the logic behind it is in reset.
      - high
-     - Not changed. The input slice and the FIFO's write side behind
-       the port are in the pixel domain, which is not in reset, and
-       finding DR-19 bars an asynchronous path from the core reset into
-       them, so the pixel side can act only at its own edges after a
-       synchronizer. The window and the discard are stated in
-       Interface 5.1 and 5.2, so the neighbour must not count on beats
-       accepted in it.
-     - open: a deviation from the requirements' wording, kept for
-       DR-19; the bench counts the beats taken and discarded in the
-       window and compares none of them
+     - The pixel side's catcher, which a core reset sets at once, gates
+       ``s_axis_tready`` and the input slice's accept. A write that a
+       reset cuts mid-edge is never published, because the write
+       pointer steps one cycle after the write from a flop that the
+       pixel reset clears. Each catcher's read-back is held set by its
+       own side's reset, and a side enters RUN only on a flag read low
+       since it last ran, so a short pulse brings the link up once
+       (Interface 5.1 and 5.2, Specification 8.3).
+     - closed: bench ``test=reset_core`` offers a beat at every
+       ``clk_pix`` edge through each reset and fails on a beat accepted
+       while either reset is low; ``scripts/check_link.sh`` runs the
+       FIFO with the pointer's enable 0.3 ns late on a pixel reset
+       0.15 ns before an edge, and with the catchers' read-back 2 ns
+       late on 1 ns pulses of each reset, at 14 ``clk_core`` phases.
+       Both failed on the RTL before the change and pass after it
    * - CR-50
      - The file of checks bound into the RTL holds five modules, where
        the RTL keeps one module per file.

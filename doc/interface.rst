@@ -344,7 +344,7 @@ alone is given below.
 ================================  ========================================  =======================================
 Item                              ``rst_pix_n`` alone                       ``rst_core_n`` alone
 ================================  ========================================  =======================================
-``s_axis_tready``                 low at once, until the link is up again   low within 3 ``clk_pix`` edges, until up
+``s_axis_tready``                 low at once, until the link is up again   low at once, until the link is up again
 FIFO contents                     discarded                                 discarded
 packet in progress                cut                                       cut
 cell in progress                  score beat with ABORTED                   no further output
@@ -381,23 +381,24 @@ several resets, however close together and of either domain, the link
 therefore comes up once and stays up. The parser admits beats, and
 ``s_axis_tready`` rises, only while both flags are high.
 
-``s_axis_tready`` is the ready of the input register slice, a flop of
-the pixel domain. After a core reset alone it falls at the third
-``clk_pix`` edge after the reset is asserted at the latest. Beats
-accepted before that edge are discarded with the FIFO contents, so the
-neighbour must not count on them after a core reset.
+``s_axis_tready`` is the ready of the input register slice, gated by
+the pixel side's catcher. A core reset sets that catcher at once, so
+``s_axis_tready`` falls as soon as either reset is asserted, and no beat
+is accepted at a ``clk_pix`` edge while either reset is low. A beat that
+a reset cuts at an edge is discarded with the FIFO contents.
 
 The paths by which a reset reaches the other domain are listed below.
 In test mode the reset synchronizers are bypassed, and each reset port
 reaches its own flops directly.
 
-==============  =================  ==========================================================
+==============  =================  ============================================================================
 Reset           Reaches            Path
-==============  =================  ==========================================================
-``rst_core_n``  pixel domain       ``pix_catch`` and its synchronizer, at ``clk_pix`` edges
+==============  =================  ============================================================================
+``rst_core_n``  pixel domain       ``pix_catch``, which stops the input slice at once, and its synchronizer,
+                                   at ``clk_pix`` edges
 ``rst_pix_n``   core domain        ``core_catch`` and its synchronizer, at ``clk_core`` edges
 both together   both domains       FIFO pointers and all synchronizers of the FIFO
-==============  =================  ==========================================================
+==============  =================  ============================================================================
 
 5.3 Requests That Meet
 ----------------------

@@ -475,40 +475,60 @@ followed by two synchronizing flops. A reset of any length is caught.
 A reset of one domain clears only that domain's flags and states. The
 other domain learns of it through its pulse catcher, whose synchronizer
 output acts at that domain's own clock edge, two to three of its cycles
-after the reset is asserted. So ``s_axis_tready`` falls at a ``clk_pix``
-edge after a core reset alone, and no core flop changes between
-``clk_core`` edges after a pixel reset alone.
+after the reset is asserted. No core flop therefore changes between
+``clk_core`` edges after a pixel reset alone. The pixel side's catcher
+also gates ``s_axis_tready`` and the input slice's accept, so the port
+stops as soon as a core reset is asserted. A beat that this cuts at a
+``clk_pix`` edge is discarded, because the core side is down.
 
 Each catcher is also read back through ``tce_sync`` in the domain whose
 reset sets it (``pix_catch`` in the core domain, ``core_catch`` in the
 pixel domain), and a side leaves DOWN only when the other side's catcher
 reads clear there. This is correct for any pulse widths and spacings. A
 catcher is held set through every reset and clears only at the edge at
-which the other side is forced DOWN with its flag low, and a side reads
-it only after its own reset is released, so a clear reading shows that
-the notice of the latest reset has been taken. A flag read high after
-that was raised after the other side went down. A flag seen low is not
-such proof, because it may still be low from the notice of an earlier
-reset.
+which the other side is forced DOWN with its flag low. The read-back
+synchronizer is held set by its own side's reset, so its first sample is
+taken at the third edge after the reset pin rises, and a clear reading
+shows that the notice of the latest reset has been taken. A flag read
+high after that was raised after the other side went down. A flag seen
+low is not such proof, because it may still be low from the notice of an
+earlier reset. The read-back needs the catcher's set to reach it within
+two cycles of the side's own clock, against a path bounded by the reset
+and crossing constraints at one ``clk_core`` period each.
+
+A pulse that clears a side without setting its catcher gives the other
+side no notice, and that side goes DOWN only when it reads the flag
+low. Each side therefore enters RUN only on a flag that it has read low
+since it last ran, so that the two sides do not take each other down in
+turn.
 
 The pixel side steps through three states:
 
 * DOWN, with TREADY low. It is entered on a pixel reset, on a caught reset, and when ``core_up`` falls while running. It is left when no reset is caught and ``core_catch`` reads clear.
-* WAIT, with ``pix_up`` high and TREADY low, left when ``core_up`` reads high.
+* WAIT, with ``pix_up`` high and TREADY low, left when ``core_up`` reads high, once it has read low since the side last ran.
 * RUN, with ``pix_up`` high and TREADY high unless the FIFO holds more than 29 entries.
 
 The core side steps through four states:
 
 * DOWN. It is entered on a core reset, on a caught reset, and when ``pix_up`` falls while running. It is left when ``pix_catch`` reads clear.
 * QUIET, left when no reset is caught. A pixel reset that is still being caught holds the core side here, so the ``pix_up`` that it next reads was raised after that reset.
-* WAIT, left for DOWN on a caught reset, or for RUN when ``pix_up`` reads high and the FIFO is empty.
+* WAIT, left for DOWN on a caught reset, or for RUN when ``pix_up`` reads high, once it has read low since the side last ran, and the FIFO is empty.
 * RUN, with ``core_up`` high, in which the parser may admit beats.
+
+A pixel reset clears the write enable's terms at once, so it can cut a
+write at a ``clk_pix`` edge and leave the addressed entry part written.
+The write pointer therefore steps one cycle after the write, from a flop
+that the pixel reset clears, and an entry is published only if its
+write edge came before the reset. The storage address is a register of
+its own, which steps at each write and is loaded from the pointer in
+every cycle outside RUN, so a cut write reaches only the entry that it
+addresses.
 
 In DOWN, QUIET and WAIT the core side reads and discards one entry per cycle
 until the FIFO is empty. Because the pixel side writes only in RUN and
-raises ``pix_up`` at least two ``clk_pix`` cycles after its last write,
-every entry written before a reset is discarded, and no entry written
-after it is. The parser treats ``core_up`` falling as the end of the
+raises ``pix_up`` at least two ``clk_pix`` cycles after its last pointer
+step, every entry written before a reset is discarded, and no entry
+written after it is. The parser treats ``core_up`` falling as the end of the
 link: the packet in progress is cut. The handshake requires each clock
 period to be less than twice the other's, which holds for the block's
 clocks.

@@ -72,35 +72,38 @@ module tce
   logic [72:0] fifo_rd_data;
   logic        fifo_rd_pop;
   logic        link_up;
+  logic        fifo_core_reset_seen;
 
   tce_stream_in u_stream_in (
-    .clk_pix       (pixel_clock),
-    .rst_pix_n     (pixel_reset_n),
-    .s_axis_tdata  (s_axis_tdata),
-    .s_axis_tuser  (s_axis_tuser),
-    .s_axis_tlast  (s_axis_tlast),
-    .s_axis_tvalid (s_axis_tvalid),
-    .s_axis_tready (s_axis_tready),
-    .wr_valid      (fifo_wr_valid),
-    .wr_data       (fifo_wr_data),
-    .wr_space      (fifo_wr_space)
+    .clk_pix         (pixel_clock),
+    .rst_pix_n       (pixel_reset_n),
+    .s_axis_tdata    (s_axis_tdata),
+    .s_axis_tuser    (s_axis_tuser),
+    .s_axis_tlast    (s_axis_tlast),
+    .s_axis_tvalid   (s_axis_tvalid),
+    .s_axis_tready   (s_axis_tready),
+    .wr_valid        (fifo_wr_valid),
+    .wr_data         (fifo_wr_data),
+    .wr_space        (fifo_wr_space),
+    .core_reset_seen (fifo_core_reset_seen)
   );
 
   tce_async_fifo u_fifo (
-    .clk_pix        (pixel_clock),
-    .rst_pix_n      (pixel_reset_n),
-    .clk_core       (clk_core),
-    .rst_core_n     (core_reset_n),
-    .rst_pix_raw_n  (rst_pix_n),
-    .rst_core_raw_n (rst_core_n),
-    .test_mode      (test_mode),
-    .wr_valid       (fifo_wr_valid),
-    .wr_data        (fifo_wr_data),
-    .wr_space       (fifo_wr_space),
-    .rd_valid       (fifo_rd_valid),
-    .rd_data        (fifo_rd_data),
-    .rd_pop         (fifo_rd_pop),
-    .link_up        (link_up)
+    .clk_pix         (pixel_clock),
+    .rst_pix_n       (pixel_reset_n),
+    .clk_core        (clk_core),
+    .rst_core_n      (core_reset_n),
+    .rst_pix_raw_n   (rst_pix_n),
+    .rst_core_raw_n  (rst_core_n),
+    .test_mode       (test_mode),
+    .wr_valid        (fifo_wr_valid),
+    .wr_data         (fifo_wr_data),
+    .wr_space        (fifo_wr_space),
+    .core_reset_seen (fifo_core_reset_seen),
+    .rd_valid        (fifo_rd_valid),
+    .rd_data         (fifo_rd_data),
+    .rd_pop          (fifo_rd_pop),
+    .link_up         (link_up)
   );
 
   // --------------------------------------------------------------------------

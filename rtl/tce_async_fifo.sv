@@ -13,6 +13,7 @@ module tce_async_fifo (
   input  logic        wr_valid,
   input  logic [72:0] wr_data,
   output logic        wr_space,
+  output logic        core_reset_seen,
   output logic        rd_valid,
   output logic [72:0] rd_data,
   input  logic        rd_pop,
@@ -52,16 +53,21 @@ module tce_async_fifo (
 
   logic [POINTER_WIDTH-1:0] wr_gray;
   logic [POINTER_WIDTH-1:0] wr_binary;
+  logic [POINTER_WIDTH-1:0] wr_address;
   logic [POINTER_WIDTH-1:0] wr_gray_at_core;
   logic [POINTER_WIDTH-1:0] rd_gray;
   logic [POINTER_WIDTH-1:0] rd_binary;
   logic [POINTER_WIDTH-1:0] rd_gray_at_pix;
   logic [POINTER_WIDTH-1:0] pix_fill;
   logic                     pix_up;
+  logic                     pix_settled;
+  logic                     pix_saw_core_down;
+  logic                     core_saw_pix_down;
   logic                     core_up;
   logic                     pix_up_at_core;
   logic                     core_up_at_pix;
   logic                     write;
+  logic                     write_done;
   logic                     core_run;
   logic                     fifo_empty;
   logic                     read_advance;
@@ -108,10 +114,10 @@ module tce_async_fifo (
   logic core_catch_at_pix;
 
   // Each side learns of the other side's reset only through its catcher, a
-  // flop set by the other raw reset that feeds nothing but synchronizers,
-  // so the notice acts at this side's own clock edge. The catcher holds until
-  // the synchronizer has reported it, so a pulse far shorter than a clock
-  // period is still seen.
+  // flop set by the other raw reset, so the notice acts at this side's own
+  // clock edge. The catcher holds until the synchronizer has reported it, so
+  // a pulse far shorter than a clock period is still seen. The pixel side's
+  // catcher also stops the input slice at once.
   always_ff @(posedge clk_pix or negedge rst_core_raw_n) begin
     if (!rst_core_raw_n) begin
       pix_catch <= 1'b1;
@@ -150,13 +156,16 @@ module tce_async_fifo (
 
   // Each catcher is also read back in the domain whose reset sets it. Read
   // clear after that reset, it shows that the other side has taken the
-  // notice and gone DOWN, which leaving DOWN waits for.
+  // notice and gone DOWN, which leaving DOWN waits for. The read-back is
+  // held set by that domain's own reset, so its first sample after the
+  // release is taken two clock edges after the reset pin rises, when the
+  // catcher's set has long reached it.
   tce_sync #(
     .WIDTH       (1),
     .RESET_VALUE (1'b1)
   ) u_pix_catch_return_sync (
     .clk   (clk_core),
-    .rst_n (core_pointer_rst_n),
+    .rst_n (rst_core_n),
     .d     (pix_catch),
     .q     (pix_catch_at_core)
   );
@@ -166,7 +175,7 @@ module tce_async_fifo (
     .RESET_VALUE (1'b1)
   ) u_core_catch_return_sync (
     .clk   (clk_pix),
-    .rst_n (pix_pointer_rst_n),
+    .rst_n (rst_pix_n),
     .d     (core_catch),
     .q     (core_catch_at_pix)
   );
@@ -201,7 +210,7 @@ module tce_async_fifo (
         end
       end
       LINK_WAIT: begin
-        if (core_up_at_pix) begin
+        if (core_up_at_pix && pix_saw_core_down) begin
           pix_state_next = LINK_RUN;
         end
       end
@@ -227,17 +236,33 @@ module tce_async_fifo (
     end
   end
 
-  // The flag falls at a pixel reset and at the edge that takes a core reset's
-  // notice, and rises again only once the state has been through DOWN. It
-  // trails the state by one cycle, which keeps it two cycles behind the last
-  // write. A one-cycle gap in the notice, from a second reset near the end
-  // of a first, cannot raise it, since the state needs that cycle to leave
-  // DOWN.
+  // A reset whose catcher was never set leaves the other side running with
+  // its flag high until it sees this side's flag low. Each side therefore
+  // enters RUN only on a flag that it has read low since it last ran, or
+  // the two sides take each other down in turn.
   always_ff @(posedge clk_pix or negedge rst_pix_n) begin
     if (!rst_pix_n) begin
-      pix_up <= 1'b0;
+      pix_saw_core_down <= 1'b0;
+    end else if (!core_up_at_pix) begin
+      pix_saw_core_down <= 1'b1;
+    end else if (pix_state == LINK_RUN) begin
+      pix_saw_core_down <= 1'b0;
+    end
+  end
+
+  // The flag falls at a pixel reset and at the edge that takes a core reset's
+  // notice, and rises again only once the state has been out of DOWN for a
+  // cycle. It trails the state by two cycles, which keeps it two cycles
+  // behind the last pointer step, itself one cycle after the last write. A
+  // one-cycle gap in the notice, from a second reset near the end of a
+  // first, cannot raise it, since the state needs that cycle to leave DOWN.
+  always_ff @(posedge clk_pix or negedge rst_pix_n) begin
+    if (!rst_pix_n) begin
+      pix_settled <= 1'b0;
+      pix_up      <= 1'b0;
     end else begin
-      pix_up <= (pix_state != LINK_DOWN) && !pix_caught;
+      pix_settled <= (pix_state != LINK_DOWN) && !pix_caught;
+      pix_up      <= pix_settled && (pix_state != LINK_DOWN) && !pix_caught;
     end
   end
 
@@ -245,19 +270,51 @@ module tce_async_fifo (
   assign wr_binary = gray_to_binary(wr_gray);
   assign write     = wr_valid && (pix_state == LINK_RUN);
 
-  // Only the Gray register holds the pointer: a reset that cuts the write
-  // enable mid-cycle can then disturb one bit at most.
+  // A pixel reset clears write's terms at once, so it can cut a write
+  // mid-edge and leave the addressed entry part written. The pointer
+  // therefore publishes an entry one cycle after its write, from a flop that
+  // the pixel reset clears: an entry is published only if its write edge
+  // came before the reset. Only the Gray register holds the pointer, so a
+  // reset that cuts the step can disturb one bit at most.
+  always_ff @(posedge clk_pix or negedge rst_pix_n) begin
+    if (!rst_pix_n) begin
+      write_done <= 1'b0;
+    end else begin
+      write_done <= write;
+    end
+  end
+
   always_ff @(posedge clk_pix or negedge pix_pointer_rst_n) begin
     if (!pix_pointer_rst_n) begin
       wr_gray <= '0;
-    end else if (write) begin
+    end else if (write_done) begin
       wr_gray <= binary_to_gray(wr_binary + 1'b1);
     end
   end
 
-  // Space for the slice
-  assign pix_fill = wr_binary - gray_to_binary(rd_gray_at_pix);
+  // The storage address steps at each write and is loaded from the pointer
+  // in every cycle outside RUN, at least two cycles after the last pointer
+  // step, so a write that a reset cuts mid-edge can disturb it only until
+  // the link is up again. It is a flop, so a cut write can reach only the
+  // entry that it addresses, which is not yet published.
+  always_ff @(posedge clk_pix or negedge pix_pointer_rst_n) begin
+    if (!pix_pointer_rst_n) begin
+      wr_address <= '0;
+    end else if (write) begin
+      wr_address <= wr_address + 1'b1;
+    end else if (pix_state != LINK_RUN) begin
+      wr_address <= wr_binary;
+    end
+  end
+
+  // Space for the slice, counting the entry written but not yet published
+  assign pix_fill = wr_address - gray_to_binary(rd_gray_at_pix);
   assign wr_space = (pix_state == LINK_RUN) && !pix_caught && (pix_fill <= FILL_LIMIT);
+
+  // The catcher is set at once by a core reset and clears only at the edge
+  // at which this side goes DOWN, so the slice stops accepting as soon as
+  // rst_core_n is asserted.
+  assign core_reset_seen = pix_catch;
 
   // --------------------------------------------------------------------------
   // Core side
@@ -302,7 +359,7 @@ module tce_async_fifo (
       LINK_WAIT: begin
         if (core_caught) begin
           core_state_next = LINK_DOWN;
-        end else if (pix_up_at_core && fifo_empty) begin
+        end else if (pix_up_at_core && core_saw_pix_down && fifo_empty) begin
           core_state_next = LINK_RUN;
         end
       end
@@ -319,6 +376,16 @@ module tce_async_fifo (
       core_state <= LINK_DOWN;
     end else begin
       core_state <= core_state_next;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      core_saw_pix_down <= 1'b0;
+    end else if (!pix_up_at_core) begin
+      core_saw_pix_down <= 1'b1;
+    end else if (core_state == LINK_RUN) begin
+      core_saw_pix_down <= 1'b0;
     end
   end
 
@@ -354,7 +421,7 @@ module tce_async_fifo (
 
   always_ff @(posedge clk_pix) begin
     if (write) begin
-      storage[wr_binary[ADDRESS_WIDTH-1:0]] <= wr_data;
+      storage[wr_address[ADDRESS_WIDTH-1:0]] <= wr_data;
     end
   end
 

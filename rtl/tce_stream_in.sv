@@ -12,13 +12,18 @@ module tce_stream_in (
   output logic        s_axis_tready,
   output logic        wr_valid,
   output logic [72:0] wr_data,
-  input  logic        wr_space
+  input  logic        wr_space,
+  input  logic        core_reset_seen
 );
 
   logic ready;
   logic accept;
 
-  assign accept = s_axis_tvalid && ready;
+  // A core reset stops the slice at once through the FIFO's catcher, which
+  // it sets asynchronously and which clears only at the clk_pix edge that
+  // takes the flop ready low. A beat cut mid-edge is discarded with the
+  // FIFO contents, since the core side is down.
+  assign accept = s_axis_tvalid && ready && !core_reset_seen;
 
   // Ready and beat flag
   always_ff @(posedge clk_pix or negedge rst_pix_n) begin
@@ -31,10 +36,7 @@ module tce_stream_in (
     end
   end
 
-  // A core reset alone reaches TREADY only through the FIFO's catcher and
-  // synchronizer, so TREADY falls at a clk_pix edge. Beats taken before
-  // that edge are discarded with the rest of the FIFO.
-  assign s_axis_tready = ready;
+  assign s_axis_tready = ready && !core_reset_seen;
 
   // Beat register
   always_ff @(posedge clk_pix) begin

@@ -151,12 +151,17 @@ the sign-off checks that fail.
 The items below were added with the interface changes and the
 centre-open floorplan.
 
-* After a core reset alone, the input port accepts beats for up to
-  three ``clk_pix`` edges while the core domain is in reset, and they are
-  discarded (review finding CR-49). This keeps finding DR-19, which bars
-  an asynchronous path from one domain's reset into the other, and
-  deviates from the requirements' wording that no port accepts a
-  transfer while the logic behind it is in reset.
+* A side of the link leaves DOWN on a clear read-back of the other
+  side's catcher, which is correct only if the catcher's set reaches the
+  read-back within two cycles of that side's clock (specification,
+  section 8.3). The reset and crossing constraints bound the two parts of
+  that path at one ``clk_core`` period each, 26.7 ns in sum against
+  26.7 ns for the core side's read-back, so the margin rests on the
+  routed delays and not on the constraints.
+* A reset pulse below the flops' minimum pulse width can set a catcher
+  without clearing its own domain, or clear the domain without setting
+  the catcher. Only the second case is modelled, by the link check; the
+  first is not tested.
 * Synthesis relaxes every path to the netlist's critical delay (9,566 ps
   in ABC), so an edge's slack on the synthesized netlist does not
   measure its own logic, and seven RTL trials on the tracking loop

@@ -74,7 +74,7 @@ scheme = "other"
 from   = ["rst_core_n", "rst_pix_n"]
 to     = ["u_fifo.core_catch", "u_fifo.pix_catch"]
 modes  = ["func"]
-reason = "pulse catchers of the link handshake: each catcher is set by the other domain's raw reset, feeds only two-flop synchronizers (one in its own clock, one back in the clock of the reset that sets it) and is cleared in its own clock after its synchronizer has reported it; the bench runs reset_pix and reset_core cover short and close pulses"
+reason = "pulse catchers of the link handshake: each catcher is set by the other domain's raw reset, feeds two-flop synchronizers (one in its own clock, one back in the clock of the reset that sets it, held set by that clock's own reset) and is cleared in its own clock after its synchronizer has reported it; pix_catch also gates s_axis_tready and the input slice's accept at once, and a write that it cuts mid-edge is not published, since the write pointer steps one cycle after the write; the bench runs reset_pix and reset_core and scripts/check_link.sh cover short and close pulses, cut writes and late read-backs"
 
 [[crossing]]
 scheme = "reset"

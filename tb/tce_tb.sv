@@ -22,7 +22,6 @@ localparam real DRIVE_SKEW_NS  = 1.0;
 localparam real SHORT_RESET_NS = 7.0;
 localparam real OUTPUT_SKEW_NS = 0.5;
 localparam int  PIX_SYNC_EDGES = 2;
-localparam int  CATCH_EDGES    = 4;
 localparam real RESET_LEAD_NS [3] = '{0.1, 0.3, 0.5};
 localparam real GROUP_LEAD    [4] = '{0.2, 0.45, 0.7, 0.95};
 localparam int  LINK_WATCH_EDGES = 128;
@@ -350,7 +349,6 @@ int           reset_groups        = 0;
 int           group_pulses        = 0;
 bit           hold_ready          = 1'b0;
 bit           link_watch          = 1'b0;
-int           link_watch_from     = 0;
 
 function automatic bit near_clock_edge();
   realtime now = $realtime;
@@ -395,7 +393,6 @@ task automatic pulse_resets(input bit pix, input bit core, input bit long_pulse,
   realtime rose;
   logic    ready_before;
   logic    valid_before;
-  int      ready_edges;
 
   reset_events++;
   link_watch = 1'b0;
@@ -438,32 +435,17 @@ task automatic pulse_resets(input bit pix, input bit core, input bit long_pulse,
       rose = $realtime;
     end
 
-    // The next beat is offered at once after a pixel reset falls, and
-    // CATCH_EDGES clk_pix edges after a core reset alone falls. Until the
-    // pixel side has caught a core reset, a beat could enter the FIFO that
-    // the reset is about to discard. A low TREADY does not show the catch,
-    // since a full FIFO also holds it low.
+    // The next beat is offered just after any reset falls, so every
+    // clk_pix edge in the reset sees TVALID high.
     begin : offer_in_reset
-      ready_edges = -1;
-      if (pix) begin
-        #(0.05);
-      end
-      else begin
-        for (int edges = 1; edges <= CATCH_EDGES; edges++) begin
-          @(posedge clk_pix);
-          #(DRIVE_SKEW_NS);
-          if (s_axis_tready === 1'b0 && ready_edges < 0)
-            ready_edges = edges;
-        end
-      end
+      #(0.05);
       present(line);
     end
   join
 
   if (alone)
-    $display("  asserted at %0.3f ns, %0.3f ns before a %s rising edge, for %0.3f ns, s_axis_tready %b m_axis_tvalid %b before it%s",
-             fell, lead, other, rose - fell, ready_before, valid_before,
-             ready_edges > 0 ? $sformatf(", s_axis_tready first seen low after clk_pix edge %0d", ready_edges) : "");
+    $display("  asserted at %0.3f ns, %0.3f ns before a %s rising edge, for %0.3f ns, s_axis_tready %b m_axis_tvalid %b before it",
+             fell, lead, other, rose - fell, ready_before, valid_before);
   else
     $display("  asserted at %0.3f ns for %0.3f ns", fell, rose - fell);
   if (alone && !long_pulse && rose - fell >= (pix ? core_rise_period : pix_rise_period))
@@ -494,8 +476,8 @@ task automatic group_plan(input bit pix, output string resets, output real space
 endtask
 
 // TVALID rises just after the first pulse falls and stays high to the end
-// of the group. Beats taken before a core pulse is caught, or between two
-// pulses, are discarded by the design and offered again after the group.
+// of the group. Beats taken between two pulses are discarded by the design
+// and offered again after the group.
 task automatic pulse_group(input bit pix, input logic [95:0] line);
   real     width      = (SHORT_RESET_NS < 0.8 * core_period) ? SHORT_RESET_NS : 0.5 * core_period;
   string   resets;
@@ -504,7 +486,6 @@ task automatic pulse_group(input bit pix, input logic [95:0] line);
   realtime rose       = 0.0;
   int      taken      = 0;
   bit      core_seen  = 1'b0;
-  int      core_fall_edge;
   string   text       = "";
 
   group_plan(pix, resets, space);
@@ -552,8 +533,6 @@ task automatic pulse_group(input bit pix, input logic [95:0] line);
     else
       text = {text, $sformatf(", %s %0.3f ns after the release", name, fell - rose)};
     text = {text, $sformatf(" (%0.3f ns before a %s edge)", lead, clock)};
-    if (!pulse_pix)
-      core_fall_edge = pix_edges;
 
     if (pulse == 0) begin
       #(0.05);
@@ -569,19 +548,8 @@ task automatic pulse_group(input bit pix, input logic [95:0] line);
       report_error($sformatf("short reset pulse of %0.3f ns not shorter than one %s period", rose - fell, clock));
   end
 
-  // A beat taken before the last core pulse is caught is discarded, so the
-  // beat is offered again only after that.
-  if (core_seen) begin
-    while (pix_edges < core_fall_edge + CATCH_EDGES)
-      @(posedge clk_pix);
-    #(DRIVE_SKEW_NS);
-  end
-
-  taken = beats_accepted - taken;
-
-  // link watch from the first edge at which a core pulse must have been caught
-  link_watch_from = pix_edges + CATCH_EDGES;
-  link_watch      = 1'b1;
+  taken      = beats_accepted - taken;
+  link_watch = 1'b1;
   $display("  group of %0d pulses of %0.3f ns: %s, %0d beats taken and discarded",
            resets.len(), width, text, taken);
 endtask
@@ -971,8 +939,10 @@ end
 // Outputs of a domain that is not in reset may move only in the time step
 // of that domain's rising edge or within OUTPUT_SKEW_NS after it. A change
 // at the other domain's reset edge lands just before the next own edge.
+// TREADY is the exception: it falls at once when rst_core_n falls.
 always @(s_axis_tready) begin
-  if (first_reset_done && !run_over && rst_pix_n && $realtime - last_pix_rise > OUTPUT_SKEW_NS)
+  if (first_reset_done && !run_over && rst_pix_n && (rst_core_n || s_axis_tready !== 1'b0)
+      && $realtime - last_pix_rise > OUTPUT_SKEW_NS)
     report_error($sformatf("s_axis_tready changed to %b %0.3f ns after a clk_pix rising edge, with rst_pix_n high and rst_core_n %b",
                            s_axis_tready, $realtime - last_pix_rise, rst_core_n));
 end
@@ -992,9 +962,7 @@ always @(posedge clk_pix) begin
     if ($isunknown(s_axis_tready))
       report_error("s_axis_tready unknown");
 
-    // Reset windows. The pixel side learns of a core reset only through its
-    // catcher and synchronizer, so TREADY may stay high for CATCH_EDGES
-    // edges after rst_core_n falls. The bench offers no beat in that time.
+    // reset windows
     reset_state = "";
     if (core_reset_edges >= 0)
       core_reset_edges++;
@@ -1002,7 +970,7 @@ always @(posedge clk_pix) begin
       reset_state = "an edge with rst_pix_n low";
     else if (pix_release_edges > 0)
       reset_state = $sformatf("edge %0d after the rst_pix_n release", PIX_SYNC_EDGES - pix_release_edges + 1);
-    else if (core_reset_edges > CATCH_EDGES)
+    else if (core_reset_edges > 0)
       reset_state = $sformatf("edge %0d after rst_core_n fell (rst_core_n %s)", core_reset_edges, rst_core_n ? "released" : "low");
 
     if (reset_state != "" && s_axis_tready !== 1'b0) begin
@@ -1016,7 +984,7 @@ always @(posedge clk_pix) begin
     // that fell between two edges is checked too.
     if (rst_pix_n && pix_release_edges > 0)
       pix_release_edges--;
-    if (rst_core_n && core_reset_edges > CATCH_EDGES)
+    if (rst_core_n && core_reset_edges > 0)
       core_reset_edges = -1;
 
     // throughput
@@ -1038,7 +1006,7 @@ int           link_up_edge        = 0;
 logic         link_ready_before   = 1'b0;
 
 always @(posedge clk_pix) begin
-  if (link_watch && !run_over && pix_edges > link_watch_from) begin
+  if (link_watch && !run_over) begin
     if (s_axis_tready === 1'b1 && link_ready_before !== 1'b1) begin
       link_rises++;
       if (link_rises == 1) begin

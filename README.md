@@ -110,7 +110,7 @@ RTL freeze: the RTL was frozen at commit c5cacde (specification, section
 | `rtl/` | SystemVerilog RTL, one module per file; kit wrappers in `rtl/kit/` |
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact Python reference model and the generator of `tests/cases/` |
-| `tests/` | case files, four-state, scan and test-mode benches, checks bound into the RTL |
+| `tests/` | case files, four-state, scan, test-mode and input-link benches, checks bound into the RTL |
 | `constraints/` | SDC by mode (`func`, `shift`), per-kit values in `constraints/kit/` |
 | `flow/` | synthesis, floorplan, power grid, placement, scan, clock tree, routing and finish scripts |
 | `scripts/` | the project's own checks and the port record generator |
@@ -140,7 +140,7 @@ content of its inputs changes.
 | `make finish` | fill and the routed GDS |
 | `make views` | hand-off views in `build/tce/views` from the final database: GDS, abstract LEF, netlist, SDC of both modes, and SPEF and timing model at the slow, typical and fast corners |
 | `make check-views` | each corner's timing model read back in sta, with its port paths and the clock arrival at the port registers against the routed block (`reports/views_ports.txt`) |
-| `make signoff` | `signoff run` on the final database and GDS, beside the own scripts (floorplan and flow checks, four-state, internal and scan checks, the IHP netlist check and the port record); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | `signoff run` on the final database and GDS, beside the own scripts (floorplan and flow checks, four-state, internal, input-link and scan checks, the IHP netlist check and the port record); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make port-record` | the IHP netlist and `doc/port_record.rst` |
 
 The runs behind the figures used the defaults `THREADS=4`,
@@ -157,6 +157,7 @@ record pnr-calibration, section 6).
 | `scripts/compare_wire_caps.py` | two such files compared by net length, with a sample of nets |
 | `scripts/fit_layer_rc.py` | the wire capacitance per layer fitted to an extracted SPEF, the source of the kit file's values |
 | `scripts/spef_pin_stubs.py` | a global-route SPEF with the pin halves of the router's stubs put back, or with the stubs removed |
+| `scripts/spef_pieces.py` | the nets of a SPEF whose resistors do not join all their pins, that is, nets in pieces |
 
 ## Test command
 
@@ -164,4 +165,4 @@ record pnr-calibration, section 6).
 make ci
 ```
 
-`make ci` runs the model tests, the four-state check, the internal checks and the sign-off function checks (design, bench, coverage, mutants) beside the flow through global placement, scan stitching and a legalization without the repair. On the legalized database it then runs the floorplan and flow checks beside the early sign-off. At commit 0e09cd5 it took 4.3 minutes at `THREADS=8` on this project's build machine.
+`make ci` runs the model tests, the four-state check, the internal checks, the input-link check and the sign-off function checks (design, bench, coverage, mutants) beside the flow through global placement, scan stitching and a legalization without the repair. On the legalized database it then runs the floorplan and flow checks beside the early sign-off. At commit 0e09cd5 it took 4.3 minutes at `THREADS=8` on this project's build machine.
