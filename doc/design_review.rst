@@ -717,7 +717,9 @@ covering tests or runs are listed below.
        lost or repeated, and outputs move only at their own clock's
        edges; the bound domain and link checks; all passing. The
        sign-off crossing check passes on run D's final database (run
-       record pnr-centre-route), which holds the pulse catchers
+       record pnr-centre-route), which holds the pulse catchers. The
+       RTL of the input link's mend (finding CR-49) has no final
+       database, so the crossing check has not been run on it
 
 The paths by which one domain's reset reaches a flop of the other
 domain were read in the RTL of commit 02028ec, and those of the input

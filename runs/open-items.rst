@@ -167,12 +167,18 @@ centre-open floorplan.
   measure its own logic, and seven RTL trials on the tracking loop
   gained nothing that stood out of that spread (run record rtl-budget).
   The one-hot crossbar positions were not measured after placement.
-* Two mutants survive the sign-off mutant check within its bars at
-  commit 0e09cd5: bit 3 of a partial sum of lane 5's x gradient
-  (known since release 1.0, revealed by no input) and the test enable of
+* Three mutants survive the sign-off mutant check within its bars at
+  commit ef8934d: bit 3 of a partial sum of lane 5's x gradient
+  (known since release 1.0, revealed by no input), the test enable of
   a clock gate inverted at the tracker's error clock gate, which
   ``scripts/check_internal.sh`` catches in its test-mode run, a catch
-  that the sign-off tool cannot count.
+  that the sign-off tool cannot count, and ``u_fifo.core_catch`` stuck
+  at 0. The last is revealed neither by the bench nor by
+  ``scripts/check_link.sh`` (tried on a copy of the RTL): since each
+  side enters RUN only on a flag read low since it last ran, the core
+  side takes a pixel reset from ``pix_up``, which the reset clears at
+  once and which crosses through a synchronizer as the catcher does, so
+  in zero-delay simulation the catcher adds nothing that a test sees.
 * The integration notes describe release 1.0. The clock and reset pins
   moved with the centre-open floorplan, so their pin table is out of
   date until the next release.

@@ -1465,6 +1465,28 @@ says otherwise. A dash means that the stage did not produce the figure.
      - 108 (sign-off); 28 router violations after the detailed route
      - 1,027,947 (sign-off)
      - pnr-centre-route.rst
+   * - pnr-link F
+     - ef8934d
+     - global route, stopped after 100 minutes with overflow left
+     - -4.431 (tree); -6.025 (placed)
+     - -778.8 (tree)
+     - +3.211 (tree)
+     - --
+     - not converged
+     - --
+     - 1,061,664 (tree)
+     - pnr-link.rst
+   * - pnr-link G
+     - ef8934d with soft blockages at the centre-top macro's lower corners
+     - global route, stopped after 85 minutes with overflow left
+     - -3.433 (tree); -4.462 (placed)
+     - -519.0 (tree)
+     - +3.039 (tree)
+     - --
+     - not converged
+     - --
+     - 1,059,147 (tree)
+     - pnr-link.rst
 
 2 Sign-off Figures
 ==================

@@ -12,8 +12,11 @@ RTL commit is synthesized for IHP SG13G2 as the reference netlist.
 
 ## Status
 
-**The block is not signed off.** The last full sign-off run is run D
-of run record pnr-centre-route: the centre-open floorplan built with
+**The block is not signed off.** The RTL at this commit, with the input
+link mended (commit ef8934d), has no routed database: its layout runs F
+and G (run record pnr-link) did not pass global routing, so it has had
+no sign-off run. The last full sign-off run is run D of run record
+pnr-centre-route, of the RTL before that mend: the centre-open floorplan built with
 commit 2ce53fe's flow, routed, with one ECO antenna round and no timing
 repair on the routed wires. It gives SIGNOFF OPEN: 21 checks pass, and
 slack, electrical, clocks, routing, parasitics, antenna, drc and lvs are
@@ -22,7 +25,7 @@ below is that run's. It is not a release. Release 1.0 (run U of run
 record pnr-release, commit b3c334d) is the last release, also not
 signed off (setup at ss -8.990 ns against run D's -5.248 ns).
 
-Since release 1.0 main has changed in three ways:
+Since release 1.0 main has changed in four ways:
 
 - Interface. The output port register and one skid entry take
   `m_axis_tready` directly, and the packer and its clock gates a
@@ -33,6 +36,15 @@ Since release 1.0 main has changed in three ways:
   internal checks pass at commit 0e09cd5, and on run D's final database
   sign-off's equivalence, crossings and gate-level simulation pass, as
   does the project's scan check.
+- Input link. The pixel side's catcher gates `s_axis_tready` and the
+  input slice's accept, so no beat is accepted while either reset is
+  low; the write pointer publishes an entry one cycle after its write, so
+  a write cut by a reset is never published; each catcher's read-back is
+  held set by its own side's reset, and each side enters RUN only on a
+  flag read low since it last ran, so the link comes up once after a
+  short pulse (review finding CR-49, Specification 8.3). The bench,
+  coverage, mutants, the four-state, internal and input-link checks pass
+  at commit ef8934d. It is not laid out (run record pnr-link).
 - Floorplan. The centre column's middle slot is free, so the lanes,
   crossbars, tracker and address generator take the open middle and the
   gaps beside it, and synthesis keeps each lane's hierarchy so that
@@ -69,8 +81,10 @@ Open items and known weaknesses are listed in
 
 The table is that of the last full sign-off run: run D of run record
 pnr-centre-route, the centre-open floorplan built with commit 2ce53fe's
-flow (ECO stage with one antenna round, no timing round) and judged by
-`signoff run signoff/tce.toml`. It is not a release; release 1.0's
+flow (ECO stage with one antenna round, no timing round) from the RTL
+before the input link's mend, and judged by `signoff run
+signoff/tce.toml`. The rows measured by the bench are of the present
+RTL (commit ef8934d). It is not a release; release 1.0's
 figures (run U, commit b3c334d) are in run record pnr-release. Timing is
 at the slow corner (ss, 1.60 V, 100 C) with 5% OCV unless a row says
 otherwise.
@@ -90,7 +104,8 @@ otherwise.
 | static IR drop 3% per rail | 0.41% (7.3 mV) on the worse rail | yes | D, full sign-off |
 | SRAM power estimate 5 mW a macro | 129.6 mW in the workload at tt (macros 40.6 mW, clock 18.1 mW) | estimate | D, full sign-off |
 | about 38,000 placed cells (plan) | 92,036 logic cells at synthesis, 112,961 placed cells by sign-off's count; the locked limit is passed by the size check | counted | D, full sign-off |
-| throughput 8 px per clk_core cycle against a 500 Mpx/s tap | 500.000 Mpx/s on the workload; capacity 593.6 Mpx/s sustained (600 Mpx/s within a cell), 594.9 Mpx/s measured over the window from the first to the last residual of five cells | yes | bench `test=workload`, `test=capacity`, D |
+| throughput 8 px per clk_core cycle against a 500 Mpx/s tap | 500.000 Mpx/s on the workload; capacity 593.6 Mpx/s sustained (600 Mpx/s within a cell), 594.9 Mpx/s measured over the window from the first to the last residual of five cells | yes | bench `test=workload`, `test=capacity` at ef8934d |
+| no port accepts a transfer while the logic behind it is in reset | no beat accepted at a `clk_pix` edge while `rst_core_n` or `rst_pix_n` is low, with a beat offered at every edge of each reset | yes | bench `test=reset_pix`, `test=reset_core` at ef8934d |
 | signals on met1 to met4, grid on met4 and met5 | wires within the layer limits (floorplan check) | yes | D |
 | DRC clean | 108 violations: 88 minimum-area markers on the open clock trunk nets, 20 spacing markers at shorts | no | D, full sign-off |
 | LVS clean | 45 opens (clock trunk nets broken by the ECO stage's reroute) and 14 shorts; no macro-edge faults | no | D, full sign-off |
@@ -100,7 +115,8 @@ otherwise.
 | measured result 2: port record | `doc/port_record.rst` from its generator at commit b3c334d (release 1.0); not regenerated for the present RTL | yes, for release 1.0 | U (`make port-record`) |
 
 RTL freeze: the RTL was frozen at commit c5cacde (specification, section
-11). The two later changes name their review findings.
+11). The three later changes name their reasons: review findings DR-18 and
+DR-19, and the input link's faults at resets (commit ef8934d).
 
 ## Repository
 
@@ -165,4 +181,4 @@ record pnr-calibration, section 6).
 make ci
 ```
 
-`make ci` runs the model tests, the four-state check, the internal checks, the input-link check and the sign-off function checks (design, bench, coverage, mutants) beside the flow through global placement, scan stitching and a legalization without the repair. On the legalized database it then runs the floorplan and flow checks beside the early sign-off. At commit 0e09cd5 it took 4.3 minutes at `THREADS=8` on this project's build machine.
+`make ci` runs the model tests, the four-state check, the internal checks, the input-link check and the sign-off function checks (design, bench, coverage, mutants) beside the flow through global placement, scan stitching and a legalization without the repair. On the legalized database it then runs the floorplan and flow checks beside the early sign-off. At commit ef8934d it took 7.6 minutes at `THREADS=8` on this project's build machine, beside a layout run.
