@@ -136,6 +136,17 @@ soft_blockage(centre_x + width, centre_bottom_y - halo - corner, centre_x + widt
               centre_bottom_y + corner)
 print(f"macros: gap corners of {corner / dbu:.1f} um beside the centre-bottom macro")
 
+# A strip without rows under the centre-bottom macro's halo. The
+# repair's buffers on nets between the middle and the band were legalized
+# out of the macro into the top band rows under it, and their nets ran
+# along the macro's lower edge: the trial route of run F, and of its tree
+# with the detour buffers, overflowed there and across the macro's lower
+# part (run record pnr-link). Without cells, the strip is a corridor for
+# those nets and for the macro's write pins.
+strip = round(float(setting("centre_under_strip")) * dbu)
+under_strip = (centre_x - halo, centre_bottom_y - halo - strip, centre_x + width + halo, centre_bottom_y - halo)
+print(f"macros: a strip of {strip / dbu:.1f} um without rows under the centre-bottom macro's halo")
+
 # Areas without rows hold no cell, and global placement already keeps out
 # of them, so legalization never has to empty them. These are the strips
 # between the top macros and the north core edge: the nets between the
@@ -146,6 +157,7 @@ keepouts = [
     (core.xMin(), tops[0], column_right, core.yMax()),
     (centre_x, tops[0], centre_x + width, core.yMax()),
     (column_left, tops[0], core.xMax(), core.yMax()),
+    under_strip,
 ]
 cut_rows = 0
 for row in list(block.getRows()):
@@ -178,6 +190,6 @@ for row in list(block.getRows()):
     for part, (first, end) in enumerate(spans):
         odb.dbRow_create(block, f"{name}_{part}", site, origin_x + first * pitch, origin_y,
                          orient, direction, end - first, pitch)
-print(f"macros: {cut_rows} rows cut under the north strips")
+print(f"macros: {cut_rows} rows cut under the north strips and the centre-bottom strip")
 
 design.writeDb(target_odb)

@@ -5,12 +5,16 @@
 # Kept apart from settings.tcl, so that a change here reruns only the
 # stages from routing on.
 
-# Global routing must end without overflow: the stack channel's overflow
-# became the detours and the routing, DRC and LVS faults of run
-# pnr-closure. The detailed router stops after nine iterations (end
-# iteration 8): the fourth took the frozen RTL's placement from 26,525 to
-# 5,115 violations (run record pnr-freeze), the later ones work on few.
-set route_allow_congestion 0
+# Global routing may end with overflow left, which the detailed router
+# then has to clear: run H's route ended its extra iterations with 13
+# tracks over at the centre-bottom macro's read pins (run record
+# pnr-link). The stack channel's overflow of run pnr-closure became
+# detours and routing, DRC and LVS faults, so each run's overflow is read
+# in its congestion report before the detailed route is judged. The
+# detailed router stops after nine iterations (end iteration 8): the
+# fourth took the frozen RTL's placement from 26,525 to 5,115 violations
+# (run record pnr-freeze), the later ones work on few.
+set route_allow_congestion 1
 set droute_iterations      8
 
 # The router weighs each net's wire resistance in its layer choice. On

@@ -105,6 +105,8 @@ set macro_plan {
 set channel_mouth         30.0
 # Soft blockage at the centre-bottom macro's lower corners, beyond the halo
 set gap_corner            60.0
+# Strip without rows under the centre-bottom macro's halo
+set centre_under_strip    40.0
 
 # ============================================================================
 # Pins

@@ -10,9 +10,10 @@ Specification 8.3): ``pix_catch`` gates ``s_axis_tready`` and the input
 slice's accept, the write pointer steps one cycle after the write, and
 the link's read-backs and flags are held so that a short pulse brings
 the link up once. The change adds a few flops to the FIFO and leaves
-every other unit as it was. Two layout runs of that RTL were made with
-the flow of commit 2ce53fe, which built run D of run record
-pnr-centre-route, at ``THREADS=4`` and seed 42.
+every other unit as it was. Runs F and G of that RTL were made with the
+flow of commit 2ce53fe, which built run D of run record
+pnr-centre-route, and run H with that flow and the two changes of
+section 5. All ran at ``THREADS=4`` and seed 42.
 
 ===  ===============================  ============================================
 Run  Commit                           What it holds
@@ -21,11 +22,14 @@ F    ef8934d                          the full flow from synthesis
 G    ef8934d, with soft blockages at  run F's netlist; the centre-top macro's two
      the centre-top macro's lower     lower corners get the same soft blockages as
      corners (not committed)          the centre-bottom macro's (``gap_corner``)
+H    this record's commit             run F's netlist; a strip without rows under
+                                      the centre-bottom macro's halo, and a global
+                                      route that may end with overflow left
 ===  ===============================  ============================================
 
-Neither run passed global routing in the time of this work, so the
-mended RTL has no routed database and no sign-off run. The last full
-sign-off run is still run D, of the RTL before the mend.
+Runs F and G did not pass global routing in the time of this work.
+Section 4 reads run F's overflow and the measures tried on it; run H
+(section 5) passed global routing with 13 tracks of overflow left.
 
 2 Run F
 =======
@@ -83,17 +87,120 @@ rule off on five nets) and was stopped with it, so neither run has a
 measured overflow map. Run G placed 1.6 ns and read 1.0 ns better after the tree than run F,
 but the corner blockages did not make its global route converge.
 
-4 What Failed or Went Unchecked
+4 Run F's Overflow
+==================
+
+The flow's trial route (``PLACE_STEP=trial``: congestion allowed, 30
+iterations, nets over 1,000 pins left out, so the clock nets too) on
+run F's placement ended with a total overflow of 2,056 tracks in 1,980
+routing cells (met1 524, met2 1,148, met3 325, met4 59). Of those cells
+1,533 lie over a macro, all over the centre-bottom macro and all with a
+capacity of zero, and most of the rest lie in the band under it and in
+the two lower gaps. Nothing overflowed in or above the middle, at the
+crossbars that the RUDY map had pointed to.
+
+About 30 nets held the cells over the macro, each on about 60 routing
+cells, the macro's height. They ran between the open middle and the
+band with all their pins within the macro's span: 72 nets crossed the
+centre-bottom macro so after the repair, against 4 before it. The
+repair's buffering follows straight Steiner segments, so its buffers
+landed in the macro's outline, were legalized to its edges, and left
+their nets straight across it. The SRAM blocks met1 to met4, so such a
+net has no route inside its own box.
+
+These measures were tried on run F before run H; none was taken:
+
+* A fence over the band for the band's units in global placement, to
+  keep the fit units and the cell score out of the middle. Global
+  placement refused it (``GPL-0301``, utilization 158%): it counted
+  332,959 um2 of fixed cells into the region whatever the region's box
+  (seen with boxes of 680,000, 325,000 and 123,000 um2). The band units'
+  cells in the middle connect mostly upward (274 nets) and little
+  downward (36), so moving them would have added crossing nets.
+* Less capacity held back on met1 and met2 in the global route of run
+  F's tree: adjustments of 0.35 and 0.25, and of 0.30 and 0.20, against
+  the flow's 0.45 and 0.35. Neither had converged when they were stopped
+  after about 20 minutes (47 extra iterations, and 50 followed by the
+  trunk rule turned off on a clock net). A region adjustment, meant to
+  hold back less in the south alone, made the router report a negative
+  reduction of the resources (-475% on met1) and was dropped.
+* Detour buffers: each net that crosses a macro gets a buffer in the gap
+  beside it (204 buffers on run F's tree). Global routes with them, at
+  the flow's adjustments and at 0.35 and 0.25, had not converged after
+  45 minutes (67 and 82 extra iterations) and were stopped. Trial routes
+  of the tree (congestion allowed, 15 iterations, clock nets left out,
+  the tree builder's non-default rules removed) ended at 3,453 tracks of
+  overflow with these buffers, and at 3,485 with 1,101 buffers that also
+  split nets round the macro's corners where both free arms of their
+  box were under 80 um. The overflow over the macro's middle went, and
+  the band under the macro, at x 1,000 to 1,300 and 1,500 to 1,800 um,
+  stayed over its capacity through its whole height. A global route of
+  the tree with the 1,101 buffers and every clock net (congestion
+  allowed, trunk rule off) ended at 10,826 tracks.
+
+5 Run H
+=======
+
+Run H leaves the band rows out of a strip 40 um deep under the
+centre-bottom macro's halo, over the macro's width and its halo
+(``centre_under_strip``; ``flow/macros.py`` cuts the rows as it does
+under the north strips, so no tap or cell stands there). Run F's
+congestion report had its nets along the macro's lower edge, between
+the repair buffers legalized into the top band rows under the macro.
+Run H's global route also takes ``-allow_congestion``, so that it writes
+its routes with a small overflow left instead of stopping with
+``GRT-0116`` (``route_allow_congestion`` in ``flow/route_settings.tcl``).
+
+Run H placed at -8.149 ns (TNS -1,397.2 ns) against run F's -6.025 ns,
+with the worst path from ``u_core_reset_sync.release_n`` into
+``u_tracker.integrator_y``, and read -5.660 ns (TNS -1,002.1 ns) after
+the tree, 135,932 cells and 1,056,288 um2. Its trial route (congestion
+allowed, 30 iterations, clock nets left out) ended with no overflow, in
+a total wirelength of 6.79 m against run F's 7.22 m; the router wrote no
+congestion report, so the flow's trial script stopped on the missing
+file after the route (a fault of that script, not mended in this run).
+The project's floorplan check passes on run H's placement except for
+the placed utilization (51.7% against 46% +- 3), which the pending list
+already holds; the flow checks in modes func and shift pass.
+
+.. figure:: images/tce_link_h_place_units.png
+
+   Run H placed, units coloured. The white strip under the centre-bottom
+   macro holds no rows.
+
+.. figure:: images/tce_link_h_place_rudy.png
+
+   Run H placed: estimated routing demand (RUDY).
+
+The global route with every clock net ended its 50 extra iterations at
+an overflow of 13 tracks (met2 7, met3 3, met4 3), in routing cells at
+the centre-bottom macro's upper edge, on the read data nets
+``u_store.dout_odd[21]``, ``[25]`` and ``[30]`` and one other; it took
+15.6 minutes, turned the trunk rule off on no net, and read -7.934 ns
+(TNS -2,004.4 ns) on the global routes. The same route without
+``-allow_congestion`` stopped with ``GRT-0116`` at the same 13 tracks.
+A third route of run H's tree, with the detour buffers of section 4
+(1,064 in two passes), ended at 38 tracks, so the detour buffers were
+not taken and are not in the flow.
+
+6 What Failed or Went Unchecked
 ===============================
 
 * The placements of one netlist differ by run, and this floorplan's
   margin for routing is small: run C's placement routed globally without
   overflow, and runs F and G, of a netlist that differs only in the FIFO,
-  did not in the time given. The capacity test of the route gate had
-  already not ended on runs C and D.
-* The crossbars sit where the upper gaps meet the middle in runs C, F and
-  G. No placement holds them elsewhere.
-* No routed database, extraction or sign-off run of the mended RTL
-  exists. The bench, coverage, mutants, design, four-state, internal and
-  link checks pass on the mended RTL; the crossing check, equivalence and
-  gate-level simulation read the final database and were not run.
+  did not. Run H's strip is judged on one placement only.
+* Run H's global route keeps 13 tracks of overflow, and the specification's
+  route gate (no overflow, also with 10% less capacity, and setup on the
+  global routes within the estimate's measured pessimism) is not passed:
+  the capacity test was not run, and the global routes read -7.934 ns.
+* Run H placed 5.4 ns worse than run C's placement, which run D took on
+  (-8.149 against -2.704 ns), and routes globally 4.4 ns worse than run
+  D (-7.934 against -3.488 ns); no timing repair runs after the tree.
+* The flow's trial route script stops when the router writes no
+  congestion report, which the router does when nothing overflows.
+* The detailed route, ECO stage, finish and sign-off run of run H are not
+  in this record: the mended RTL has no routed database yet. The bench,
+  coverage, mutants, design, four-state, internal and link checks pass
+  on the mended RTL; the crossing check, equivalence and gate-level
+  simulation read the final database and were not run on it.

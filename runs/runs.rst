@@ -1487,6 +1487,17 @@ says otherwise. A dash means that the stage did not produce the figure.
      - --
      - 1,059,147 (tree)
      - pnr-link.rst
+   * - pnr-link H
+     - this record's commit (run F's netlist)
+     - global route with 13 tracks of overflow left (congestion allowed)
+     - -7.934 (global routes); -5.660 (tree); -8.149 (placed)
+     - -2,004.4 (global routes); -1,002.1 (tree)
+     - +3.248 (global routes)
+     - --
+     - 13
+     - --
+     - 1,056,555 (global routes)
+     - pnr-link.rst
 
 2 Sign-off Figures
 ==================

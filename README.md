@@ -13,9 +13,11 @@ RTL commit is synthesized for IHP SG13G2 as the reference netlist.
 ## Status
 
 **The block is not signed off.** The RTL at this commit, with the input
-link mended (commit ef8934d), has no routed database: its layout runs F
-and G (run record pnr-link) did not pass global routing, so it has had
-no sign-off run. The last full sign-off run is run D of run record
+link mended (commit ef8934d), has no routed database yet: its layout runs
+F and G did not pass global routing, and run H, with a strip without
+rows under the centre-bottom macro, routes globally with 13 tracks of
+overflow left (run record pnr-link). Its detailed route and sign-off run
+are not done at this commit. The last full sign-off run is run D of run record
 pnr-centre-route, of the RTL before that mend: the centre-open floorplan built with
 commit 2ce53fe's flow, routed, with one ECO antenna round and no timing
 repair on the routed wires. It gives SIGNOFF OPEN: 21 checks pass, and
@@ -44,7 +46,8 @@ Since release 1.0 main has changed in four ways:
   flag read low since it last ran, so the link comes up once after a
   short pulse (review finding CR-49, Specification 8.3). The bench,
   coverage, mutants, the four-state, internal and input-link checks pass
-  at commit ef8934d. It is not laid out (run record pnr-link).
+  at commit ef8934d. Its layout reaches global routing (run H of run
+  record pnr-link).
 - Floorplan. The centre column's middle slot is free, so the lanes,
   crossbars, tracker and address generator take the open middle and the
   gaps beside it, and synthesis keeps each lane's hierarchy so that
