@@ -715,11 +715,12 @@ covering tests or runs are listed below.
        before the other clock's edge and pulses shorter than its
        period, checking that no beat is accepted in reset, none is
        lost or repeated, and outputs move only at their own clock's
-       edges; the bound domain and link checks; all passing. The
-       sign-off crossing check passes on run D's final database (run
-       record pnr-centre-route), which holds the pulse catchers. The
-       RTL of the input link's mend (finding CR-49) has no final
-       database, so the crossing check has not been run on it
+       edges; the bound domain and link checks; all passing. On run H's
+       final database (run record pnr-link), of the RTL of the input
+       link's mend, the sign-off crossing check passes in a run of its
+       own, with its entries naming the pixel side's catcher by its
+       netlist flop ``u_fifo.core_reset_seen``; in the full sign-off run
+       of that build it failed on the entries' old name
 
 The paths by which one domain's reset reaches a flop of the other
 domain were read in the RTL of commit 02028ec, and those of the input

@@ -32,6 +32,39 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max \
 # on the 44 nets left, took them to 16 and the router's violations from
 # 780 to 1,351 (run record pnr-release).
 set antenna_rounds 1
+
+proc remove_diodes_at_ties {} {
+    global antenna_diode_cell tie_high_cell tie_padding
+    set block [ord::get_db_block]
+    set ties {}
+    set diodes {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master eq $tie_high_cell} {
+            lappend ties $inst
+        } elseif {$master eq $antenna_diode_cell && [string match ANTENNA_* [$inst getName]]} {
+            lappend diodes $inst
+        }
+    }
+    set removed {}
+    foreach tie $ties {
+        set box [$tie getBBox]
+        set reach [expr {$tie_padding * [[[$tie getMaster] getSite] getWidth]}]
+        foreach diode $diodes {
+            set other [$diode getBBox]
+            if {[$other yMin] == [$box yMin] && [$other xMax] > [$box xMin] - $reach
+                    && [$other xMin] < [$box xMax] + $reach && [lsearch -exact $removed $diode] < 0} {
+                lappend removed $diode
+            }
+        }
+    }
+    foreach diode $removed {
+        puts "eco: diode [$diode getName] beside a tie cell removed"
+        odb::dbInst_destroy $diode
+    }
+    return [llength $removed]
+}
+
 proc antenna_round {} {
     global antenna_rounds antenna_diode_cell antenna_margin tie_high_cell tie_padding \
         report_dir random_seed droute_iterations
@@ -50,6 +83,11 @@ proc antenna_round {} {
             }
         }
         set inserted [repair_antennas $antenna_diode_cell -ratio_margin $antenna_margin -diode_only]
+        # A diode beside a tie cell broke the tie's padding in run H of
+        # run record pnr-link (DPL-0011 on three tie cells), and
+        # legalization did not move it, so such a diode is removed; its
+        # net counts in the antenna report if it stays over the ratio.
+        set inserted [expr {$inserted - [remove_diodes_at_ties]}]
         foreach inst $locked {
             $inst setPlacementStatus PLACED
         }

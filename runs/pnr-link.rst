@@ -29,7 +29,9 @@ H    this record's commit             run F's netlist; a strip without rows unde
 
 Runs F and G did not pass global routing in the time of this work.
 Section 4 reads run F's overflow and the measures tried on it; run H
-(section 5) passed global routing with 13 tracks of overflow left.
+(section 5) passed global routing with 13 tracks of overflow left, was
+routed in detail, put through the ECO stage and finish, and judged by a
+full sign-off run that had not ended when this record was committed.
 
 2 Run F
 =======
@@ -183,6 +185,82 @@ A third route of run H's tree, with the detour buffers of section 4
 (1,064 in two passes), ended at 38 tracks, so the detour buffers were
 not taken and are not in the flow.
 
+The detailed route (``make route THREADS=4 DROUTE_THREADS=14``) ran nine
+iterations in 68.6 minutes (``DRT-0267 elapsed time = 01:08:39``), with
+the CI run of commit fd0d51d beside it for 11 of them:
+
+=========  ==========
+Iteration  Violations
+=========  ==========
+0          61,981
+1          31,614
+2          30,313
+3          6,713
+4          1,573
+5          662
+6          498
+7          299
+8          162
+=========  ==========
+
+It ended with 162 violations (110 shorts, 52 spacing), 63 of them at the
+centre-bottom macro's upper edge, where the global route's overflow
+stood (x 1,300 to 1,400, y 700 to 800 um), and most of the rest in the
+band under the lower east gap (x 1,800 to 2,000, y 100 to 300 um); and
+with 655 nets over the antenna ratio, since the stage runs no antenna
+round. The wire lengths were 1.745 m on met1, 1.791 m on met2, 1.353 m
+on met3 and 0.573 m on met4.
+
+.. figure:: images/tce_link_h_route.png
+
+   Run H routed in detail, unit groups highlighted.
+
+The ECO stage's antenna round first stopped in its placement check
+(``DPL-0011`` on three tie cells): of its 2,293 diodes, some stood
+within a site of a tie cell, whose padding keeps that site free, and
+legalizing the diodes again with every other cell locked moved none. The round now removes a
+diode that stands beside a tie cell (``flow/eco.tcl``); in run H it
+removed four.
+
+The round then inserted 2,289 diodes on the 655 nets over the ratio,
+and the router's reroute took 29.3 minutes and ended with 142
+violations and 38 nets over the ratio. The finish stage placed 151,529
+filler cells and streamed the GDS.
+
+A full ``signoff run signoff/tce.toml -j 12 --record`` of that build had
+not ended when this record was committed: after 50 minutes it had
+reported every check but drc (its rule deck was at line 639 of 912),
+levels, goals, faults and record, so it gave no verdict and wrote no
+``runs/signoff.csv``, which still holds run D's figures. The design, bench, coverage,
+mutants (the three listed survivors), size, structure, grid, macros,
+equivalence, placement, corners, gate-level simulation, constraints,
+exceptions, SDC, power, IR and RTL checks pass on run H's final
+database. The crossing check failed (6 of 10 items): its entries named
+the pixel side's catcher ``u_fifo.pix_catch``, which the mended RTL
+drives out of the FIFO as ``core_reset_seen``, so synthesis names the
+flop ``u_fifo.core_reset_seen``. That left its crossing into the new
+read-back synchronizer unlisted, and the reset entry then read the
+catcher as a reset synchronizer's first stage. With the two entries
+naming the netlist flop, ``signoff run signoff/tce.toml --only
+crossings`` on the same build passed all 10 items (83 seconds); no
+second full run was made. The figures of the open checks are in
+``signoff/pending``:
+
+===============================  =========================  ==========================
+Figure                           Run H                      Run D (RTL before the mend)
+===============================  =========================  ==========================
+setup func ss                    -7.478 ns, 806 endpoints   -5.248 ns, 465 endpoints
+hold ss / tt / ff                -0.201 / -0.190 / -0.149   -0.510 / -0.359 / -0.238
+recovery func ss                 -2.755 ns                  -0.371 ns
+clock-pin slew tt                727.9 ps at 144 pins       275.8 ps at 119 pins
+slew ss, pins over 0.5 ns        13,663                     12,050
+open nets (routing, lvs)         56                         45
+shorts (routing / lvs)           42 / 10                    28 / 14
+antenna nets                     38                         40
+DRC violations                   not judged                 108
+IR drop, worse rail              0.40%                      0.41%
+===============================  =========================  ==========================
+
 6 What Failed or Went Unchecked
 ===============================
 
@@ -190,17 +268,23 @@ not taken and are not in the flow.
   margin for routing is small: run C's placement routed globally without
   overflow, and runs F and G, of a netlist that differs only in the FIFO,
   did not. Run H's strip is judged on one placement only.
-* Run H's global route keeps 13 tracks of overflow, and the specification's
-  route gate (no overflow, also with 10% less capacity, and setup on the
-  global routes within the estimate's measured pessimism) is not passed:
-  the capacity test was not run, and the global routes read -7.934 ns.
+* Run H's global route kept 13 tracks of overflow, and the
+  specification's route gate (no overflow, also with 10% less capacity,
+  and setup on the global routes within the estimate's measured
+  pessimism) is not passed: the capacity test was not run, and the
+  global routes read -7.934 ns.
 * Run H placed 5.4 ns worse than run C's placement, which run D took on
-  (-8.149 against -2.704 ns), and routes globally 4.4 ns worse than run
-  D (-7.934 against -3.488 ns); no timing repair runs after the tree.
+  (-8.149 against -2.704 ns), routes globally 4.4 ns worse than run D
+  (-7.934 against -3.488 ns) and signs off 2.2 ns worse (-7.478 against
+  -5.248 ns); no timing repair runs after the tree.
+* The 56 open nets are clock trunk and gated clock nets, as run D's 45
+  were; whether the detailed route or the ECO stage's reroute left them
+  in pieces was not checked in run H.
+* The full sign-off run failed the crossing check on the entries' names;
+  its pass is that of a run of its own on the same build, with the
+  entries renamed.
 * The flow's trial route script stops when the router writes no
   congestion report, which the router does when nothing overflows.
-* The detailed route, ECO stage, finish and sign-off run of run H are not
-  in this record: the mended RTL has no routed database yet. The bench,
-  coverage, mutants, design, four-state, internal and link checks pass
-  on the mended RTL; the crossing check, equivalence and gate-level
-  simulation read the final database and were not run on it.
+* The project's floorplan, flow and scan checks (``make signoff-scripts``)
+  and the IHP netlist run were not run on run H's final database; the
+  floorplan and flow checks ran on its placed database.

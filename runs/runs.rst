@@ -1488,14 +1488,14 @@ says otherwise. A dash means that the stage did not produce the figure.
      - 1,059,147 (tree)
      - pnr-link.rst
    * - pnr-link H
-     - this record's commit (run F's netlist)
-     - global route with 13 tracks of overflow left (congestion allowed)
-     - -7.934 (global routes); -5.660 (tree); -8.149 (placed)
-     - -2,004.4 (global routes); -1,002.1 (tree)
-     - +3.248 (global routes)
-     - --
+     - fd0d51d and the ECO stage's diode removal of the next commit (run F's netlist)
+     - full sign-off run after the detailed route, the ECO stage (one antenna round) and finish: every check but drc, levels, goals, faults and record reported, no verdict at commit
+     - -7.478 (sign-off); -7.934 (global routes); -5.660 (tree); -8.149 (placed)
+     - -1,562 (sign-off); -2,004.4 (global routes); -1,002.1 (tree)
+     - +3.620 (sign-off)
+     - -0.201 (sign-off, ss)
      - 13
-     - --
+     - not judged; 162 router violations after the detailed route, 142 after the ECO stage
      - 1,056,555 (global routes)
      - pnr-link.rst
 

@@ -52,10 +52,12 @@ reason = "the scan chains are stitched after global placement, and scan_en also 
 
 # The write pointer's flops carry the name of the synchronizer input that
 # they drive, and the top bit of the read pointer is one flop for the
-# binary and the Gray count, which synthesis merged.
+# binary and the Gray count, which synthesis merged. The pixel side's
+# catcher pix_catch is the flop u_fifo.core_reset_seen in the netlist,
+# named after the FIFO output that it drives.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_fifo.u_wr_gray_sync.d", "u_fifo.rd_gray", "u_fifo.rd_binary[5]", "u_fifo.pix_up", "u_fifo.core_up", "u_fifo.pix_catch", "u_fifo.core_catch"]
+from   = ["u_fifo.u_wr_gray_sync.d", "u_fifo.rd_gray", "u_fifo.rd_binary[5]", "u_fifo.pix_up", "u_fifo.core_up", "u_fifo.core_reset_seen", "u_fifo.core_catch"]
 reason = "Gray pointers, link flags and the pulse catchers cross through two-flop synchronizers (tce_sync), as the specification's FIFO and link handshake sections give"
 
 [[crossing]]
@@ -72,7 +74,7 @@ reason = "a FIFO word is read in clk_core only below the synchronized write poin
 [[crossing]]
 scheme = "other"
 from   = ["rst_core_n", "rst_pix_n"]
-to     = ["u_fifo.core_catch", "u_fifo.pix_catch"]
+to     = ["u_fifo.core_catch", "u_fifo.core_reset_seen"]
 modes  = ["func"]
 reason = "pulse catchers of the link handshake: each catcher is set by the other domain's raw reset, feeds two-flop synchronizers (one in its own clock, one back in the clock of the reset that sets it, held set by that clock's own reset) and is cleared in its own clock after its synchronizer has reported it; pix_catch also gates s_axis_tready and the input slice's accept at once, and a write that it cuts mid-edge is not published, since the write pointer steps one cycle after the write; the bench runs reset_pix and reset_core and scripts/check_link.sh cover short and close pulses, cut writes and late read-backs"
 

@@ -13,19 +13,25 @@ RTL commit is synthesized for IHP SG13G2 as the reference netlist.
 ## Status
 
 **The block is not signed off.** The RTL at this commit, with the input
-link mended (commit ef8934d), has no routed database yet: its layout runs
-F and G did not pass global routing, and run H, with a strip without
-rows under the centre-bottom macro, routes globally with 13 tracks of
-overflow left (run record pnr-link). Its detailed route and sign-off run
-are not done at this commit. The last full sign-off run is run D of run record
-pnr-centre-route, of the RTL before that mend: the centre-open floorplan built with
-commit 2ce53fe's flow, routed, with one ECO antenna round and no timing
-repair on the routed wires. It gives SIGNOFF OPEN: 21 checks pass, and
-slack, electrical, clocks, routing, parasitics, antenna, drc and lvs are
-open, each listed with its figure in `signoff/pending`; the target table
-below is that run's. It is not a release. Release 1.0 (run U of run
-record pnr-release, commit b3c334d) is the last release, also not
-signed off (setup at ss -8.990 ns against run D's -5.248 ns).
+link mended (commit ef8934d), is laid out as run H of run record
+pnr-link: the centre-open floorplan with a strip without rows under the
+centre-bottom macro, a global route that kept 13 tracks of overflow,
+the detailed route, the ECO stage's one antenna round and no timing
+repair on the routed wires. Its full sign-off run (`signoff run
+signoff/tce.toml -j 12 --record`) had not ended when this commit was
+made: after 50 minutes it had reported every check but drc, levels,
+goals, faults and record, so it gives no verdict yet, and
+`runs/signoff.csv` still holds run D's figures. The crossing
+check failed in it because its entries still named the pixel side's
+catcher by its RTL name; with the entries naming its netlist flop
+(`u_fifo.core_reset_seen`) it passed in a run of its own (`--only
+crossings`), and no second full run was made. Equivalence, gate-level
+simulation, power and IR pass on run H's final database. Slack,
+electrical, clocks, routing, parasitics, antenna and lvs fail, each
+listed with its figure in `signoff/pending`; drc has no figure of run
+H. The target table below is run H's where its run column says H. It is not a release. Release 1.0 (run U of run record
+pnr-release, commit b3c334d) is the last release, also not signed off
+(setup at ss -8.990 ns against run H's -7.478 ns).
 
 Since release 1.0 main has changed in four ways:
 
@@ -46,8 +52,9 @@ Since release 1.0 main has changed in four ways:
   flag read low since it last ran, so the link comes up once after a
   short pulse (review finding CR-49, Specification 8.3). The bench,
   coverage, mutants, the four-state, internal and input-link checks pass
-  at commit ef8934d. Its layout reaches global routing (run H of run
-  record pnr-link).
+  at commit ef8934d, and on run H's final database (run record
+  pnr-link) so do sign-off's equivalence, gate-level simulation and
+  crossing checks.
 - Floorplan. The centre column's middle slot is free, so the lanes,
   crossbars, tracker and address generator take the open middle and the
   gaps beside it, and synthesis keeps each lane's hierarchy so that
@@ -82,38 +89,39 @@ Open items and known weaknesses are listed in
 
 ## Targets and measured results
 
-The table is that of the last full sign-off run: run D of run record
-pnr-centre-route, the centre-open floorplan built with commit 2ce53fe's
-flow (ECO stage with one antenna round, no timing round) from the RTL
-before the input link's mend, and judged by `signoff run
-signoff/tce.toml`. The rows measured by the bench are of the present
-RTL (commit ef8934d). It is not a release; release 1.0's
-figures (run U, commit b3c334d) are in run record pnr-release. Timing is
-at the slow corner (ss, 1.60 V, 100 C) with 5% OCV unless a row says
-otherwise.
+The table is that of the last full sign-off run: run H of run record
+pnr-link, the RTL of the input link's mend (commit ef8934d) on the
+centre-open floorplan, built with this flow (ECO stage with one antenna
+round, no timing round) and judged by `signoff run signoff/tce.toml`,
+whose run had not ended at this commit (see the status above); rows
+whose run column says D are run D's (run record pnr-centre-route), of
+the RTL before the mend. The rows measured by the bench are of the present RTL. It is not a
+release; release 1.0's figures (run U, commit b3c334d) are in run record
+pnr-release. Timing is at the slow corner (ss, 1.60 V, 100 C) with 5%
+OCV unless a row says otherwise.
 
 | Target (requirements) | Measured | Met | Run |
 |---|---|---|---|
-| clk_core 75 MHz (13.333 ns), setup at ss with OCV | -5.248 ns at ss (465 of 21,271 endpoints; the lanes and the delay line into the fit accumulator's sums); +3.044 ns at tt, +4.417 ns at ff | no | D, full sign-off |
-| hold at ss and ff | ss -0.510 ns, tt -0.359 ns, ff -0.238 ns, at the scan inputs of `u_packer.array` from `u_packer.skid`, in both modes | no | D, full sign-off |
-| clk_pix 62.5 MHz, asynchronous | +2.939 ns at ss (worst clk_pix path of sign-off's setup report) | yes | D, full sign-off |
-| modes func and scan shift at 25 MHz | both timed in every corner; shift setup +4.066 ns at ss | no (hold) | D, full sign-off |
-| full scan in 8 chains, with clock gating | 6 chains of 1,327 or 1,328 flops on clk_core and 2 of 1,221 and 1,222 on clk_pix; clock gates proved by sign-off | yes | D (floorplan check), full sign-off |
+| clk_core 75 MHz (13.333 ns), setup at ss with OCV | -7.478 ns at ss (806 of 21,288 endpoints; worst `u_fit_accum.mixed[8]` into `u_fit_accum.tree_to[21]`); setup passes at tt and ff | no | H, full sign-off |
+| hold at ss and ff | ss -0.201 ns, tt -0.190 ns, ff -0.149 ns, at the scan inputs of `u_fit_solver.mixed_sum` from `u_packer.array`, in both modes | no | H, full sign-off |
+| clk_pix 62.5 MHz, asynchronous | +3.620 ns at ss (worst clk_pix path of sign-off's setup report) | yes | H, full sign-off |
+| modes func and scan shift at 25 MHz | both timed in every corner; in shift, recovery -1.098 ns at ss from `rst_core_n` | no (hold, recovery) | H, full sign-off |
+| full scan in 8 chains, with clock gating | 6 chains of 1,327 or 1,328 flops on clk_core and 2 of 1,226 on clk_pix; clock gates proved by sign-off | yes | H (stitch report), full sign-off |
 | uncertainty 0.4 / 0.5 ns setup, 50 ps hold | in the SDC of both modes | yes | constraints |
-| input delay 6.4 ns, output delay 5.3 ns | in the SDC; port skew at the port registers 0.882 ns, within sign-off's bound | yes | D, full sign-off |
-| recovery of the resets | -0.371 ns from `u_core_reset_sync.release_n` into the fit solver's divider (14 of 505 endpoints) | no | D, full sign-off |
-| utilization 46% at RTL freeze | 45.5% on the placed design at freeze (run pnr-freeze); 47.1% for the present netlist in the frozen outline; 53.8% placed and routed | at freeze; no since | pnr-freeze, D |
-| outline 1.6:1, long edge south | die 2,736.08 x 1,719.04 um (4,703,431 um2, the locked goal) | yes | D |
-| static IR drop 3% per rail | 0.41% (7.3 mV) on the worse rail | yes | D, full sign-off |
+| input delay 6.4 ns, output delay 5.3 ns | in the SDC; port skew at the port registers within sign-off's bound | yes | H, full sign-off |
+| recovery of the resets | -2.755 ns from `u_core_reset_sync.release_n` into `u_tracker.integrator_y[12]` (47 of 515 endpoints) | no | H, full sign-off |
+| utilization 46% at RTL freeze | 45.5% on the placed design at freeze (run pnr-freeze); 47.1% for the present netlist in the frozen outline; 51.7% placed | at freeze; no since | pnr-freeze, H |
+| outline 1.6:1, long edge south | die 2,736.08 x 1,719.04 um (4,703,431 um2, the locked goal) | yes | H |
+| static IR drop 3% per rail | 0.40% (7.3 mV) on the worse rail (VSS) | yes | H, full sign-off |
 | SRAM power estimate 5 mW a macro | 129.6 mW in the workload at tt (macros 40.6 mW, clock 18.1 mW) | estimate | D, full sign-off |
 | about 38,000 placed cells (plan) | 92,036 logic cells at synthesis, 112,961 placed cells by sign-off's count; the locked limit is passed by the size check | counted | D, full sign-off |
 | throughput 8 px per clk_core cycle against a 500 Mpx/s tap | 500.000 Mpx/s on the workload; capacity 593.6 Mpx/s sustained (600 Mpx/s within a cell), 594.9 Mpx/s measured over the window from the first to the last residual of five cells | yes | bench `test=workload`, `test=capacity` at ef8934d |
 | no port accepts a transfer while the logic behind it is in reset | no beat accepted at a `clk_pix` edge while `rst_core_n` or `rst_pix_n` is low, with a beat offered at every edge of each reset | yes | bench `test=reset_pix`, `test=reset_core` at ef8934d |
-| signals on met1 to met4, grid on met4 and met5 | wires within the layer limits (floorplan check) | yes | D |
-| DRC clean | 108 violations: 88 minimum-area markers on the open clock trunk nets, 20 spacing markers at shorts | no | D, full sign-off |
-| LVS clean | 45 opens (clock trunk nets broken by the ECO stage's reroute) and 14 shorts; no macro-edge faults | no | D, full sign-off |
-| antenna clean | 40 nets over the ratio after the ECO antenna round (599 before it) | no | D, full sign-off |
-| routing clean | 45 opens and 28 shorts by sign-off's count | no | D, full sign-off |
+| signals on met1 to met4, grid on met4 and met5 | no wire on met5 in the detailed route; the floorplan check read run H's placed database only | yes | H |
+| DRC clean | run H: not judged, since the full run's DRC had not ended at this commit; run D: 108 violations, 88 minimum-area markers on the open clock trunk nets, 20 spacing markers at shorts | no | D, full sign-off |
+| LVS clean | 56 opens (the clock trunk and gated clock nets that the routing row lists) and 10 shorts; no macro-edge faults | no | H, full sign-off |
+| antenna clean | 38 nets over the ratio after the ECO antenna round (655 before it) | no | H, full sign-off |
+| routing clean | 56 opens and 42 shorts by sign-off's count | no | H, full sign-off |
 | measured result 1: IHP netlist passes the testbench | 101,650 instances at commit 0e09cd5, all twelve runs pass | yes | runs/ihp-netlist.rst, section 3 |
 | measured result 2: port record | `doc/port_record.rst` from its generator at commit b3c334d (release 1.0); not regenerated for the present RTL | yes, for release 1.0 | U (`make port-record`) |
 
