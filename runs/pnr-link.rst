@@ -31,7 +31,7 @@ Runs F and G did not pass global routing in the time of this work.
 Section 4 reads run F's overflow and the measures tried on it; run H
 (section 5) passed global routing with 13 tracks of overflow left, was
 routed in detail, put through the ECO stage and finish, and judged by a
-full sign-off run that had not ended when this record was committed.
+full sign-off run.
 
 2 Run F
 =======
@@ -227,11 +227,9 @@ and the router's reroute took 29.3 minutes and ended with 142
 violations and 38 nets over the ratio. The finish stage placed 151,529
 filler cells and streamed the GDS.
 
-A full ``signoff run signoff/tce.toml -j 12 --record`` of that build had
-not ended when this record was committed: after 50 minutes it had
-reported every check but drc (its rule deck was at line 639 of 912),
-levels, goals, faults and record, so it gave no verdict and wrote no
-``runs/signoff.csv``, which still holds run D's figures. The design, bench, coverage,
+A full ``signoff run signoff/tce.toml -j 12 --record`` of that build,
+which wrote ``runs/signoff.csv``, took 54 minutes (the DRC check alone 48)
+and gave ``SIGNOFF FAIL tce (not signed off): 20 passed; failed: crossings; open: routing, antenna, drc, lvs, parasitics, slack, clocks, electrical``. The design, bench, coverage,
 mutants (the three listed survivors), size, structure, grid, macros,
 equivalence, placement, corners, gate-level simulation, constraints,
 exceptions, SDC, power, IR and RTL checks pass on run H's final
@@ -257,7 +255,7 @@ slew ss, pins over 0.5 ns        13,663                     12,050
 open nets (routing, lvs)         56                         45
 shorts (routing / lvs)           42 / 10                    28 / 14
 antenna nets                     38                         40
-DRC violations                   not judged                 108
+DRC violations                   155                        108
 IR drop, worse rail              0.40%                      0.41%
 ===============================  =========================  ==========================
 

@@ -1489,13 +1489,13 @@ says otherwise. A dash means that the stage did not produce the figure.
      - pnr-link.rst
    * - pnr-link H
      - fd0d51d and the ECO stage's diode removal of the next commit (run F's netlist)
-     - full sign-off run after the detailed route, the ECO stage (one antenna round) and finish: every check but drc, levels, goals, faults and record reported, no verdict at commit
+     - full sign-off run after the detailed route, the ECO stage (one antenna round) and finish: SIGNOFF FAIL (crossings, on the entries' names; passes alone once renamed)
      - -7.478 (sign-off); -7.934 (global routes); -5.660 (tree); -8.149 (placed)
      - -1,562 (sign-off); -2,004.4 (global routes); -1,002.1 (tree)
      - +3.620 (sign-off)
      - -0.201 (sign-off, ss)
      - 13
-     - not judged; 162 router violations after the detailed route, 142 after the ECO stage
+     - 155 (sign-off); 162 router violations after the detailed route, 142 after the ECO stage
      - 1,056,555 (global routes)
      - pnr-link.rst
 
@@ -1505,6 +1505,8 @@ says otherwise. A dash means that the stage did not produce the figure.
 ``runs/signoff.csv`` is generated: ``signoff run signoff/tce.toml
 --record`` writes it in a full sign-off run, and a later full run
 without ``--record`` compares against it. The committed file is that of
-run pnr-centre-route D, recorded by its second full sign-off run
-(``signoff run signoff/tce.toml -j 12 --record``, SIGNOFF OPEN); release
-1.0's file (run pnr-release U) is in the history at commit b3c334d.
+run pnr-link H, recorded by its full sign-off run (``signoff run
+signoff/tce.toml -j 12 --record``, SIGNOFF FAIL on the crossing
+entries' names); run pnr-centre-route D's file is in the history at
+commit 8280692, and release 1.0's (run pnr-release U) at commit
+b3c334d.

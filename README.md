@@ -18,18 +18,17 @@ pnr-link: the centre-open floorplan with a strip without rows under the
 centre-bottom macro, a global route that kept 13 tracks of overflow,
 the detailed route, the ECO stage's one antenna round and no timing
 repair on the routed wires. Its full sign-off run (`signoff run
-signoff/tce.toml -j 12 --record`) had not ended when this commit was
-made: after 50 minutes it had reported every check but drc, levels,
-goals, faults and record, so it gives no verdict yet, and
-`runs/signoff.csv` still holds run D's figures. The crossing
+signoff/tce.toml -j 12 --record`, 54 minutes, which wrote
+`runs/signoff.csv`) gave `SIGNOFF FAIL tce (not signed off): 20 passed; failed: crossings; open: routing, antenna, drc, lvs, parasitics, slack, clocks, electrical`. The crossing
 check failed in it because its entries still named the pixel side's
 catcher by its RTL name; with the entries naming its netlist flop
 (`u_fifo.core_reset_seen`) it passed in a run of its own (`--only
 crossings`), and no second full run was made. Equivalence, gate-level
 simulation, power and IR pass on run H's final database. Slack,
 electrical, clocks, routing, parasitics, antenna and lvs fail, each
-listed with its figure in `signoff/pending`; drc has no figure of run
-H. The target table below is run H's where its run column says H. It is not a release. Release 1.0 (run U of run record
+listed with its figure in `signoff/pending`, and so is drc (155
+violations). The target table below is run H's where its run column
+says H. It is not a release. Release 1.0 (run U of run record
 pnr-release, commit b3c334d) is the last release, also not signed off
 (setup at ss -8.990 ns against run H's -7.478 ns).
 
@@ -92,9 +91,8 @@ Open items and known weaknesses are listed in
 The table is that of the last full sign-off run: run H of run record
 pnr-link, the RTL of the input link's mend (commit ef8934d) on the
 centre-open floorplan, built with this flow (ECO stage with one antenna
-round, no timing round) and judged by `signoff run signoff/tce.toml`,
-whose run had not ended at this commit (see the status above); rows
-whose run column says D are run D's (run record pnr-centre-route), of
+round, no timing round) and judged by `signoff run signoff/tce.toml`; rows whose run column
+says D are run D's (run record pnr-centre-route), of
 the RTL before the mend. The rows measured by the bench are of the present RTL. It is not a
 release; release 1.0's figures (run U, commit b3c334d) are in run record
 pnr-release. Timing is at the slow corner (ss, 1.60 V, 100 C) with 5%
@@ -113,12 +111,12 @@ OCV unless a row says otherwise.
 | utilization 46% at RTL freeze | 45.5% on the placed design at freeze (run pnr-freeze); 47.1% for the present netlist in the frozen outline; 51.7% placed | at freeze; no since | pnr-freeze, H |
 | outline 1.6:1, long edge south | die 2,736.08 x 1,719.04 um (4,703,431 um2, the locked goal) | yes | H |
 | static IR drop 3% per rail | 0.40% (7.3 mV) on the worse rail (VSS) | yes | H, full sign-off |
-| SRAM power estimate 5 mW a macro | 129.6 mW in the workload at tt (macros 40.6 mW, clock 18.1 mW) | estimate | D, full sign-off |
+| SRAM power estimate 5 mW a macro | 130 mW in the workload at tt (sign-off's total; its split by macros and clock was not read for run H; run D: 129.6 mW, macros 40.6 mW, clock 18.1 mW) | estimate | H, full sign-off |
 | about 38,000 placed cells (plan) | 92,036 logic cells at synthesis, 112,961 placed cells by sign-off's count; the locked limit is passed by the size check | counted | D, full sign-off |
 | throughput 8 px per clk_core cycle against a 500 Mpx/s tap | 500.000 Mpx/s on the workload; capacity 593.6 Mpx/s sustained (600 Mpx/s within a cell), 594.9 Mpx/s measured over the window from the first to the last residual of five cells | yes | bench `test=workload`, `test=capacity` at ef8934d |
 | no port accepts a transfer while the logic behind it is in reset | no beat accepted at a `clk_pix` edge while `rst_core_n` or `rst_pix_n` is low, with a beat offered at every edge of each reset | yes | bench `test=reset_pix`, `test=reset_core` at ef8934d |
 | signals on met1 to met4, grid on met4 and met5 | no wire on met5 in the detailed route; the floorplan check read run H's placed database only | yes | H |
-| DRC clean | run H: not judged, since the full run's DRC had not ended at this commit; run D: 108 violations, 88 minimum-area markers on the open clock trunk nets, 20 spacing markers at shorts | no | D, full sign-off |
+| DRC clean | 155 violations: 123 minimum-area markers (71 m3.6, 52 m4.4a) on the open clock trunk nets, 32 spacing markers (m1.2, m2.2, m3.2) at shorts | no | H, full sign-off |
 | LVS clean | 56 opens (the clock trunk and gated clock nets that the routing row lists) and 10 shorts; no macro-edge faults | no | H, full sign-off |
 | antenna clean | 38 nets over the ratio after the ECO antenna round (655 before it) | no | H, full sign-off |
 | routing clean | 56 opens and 42 shorts by sign-off's count | no | H, full sign-off |
