@@ -370,7 +370,8 @@ starts a packet.
 
 A reset of one domain changes no flop of the other domain at once. The
 other domain catches it in a pulse catcher, a flop set by that reset
-which feeds only two-flop synchronizers, and acts on it at its own clock
+which feeds two-flop synchronizers (the pixel side's catcher also stops
+the input slice at once, see below), and acts on it at its own clock
 edge, two to three of its cycles after the reset is asserted. A pulse of
 any width is caught. The pixel side then lowers ``pix_up`` and stops
 writing the FIFO, and the core side lowers ``core_up`` and cuts the
