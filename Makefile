@@ -112,7 +112,7 @@ $(STAMPS)/legal: FORCE $(BUILD)/3_2_scan.odb $(SETTINGS) $(SDC_ALL) flow/place.t
 $(BUILD)/3_2_legal.odb: $(STAMPS)/legal
 	PLACE_STEP=legal $(OPENROAD) flow/place.tcl > $(LOGS)/3_2_legal.log
 
-$(STAMPS)/place: FORCE $(BUILD)/3_2_scan.odb $(SETTINGS) $(SDC_ALL) flow/place.tcl
+$(STAMPS)/place: FORCE $(BUILD)/3_2_scan.odb $(SETTINGS) $(SDC_ALL) flow/place.tcl flow/fanout_tree.tcl
 	$(stamp)
 
 $(BUILD)/3_place.odb: $(STAMPS)/place

@@ -75,6 +75,11 @@ if {$place_step eq "detail"} {
 
     # test_mode is held by case analysis, which hides its long net from
     # the repair. It is released for the electrical repair alone.
+    # Nets of high fanout get buffer trees by location first, so that
+    # the repair sizes trees instead of chaining buffers (fanout_tree.tcl).
+    source flow/fanout_tree.tcl
+    fanout_trees
+
     estimate_parasitics -placement
     unset_case_analysis [get_ports test_mode]
     repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
