@@ -65,9 +65,29 @@ proc remove_diodes_at_ties {} {
     return [llength $removed]
 }
 
+# The router's reroute in this stage, in a session of its own, left 56 of
+# the 102 nets with the clock trunk rule open in run H of run record
+# pnr-link, where the detailed route had joined all of them. With the
+# rule taken off those nets first, the same reroute of run H's routed
+# database left 12 open (run record pnr-trees). The nets keep the wires
+# that the detailed route drew under the rule; only the wires that the
+# reroute draws anew on them have the default width and spacing.
+proc clear_trunk_rule {} {
+    set cleared 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr cleared
+        }
+    }
+    puts "eco: clock trunk rule taken off $cleared nets"
+    return $cleared
+}
+
 proc antenna_round {} {
     global antenna_rounds antenna_diode_cell antenna_margin tie_high_cell tie_padding \
         report_dir random_seed droute_iterations
+    clear_trunk_rule
     set_placement_padding -masters $tie_high_cell -left $tie_padding -right $tie_padding
     for {set round 1} {$round <= $antenna_rounds} {incr round} {
         set antenna_nets [check_antennas]
