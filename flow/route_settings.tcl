@@ -23,8 +23,14 @@ set droute_iterations      8
 # the detours of the clock trunks (run record pnr-global-route).
 set route_resistance_aware 1
 
-# Clock trunks with double width and double spacing on the clock layers
-set route_trunk_rule       1
+# Clock trunks with double width and double spacing on the clock layers.
+# Off: on the placement of run I (run record pnr-trees) the global route
+# with the rule ended each 50 extra iterations with overflow on a trunk
+# net, turned the rule off on that one net and began again (three rounds
+# in 80 minutes); with no rule it ends after one round. In run H the ECO
+# stage's reroute also left 56 of the rule's 102 nets open. With the rule
+# off, the tree builder's own rule (double spacing) is taken off too.
+set route_trunk_rule       0
 
 # Repair on global-route parasitics ahead of detailed routing: electrical
 # repair, then setup at the slow corner and hold at both corners. The
