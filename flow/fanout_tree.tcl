@@ -8,11 +8,13 @@
 # reset net ran through 35 buffers in series and the FIFO's read select
 # nets through up to 28, which made the worst setup and recovery paths of
 # the placed design. Before that repair, each net with more than
-# fanout_tree_min loads therefore gets a tree: its loads are cut by
-# location into groups of at most fanout_tree_leaf, each group gets a
-# buffer at its centre, and the buffers are grouped again in the same way
-# until the driver has at most fanout_tree_leaf loads. The repair then
-# sizes the tree's buffers and repeats its long upper wires.
+# fanout_tree_min loads, or with more than fanout_tree_leaf loads over a
+# box whose half perimeter exceeds fanout_tree_span um, therefore gets a
+# tree: its loads are cut by location into groups of at most
+# fanout_tree_leaf, each group gets a buffer at the member nearest its
+# centre, and the buffers are grouped again in the same way until the
+# driver has at most fanout_tree_leaf loads. The repair then sizes the
+# tree's buffers and repeats its long upper wires.
 #
 # Clock nets and the nets of tie cells are left alone; the scan enable
 # already has its own tree from scan.py.
@@ -104,8 +106,20 @@ proc fanout_tree_net {net index} {
                 incr sx [lindex $load 1]
                 incr sy [lindex $load 2]
             }
-            set x [expr {$sx / [llength $group]}]
-            set y [expr {$sy / [llength $group]}]
+            set cx [expr {$sx / [llength $group]}]
+            set cy [expr {$sy / [llength $group]}]
+            # The buffer stands at the member nearest the group's centre,
+            # so that it never lands inside a macro or a strip without
+            # rows, where legalization would move it far from its loads.
+            set best -1
+            foreach load $group {
+                set d [expr {abs([lindex $load 1] - $cx) + abs([lindex $load 2] - $cy)}]
+                if {$best < 0 || $d < $best} {
+                    set best $d
+                    set x [lindex $load 1]
+                    set y [lindex $load 2]
+                }
+            }
             set name fanout_tree_${index}_${level}_$g
             set buffer [odb::dbInst_create $block $master $name]
             set branch [odb::dbNet_create $block ${name}_net]
