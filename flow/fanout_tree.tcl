@@ -19,10 +19,10 @@
 # Clock nets and the nets of tie cells are left alone; the scan enable
 # already has its own tree from scan.py.
 
-set fanout_tree_min      32
-set fanout_tree_leaf     16
+set fanout_tree_min      48
+set fanout_tree_leaf     32
 set fanout_tree_span     300.0
-set fanout_tree_leaf_cell  sky130_fd_sc_hd__buf_4
+set fanout_tree_leaf_cell  sky130_fd_sc_hd__buf_8
 set fanout_tree_upper_cell sky130_fd_sc_hd__buf_8
 
 # Loads of a net as {iterm x y}, with a flag set when any load is a clock
