@@ -799,6 +799,19 @@ fixed where it put them, and a second pass places every other cell
 again from its position (setting ``lane_anchor``). A second pass with
 nothing fixed placed worse than one pass (run record pnr-lanes).
 
+Before the electrical repair after placement, each net with more than
+32 loads, or more than 16 loads over a box of more than 300 um half
+perimeter, gets a buffer tree by location (``flow/fanout_tree.tcl``):
+its loads are cut into groups of at most 16 by recursive bisection,
+each group gets a buffer at its centre, and the buffers are grouped
+again until the driver has at most 16 loads. The repair buffers a net
+along its Steiner tree, so without the trees a net whose loads spread
+over the die became a chain: the core reset ran through 35 buffers in
+series and the FIFO's read select nets through up to 28, and the
+placement read -8.149 ns (run record pnr-trees). With them the same
+global placement read -3.580 ns. The trees add wire: the global route
+of that design (run I) carried more demand than run H's.
+
 The figure below shows where the placer puts the units.
 
 .. figure:: ../runs/images/tce_centre_m_place_units.png
@@ -912,16 +925,14 @@ because no earlier tree net lies within reach, and the read-word gates
 of even banks 0 to 2 end 0.7 ns early (run record pnr-clock).
 
 The clock trunks, the 102 nets that the tree builder marks as such,
-are routed with double width and double spacing on the clock layers
-met3 and met4 (0.6 um wide at 0.6 um spacing), and at double spacing
-with the default width on met1 and met2, where they reach the cells'
-pins. The global router weighs each net's wire resistance in its layer
-choice. On the tree of run pnr-lanes P the two settings gave the
-global routes -3.239 ns at the slow corner with no overflow in the
-router's final table (run record pnr-global-route, run W). The router
-may still drop a trunk's rule under congestion, which one of four
-starts showed on a trunk of the register tree; no detailed route has
-been run with the rule.
+are routed with the default width and spacing, like every other net
+(setting ``route_trunk_rule``). The plan's rule of double width and
+double spacing on met3 and met4 is not used: with it, the global route
+of run I turned the rule off one trunk at a time, each after a round of
+50 extra iterations, and had not ended after 80 minutes, and the ECO
+stage's reroute left up to 56 trunk nets in pieces (runs D and H; run
+record pnr-trees). The global router weighs each net's wire resistance
+in its layer choice (run record pnr-global-route, run W).
 
 10.4 Route Gate
 ---------------

@@ -115,9 +115,10 @@ the sign-off checks that fail.
 * Placement density. At 0.75 and 0.85 the placer diverged and the global
   routes overflowed (runs pnr-estimate D075 and D085); the setting stays
   at 0.60, which the placer raises to 0.64.
-* The reset distribution is built by the electrical repair as a chain:
-  30 buffers in series carry the core reset to the fit solver's divider
-  (11.5 ns at the slow corner).
+* Nets of high fanout get buffer trees by location before the repair
+  after placement (run record pnr-trees); before them the repair chained
+  such nets, up to 35 buffers in series on the core reset. The trees add
+  wire, and run I's global route carried more demand than run H's.
 * Shift-mode hold is repaired after the tree only; the repairs at global
   route and in the ECO time mode func (review finding CR-6).
 * The gated read-register clocks rise 0.37 ns after the macro clock at
@@ -207,11 +208,10 @@ centre-open floorplan.
   name yet.
 * The ECO stage's reroute after the antenna diodes left 45 of the 96
   nets with the clock trunk rule (double width on met3 and met4) in two
-  pieces, with 88 minimum-area markers on them: the detailed-route
-  database before it had none (run record pnr-centre-route, run D). The
-  routing, LVS, DRC and parasitics rows of ``signoff/pending`` come
-  from this. With the rule taken off before the round (trial E, not
-  committed) 12 nets stayed in pieces.
+  pieces in run D, and 56 of 102 in run H; the detailed-route database
+  before it had none. The trunks are now routed without the rule, and
+  the ECO stage also takes the rule off any net that still has one
+  before its reroute (run record pnr-trees).
 * No repair follows the ECO stage's antenna round, so diodes on long
   nets leave 12,050 pins over the 0.5 ns slew limit at the slow corner,
   and sign-off's setup (-5.248 ns) reads 2 ns worse than the flow's own

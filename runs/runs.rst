@@ -1498,6 +1498,28 @@ says otherwise. A dash means that the stage did not produce the figure.
      - 155 (sign-off); 162 router violations after the detailed route, 142 after the ECO stage
      - 1,056,555 (global routes)
      - pnr-link.rst
+   * - pnr-trees I
+     - 3947d50, global route at 6e0d900 (run F's netlist and global placement)
+     - global route with 326 tracks of overflow; detailed route stopped at its start
+     - -8.548 (global routes); -3.596 (tree); -3.580 (placed)
+     - -1,578.5 (global routes); -109.0 (tree); -316.3 (placed)
+     - +4.502 (global routes)
+     - --
+     - 326 (229 in the trial route)
+     - --
+     - 1,060,259 (global routes)
+     - pnr-trees.rst
+   * - pnr-trees I1
+     - 8ce4bda (run F's netlist and global placement)
+     - detailed placement and trial route
+     - -3.136 (placed)
+     - -345.5 (placed)
+     - +5.931 (placed)
+     - --
+     - 166 (trial route)
+     - --
+     - 1,021,426 (placed)
+     - pnr-trees.rst
 
 2 Sign-off Figures
 ==================
