@@ -199,7 +199,7 @@ cts: $(BUILD)/4_cts.odb
 
 ROUTE_SETTINGS := $(SETTINGS) flow/route_settings.tcl
 
-$(STAMPS)/global-route: FORCE $(BUILD)/4_cts.odb $(ROUTE_SETTINGS) $(SDC_ALL) flow/route.tcl
+$(STAMPS)/global-route: FORCE $(BUILD)/4_cts.odb $(ROUTE_SETTINGS) $(SDC_ALL) flow/route.tcl flow/trunk_rule.tcl
 	$(stamp)
 
 $(BUILD)/5_1_global.odb: $(STAMPS)/global-route
@@ -233,7 +233,7 @@ route: $(BUILD)/5_route.odb
 # round that is off (eco.tcl); the finish stage reads its database.
 # Its antenna round routes again, so it runs at the detailed router's
 # thread count.
-$(STAMPS)/eco: FORCE $(BUILD)/5_route.odb $(ROUTE_SETTINGS) $(SDC_ALL) flow/eco.tcl \
+$(STAMPS)/eco: FORCE $(BUILD)/5_route.odb $(ROUTE_SETTINGS) $(SDC_ALL) flow/eco.tcl flow/trunk_rule.tcl \
         $(STAMPS)/droute-threads
 	$(stamp)
 

@@ -71,23 +71,15 @@ proc remove_diodes_at_ties {} {
 # rule taken off those nets first, the same reroute of run H's routed
 # database left 12 open (run record pnr-trees). The nets keep the wires
 # that the detailed route drew under the rule; only the wires that the
-# reroute draws anew on them have the default width and spacing.
-proc clear_trunk_rule {} {
-    set cleared 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getNonDefaultRule] ne "NULL"} {
-            $net setNonDefaultRule NULL
-            incr cleared
-        }
-    }
-    puts "eco: clock trunk rule taken off $cleared nets"
-    return $cleared
-}
+# reroute draws anew on them have the default width and spacing. Since
+# the global route runs without the rule (route_trunk_rule 0), no net
+# has it here unless that setting is 1.
+source flow/trunk_rule.tcl
 
 proc antenna_round {} {
     global antenna_rounds antenna_diode_cell antenna_margin tie_high_cell tie_padding \
         report_dir random_seed droute_iterations
-    clear_trunk_rule
+    puts "eco: non-default rule taken off [clear_net_rules] nets"
     set_placement_padding -masters $tie_high_cell -left $tie_padding -right $tie_padding
     for {set round 1} {$round <= $antenna_rounds} {incr round} {
         set antenna_nets [check_antennas]

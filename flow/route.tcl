@@ -63,14 +63,8 @@ if {$route_trunk_rule} {
     }
     puts "clock trunks: $trunks nets with rule clock_trunk, widths {$widths}, spacings {$spacings}"
 } else {
-    set cleared 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getNonDefaultRule] ne "NULL"} {
-            $net setNonDefaultRule NULL
-            incr cleared
-        }
-    }
-    puts "clock trunks: no rule; the tree builder's rule taken off $cleared nets"
+    source flow/trunk_rule.tcl
+    puts "clock trunks: no rule; the tree builder's rule taken off [clear_net_rules] nets"
 }
 
 # ============================================================================
