@@ -194,3 +194,75 @@ them in pieces, ended with 87 router violations against 142, and with
 30 nets over the antenna ratio against 38 (31 minutes). Commit 34726bc
 takes the rule off in the ECO stage; since commit 6e0d900 no net has
 the rule by then, so that step changes nothing in the present flow.
+
+6 Run I4
+========
+
+Run I4 is run I4's placement of section 2 taken on through the tree and
+the global route (``make build/tce/5_1_global.odb THREADS=4`` at commit
+7ead4e1, seed 42). The commit after it moved the loop that takes the
+rules off into ``flow/trunk_rule.tcl``, an input of the global route, so
+``make`` routes it again at that commit.
+
+=====================  ==============================  ==============================
+Figure                 Run I4                          Run H
+=====================  ==============================  ==============================
+placed, clk_core       -3.452 ns, TNS -358.1 ns        -8.149 ns, TNS -1,397.2 ns
+after the tree         -3.726 ns, TNS -201.3 ns        -5.660 ns, TNS -1,002.1 ns
+cell area (tree)       1,056,427 um2                   1,056,288 um2
+global route overflow  121 tracks (met1 20, met2 68,   13 tracks (met2 7, met3 3,
+                       met3 18, met4 15), 22 minutes   met4 3), 15.6 minutes
+global route length    7.865 m                         --
+global routes,         -8.519 ns, TNS -1,423.9 ns      -7.934 ns, TNS -2,004.4 ns
+clk_core
+=====================  ==============================  ==============================
+
+Its worst path on the global routes, ``u_fit_accum.mixed[11]`` into
+``u_fit_accum.tree_to[21]``, holds a repair buffer, ``wire7007``
+(``clkbuf_2``), driving 0.625 pF of routed wire with a transition of
+5.16 ns, 3.3 ns of delay in that stage alone, as in run I. The repair
+placed such buffers for straight wires, and the global route draws
+those wires round the centre-bottom macro, whose area carries no
+signal layer. The flow runs no repair on the global routes
+(``route_repair`` 0), so the trees' gain after the tree (2 ns of WNS,
+800 ns of TNS against run H) does not reach the global routes' worst
+path, while their TNS stays 580 ns better.
+
+Run I4 was not routed in detail: its global route has overflow and its
+worst slack is 8.5 ns short, and the route gate asks for neither before
+the detailed route.
+
+.. figure:: images/tce_trees_i4_place_units.png
+
+   Run I4 placed, units coloured.
+
+.. figure:: images/tce_trees_i4_place_rudy.png
+
+   Run I4 placed: estimated routing demand (RUDY).
+
+7 What Failed or Went Unchecked
+===============================
+
+* No layout of the present flow has been routed in detail, put through
+  the ECO stage or judged by sign-off. The sign-off figures of
+  ``signoff/pending`` and the README's target table are run H's.
+* The trees' cost in routing: every setting that mends the FIFO's read
+  select chains left overflow in the trial route (19 to 229 tracks),
+  and run I4's global route kept 121 tracks. Nets of the repair that run
+  straight across the centre-bottom macro, between the open middle and
+  the band, hold most of the overflow over the macro (run I's
+  diagnostic route).
+* On the global routes, detoured wires driven by small repair buffers
+  bind the worst paths; a repair on the global routes
+  (``route_repair``) was not tried with the trees.
+* The ECO stage with the rule taken off left 12 trunk nets open on run
+  H's database; why the reroute breaks them was not found. With no rule
+  on any net, the present flow's ECO stage has not been run.
+* The clock trunks now have the default width and spacing, which the
+  plan did not intend; their effect on the clock's slew and skew was not
+  measured on a routed database.
+* The flow's trial-route script still stops after the route when the
+  router writes no congestion report (run I2); its table and wirelength
+  are printed first.
+* The variants of section 2 were judged on one global placement (run
+  H's, seed 42) only.

@@ -1520,6 +1520,39 @@ says otherwise. A dash means that the stage did not produce the figure.
      - --
      - 1,021,426 (placed)
      - pnr-trees.rst
+   * - pnr-trees I2
+     - 8ce4bda with trees on nets of more than 64 loads only (not committed)
+     - detailed placement and trial route
+     - -6.003 (placed)
+     - -802.5 (placed)
+     - +5.914 (placed)
+     - --
+     - 0 (trial route)
+     - --
+     - 1,018,001 (placed)
+     - pnr-trees.rst
+   * - pnr-trees I3
+     - 8ce4bda with trees on nets of more than 32 loads only (not committed)
+     - detailed placement and trial route
+     - -3.461 (placed)
+     - -426.0 (placed)
+     - --
+     - --
+     - 28 (trial route)
+     - --
+     - 1,019,001 (placed)
+     - pnr-trees.rst
+   * - pnr-trees I4
+     - 7ead4e1 (run F's netlist and global placement)
+     - global route with 121 tracks of overflow; not routed in detail
+     - -8.519 (global routes); -3.726 (tree); -3.452 (placed)
+     - -1,423.9 (global routes); -201.3 (tree); -358.1 (placed)
+     - +4.585 (global routes)
+     - --
+     - 121 (19 in the trial route)
+     - --
+     - 1,056,653 (global routes)
+     - pnr-trees.rst
 
 2 Sign-off Figures
 ==================

@@ -32,6 +32,20 @@ says H. It is not a release. Release 1.0 (run U of run record
 pnr-release, commit b3c334d) is the last release, also not signed off
 (setup at ss -8.990 ns against run H's -7.478 ns).
 
+**The flow at this commit has no routed database.** Since run H it
+builds a buffer tree by location on each net of high fanout before the
+repair after placement, routes the clock trunks without their double
+width and spacing rule, and takes that rule off any net before the ECO
+stage's reroute (run record pnr-trees). On run H's netlist and global
+placement it places at -3.452 ns (TNS -358.1 ns) against run H's
+-8.149 ns, and reads -3.726 ns after the tree against -5.660 ns (run
+I4). Its global route kept 121 tracks of overflow and reads -8.519 ns,
+against run H's 13 tracks and -7.934 ns: the trees add wire, and
+detoured wires round the centre-bottom macro, driven by small repair
+buffers, bind the worst paths, with no repair on the global routes. It
+was not routed in detail. Every figure of the target table below is
+still run H's, of the flow before these changes.
+
 Since release 1.0 main has changed in four ways:
 
 - Interface. The output port register and one skid entry take
@@ -158,10 +172,10 @@ content of its inputs changes.
 |---|---|
 | `make ci` | the test command: function checks beside the flow through global placement (placer not timing-driven) and its legalization, then the floorplan and flow checks beside the early sign-off |
 | `make synth` | sky130hd netlist |
-| `make place` | placed and scan-stitched database, with the floorplan and flow checks |
+| `make place` | placed and scan-stitched database (buffer trees on the nets of high fanout, then the repair), with the floorplan and flow checks |
 | `make cts` | clock trees and the repair after them in mode `func`, then the hold repair in mode `shift` |
 | `make route` | global route (`5_1_global.odb`), then detailed route (`5_route.odb`) |
-| `make eco` | the ECO stage (`5_eco.odb`): one antenna round on the routed wires, diodes legalized with every placed cell locked and their nets routed again; the timing round is off (`eco_round` in `flow/eco.tcl`) |
+| `make eco` | the ECO stage (`5_eco.odb`): one antenna round on the routed wires, any non-default routing rule taken off first, diodes legalized with every placed cell locked and their nets routed again; the timing round is off (`eco_round` in `flow/eco.tcl`) |
 | `make finish` | fill and the routed GDS |
 | `make views` | hand-off views in `build/tce/views` from the final database: GDS, abstract LEF, netlist, SDC of both modes, and SPEF and timing model at the slow, typical and fast corners |
 | `make check-views` | each corner's timing model read back in sta, with its port paths and the clock arrival at the port registers against the routed block (`reports/views_ports.txt`) |
