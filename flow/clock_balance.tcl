@@ -319,15 +319,36 @@ proc balance_clock_gates {} {
 # insert_buffer after a database connect stopped with EST-0104
 # (inconsistent parasitics state).
 proc repeat_clock_wire {from load x0 y0 x1 y1 prefix} {
+    return [repeat_clock_path $from $load [list $x0 $y0 $x1 $y1] $prefix]
+}
+
+# The same along a path of straight legs through the points {x y ...},
+# with the buffers spaced evenly along its length.
+proc repeat_clock_path {from load points prefix} {
     global balance_repeat cts_root_buffer
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set master [[ord::get_db] findMaster $cts_root_buffer]
     set site [[$master getSite] getWidth]
-    set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    set legs {}
+    set distance 0.0
+    foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
+        set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+        lappend legs [list $x0 $y0 $x1 $y1 $length]
+        set distance [expr {$distance + $length}]
+    }
     set repeaters [expr {max(1, int(ceil($distance / $balance_repeat)))}]
     for {set i 0} {$i < $repeaters} {incr i} {
-        set f [expr {double($i) / $repeaters}]
+        # The point at this share of the path's length
+        set along [expr {$distance * $i / double($repeaters)}]
+        foreach leg $legs {
+            lassign $leg x0 y0 x1 y1 length
+            if {$along <= $length || $leg eq [lindex $legs end]} {
+                set f [expr {$length > 0.0 ? min(1.0, $along / $length) : 0.0}]
+                break
+            }
+            set along [expr {$along - $length}]
+        }
         set buffer [odb::dbInst_create $block $master ${prefix}_buffer_$i]
         set branch [odb::dbNet_create $block ${prefix}_net_$i]
         $branch setSigType CLOCK

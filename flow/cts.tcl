@@ -102,9 +102,10 @@ clock_tree_synthesis \
 # gap. Driven by the port alone a long clock net carried a 2.7 ns
 # transition at the slow corner (run record pnr-rc), so a buffer at the
 # port drives it, with repeaters every 600 um to the root buffer. Only
-# this trunk is repeated: a repair of every clock net after the tree
-# (repair_clock_nets) put 13 buffers on single branches of the built
-# tree, which then missed its balance (run record pnr-centre, run C).
+# this trunk and the pixel clock's below are repeated: a repair of every
+# clock net after the tree (repair_clock_nets) put 13 buffers on single
+# branches of the built tree, which then missed its balance (run record
+# pnr-centre, run C).
 source flow/clock_balance.tcl
 set dbu [$block getDbUnitsPerMicron]
 set port_box [[lindex [[$block findBTerm $scan_clock_port] getBPins] 0] getBBox]
@@ -115,6 +116,26 @@ lassign [pin_centre $root_input] x1 y1
 set trunk_repeaters [repeat_clock_wire [[$block findBTerm $scan_clock_port] getNet] $root_input \
                          $x0 $y0 $x1 $y1 clock_trunk]
 puts "clock trunk: $trunk_repeaters buffers from the $scan_clock_port port to the root buffer"
+
+# The pixel clock port stands in the north-west gap, and the scan clock
+# mux, the root of the pixel tree, among the pixel registers in the
+# south-west once the tree is built. Driven by the port alone that
+# wire carried 0.70 pF and a 5.2 ns transition on the global routes of
+# run I4 (run record pnr-trees), 4 ns of the pixel clock's latency, and
+# the largest antenna ratio of run H. It is repeated like the clk_core
+# trunk: down the gap from the port, then across the band to the mux.
+set func_pin [[$block findInst $scan_clock_mux] findITerm $scan_clock_mux_func_pin]
+set pixel_net [$func_pin getNet]
+if {[llength [$pixel_net getBTerms]] != 1} {
+    error "clock trunk: the scan clock mux's $scan_clock_mux_func_pin is not on a port net"
+}
+set pixel_port [lindex [$pixel_net getBTerms] 0]
+set port_box [[lindex [$pixel_port getBPins] 0] getBBox]
+set x0 [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set y0 [expr {[$port_box yMin] - round(10.0 * $dbu)}]
+lassign [pin_centre $func_pin] x1 y1
+set pixel_repeaters [repeat_clock_path $pixel_net $func_pin [list $x0 $y0 $x0 $y1 $x1 $y1] pixel_trunk]
+puts "clock trunk: $pixel_repeaters buffers from the [$pixel_port getName] port to the scan clock mux"
 
 # ============================================================================
 # Clock gates and SRAM pins on the register tree
