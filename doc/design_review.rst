@@ -419,7 +419,9 @@ them are listed below.
        which had not ended after 67 minutes (run record pnr-loop, run
        R1). The read-back SPEF lacks the pin half of each stub's
        capacitance, so the read-back repairs timed about 0.5 ns too
-       light (run record pnr-budget)
+       light (run record pnr-budget). On run pnr-trees I4's tree the
+       repair inside the incremental route printed no progress in 24
+       minutes and was stopped (run record pnr-relayout, run A)
    * - CR-24
      - With the ECO round off, the finish stage writes the
        detailed-route database with no repair on extracted wires.
@@ -428,7 +430,9 @@ them are listed below.
        on reruns no routing. A round of 50 changed nets routed in
        6.5 minutes at four threads (probe E1).
      - open: the timing round is still off; from commit 0d75db9 the
-       stage runs the antenna round (CR-25)
+       stage runs the antenna round (CR-25). A round by sizing alone on
+       run pnr-relayout J's routed database ended its route's first
+       iteration with 1,126,284 violations and was stopped
    * - CR-25
      - Diodes legalized with every placed cell locked take the nearest
        free site, which may lie far from the gate that they protect,
@@ -440,7 +444,9 @@ them are listed below.
      - probe A on run pnr-release S's routed database: no cell moved,
        3,458 diodes placed without a failure, nets over the ratio from
        695 to 44 after one round; run pnr-release U gives the flow's
-       figure
+       figure. On run pnr-relayout J's routed database the round's
+       detailed route stopped with DRT-0206 on ``m_axis_tuser[0]``, so
+       run J has no diodes (open)
    * - CR-26
      - Three read-word gates stay late after the balance without any
        message, because no tree net lies within 400 um: odd bank 1 at

@@ -65,7 +65,17 @@ the sign-off checks that fail.
   wires (CR-24); the stage runs one antenna round with every placed cell
   locked (CR-25). A fresh-session route of a small change works (50
   nets, 494 violations after the first iteration, probe E1); the round
-  of run pnr-channel changed 22,550 nets and its route diverged.
+  of run pnr-channel changed 22,550 nets and its route diverged, and a
+  round by sizing alone on run pnr-relayout J's routed database (583
+  cells resized, 135 hold buffers, 3,223 nets rerouted; -7.825 to
+  -5.430 ns by the repair's count) ended its route's first iteration
+  with 1,126,284 violations and was stopped. Why was not found.
+* The ECO stage stops with DRT-0206 (``checkConnectivity error`` on
+  ``m_axis_tuser[0]``) in the antenna round's detailed route on run
+  pnr-relayout J's routed database, at 14 and at 12 threads alike, so
+  ``make finish`` at commit 90522a8 does not end on that placement, and
+  run J's final database has no antenna diodes (820 nets over the ratio
+  before the stage).
 * Antenna. The ECO stage's round locks every placed cell, so its diodes
   take free sites and no routed cell moves; it took run U from 674 nets
   over the ratio to 44. A second round (run T) took them to 16 but
@@ -119,6 +129,18 @@ the sign-off checks that fail.
   after placement (run record pnr-trees); before them the repair chained
   such nets, up to 35 buffers in series on the core reset. The trees add
   wire, and run I's global route carried more demand than run H's.
+* The tree builder leaves some tree buffers far from their loads where
+  its H-tree meets the macros: on run pnr-trees I4's tree 58 of 984
+  clock nets had their driver more than 200 um from their loads' centre,
+  up to 1,130 um. Moving them to their loads (runs pnr-relayout K and
+  K2) gained 0.8 to 1.1 ns after the tree but lengthened the clock
+  latency, which the port budgets count from, and run K's global route
+  kept 122 tracks of overflow; the flow does not move them.
+* Repair buffers sized for a straight wire drive wires that the router
+  takes round the centre-bottom macro: on run pnr-relayout J's global
+  routes ``wire7007`` (``clkbuf_2``) drives 0.502 pF with a 4.1 ns
+  transition on the worst path. No repair on the global routes ends on
+  this design (run pnr-relayout A), and the ECO stage sizes nothing.
 * Shift-mode hold is repaired after the tree only; the repairs at global
   route and in the ECO time mode func (review finding CR-6).
 * The gated read-register clocks rise 0.37 ns after the macro clock at

@@ -1553,6 +1553,50 @@ says otherwise. A dash means that the stage did not produce the figure.
      - --
      - 1,056,653 (global routes)
      - pnr-trees.rst
+   * - pnr-relayout A
+     - 58ac949 with ``route_repair`` 1 (run I4's tree)
+     - global route, repair on the global routes stopped after 24 minutes
+     - -8.519 (global routes, before the repair)
+     - -1,423.9 (global routes)
+     - +4.585
+     - --
+     - 121
+     - --
+     - 1,056,653
+     - pnr-relayout.rst
+   * - pnr-relayout K
+     - 90522a8 with runs/patches/tree-cells-at-loads.patch (run I4's placement)
+     - global route with 122 tracks of overflow; not routed in detail
+     - -6.991 (global routes); -2.999 (tree)
+     - -1,674.6 (global routes); -248.4 (tree)
+     - +4.912 (global routes)
+     - --
+     - 122
+     - --
+     - 1,054,007 (global routes)
+     - pnr-relayout.rst
+   * - pnr-relayout K2
+     - as K, clock gates not moved
+     - tree; global route stopped
+     - -2.663 (tree)
+     - -277.9 (tree)
+     - +5.537 (tree)
+     - --
+     - --
+     - --
+     - 1,053,784 (tree)
+     - pnr-relayout.rst
+   * - pnr-relayout J
+     - 90522a8 (run I4's placement)
+     - final database without the ECO stage (it stopped with DRT-0206); full sign-off
+     - -7.963 (sign-off); -7.825 (extracted, detailed route); -7.612 (global routes); -3.771 (tree)
+     - -957.9 (sign-off); -932.9 (extracted); -1,188.3 (global routes); -201.3 (tree)
+     - +3.892 (sign-off)
+     - -1.167 (sign-off, ss)
+     - 3
+     - 17 (sign-off); 66 router violations after the detailed route
+     - 1,025,220 (sign-off)
+     - pnr-relayout.rst
 
 2 Sign-off Figures
 ==================
@@ -1560,8 +1604,7 @@ says otherwise. A dash means that the stage did not produce the figure.
 ``runs/signoff.csv`` is generated: ``signoff run signoff/tce.toml
 --record`` writes it in a full sign-off run, and a later full run
 without ``--record`` compares against it. The committed file is that of
-run pnr-link H, recorded by its full sign-off run (``signoff run
-signoff/tce.toml -j 12 --record``, SIGNOFF FAIL on the crossing
-entries' names); run pnr-centre-route D's file is in the history at
-commit 8280692, and release 1.0's (run pnr-release U) at commit
-b3c334d.
+run pnr-relayout J, recorded by its full sign-off run (``signoff run
+signoff/tce.toml -j 12 --record``); run pnr-link H's file is in the
+history at commit 5a82e2a, run pnr-centre-route D's at commit 8280692,
+and release 1.0's (run pnr-release U) at commit b3c334d.

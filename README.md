@@ -13,38 +13,28 @@ RTL commit is synthesized for IHP SG13G2 as the reference netlist.
 ## Status
 
 **The block is not signed off.** The RTL at this commit, with the input
-link mended (commit ef8934d), is laid out as run H of run record
-pnr-link: the centre-open floorplan with a strip without rows under the
-centre-bottom macro, a global route that kept 13 tracks of overflow,
-the detailed route, the ECO stage's one antenna round and no timing
-repair on the routed wires. Its full sign-off run (`signoff run
-signoff/tce.toml -j 12 --record`, 54 minutes, which wrote
-`runs/signoff.csv`) gave `SIGNOFF FAIL tce (not signed off): 20 passed; failed: crossings; open: routing, antenna, drc, lvs, parasitics, slack, clocks, electrical`. The crossing
-check failed in it because its entries still named the pixel side's
-catcher by its RTL name; with the entries naming its netlist flop
-(`u_fifo.core_reset_seen`) it passed in a run of its own (`--only
-crossings`), and no second full run was made. Equivalence, gate-level
-simulation, power and IR pass on run H's final database. Slack,
-electrical, clocks, routing, parasitics, antenna and lvs fail, each
-listed with its figure in `signoff/pending`, and so is drc (155
-violations). The target table below is run H's where its run column
-says H. It is not a release. Release 1.0 (run U of run record
-pnr-release, commit b3c334d) is the last release, also not signed off
-(setup at ss -8.990 ns against run H's -7.478 ns).
+link mended (commit ef8934d), is laid out as run J of run record
+pnr-relayout: run H's netlist and global placement, with buffer trees
+by location on the nets of high fanout before the repair after
+placement, the pixel clock port's wire repeated to the scan clock mux,
+the clock trunks routed without their double width and spacing rule,
+a global route with 3 tracks of overflow, and the detailed route. The
+ECO stage stopped with DRT-0206 (`checkConnectivity error` on
+`m_axis_tuser[0]`) in its antenna round's detailed route, at 14 and at
+12 threads alike, so **`make finish` at this commit stops in the ECO
+stage on this placement**; run J's final database is the finish stage
+run on the detailed-route database, with no antenna diodes and no
+timing repair on the routed wires. Its full sign-off run (`signoff run
+signoff/tce.toml -j 12 --record`, 50 minutes, which wrote
+`runs/signoff.csv`) gave `SIGNOFF FAIL tce (not signed off): 21 passed; failed: parasitics; open: routing, antenna, drc, lvs, slack, clocks, electrical`. The crossing check passed in
+that same run. The parasitics check failed only on its row in the pending list, which named the open nets of run H; run J extracts every net whole, and the row is gone. Equivalence, gate-level simulation, power and IR pass. The checks that fail are listed with their
+figures in `signoff/pending`. The target table below is run J's where
+its run column says J. It is not a release. Release 1.0 (run U of run
+record pnr-release, commit b3c334d) is the last release, also not
+signed off (setup at ss -8.990 ns).
 
-**The flow at this commit has no routed database.** Since run H it
-builds a buffer tree by location on each net of high fanout before the
-repair after placement, routes the clock trunks without their double
-width and spacing rule, and takes that rule off any net before the ECO
-stage's reroute (run record pnr-trees). On run H's netlist and global
-placement it places at -3.452 ns (TNS -358.1 ns) against run H's
--8.149 ns, and reads -3.726 ns after the tree against -5.660 ns (run
-I4). Its global route kept 121 tracks of overflow and reads -8.519 ns,
-against run H's 13 tracks and -7.934 ns: the trees add wire, and
-detoured wires round the centre-bottom macro, driven by small repair
-buffers, bind the worst paths, with no repair on the global routes. It
-was not routed in detail. Every figure of the target table below is
-still run H's, of the flow before these changes.
+Run record pnr-relayout, section 7, sets these figures beside those of
+run D (the RTL before the mend) and run H (the mend's first layout).
 
 Since release 1.0 main has changed in four ways:
 
@@ -102,38 +92,37 @@ Open items and known weaknesses are listed in
 
 ## Targets and measured results
 
-The table is that of the last full sign-off run: run H of run record
-pnr-link, the RTL of the input link's mend (commit ef8934d) on the
-centre-open floorplan, built with this flow (ECO stage with one antenna
-round, no timing round) and judged by `signoff run signoff/tce.toml`; rows whose run column
-says D are run D's (run record pnr-centre-route), of
-the RTL before the mend. The rows measured by the bench are of the present RTL. It is not a
-release; release 1.0's figures (run U, commit b3c334d) are in run record
-pnr-release. Timing is at the slow corner (ss, 1.60 V, 100 C) with 5%
-OCV unless a row says otherwise.
+The table is that of the last full sign-off run: run J of run record
+pnr-relayout, the RTL of the input link's mend (commit ef8934d) on the
+centre-open floorplan, built with the flow of commit 90522a8 without the
+ECO stage (see the status above) and judged by `signoff run
+signoff/tce.toml`. The rows measured by the bench are of the present
+RTL. It is not a release; release 1.0's figures (run U, commit b3c334d)
+are in run record pnr-release. Timing is at the slow corner (ss,
+1.60 V, 100 C) with 5% OCV unless a row says otherwise.
 
 | Target (requirements) | Measured | Met | Run |
 |---|---|---|---|
-| clk_core 75 MHz (13.333 ns), setup at ss with OCV | -7.478 ns at ss (806 of 21,288 endpoints; worst `u_fit_accum.mixed[8]` into `u_fit_accum.tree_to[21]`); setup passes at tt and ff | no | H, full sign-off |
-| hold at ss and ff | ss -0.201 ns, tt -0.190 ns, ff -0.149 ns, at the scan inputs of `u_fit_solver.mixed_sum` from `u_packer.array`, in both modes | no | H, full sign-off |
-| clk_pix 62.5 MHz, asynchronous | +3.620 ns at ss (worst clk_pix path of sign-off's setup report) | yes | H, full sign-off |
-| modes func and scan shift at 25 MHz | both timed in every corner; in shift, recovery -1.098 ns at ss from `rst_core_n` | no (hold, recovery) | H, full sign-off |
-| full scan in 8 chains, with clock gating | 6 chains of 1,327 or 1,328 flops on clk_core and 2 of 1,226 on clk_pix; clock gates proved by sign-off | yes | H (stitch report), full sign-off |
+| clk_core 75 MHz (13.333 ns), setup at ss with OCV | -7.963 ns at ss (685 of 21,288 endpoints; worst `u_fit_accum.mixed[131]` into `u_fit_accum.tree_to[21]`); setup passes at tt and ff | no | J, full sign-off |
+| hold at ss and ff | ss -1.167 ns, tt -0.707 ns, ff -0.394 ns, at the scan input of `u_loader.wr_row[4]` from `u_config.active_threshold[1]`, in both modes | no | J, full sign-off |
+| clk_pix 62.5 MHz, asynchronous | +3.892 ns at ss (worst clk_pix path of sign-off's setup report) | yes | J, full sign-off |
+| modes func and scan shift at 25 MHz | both timed in every corner; hold fails in both, recovery in func only | no (hold, recovery) | J, full sign-off |
+| full scan in 8 chains, with clock gating | 6 chains of 1,327 or 1,328 flops on clk_core and 2 of 1,226 on clk_pix (the project's floorplan check on run J's final database); clock gates proved by sign-off | yes | J, full sign-off |
 | uncertainty 0.4 / 0.5 ns setup, 50 ps hold | in the SDC of both modes | yes | constraints |
-| input delay 6.4 ns, output delay 5.3 ns | in the SDC; port skew at the port registers within sign-off's bound | yes | H, full sign-off |
-| recovery of the resets | -2.755 ns from `u_core_reset_sync.release_n` into `u_tracker.integrator_y[12]` (47 of 515 endpoints) | no | H, full sign-off |
-| utilization 46% at RTL freeze | 45.5% on the placed design at freeze (run pnr-freeze); 47.1% for the present netlist in the frozen outline; 51.7% placed | at freeze; no since | pnr-freeze, H |
-| outline 1.6:1, long edge south | die 2,736.08 x 1,719.04 um (4,703,431 um2, the locked goal) | yes | H |
-| static IR drop 3% per rail | 0.40% (7.3 mV) on the worse rail (VSS) | yes | H, full sign-off |
-| SRAM power estimate 5 mW a macro | 130 mW in the workload at tt (sign-off's total; its split by macros and clock was not read for run H; run D: 129.6 mW, macros 40.6 mW, clock 18.1 mW) | estimate | H, full sign-off |
-| about 38,000 placed cells (plan) | 92,036 logic cells at synthesis, 112,961 placed cells by sign-off's count; the locked limit is passed by the size check | counted | D, full sign-off |
+| input delay 6.4 ns, output delay 5.3 ns | in the SDC; port skew at the port registers 0.718 ns against sign-off's 0.5 ns bound in func (2 of 291 registers) and 1.738 ns against 1.2 ns in shift; max-delay port paths -1.326 ns (`scan_in[6]`) and -1.117 ns (`rst_core_n`) | no | J, full sign-off |
+| recovery of the resets | -0.992 ns from `rst_core_n` into `u_fifo.core_reset_seen` (10 of 515 endpoints) in func; passes in shift | no | J, full sign-off |
+| utilization 46% at RTL freeze | 45.5% on the placed design at freeze (run pnr-freeze); 47.1% for the present netlist in the frozen outline; 51.6% placed, 53.7% on the final database | at freeze; no since | pnr-freeze, J |
+| outline 1.6:1, long edge south | die 2,736.08 x 1,719.04 um (4,703,431 um2, the locked goal) | yes | J |
+| static IR drop 3% per rail | 0.41% (7.3 mV) on the worse rail (VSS) | yes | J, full sign-off |
+| SRAM power estimate 5 mW a macro | 133 mW in the workload at tt (sign-off's total; its split by macros and clock was not read for run J) | estimate | J, full sign-off |
+| about 38,000 placed cells (plan) | 96,656 cells in the synthesized netlist by sign-off's count (`synth_cells`); 1,025,220 um2 of cells on the final database; the locked limit is passed by the size check | counted | J, full sign-off |
 | throughput 8 px per clk_core cycle against a 500 Mpx/s tap | 500.000 Mpx/s on the workload; capacity 593.6 Mpx/s sustained (600 Mpx/s within a cell), 594.9 Mpx/s measured over the window from the first to the last residual of five cells | yes | bench `test=workload`, `test=capacity` at ef8934d |
 | no port accepts a transfer while the logic behind it is in reset | no beat accepted at a `clk_pix` edge while `rst_core_n` or `rst_pix_n` is low, with a beat offered at every edge of each reset | yes | bench `test=reset_pix`, `test=reset_core` at ef8934d |
-| signals on met1 to met4, grid on met4 and met5 | no wire on met5 in the detailed route; the floorplan check read run H's placed database only | yes | H |
-| DRC clean | 155 violations: 123 minimum-area markers (71 m3.6, 52 m4.4a) on the open clock trunk nets, 32 spacing markers (m1.2, m2.2, m3.2) at shorts | no | H, full sign-off |
-| LVS clean | 56 opens (the clock trunk and gated clock nets that the routing row lists) and 10 shorts; no macro-edge faults | no | H, full sign-off |
-| antenna clean | 38 nets over the ratio after the ECO antenna round (655 before it) | no | H, full sign-off |
-| routing clean | 56 opens and 42 shorts by sign-off's count | no | H, full sign-off |
+| signals on met1 to met4, grid on met4 and met5 | no wire on met5 in the detailed route; the project's floorplan check passes its layer rows on run J's final database | yes | J |
+| DRC clean | 17 violations in the final GDS: 13 m1.2 and 3 m2.2 (spacing, at the routing row's shorts) and 1 m1.7 (minimum area with holes) | no | J, full sign-off |
+| LVS clean | 9 shorts, at the routing row's shorts; no open and no macro-edge fault | no | J, full sign-off |
+| antenna clean | 820 nets over the ratio, with no antenna round (the ECO stage did not end) | no | J, full sign-off |
+| routing clean | no open net; 15 shorts and 26 spacing markers by sign-off's count | no | J, full sign-off |
 | measured result 1: IHP netlist passes the testbench | 101,650 instances at commit 0e09cd5, all twelve runs pass | yes | runs/ihp-netlist.rst, section 3 |
 | measured result 2: port record | `doc/port_record.rst` from its generator at commit b3c334d (release 1.0); not regenerated for the present RTL | yes, for release 1.0 | U (`make port-record`) |
 
