@@ -799,18 +799,19 @@ fixed where it put them, and a second pass places every other cell
 again from its position (setting ``lane_anchor``). A second pass with
 nothing fixed placed worse than one pass (run record pnr-lanes).
 
-Before the electrical repair after placement, each net with more than
-32 loads, or more than 16 loads over a box of more than 300 um half
+Before the electrical repair after placement, each net with more than 48
+loads, or more than 32 loads over a box of more than 300 um half
 perimeter, gets a buffer tree by location (``flow/fanout_tree.tcl``):
-its loads are cut into groups of at most 16 by recursive bisection,
-each group gets a buffer at its centre, and the buffers are grouped
-again until the driver has at most 16 loads. The repair buffers a net
-along its Steiner tree, so without the trees a net whose loads spread
-over the die became a chain: the core reset ran through 35 buffers in
-series and the FIFO's read select nets through up to 28, and the
-placement read -8.149 ns (run record pnr-trees). With them the same
-global placement read -3.580 ns. The trees add wire: the global route
-of that design (run I) carried more demand than run H's.
+its loads are cut into groups of at most 32 by recursive bisection, each
+group gets a buffer at the member nearest its centre, and the buffers
+are grouped again until the driver has at most 32 loads. The repair
+buffers a net along its Steiner tree, so without the trees a net whose
+loads spread over the die became a chain: the core reset ran through 35
+buffers in series and the FIFO's read select nets through up to 28, and
+the placement read -8.149 ns (run record pnr-trees). With them the same
+global placement read -3.452 ns (run I4). The trees add wire: the global
+route of run I4 ended with 121 tracks of overflow, against 13 for run H
+(run record pnr-trees).
 
 The figure below shows where the placer puts the units.
 
