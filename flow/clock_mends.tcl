@@ -6,8 +6,9 @@
 # a few nets; the ECO stage legalizes the cells they add or move and
 # routes again the nets whose pins changed or moved.
 
-# A tree buffer further than this from the centre of its loads, or an
-# SRAM clock pin further than this from its leaf buffer, is mended (um).
+# A gated tree buffer further than this from the point of the shortest
+# wires it joins moves there, and an SRAM clock pin further than this
+# from its leaf buffer gets buffers of its own (um).
 set eco_clock_reach  150.0
 # Passes of the buffer moves, from the leaves up
 set eco_clock_passes 4
@@ -28,24 +29,24 @@ proc eco_clock_buffer_nets {} {
     return $nets
 }
 
-# Centre of the load pins of a net, in database units
-proc eco_load_centre {net} {
-    set xs 0.0
-    set ys 0.0
-    set count 0
+# Centres of the pins of a net other than the driver, in database units
+proc eco_load_points {net} {
+    set points {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
+        if {![$iterm isOutputSignal]} {
+            lappend points [pin_centre $iterm]
         }
-        lassign [pin_centre $iterm] x y
-        set xs [expr {$xs + $x}]
-        set ys [expr {$ys + $y}]
-        incr count
     }
-    if {!$count} {
-        return {}
+    return $points
+}
+
+# Manhattan length of the wires from a point to each of the points, in um
+proc eco_star_length {here points} {
+    set length 0.0
+    foreach point $points {
+        set length [expr {$length + [distance_um $here $point]}]
     }
-    return [list [expr {round($xs / $count)}] [expr {round($ys / $count)}]]
+    return $length
 }
 
 # The clock gate, if any, at the root of the buffers above a net
@@ -84,11 +85,16 @@ proc eco_gate_above {net} {
 # In the tree below a clock gate the tree builder stood buffers up to
 # 1,130 um from the registers they drive (the template loader's gate in
 # run J of run record pnr-relayout), and the loader's clock pins read up
-# to 1,208.6 ps of transition at tt. Each buffer below a gate that
-# stands more than eco_clock_reach um from the centre of its loads moves
-# to that centre; the passes go from the leaves up, since a moved leaf
-# moves its parent's loads. Only gated trees are touched, so the
-# register tree that sets the latency of the port paths keeps its
+# to 1,208.6 ps of transition at tt. Each buffer below a gate moves to
+# the point that gives the shortest star of wires to its loads and its
+# driver (the median of their pins in x and in y), when that point lies
+# more than eco_clock_reach um away and shortens the star; the passes go from
+# the leaves up, since a moved buffer moves its parent's loads. A first
+# version moved each buffer to the centre of its loads alone, which
+# suits a leaf but drew an upper buffer away from its driver: the fit
+# accumulator's linear clock then reached its registers 0.24 ns later
+# (run record pnr-relayout, run L). Only gated trees are touched, so
+# the register tree that sets the latency of the port paths keeps its
 # buffers.
 proc eco_stand_gated_buffers {reach passes} {
     set moved [dict create]
@@ -99,23 +105,33 @@ proc eco_stand_gated_buffers {reach passes} {
             if {[eco_gate_above $net] eq {}} {
                 continue
             }
-            set centre [eco_load_centre $net]
-            if {$centre eq {}} {
-                continue
-            }
             set inst [$driver getInst]
+            set input [[$inst findITerm A] getNet]
+            set feed {}
+            foreach iterm [$input getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set feed [pin_centre $iterm]
+                }
+            }
+            set points [eco_load_points $net]
+            if {$feed ne {}} {
+                lappend points $feed
+            }
             set here [pin_centre $driver]
-            if {[distance_um $here $centre] <= $reach} {
+            set target [list [median [lmap point $points {lindex $point 0}]] \
+                            [median [lmap point $points {lindex $point 1}]]]
+            set gain [expr {[eco_star_length $here $points] - [eco_star_length $target $points]}]
+            if {[distance_um $here $target] <= $reach || $gain <= 0.0} {
                 continue
             }
-            lassign $centre x y
+            lassign $target x y
             set box [$inst getBBox]
             set width [expr {[$box xMax] - [$box xMin]}]
             set height [expr {[$box yMax] - [$box yMin]}]
-            puts [format "eco clock: %s on %s moves %.0f um to the centre of its %d loads" \
-                      [$inst getName] [$net getName] [distance_um $here $centre] \
-                      [expr {[llength [$net getITerms]] - 1}]]
-            $inst setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
+            puts [format "eco clock: %s on %s moves %.0f um, %.0f um less wire to its %d loads and driver" \
+                      [$inst getName] [$net getName] [distance_um $here $target] $gain \
+                      [expr {[llength $points] - ($feed ne {})}]]
+            $inst setLocation [expr {round($x) - $width / 2}] [expr {round($y) - $height / 2}]
             $inst setPlacementStatus PLACED
             dict set moved [$inst getName] 1
             incr count
@@ -135,12 +151,13 @@ proc eco_stand_gated_buffers {reach passes} {
 # tree was built (clock_balance.tcl), and on run J the wire from that
 # leaf round the macro to the pin on its far side ran up to 750 um. The
 # leaf's registers then read up to 416 ps of clock transition at tt. A
-# pin whose wire from its leaf buffer is longer than eco_clock_reach um
-# gets a buffer of its own beside the pin, fed from the net that feeds
-# the leaf buffer, so that the long wire no longer loads the leaf and
-# the pin's latency keeps one buffer's delay.
+# pin further than eco_clock_reach um from its leaf buffer is driven by
+# buffers of its own, the first beside the leaf buffer and the others
+# every balance_repeat um toward the pin, so that the long wire no
+# longer loads the leaf. A first version fed that buffer from the net
+# above the leaf, beside the pin, and a register on that net then read
+# 473 ps at the slow corner (run record pnr-relayout, run L).
 proc eco_buffer_sram_clocks {reach} {
-    global cts_root_buffer
     set block [ord::get_db_block]
     set count 0
     foreach inst [$block getInsts] {
@@ -162,17 +179,16 @@ proc eco_buffer_sram_clocks {reach} {
                 continue
             }
             set pin [pin_centre $iterm]
-            set length [distance_um [pin_centre $driver] $pin]
+            set start [pin_centre $driver]
+            set length [distance_um $start $pin]
             if {$length <= $reach} {
                 continue
             }
-            set feed [[[$driver getInst] findITerm A] getNet]
             set name [string map {. _ / _} "eco_[$inst getName]_[[$iterm getMTerm] getName]"]
-            lassign $pin x y
-            repeat_clock_path $feed $iterm [list $x $y $x $y] $name
-            puts [format "eco clock: %s/%s, %.0f um from %s, on a buffer fed from %s" \
+            set buffers [repeat_clock_path $net $iterm [concat $start $pin] $name]
+            puts [format "eco clock: %s/%s, %.0f um from %s, on %d buffers of its own" \
                       [$inst getName] [[$iterm getMTerm] getName] $length \
-                      [[$driver getInst] getName] [$feed getName]]
+                      [[$driver getInst] getName] $buffers]
             incr count
         }
     }
