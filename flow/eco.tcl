@@ -2,9 +2,10 @@
 # eco.tcl  ECO step 3: timing and antenna rounds on the routed database of tce
 # ----------------------------------------------------------------------------
 
-# The electrical, setup and hold repair on the parasitics that the
-# extraction step wrote, the new and resized cells legalized and their
-# nets routed again, then the antenna round (5_eco.odb).
+# The timing round (electrical, setup and hold repair on the parasitics
+# that the extraction step wrote, the new and resized cells legalized and
+# their nets routed again), which is off, then the antenna round
+# (5_eco.odb).
 
 source flow/common.tcl
 source flow/route_settings.tcl
@@ -22,39 +23,52 @@ foreach corner $timing_corners {
 }
 report_stage 5_eco_before
 
-eco_snapshot
-global_route -start_incremental
+# The round is off (eco_timing_round 0). In run L2 of run record
+# pnr-relayout it repaired 3,695 pins over the transition limit
+# (3,271 cells resized, 349 buffers), sized 1,010 cells on every failing
+# endpoint (-7.620 to -4.720 ns by the repair's count) and inserted 174
+# hold buffers; the 13,145 nets it changed took 22 minutes of
+# incremental global route, and the detailed route stood at 10,181
+# violations after seven iterations (72,512, 27,467, 25,285, 14,563,
+# 11,852, 10,772, 10,181), with 6.19 m of wire against 5.85 m, and was
+# stopped. The switch is here, not in route_settings.tcl, so that it
+# reruns no routing.
+set eco_timing_round 0
+if {$eco_timing_round} {
+    eco_snapshot
+    global_route -start_incremental
 
-# The electrical repair on the extracted wires: the full sign-off run of
-# run pnr-freeze found 39,539 pins over the 0.5 ns transition limit at
-# the slow corner, where placement estimates had none.
-repair_design
+    # The electrical repair on the extracted wires: the full sign-off run of
+    # run pnr-freeze found 39,539 pins over the 0.5 ns transition limit at
+    # the slow corner, where placement estimates had none.
+    repair_design
 
-# The routed database holds no global routes that the resizer can
-# rebuffer along: with buffering allowed the setup repair stopped with
-# RSZ-0074 on the first two rounds (run record pnr-freeze), whether the
-# changed nets were estimated from global routes or from placement; with
-# buffer removal allowed it stopped the same way (run record
-# pnr-relayout). The setup repair therefore sizes and swaps cells on the
-# extracted parasitics; the hold repair inserts its delay cells at the
-# load pins.
-#
-# The setup repair works on every violating endpoint (-repair_tns 100):
-# at the 20% of route_settings.tcl's eco_repair_tns, the same round on
-# run J left 462 endpoints failing (probe P4 of run record
-# pnr-relayout). That file is an input of the route stages, so its
-# value stays until they run again.
-repair_timing -setup -setup_margin $setup_margin \
-    -skip_buffering -skip_gate_cloning -skip_buffer_removal \
-    -repair_tns 100 -max_passes $eco_repair_passes
-repair_timing -hold -hold_margin $hold_margin -max_passes $eco_repair_passes
+    # The routed database holds no global routes that the resizer can
+    # rebuffer along: with buffering allowed the setup repair stopped with
+    # RSZ-0074 on the first two rounds (run record pnr-freeze), whether the
+    # changed nets were estimated from global routes or from placement; with
+    # buffer removal allowed it stopped the same way (run record
+    # pnr-relayout). The setup repair therefore sizes and swaps cells on the
+    # extracted parasitics; the hold repair inserts its delay cells at the
+    # load pins.
+    #
+    # The setup repair works on every violating endpoint (-repair_tns 100):
+    # at the 20% of route_settings.tcl's eco_repair_tns, the same round on
+    # run J left 462 endpoints failing (probe P4 of run record
+    # pnr-relayout). That file is an input of the route stages, so its
+    # value stays until they run again.
+    repair_timing -setup -setup_margin $setup_margin \
+        -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+        -repair_tns 100 -max_passes $eco_repair_passes
+    repair_timing -hold -hold_margin $hold_margin -max_passes $eco_repair_passes
 
-# Figures of the repair on the extracted wires, with the new cells' nets
-# unrouted
-report_stage 5_eco_repaired
+    # Figures of the repair on the extracted wires, with the new cells' nets
+    # unrouted
+    report_stage 5_eco_repaired
 
-eco_legalize
-eco_reroute timing
+    eco_legalize
+    eco_reroute timing
+}
 
 # ============================================================================
 # Antenna round
