@@ -432,7 +432,15 @@ them are listed below.
      - open: the timing round is still off; from commit 0d75db9 the
        stage runs the antenna round (CR-25). A round by sizing alone on
        run pnr-relayout J's routed database ended its route's first
-       iteration with 1,126,284 violations and was stopped
+       iteration with 1,126,284 violations; the cause was extraction in
+       the same session as the route (probes P1 and P3 of run record
+       pnr-relayout: 14,591 violations after the first iteration with
+       the same parasitics read from files), and from commit f00f03e
+       extraction is a step of its own. Run pnr-relayout L2's round
+       (electrical repair, sizing on every failing endpoint and hold
+       repair, 13,145 nets) read -4.720 ns by the repair's count, but
+       its route stood at 10,181 violations after seven iterations and
+       was stopped, so the round is off again (commit 43eb7a8)
    * - CR-25
      - Diodes legalized with every placed cell locked take the nearest
        free site, which may lie far from the gate that they protect,
@@ -446,7 +454,10 @@ them are listed below.
        695 to 44 after one round; run pnr-release U gives the flow's
        figure. On run pnr-relayout J's routed database the round's
        detailed route stopped with DRT-0206 on ``m_axis_tuser[0]``, so
-       run J has no diodes (open)
+       run J has no diodes. From commit f00f03e the nets that gain a
+       diode are routed again whole: run pnr-relayout L went from 820
+       nets over the ratio to 58 (sign-off's count), with 2,867 diodes
+       placed and 19 of them removed beside tie cells (open: 58 nets left)
    * - CR-26
      - Three read-word gates stay late after the balance without any
        message, because no tree net lies within 400 um: odd bank 1 at

@@ -935,6 +935,18 @@ stage's reroute left up to 56 trunk nets in pieces (runs D and H; run
 record pnr-trees). The global router weighs each net's wire resistance
 in its layer choice (run record pnr-global-route, run W).
 
+After the detailed route the ECO stage mends the built tree where the
+tree builder left long wires (``flow/clock_mends.tcl``; run record
+pnr-relayout, section 9). An SRAM clock pin more than 150 um from its
+leaf buffer gets buffers of its own, from beside the leaf buffer toward
+the pin every 600 um. A buffer below a clock gate moves to the point of
+the shortest wires to its loads and its driver (the median of their
+pins) when that point lies more than 150 um away, from the leaves up.
+A clock gate whose output runs more than 400 um to its tree's first
+buffer is repeated every 600 um. The tree builder's register tree above
+the gates is left as built, so that the port budgets, which count from
+its arrival, keep their reference.
+
 10.4 Route Gate
 ---------------
 

@@ -62,23 +62,24 @@ the sign-off checks that fail.
   ns), and the incremental repair stopped after 70 minutes with GRT-0183
   (heap underflow) on a clock-gate net (runs pnr-global-route B and I).
 * The ECO stage's timing round is off, so no repair runs on extracted
-  wires (CR-24); the stage runs one antenna round with every placed cell
-  locked (CR-25). A fresh-session route of a small change works (50
-  nets, 494 violations after the first iteration, probe E1); the round
-  of run pnr-channel changed 22,550 nets and its route diverged, and a
-  round by sizing alone on run pnr-relayout J's routed database (583
-  cells resized, 135 hold buffers, 3,223 nets rerouted; -7.825 to
-  -5.430 ns by the repair's count) ended its route's first iteration
-  with 1,126,284 violations and was stopped. Why was not found.
-* The ECO stage stops with DRT-0206 (``checkConnectivity error`` on
-  ``m_axis_tuser[0]``) in the antenna round's detailed route on run
-  pnr-relayout J's routed database, at 14 and at 12 threads alike, so
-  ``make finish`` at commit 90522a8 does not end on that placement, and
-  run J's final database has no antenna diodes (820 nets over the ratio
-  before the stage).
+  wires (CR-24); the stage runs the clock mends and one antenna round
+  with every placed cell locked (CR-25). The routes of earlier rounds
+  diverged because the parasitics were extracted in the session that
+  then routed (probes pnr-relayout P1 and P3); extraction is now a step
+  of its own. Run pnr-relayout L2's round, on 13,145 nets (electrical
+  repair, sizing on every failing endpoint, hold repair; -4.720 ns by
+  the repair's count), routed to 10,181 violations after seven
+  iterations (6.19 m of wire against 5.85 m), and was
+  stopped. A smaller round (sizing on the worst paths alone, 3,223 nets,
+  14,591 violations after the first iteration in probe P3) was not
+  routed to its end.
 * Antenna. The ECO stage's round locks every placed cell, so its diodes
   take free sites and no routed cell moves; it took run U from 674 nets
-  over the ratio to 44. A second round (run T) took them to 16 but
+  over the ratio to 44, and run pnr-relayout L from 820 to 58 by the
+  flow's check and by sign-off's. From commit f00f03e the nets that gain
+  a diode are routed again whole; run J's round, which routed round the
+  new diode pins, had stopped with DRT-0206 on ``m_axis_tuser[0]``, and
+  run L's did not. A second round (run T) took them to 16 but
   doubled the router's own violation count, so the stage runs one.
 * Lane fences stopped the global placer (run pnr-release F): the groups
   settle long before the other cells (GPL-0307), and the placer takes
@@ -132,15 +133,26 @@ the sign-off checks that fail.
 * The tree builder leaves some tree buffers far from their loads where
   its H-tree meets the macros: on run pnr-trees I4's tree 58 of 984
   clock nets had their driver more than 200 um from their loads' centre,
-  up to 1,130 um. Moving them to their loads (runs pnr-relayout K and
-  K2) gained 0.8 to 1.1 ns after the tree but lengthened the clock
-  latency, which the port budgets count from, and run K's global route
-  kept 122 tracks of overflow; the flow does not move them.
+  up to 1,130 um. Moving them all to their loads before the route (runs
+  pnr-relayout K and K2) gained 0.8 to 1.1 ns after the tree but
+  lengthened the clock latency, which the port budgets count from, and
+  run K's global route kept 122 tracks of overflow. The ECO stage's
+  clock mends move only buffers below clock gates, on the routed
+  database (run pnr-relayout L); the register tree keeps its far
+  buffers. The legalization after the moves displaced a cell by up to
+  364.9 um in run L's clock step; which cell, and whether its target
+  lay inside a macro, was not checked.
+* SRAM outputs drive long wires from pins whose view allows 27.56 fF:
+  ``u_store.u_odd_bank3/dout1[24]`` carried 399.3 fF in run
+  pnr-relayout J, and no buffer stands at the macro pins. The repair on
+  the extracted wires of run pnr-relayout L2 left 20 pins over their
+  capacitance limit, these among them.
 * Repair buffers sized for a straight wire drive wires that the router
   takes round the centre-bottom macro: on run pnr-relayout J's global
   routes ``wire7007`` (``clkbuf_2``) drives 0.502 pF with a 4.1 ns
   transition on the worst path. No repair on the global routes ends on
-  this design (run pnr-relayout A), and the ECO stage sizes nothing.
+  this design (run pnr-relayout A), and the ECO stage's timing round,
+  which would size it, is off.
 * Shift-mode hold is repaired after the tree only; the repairs at global
   route and in the ECO time mode func (review finding CR-6).
 * The gated read-register clocks rise 0.37 ns after the macro clock at

@@ -17,7 +17,8 @@ the routes, the ECO and finish stages to one full sign-off run.
 
 Every run here starts from run I4's placed database (run H's netlist,
 run F's synthesis, seed 42, ``THREADS=4``); the detailed route and the
-ECO stage run at ``DROUTE_THREADS=14``.
+ECO stage run at ``DROUTE_THREADS=14``. Runs L1 and L start from run
+J's routed database.
 
 ====  =======================================  ==========================
 Run   Flow                                     Stage reached
@@ -31,6 +32,17 @@ K     J with tree buffers and clock gates      global route
       moved to their loads
 K2    J with tree buffers moved to their       tree (global route
       loads, clock gates left                  stopped)
+P1    ECO timing round on J's routed database  detailed route (stopped)
+to P4 (probes, section 8)
+L1    J's routed database, ECO stage of        ECO timing round's route
+      commit f00f03e (three steps, first       (stopped)
+      clock mends)
+L2    J's routed database, ECO stage of        ECO timing round's route
+      commit 6f593b2 (clock mends as now,      (stopped)
+      timing round on)
+L     L2's clock and extraction steps, ECO     see below
+      stage of commit 43eb7a8 (timing round
+      off)
 ====  =======================================  ==========================
 
 2 Repair on the Global Routes (Run A)
@@ -172,9 +184,9 @@ not restore some nets from their guides (GRT-0304) and ended with
 congestion, and the detailed route's first iteration ended with
 1,126,284 violations, where run H's ECO antenna round had ended its
 first with 17,253. The stage was stopped in the second iteration. The
-round stays off (``eco_round`` 0), and why the route of 3,223 nets
-diverges where probe E1's route of 50 ended with 494 violations was not
-found.
+round stayed off (``eco_round`` 0); section 8 found why the route of
+3,223 nets diverged where probe E1's route of 50 ended with 494
+violations.
 
 6 Run J, Detailed Route and ECO Stage
 =====================================
@@ -268,26 +280,243 @@ tt, and the shift port skew names the same register. The antenna
 figure is that of the detailed route alone, since the ECO stage did
 not end.
 
-8 What Failed or Went Unchecked
-===============================
+8 Why the ECO Route Diverged (Probes P1 to P4)
+==============================================
 
-- The issue's aim, a layout no worse than run D on every figure and no
-  worse than run H on hold, antenna, LVS shorts and utilization, is not
-  met: setup, hold, clock-pin slew, slew, capacitance and antenna are
-  worse than both (section 7).
-- The ECO stage stops with DRT-0206 on ``m_axis_tuser[0]`` on run J's
-  routed database, at 14 and 12 threads; its cause was not found and no
-  way round it was tried. ``make finish`` does not end on this
-  placement, and run J's final database was made by hand from the
-  detailed-route database (section 6).
-- The timing round by sizing diverged in its route (section 5); why
-  was not found.
+Four probes on run J's routed database found why the timing round's
+detailed route diverged in section 5. Each ran the round of section 5
+(sizing and pin swaps on the worst fifth of the violating endpoints,
+with buffer removal skipped, then legalization with the unchanged cells
+locked and the changed nets' wires destroyed) outside ``make``, with
+the detailed route stopped after its second iteration.
+
+====  ================================================  ======================================
+Probe Round                                             Detailed route, first iteration
+====  ================================================  ======================================
+P1    as section 5: parasitics extracted in the         302,486 violations at 30%, 586,276
+      session, hold repair, incremental global route    at 60%; stopped (7 threads)
+P2    as P1 without hold repair and without the         first start: segmentation fault in
+      incremental global route's end                    ``GlobalRouter::addDirtyNet`` from the
+                                                        first resize, since no incremental
+                                                        route had started; second start (the
+                                                        route started, not ended): 304,340 at
+                                                        30%; stopped
+P3    as P1 with the parasitics read from P1's SPEF     14,591 at its end, 8,680 at 60% of
+      files instead of extracted in the session         the second; stopped (14 threads)
+P4    P3's round with the electrical repair first and   not routed (report only)
+      no route
+====  ================================================  ======================================
+
+The three routes of P1 and P3 changed the same 3,223 nets (1,347 of
+them for extension points) after the same repair (348 cells resized, 91
+pin swaps, -7.825 to -5.446 ns by the repair's count). Only P1 had run
+``extract_parasitics`` in its session, and only P1 diverged: the
+extractor leaves the database in a state that the detailed router of
+the same session misreads. That explains section 5's route of run J and
+probably run pnr-channel's, which extracted in the same session; it was
+not the size of the change. The ECO stage now extracts in a step of its
+own and reads the SPEF files in the next (commit f00f03e).
+
+P4 found what the round gains with the electrical repair: 3,708 pins
+over the transition limit and 20 over the capacitance limit on the
+extracted wires; ``repair_design`` resized 3,277 cells and inserted 352
+buffers on 3,210 nets, which took the worst setup path from -7.825 to
+-6.278 ns; sizing on the worst fifth of the endpoints then took it to
+-5.016 ns with 462 endpoints failing, and the hold repair inserted 214
+buffers (-1.081 ns to +0.050 ns at the fast corner). On the worst
+path the launch register of the fit accumulator's linear clock gate was
+clocked 1.7 ns after the capture register of its tree gate.
+
+9 The ECO Stage in Three Steps (Runs L1 and L)
+==============================================
+
+From commit f00f03e the ECO stage runs three steps, each an OpenROAD
+session of its own: the clock mends of ``flow/clock_mends.tcl`` with
+their reroute (``5_3_eco_clock.odb``), the extraction of that database
+at both corners, and the timing and antenna rounds on those parasitics
+(``5_eco.odb``). The timing round repaired the electrical limits,
+sized cells on every violating endpoint and repaired hold until its
+route failed in run L2 (below), and is off from commit 43eb7a8; the
+antenna round destroys the wires of the nets that gain a diode, so that
+they are routed anew.
+
+The clock mends answer section 7's clock-pin slew on the tree's
+registers:
+
+- SRAM clock pins. Each joined its nearest register leaf after the tree
+  was built, and seven of the sixteen stood 155 to 795 um from their
+  leaf buffer, on the far side of their macro: the leaf's registers read
+  up to 416 ps at tt.
+- Gated tree buffers. Below the template loader's gate the tree builder
+  stood its leaves 595 to 1,133 um from their registers, and the gate
+  drove 1,009 um to its tree's first buffer: up to 1,208.6 ps at tt.
+
+Run L1 (commit f00f03e) gave the seven pins a buffer beside the pin
+fed from the net above their leaf, moved 21 gated tree buffers to the
+centre of their loads, and repeated two gate outputs. Its clock step
+rerouted 1,402 nets (1,357 for extension points) and ended with 15
+router violations. Extracted at the slow corner (flow's own view), the
+loader's clock pins fell to 0.36 ns, but a register on the net above
+even bank 2's leaf read 0.473 ns, and the linear clock reached
+``u_fit_accum.mixed[131]`` 0.24 ns later than in run J (7.875 against
+7.636 ns), since its upper buffers went to their loads' centre away
+from their driver: -8.090 ns against run J's -7.825 ns. Its timing
+round (sizing on every endpoint) reached -4.984 ns with 301 endpoints
+by the repair's count, and its detailed route had 46,705 violations at
+80% of the first iteration when it was stopped for run L's cores.
+
+Run L2 (commit 6f593b2) feeds each such SRAM pin from its own leaf net
+through buffers that start beside the leaf buffer and repeat every
+600 um toward the pin, and moves a gated tree buffer only when the point
+of the shortest wires to its loads and its driver (the median of their
+pins) lies more than 150 um away. On run J it moved 42 buffers (23 of
+the packer's entry trees, 9 of the parser's, 7 of the loader's, 3 of
+the linear clock's), gave the seven SRAM clock pins eleven buffers, and
+repeated the loader gate's output by two. Its clock step rerouted 1,432
+nets (1,357 for extension points) in 34 minutes, sharing the machine
+with run L1; the detailed route went from 6,253 violations after its
+first iteration to none after its seventh. Extracted at the slow
+corner in the flow's own view, the worst setup path read -7.620 ns
+(run J -7.825 ns, run L1 -8.090 ns) and the worst hold path -0.574 ns,
+and the loader's clock pins 0.367 ns of transition.
+
+Run L2's timing round then repaired the electrical limits (3,695 pins
+over the transition limit, 20 over the capacitance limit: 3,271 cells
+resized and 349 buffers on 3,203 nets), sized 1,010 cells and swapped
+380 pins on all 649 failing setup endpoints (-7.620 to -4.720 ns, 297
+endpoints left, by the repair's count), and inserted 174 hold buffers
+(-0.574 ns to +0.050 ns at the fast corner). Legalization moved 4,538
+cells, at most 248.6 um. 13,145 nets lost their wires (1,347 for
+extension points), and their incremental global route took 22 minutes
+and ended with congestion. The detailed route's violations went
+72,512, 27,467, 25,285, 14,563, 11,852, 10,772 to 10,181 in seven
+iterations, with 6.19 m of wire against 5.85 m (met1 1.91 m against
+1.77 m), shorts on met1 to met4; it was stopped. Why the route did not
+converge was not examined. The round is off again (commit 43eb7a8).
+
+Run L is the ECO stage of commit 43eb7a8 on run J's routed database:
+``make`` kept run L2's clock and extraction steps, whose inputs had not
+changed, and ran the third step with the timing round off, then the
+finish stage.
+
+Run L's third step read the same extracted figures as run L2 after the
+clock step (-7.620 ns; its ``5_eco_before`` report), found 820 nets over
+the antenna ratio, put 2,867 diodes on them with every placed cell
+locked, removed 19 that stood beside a tie cell, and rerouted 2,564 nets
+(1,216 of them for extension points). It took 40 minutes. The route
+had no DRT-0206 stop this time:
+
+=========================  ==================================================
+Figure                     Run L, ECO stage
+=========================  ==================================================
+clock step                 1,432 nets rerouted; router violations 6,253
+                           after the first iteration, none after the seventh
+antenna round's route      31,033, 7,476, 6,454, 1,981, 744, 370, 199, 164,
+                           111 violations (met1: 20 spacing, 55 shorts; met2:
+                           7 spacing, 29 shorts)
+nets over the antenna      820 before, 58 after (the flow's check)
+ratio
+routed wirelength          5.719 m (met1 1.804 m), against run J's 5.849 m
+                           (met1 1.765 m)
+=========================  ==================================================
+
+The finish stage then placed 150,333
+fill cells and wrote the GDS (``make finish``, one minute).
+
+.. figure:: images/tce_relayout_l_route.png
+
+   Run L's final database: cells by unit (fill in grey), macros.
+
+10 Run L, Full Sign-off
+=======================
+
+``signoff run signoff/tce.toml -j 14 --record`` on run L's final
+database and GDS (53 minutes, which wrote ``runs/signoff.csv``)
+gave ``SIGNOFF OPEN tce (not signed off): 22 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record``. The crossing check passed in the same run.
+
+==========================  ==================  ==================  ==================  ====================
+Figure                      Run D               Run H               Run J               Run L
+==========================  ==================  ==================  ==================  ====================
+setup, func, ss             -5.248 ns, 465      -7.478 ns, 806      -7.963 ns, 685      -7.157 ns, 652
+                            endpoints           endpoints           endpoints           endpoints, TNS
+                                                                                        -852 ns
+max-delay port paths, ss    not read            not read            -1.326 ns,          -1.038 ns
+                                                                    -1.117 ns           (``rst_core_n``),
+                                                                                        -1.037 ns
+                                                                                        (``scan_in[6]``)
+recovery, func, ss          -0.371 ns, 14       -2.755 ns, 47       -0.992 ns, 10       -0.907 ns, 7
+                            endpoints           endpoints           endpoints           endpoints
+recovery, shift, ss         passing             -1.098 ns           passing             passing
+hold, ss / tt / ff          -0.510 / -0.359 /   -0.201 / -0.190 /   -1.167 / -0.707 /   -0.290 / -0.194 /
+                            -0.238 ns           -0.149 ns           -0.394 ns           -0.118 ns
+clk_pix setup, ss           not read            +3.620 ns           +3.892 ns           +3.974 ns
+clock-pin slew, tt          275.8 ps at 119     727.9 ps at 144     1,208.6 ps at 148   232.2 ps at 54 pins
+                            pins                pins                pins
+clock port skew             passing             passing             func 0.718 ns (2),  func 0.658 ns (2 port
+                                                                    shift 1.738 ns      registers), shift
+                                                                    (11)                passing
+slew, ss, pins over 0.5 ns  12,050              13,663              19,275              19,209 (tt 614,
+                                                                                        ff 242)
+capacitance, ss / tt / ff   6 / 1 / 0 pins      16 / 2 / 1 pins     30 / 15 / 14 pins   5 / 0 / 0 pins
+open nets                   45                  56                  0                   0
+shorts / spacing markers    28 / 20             42 / 47             15 / 26             26 / 26
+extracted nets in pieces    45                  56                  0                   0
+antenna nets                40 (one round)      38 (one round)      820 (no round)      58 (one round)
+LVS                         45 opens, 14        56 opens, 10        no open, 9 shorts   no open, 15 shorts
+                            shorts              shorts
+DRC violations              108                 155                 17                  24
+placed utilization          53.8%               51.7%               51.6%               51.6% (run J's
+                                                                                        placement)
+static IR drop, worse rail  not read            0.40%               0.41% (VSS)         0.40% (VSS)
+==========================  ==================  ==================  ==================  ====================
+
+Run L is better than run D on hold at every corner, clock-pin slew,
+capacitance, open nets, shorts, extracted nets and DRC, and no worse
+than run J on any figure of the table but shorts, LVS and DRC. It is worse
+than run D on setup (-7.157 against -5.248 ns), recovery in mode func,
+port skew in mode func, slew (19,209 against 12,050 pins), spacing
+markers (26 against 20), antenna (58 against 40) and LVS shorts (15
+against 14), and worse than run H on hold at ss and tt (-0.290 and
+-0.194 against -0.201 and -0.190 ns), antenna (58 against 38) and LVS
+shorts (15 against 10). Its placed utilization is run J's, 51.6%.
+
+The clock mends took the clock-pin slew from 1,208.6 ps at 148 pins to
+232.2 ps at 54 (worst ``u_loader.wr_group[2]``) and the shift mode's
+port skew within its bound, and the worst hold path is no longer on the
+loader. No SRAM output is over its capacitance limit in run L, against
+twelve or more at each corner in run J; which change of the ECO stage
+did that was not examined. The DRC violations (one m1.1, 18 m1.2 and
+five m2.2) and the LVS shorts (one with VDD) lie among the routing
+check's markers, for instance at (962.5, 112.9) and (1,632.9, 744.2)
+um. The cell area is 1,032,674 um2, the
+wirelength 5.719 m, the power 132.5 mW at tt in the workload, and the
+static IR drop 0.40% (7.15 mV) on VSS.
+
+11 What Failed or Went Unchecked
+================================
+
+- The aim of section 1, a layout no worse than run D on every figure
+  and no worse than run H on hold, antenna, LVS shorts and utilization,
+  is not met by run L: setup, recovery in mode func, port skew in mode
+  func, slew, spacing markers and antenna miss it, and hold at ss and
+  tt is a few picoseconds to 89 ps worse than run H's (section 10).
+- No timing repair runs on the routed wires: run L2's timing round did
+  not converge in its route (section 9), and why was not examined. The
+  worst setup path is still the fit accumulator's adder tree, from the
+  linear clock's register ``u_fit_accum.mixed[129]``, clocked at
+  7.515 ns, into the tree clock's ``u_fit_accum.tree_to[21]``, clocked
+  at 5.962 ns: 1.55 ns of the miss is that skew.
+- Run L1's timing round and probes P1 to P3 were stopped before their
+  routes ended; P3's route was not run to its end, so whether a smaller
+  round (sizing on the worst paths alone) routes clean is not known.
+- The clock mends were judged by the extracted figures after the clock
+  step and by sign-off; the latency change of each moved tree was not
+  measured, and the legalization displaced a cell by up to 364.9 um in
+  the clock step, which cell was not checked.
 - Runs K and K2 were not routed in detail; K2's global route was
-  stopped. Whether moving only the loader's far leaf, without the other
-  moves, keeps the latency and mends the loader's hold and clock slew
-  was not tried.
+  stopped.
 - Run J's tree stage log was overwritten by a start that was stopped;
   its figures come from the stage's summary report, and its gate
   balance's figures are not at hand.
 - ``make signoff-scripts``, ``make views`` and the IHP netlist run were
-  not run on run J.
+  not run on runs J and L.

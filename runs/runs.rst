@@ -1597,14 +1597,46 @@ says otherwise. A dash means that the stage did not produce the figure.
      - 17 (sign-off); 66 router violations after the detailed route
      - 1,025,220 (sign-off)
      - pnr-relayout.rst
-
+   * - pnr-relayout L1
+     - f00f03e (run J's routed database)
+     - ECO clock step; timing round's route stopped in its first iteration
+     - -8.090 (extracted after the clock step); -4.984 (timing repair's count)
+     - -931.1 (extracted after the clock step)
+     - +3.918 (extracted)
+     - -0.967 (extracted, flow corners)
+     - --
+     - 15 router violations after the clock step
+     - 1,057,180 (after the clock step)
+     - pnr-relayout.rst
+   * - pnr-relayout L2
+     - 6f593b2 (run J's routed database)
+     - ECO clock step; timing round's route stopped after seven iterations
+     - -7.620 (extracted after the clock step); -4.720 (timing repair's count)
+     - -933.2 (extracted after the clock step)
+     - +3.918 (extracted)
+     - -0.574 (extracted, flow corners)
+     - --
+     - 0 router violations after the clock step; 10,181 in the timing round's route
+     - 1,057,255 (after the clock step); 1,080,399 (after the timing repair)
+     - pnr-relayout.rst
+   * - pnr-relayout L
+     - 43eb7a8 (run J's routed database, run L2's clock step)
+     - final database after the ECO stage (clock mends, antenna round; timing round off); full sign-off
+     - -7.157 (sign-off); -7.620 (extracted after the clock step)
+     - -852 (sign-off); -933.2 (extracted after the clock step)
+     - +3.974 (sign-off)
+     - -0.290 (sign-off, ss)
+     - 3 (run J's global route)
+     - 24 (sign-off); 111 router violations after the antenna round
+     - 1,032,674 (sign-off)
+     - pnr-relayout.rst
 2 Sign-off Figures
 ==================
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/tce.toml
 --record`` writes it in a full sign-off run, and a later full run
 without ``--record`` compares against it. The committed file is that of
-run pnr-relayout J, recorded by its full sign-off run (``signoff run
-signoff/tce.toml -j 12 --record``); run pnr-link H's file is in the
-history at commit 5a82e2a, run pnr-centre-route D's at commit 8280692,
+run pnr-relayout L, recorded by its full sign-off run (``signoff run
+signoff/tce.toml -j 14 --record``); run pnr-relayout J's file is in
+the history at commit 032584c, run pnr-link H's at commit 5a82e2a, run pnr-centre-route D's at commit 8280692,
 and release 1.0's (run pnr-release U) at commit b3c334d.

@@ -13,28 +13,34 @@ RTL commit is synthesized for IHP SG13G2 as the reference netlist.
 ## Status
 
 **The block is not signed off.** The RTL at this commit, with the input
-link mended (commit ef8934d), is laid out as run J of run record
-pnr-relayout: run H's netlist and global placement, with buffer trees
-by location on the nets of high fanout before the repair after
-placement, the pixel clock port's wire repeated to the scan clock mux,
-the clock trunks routed without their double width and spacing rule,
-a global route with 3 tracks of overflow, and the detailed route. The
-ECO stage stopped with DRT-0206 (`checkConnectivity error` on
-`m_axis_tuser[0]`) in its antenna round's detailed route, at 14 and at
-12 threads alike, so **`make finish` at this commit stops in the ECO
-stage on this placement**; run J's final database is the finish stage
-run on the detailed-route database, with no antenna diodes and no
-timing repair on the routed wires. Its full sign-off run (`signoff run
-signoff/tce.toml -j 12 --record`, 50 minutes, which wrote
-`runs/signoff.csv`) gave `SIGNOFF FAIL tce (not signed off): 21 passed; failed: parasitics; open: routing, antenna, drc, lvs, slack, clocks, electrical`. The crossing check passed in
-that same run. The parasitics check failed only on its row in the pending list, which named the open nets of run H; run J extracts every net whole, and the row is gone. Equivalence, gate-level simulation, power and IR pass. The checks that fail are listed with their
-figures in `signoff/pending`. The target table below is run J's where
-its run column says J. It is not a release. Release 1.0 (run U of run
-record pnr-release, commit b3c334d) is the last release, also not
-signed off (setup at ss -8.990 ns).
+link mended (commit ef8934d), is laid out as run L of run record
+pnr-relayout: run J's routed database (run H's netlist and global
+placement, buffer trees by location on the nets of high fanout, the
+pixel clock port's wire repeated to the scan clock mux, clock trunks
+without their rule, a global route with 3 tracks of overflow, the
+detailed route), then the ECO stage of commit 43eb7a8 and the finish
+stage, by `make`. The ECO stage mends the routed clock tree (SRAM clock
+pins on buffers of their own, gated tree buffers moved toward their
+loads, the loader gate's long output repeated), extracts in a session
+of its own, and runs one antenna round; its timing round is off, since
+its route did not converge (run L2), so **no timing repair runs on the
+routed wires**. Its full sign-off run (`signoff run signoff/tce.toml -j
+14 --record`, 53 minutes, which wrote `runs/signoff.csv`) gave
+`SIGNOFF OPEN tce (not signed off): 22 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record`. The crossing check passed in that same run. Equivalence,
+gate-level simulation, parasitics, power and IR pass. The checks that
+fail are listed with their figures in `signoff/pending`, and the target
+table below is run L's where its run column says L. It is not a
+release. Release 1.0 (run U of run record pnr-release, commit b3c334d)
+is the last release, also not signed off (setup at ss -8.990 ns).
 
-Run record pnr-relayout, section 7, sets these figures beside those of
-run D (the RTL before the mend) and run H (the mend's first layout).
+Run record pnr-relayout, section 10, sets these figures beside those of
+run D (the RTL before the mend), run H (the mend's first layout) and
+run J (run L's database before the ECO stage). Run L is better than run
+D on hold, clock-pin slew, capacitance, open nets, shorts, extracted
+nets and DRC, and worse on setup, recovery and port skew in mode func,
+slew, spacing markers, antenna and LVS shorts; it is worse than run H
+on hold at ss and tt, antenna and LVS shorts. So the layout does not
+yet meet the aim of being no worse than run D on every figure.
 
 Since release 1.0 main has changed in four ways:
 
@@ -92,37 +98,37 @@ Open items and known weaknesses are listed in
 
 ## Targets and measured results
 
-The table is that of the last full sign-off run: run J of run record
+The table is that of the last full sign-off run: run L of run record
 pnr-relayout, the RTL of the input link's mend (commit ef8934d) on the
-centre-open floorplan, built with the flow of commit 90522a8 without the
-ECO stage (see the status above) and judged by `signoff run
-signoff/tce.toml`. The rows measured by the bench are of the present
+centre-open floorplan, routed by the flow of commit 90522a8 (run J) and
+taken through the ECO stage of commit 43eb7a8 and the finish stage (see
+the status above), judged by `signoff run signoff/tce.toml`. The rows measured by the bench are of the present
 RTL. It is not a release; release 1.0's figures (run U, commit b3c334d)
 are in run record pnr-release. Timing is at the slow corner (ss,
 1.60 V, 100 C) with 5% OCV unless a row says otherwise.
 
 | Target (requirements) | Measured | Met | Run |
 |---|---|---|---|
-| clk_core 75 MHz (13.333 ns), setup at ss with OCV | -7.963 ns at ss (685 of 21,288 endpoints; worst `u_fit_accum.mixed[131]` into `u_fit_accum.tree_to[21]`); setup passes at tt and ff | no | J, full sign-off |
-| hold at ss and ff | ss -1.167 ns, tt -0.707 ns, ff -0.394 ns, at the scan input of `u_loader.wr_row[4]` from `u_config.active_threshold[1]`, in both modes | no | J, full sign-off |
-| clk_pix 62.5 MHz, asynchronous | +3.892 ns at ss (worst clk_pix path of sign-off's setup report) | yes | J, full sign-off |
-| modes func and scan shift at 25 MHz | both timed in every corner; hold fails in both, recovery in func only | no (hold, recovery) | J, full sign-off |
-| full scan in 8 chains, with clock gating | 6 chains of 1,327 or 1,328 flops on clk_core and 2 of 1,226 on clk_pix (the project's floorplan check on run J's final database); clock gates proved by sign-off | yes | J, full sign-off |
+| clk_core 75 MHz (13.333 ns), setup at ss with OCV | -7.157 ns at ss (652 of 21,290 endpoints; worst `u_fit_accum.mixed[129]` into `u_fit_accum.tree_to[21]`); setup passes at tt and ff | no | L, full sign-off |
+| hold at ss and ff | ss -0.290 ns, tt -0.194 ns (scan input of `u_parser.beat_data[51]`), ff -0.118 ns (scan input of `u_fit_solver.denominator_high_carry[17]`), in both modes | no | L, full sign-off |
+| clk_pix 62.5 MHz, asynchronous | +3.974 ns at ss (worst clk_pix path of sign-off's setup report) | yes | L, full sign-off |
+| modes func and scan shift at 25 MHz | both timed in every corner; hold fails in both, recovery in func only | no (hold, recovery) | L, full sign-off |
+| full scan in 8 chains, with clock gating | 6 chains of 1,327 or 1,328 flops on clk_core and 2 of 1,226 on clk_pix (the project's floorplan check on run J's final database; the ECO stage changes no chain); clock gates proved by sign-off | yes | J, L full sign-off |
 | uncertainty 0.4 / 0.5 ns setup, 50 ps hold | in the SDC of both modes | yes | constraints |
-| input delay 6.4 ns, output delay 5.3 ns | in the SDC; port skew at the port registers 0.718 ns against sign-off's 0.5 ns bound in func (2 of 291 registers) and 1.738 ns against 1.2 ns in shift; max-delay port paths -1.326 ns (`scan_in[6]`) and -1.117 ns (`rst_core_n`) | no | J, full sign-off |
-| recovery of the resets | -0.992 ns from `rst_core_n` into `u_fifo.core_reset_seen` (10 of 515 endpoints) in func; passes in shift | no | J, full sign-off |
-| utilization 46% at RTL freeze | 45.5% on the placed design at freeze (run pnr-freeze); 47.1% for the present netlist in the frozen outline; 51.6% placed, 53.7% on the final database | at freeze; no since | pnr-freeze, J |
-| outline 1.6:1, long edge south | die 2,736.08 x 1,719.04 um (4,703,431 um2, the locked goal) | yes | J |
-| static IR drop 3% per rail | 0.41% (7.3 mV) on the worse rail (VSS) | yes | J, full sign-off |
-| SRAM power estimate 5 mW a macro | 133 mW in the workload at tt (sign-off's total; its split by macros and clock was not read for run J) | estimate | J, full sign-off |
-| about 38,000 placed cells (plan) | 96,656 cells in the synthesized netlist by sign-off's count (`synth_cells`); 1,025,220 um2 of cells on the final database; the locked limit is passed by the size check | counted | J, full sign-off |
+| input delay 6.4 ns, output delay 5.3 ns | in the SDC; port skew at the port registers 0.658 ns against sign-off's 0.5 ns bound in func (2 of 291 registers), passing in shift; max-delay port paths -1.038 ns (`rst_core_n`) and -1.037 ns (`scan_in[6]`) | no | L, full sign-off |
+| recovery of the resets | -0.907 ns from `rst_core_n` into `u_fifo.core_reset_seen` (7 of 515 endpoints) in func; passes in shift | no | L, full sign-off |
+| utilization 46% at RTL freeze | 45.5% on the placed design at freeze (run pnr-freeze); 47.1% for the present netlist in the frozen outline; 51.6% placed, 53.7% on run J's final database (not measured on run L's) | at freeze; no since | pnr-freeze, J |
+| outline 1.6:1, long edge south | die 2,736.08 x 1,719.04 um (4,703,431 um2, the locked goal) | yes | L |
+| static IR drop 3% per rail | 0.40% (7.15 mV) on the worse rail (VSS) | yes | L, full sign-off |
+| SRAM power estimate 5 mW a macro | 132.5 mW in the workload at tt (sign-off's total), of which 40.6 mW in the macros and 19.1 mW in the clock network | estimate | L, full sign-off |
+| about 38,000 placed cells (plan) | 96,656 cells in the synthesized netlist by sign-off's count (`synth_cells`); 1,032,674 um2 of cells on the final database; the locked limit is passed by the size check | counted | L, full sign-off |
 | throughput 8 px per clk_core cycle against a 500 Mpx/s tap | 500.000 Mpx/s on the workload; capacity 593.6 Mpx/s sustained (600 Mpx/s within a cell), 594.9 Mpx/s measured over the window from the first to the last residual of five cells | yes | bench `test=workload`, `test=capacity` at ef8934d |
 | no port accepts a transfer while the logic behind it is in reset | no beat accepted at a `clk_pix` edge while `rst_core_n` or `rst_pix_n` is low, with a beat offered at every edge of each reset | yes | bench `test=reset_pix`, `test=reset_core` at ef8934d |
-| signals on met1 to met4, grid on met4 and met5 | no wire on met5 in the detailed route; the project's floorplan check passes its layer rows on run J's final database | yes | J |
-| DRC clean | 17 violations in the final GDS: 13 m1.2 and 3 m2.2 (spacing, at the routing row's shorts) and 1 m1.7 (minimum area with holes) | no | J, full sign-off |
-| LVS clean | 9 shorts, at the routing row's shorts; no open and no macro-edge fault | no | J, full sign-off |
-| antenna clean | 820 nets over the ratio, with no antenna round (the ECO stage did not end) | no | J, full sign-off |
-| routing clean | no open net; 15 shorts and 26 spacing markers by sign-off's count | no | J, full sign-off |
+| signals on met1 to met4, grid on met4 and met5 | no wire on met5 in the detailed route and in the ECO stage's routes; the project's floorplan check passes its layer rows on run J's final database (not run on run L's) | yes | J, L |
+| DRC clean | 24 violations in the final GDS: 1 m1.1, 18 m1.2 and 5 m2.2 (width and spacing, at the routing check's markers) | no | L, full sign-off |
+| LVS clean | 15 shorts (one with VDD), at the routing check's markers; no open and no macro-edge fault | no | L, full sign-off |
+| antenna clean | 58 nets over the ratio after one antenna round (820 before it) | no | L, full sign-off |
+| routing clean | no open net; 26 shorts and 26 spacing markers by sign-off's count | no | L, full sign-off |
 | measured result 1: IHP netlist passes the testbench | 101,650 instances at commit 0e09cd5, all twelve runs pass | yes | runs/ihp-netlist.rst, section 3 |
 | measured result 2: port record | `doc/port_record.rst` from its generator at commit b3c334d (release 1.0); not regenerated for the present RTL | yes, for release 1.0 | U (`make port-record`) |
 
@@ -164,7 +170,7 @@ content of its inputs changes.
 | `make place` | placed and scan-stitched database (buffer trees on the nets of high fanout, then the repair), with the floorplan and flow checks |
 | `make cts` | clock trees and the repair after them in mode `func`, then the hold repair in mode `shift` |
 | `make route` | global route (`5_1_global.odb`), then detailed route (`5_route.odb`) |
-| `make eco` | the ECO stage (`5_eco.odb`): one antenna round on the routed wires, any non-default routing rule taken off first, diodes legalized with every placed cell locked and their nets routed again; the timing round is off (`eco_round` in `flow/eco.tcl`) |
+| `make eco` | the ECO stage in three steps: the clock mends on the routed tree and their reroute (`5_3_eco_clock.odb`; SRAM clock pins on buffers of their own, gated tree buffers moved toward their loads, long clock gate outputs repeated), the extraction of that database at both corners in a session of its own (`reports/5_eco_*.spef`), and the timing and antenna rounds on those parasitics (`5_eco.odb`): electrical repair, sizing on every failing setup endpoint, hold repair, then diodes with every placed cell locked; each round routes again the nets whose pins changed or moved |
 | `make finish` | fill and the routed GDS |
 | `make views` | hand-off views in `build/tce/views` from the final database: GDS, abstract LEF, netlist, SDC of both modes, and SPEF and timing model at the slow, typical and fast corners |
 | `make check-views` | each corner's timing model read back in sta, with its port paths and the clock arrival at the port registers against the routed block (`reports/views_ports.txt`) |
@@ -173,7 +179,7 @@ content of its inputs changes.
 
 The runs behind the figures used the defaults `THREADS=4`,
 `DROUTE_THREADS=14` (the thread count of the detailed router and of the
-ECO stage, an input of both stages) and `SEED=42`. Builds of one commit
+ECO stage's routing steps, an input of those stages) and `SEED=42`. Builds of one commit
 at these settings repeat to the last digit through global route (run
 record pnr-calibration, section 6).
 
