@@ -18,7 +18,8 @@ the routes, the ECO and finish stages to one full sign-off run.
 Every run here starts from run I4's placed database (run H's netlist,
 run F's synthesis, seed 42, ``THREADS=4``); the detailed route and the
 ECO stage run at ``DROUTE_THREADS=14``. Runs L1 and L start from run
-J's routed database.
+J's routed database, runs M1 and M from run L's clock and extraction
+steps.
 
 ====  =======================================  ==========================
 Run   Flow                                     Stage reached
@@ -43,6 +44,11 @@ L2    J's routed database, ECO stage of        ECO timing round's route
 L     L2's clock and extraction steps, ECO     see below
       stage of commit 43eb7a8 (timing round
       off)
+M1    L's clock and extraction steps, timing   global route (stopped)
+      round on the extracted parasitics alone,
+      the design routed anew (section 12)
+M     M1 with the changed nets estimated from  detailed route; antenna
+      placement (commit 3df444a, section 12)   round stopped (ODB-0269)
 ====  =======================================  ==========================
 
 2 Repair on the Global Routes (Run A)
@@ -520,3 +526,105 @@ static IR drop 0.40% (7.15 mV) on VSS.
   balance's figures are not at hand.
 - ``make signoff-scripts``, ``make views`` and the IHP netlist run were
   not run on runs J and L.
+
+12 Timing Round and the Design Routed Anew (Runs M1 and M)
+==========================================================
+
+Runs M1 and M are the ECO stage's third step on run L's clock and
+extraction steps, whose inputs did not change: ``make`` ran the third
+step only, at 14 threads, then the finish stage. The step now runs the
+timing round again, and routes the whole design anew after it in place
+of an incremental reroute of the changed nets: every signal wire is
+destroyed, the cells are legalized with none locked, and the global and
+detailed routes run with the route stages' settings. Run L2's
+incremental reroute of 13,145 nets had not converged (section 9), while
+run J's full route of the same placement had. The step also gives port
+registers clocked more than 0.3 ns before the mean arrival of their
+clock's port registers up to three ``clkbuf_1`` delay buffers on their
+clock pin, runs up to two antenna rounds, and lets its reroutes run to
+router iteration 24 instead of 8.
+
+Run M1 read the extracted parasitics alone, so the nets that the round
+added had no wire in the repair's view ("no estimated parasitics",
+EST-0027). Its electrical repair left a ``clkbuf_1`` (``wire14385``) on
+a net of 0.52 pF, and the new global route read -10.598 ns on it
+(9.562 ns of transition, 6.822 ns of delay), with 18 tracks of
+overflow. It was stopped at the start of the detailed route. Run M
+estimates every net from placement first and then reads the extracted
+parasitics over that estimate (commit 3df444a), so the nets that the
+round adds or changes are estimated from placement and every other net
+keeps its extracted figures; the figures before the round were the same
+as run L's (-7.620 ns).
+
+==============================  ==============================================
+Figure                          Run M, ECO stage
+==============================  ==============================================
+electrical repair               3,623 pins over the transition limit, 19 over
+                                the capacitance limit; 3,117 cells resized,
+                                397 buffers on 3,192 nets; -7.620 to -5.537 ns
+                                by the repair's count
+port register delay buffers     4: three on
+                                ``u_store.read_word_odd_bank1[23]`` (6.321 to
+                                6.771 ns against a mean of 6.949 ns over 150
+                                port registers of ``clk_core``), one on
+                                ``u_packer.array[262]``
+setup repair (sizing)           834 cells resized, 337 pin swaps; -5.537 to
+                                -3.576 ns, 624 to 243 failing endpoints, by
+                                the repair's count
+hold repair                     185 buffers, 3 cells resized; -0.574 to
+                                +0.021 ns at the fast corner
+legalization                    every cell free; 109,303 cells, at most
+                                220.2 um, 2% more wire by half-perimeter
+global route                    23.7 minutes; 17 tracks over capacity (met2
+                                13, met3 1, met4 3; run J 3); -7.579 ns, TNS
+                                -974.9 ns on its estimate (run J -7.612,
+                                -1,188.3)
+detailed route                  99 minutes, 17 iterations: 79,533, 43,009,
+                                40,255, 10,012, 2,494, 948, 555, 355, 291,
+                                239, 118, 50, 31, 31, 1, 1, 0 violations
+routed wirelength               6.036 m (met1 1.848 m), against run L's
+                                5.719 m and run J's 5.849 m; none on met5
+antenna round                   831 nets over the ratio after the route;
+                                2,908 diodes with every placed cell locked,
+                                2,583 nets to route again; stopped (below)
+==============================  ==============================================
+
+The repair's count and the global routes disagree by 4 ns: on the
+global routes the worst path starts at ``u_fit_accum.mixed[126]``,
+whose output net reads 0.411 pF there and 0.052 pF in the extraction of
+run L, and the launch clock of the fit accumulator's linear gate again
+arrives 1.4 ns after the capture clock of its tree gate. Which of the
+global router's detours or the estimate's own pessimism makes up the
+difference was not measured net by net.
+
+Run M then stopped in its antenna round, before the round's reroute,
+with ``[ERROR ODB-0269] Unable to open`` followed by a garbled file name
+``to write markers``, raised by the incremental global route. The likely
+cause, not proven: in the session whose full global route had been given
+a congestion report file, the incremental route tried to write its
+markers under that file's name, which was no longer valid. The step wrote
+no database, so the route of 99 minutes was lost. The timing round and
+the route anew are now a step of their own (``flow/eco_timing.tcl``,
+``5_5_eco_timing.odb``), and the antenna rounds run in the next step, in
+a session of their own, as run L's round did. The same flow in two
+steps started again from run L's clock and extraction steps; it had not
+ended when this section was written, so no figure here comes from it.
+
+13 What Failed or Went Unchecked in Runs M1 and M
+=================================================
+
+- No run of the timing round has reached the finish stage or a
+  sign-off run: run M stopped in its antenna round (section 12), so the
+  aim of section 1 is still not met, and the layout is still run L's.
+- The global routes after the round read -7.579 ns where the repair
+  counted -3.576 ns. Whether the global route's estimate or its detours
+  make up the difference, and what the extracted figure of run M's
+  detailed route is, was not measured.
+- The port-register delay mend counts 150 port registers of
+  ``clk_core``, where sign-off counts 291 by a rule of its own; whether
+  sign-off's port skew passes after it is not known.
+- The worst path on the global routes still launches from the fit
+  accumulator's linear clock 1.4 ns after its capture clock; the round
+  does not touch the tree.
+- Legalization with every cell free moved a cell 220.2 um; which cell
+  was not checked.

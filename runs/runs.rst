@@ -1630,6 +1630,28 @@ says otherwise. A dash means that the stage did not produce the figure.
      - 24 (sign-off); 111 router violations after the antenna round
      - 1,032,674 (sign-off)
      - pnr-relayout.rst
+   * - pnr-relayout M1
+     - 3df444a's ECO stage with the extracted parasitics alone (run L's clock and extraction steps)
+     - ECO timing round and the global route anew; stopped before the detailed route
+     - -10.598 (global routes); -4.720 (timing repair's count)
+     - --
+     - --
+     - --
+     - 18
+     - --
+     - 1,080,424 (after the timing repair)
+     - pnr-relayout.rst
+   * - pnr-relayout M
+     - 3df444a (run L's clock and extraction steps)
+     - ECO timing round, global and detailed route anew (0 router violations); antenna round stopped with ODB-0269
+     - -7.579 (global routes); -3.576 (timing repair's count); -7.620 (extracted before the round)
+     - -974.9 (global routes)
+     - +3.714 (global routes)
+     - +0.021 (hold repair's count, flow corners)
+     - 17
+     - 0 router violations after the detailed route
+     - 1,081,375 (after the timing repair)
+     - pnr-relayout.rst
 2 Sign-off Figures
 ==================
 
