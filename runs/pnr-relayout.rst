@@ -625,6 +625,16 @@ ended when this section was written, so no figure here comes from it.
   sign-off's port skew passes after it is not known.
 - The worst path on the global routes still launches from the fit
   accumulator's linear clock 1.4 ns after its capture clock; the round
-  does not touch the tree.
+  does not touch the tree. On run L's final database, read with
+  sign-off's slow-corner parasitics in an OpenROAD session of one corner,
+  the tree gate clocks its 50 registers at 6.571 to 6.602 ns and the
+  linear gate its 392 at 7.480 to 7.607 ns (latest arrival). Paths
+  launched from the tree gate's registers have 0.827 ns of setup slack,
+  and their data inputs 0.542 ns of hold slack; paths launched from the
+  linear gate's registers have -7.156 ns, and its registers' data inputs
+  -4.465 ns of setup and -0.072 ns of hold slack. A later tree clock
+  could thus give the worst paths about 0.5 ns before hold at the tree
+  registers binds; the rest of the miss lies in the paths themselves.
+  This was measured, not tried.
 - Legalization with every cell free moved a cell 220.2 um; which cell
   was not checked.
