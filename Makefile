@@ -229,11 +229,11 @@ $(BUILD)/5_route.odb: $(STAMPS)/route
 
 route: $(BUILD)/5_route.odb
 
-# The ECO stage on the routed database, in four steps of their own:
+# The ECO stage on the routed database, in three steps of their own:
 # the clock mends and their reroute (eco_clock.tcl), the extraction of
-# the result (eco_extract.tcl), the timing round on those parasitics and
-# the route anew (eco_timing.tcl), and the antenna rounds (eco.tcl). The
-# steps that route run at the detailed router's thread count.
+# the result (eco_extract.tcl), and the timing and antenna rounds on
+# those parasitics (eco.tcl). The steps that route run at the detailed
+# router's thread count.
 $(STAMPS)/eco-clock: FORCE $(BUILD)/5_route.odb $(ROUTE_SETTINGS) $(SDC_ALL) flow/eco_clock.tcl \
         flow/eco_lib.tcl flow/clock_mends.tcl flow/clock_balance.tcl flow/trunk_rule.tcl \
         $(STAMPS)/droute-threads
@@ -249,21 +249,13 @@ $(STAMPS)/eco-extract: FORCE $(BUILD)/5_3_eco_clock.odb $(ROUTE_SETTINGS) $(SDC_
 $(REPORTS)/5_eco_slow.spef $(REPORTS)/5_eco_fast.spef &: $(STAMPS)/eco-extract
 	$(OPENROAD) flow/eco_extract.tcl > $(LOGS)/5_4_eco_extract.log
 
-$(STAMPS)/eco-timing: FORCE $(BUILD)/5_3_eco_clock.odb $(REPORTS)/5_eco_slow.spef $(REPORTS)/5_eco_fast.spef \
-        $(ROUTE_SETTINGS) $(SDC_ALL) flow/eco_timing.tcl flow/eco_lib.tcl $(STAMPS)/droute-threads
-	$(stamp)
-
-$(BUILD)/5_5_eco_timing.odb: $(STAMPS)/eco-timing
-	THREADS=$(DROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(DROUTE_THREADS) \
-	    flow/eco_timing.tcl > $(LOGS)/5_5_eco_timing.log
-
-$(STAMPS)/eco: FORCE $(BUILD)/5_5_eco_timing.odb $(ROUTE_SETTINGS) $(SDC_ALL) flow/eco.tcl flow/eco_lib.tcl \
-        $(STAMPS)/droute-threads
+$(STAMPS)/eco: FORCE $(BUILD)/5_3_eco_clock.odb $(REPORTS)/5_eco_slow.spef $(REPORTS)/5_eco_fast.spef \
+        $(ROUTE_SETTINGS) $(SDC_ALL) flow/eco.tcl flow/eco_lib.tcl $(STAMPS)/droute-threads
 	$(stamp)
 
 $(BUILD)/5_eco.odb: $(STAMPS)/eco
 	THREADS=$(DROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(DROUTE_THREADS) \
-	    flow/eco.tcl > $(LOGS)/5_6_eco.log
+	    flow/eco.tcl > $(LOGS)/5_5_eco.log
 
 eco: $(BUILD)/5_eco.odb
 

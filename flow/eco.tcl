@@ -1,30 +1,77 @@
 # ----------------------------------------------------------------------------
-# eco.tcl  ECO step 4: antenna rounds on the routed database of tce
+# eco.tcl  ECO step 3: timing and antenna rounds on the routed database of tce
 # ----------------------------------------------------------------------------
 
-# Diodes on the nets over the antenna ratio and their nets routed again,
-# up to two rounds, on the timing step's database (5_eco.odb).
+# The timing round (electrical, setup and hold repair on the parasitics
+# that the extraction step wrote, the new and resized cells legalized and
+# their nets routed again), which is off, then the antenna round
+# (5_eco.odb).
 
 source flow/common.tcl
 source flow/route_settings.tcl
 source flow/eco_lib.tcl
 
-eco_load $build_dir/5_5_eco_timing.odb
+eco_load $build_dir/5_3_eco_clock.odb
 set block [ord::get_db_block]
 
-# Antenna rounds: the diodes of one round left 58 of 820 nets over the
-# ratio in run L of run record pnr-relayout.
-set eco_antenna_rounds 2
+# ============================================================================
+# Timing round
+# ============================================================================
 
-# The reroutes of this step run to router iteration 24 where the route
-# stages stop at 8 (route_settings.tcl): run L's antenna reroute ended
-# at its eighth iteration with 111 violations, which became 26 shorts
-# and 26 spacing markers at sign-off. The router stops by itself once
-# no violation is left.
-set droute_iterations 24
+foreach corner $timing_corners {
+    read_spef -corner $corner $report_dir/5_eco_$corner.spef
+}
+report_stage 5_eco_before
+
+# The round is off (eco_timing_round 0). In run L2 of run record
+# pnr-relayout it repaired 3,695 pins over the transition limit
+# (3,271 cells resized, 349 buffers), sized 1,010 cells on every failing
+# endpoint (-7.620 to -4.720 ns by the repair's count) and inserted 174
+# hold buffers; the 13,145 nets it changed took 22 minutes of
+# incremental global route, and the detailed route stood at 10,181
+# violations after seven iterations (72,512, 27,467, 25,285, 14,563,
+# 11,852, 10,772, 10,181), with 6.19 m of wire against 5.85 m, and was
+# stopped. The switch is here, not in route_settings.tcl, so that it
+# reruns no routing.
+set eco_timing_round 0
+if {$eco_timing_round} {
+    eco_snapshot
+    global_route -start_incremental
+
+    # The electrical repair on the extracted wires: the full sign-off run of
+    # run pnr-freeze found 39,539 pins over the 0.5 ns transition limit at
+    # the slow corner, where placement estimates had none.
+    repair_design
+
+    # The routed database holds no global routes that the resizer can
+    # rebuffer along: with buffering allowed the setup repair stopped with
+    # RSZ-0074 on the first two rounds (run record pnr-freeze), whether the
+    # changed nets were estimated from global routes or from placement; with
+    # buffer removal allowed it stopped the same way (run record
+    # pnr-relayout). The setup repair therefore sizes and swaps cells on the
+    # extracted parasitics; the hold repair inserts its delay cells at the
+    # load pins.
+    #
+    # The setup repair works on every violating endpoint (-repair_tns 100):
+    # at the 20% of route_settings.tcl's eco_repair_tns, the same round on
+    # run J left 462 endpoints failing (probe P4 of run record
+    # pnr-relayout). That file is an input of the route stages, so its
+    # value stays until they run again.
+    repair_timing -setup -setup_margin $setup_margin \
+        -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+        -repair_tns 100 -max_passes $eco_repair_passes
+    repair_timing -hold -hold_margin $hold_margin -max_passes $eco_repair_passes
+
+    # Figures of the repair on the extracted wires, with the new cells' nets
+    # unrouted
+    report_stage 5_eco_repaired
+
+    eco_legalize
+    eco_reroute timing
+}
 
 # ============================================================================
-# Antenna rounds
+# Antenna round
 # ============================================================================
 
 # Diodes on the routed wires, with every placed cell locked while they are
@@ -35,11 +82,9 @@ set droute_iterations 24
 # in the detailed-route session of run K2 its diodes moved 1,126 cells
 # and the router's next pass became another full route; on the routed
 # database of run S in a session of its own, with the cells locked, no
-# cell moved (probe A). Up to eco_antenna_rounds rounds: on run T a
-# second round put 528 diodes on the 44 nets left and took them to 16,
-# while the router's violations rose from 780 to 1,351 within its eight
-# iterations (run record pnr-release); here the router runs to
-# iteration 24.
+# cell moved (probe A). One round: on run T a second round put 528 diodes
+# on the 44 nets left, took them to 16 and the router's violations from
+# 780 to 1,351 (run record pnr-release).
 proc remove_diodes_at_ties {} {
     global antenna_diode_cell tie_high_cell tie_padding
     set block [ord::get_db_block]
@@ -72,12 +117,9 @@ proc remove_diodes_at_ties {} {
     return [llength $removed]
 }
 
-for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
-    set antenna_nets [check_antennas]
-    puts "eco: antenna round $round, $antenna_nets nets over the ratio"
-    if {$antenna_nets == 0} {
-        break
-    }
+set antenna_nets [check_antennas]
+puts "eco: antenna round, $antenna_nets nets over the ratio"
+if {$antenna_nets > 0} {
     eco_snapshot
     global_route -start_incremental
     set locked {}
@@ -103,10 +145,7 @@ for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
     # m_axis_tuser[0], at 14 and at 12 threads (run record
     # pnr-relayout).
     if {$inserted > 0} {
-        eco_reroute antenna$round
-    } else {
-        global_route -end_incremental
-        break
+        eco_reroute antenna
     }
 }
 check_antennas -report_file $report_dir/5_eco_antenna.rpt
