@@ -441,11 +441,12 @@ them are listed below.
        repair, 13,145 nets) read -4.720 ns by the repair's count, but
        its route stood at 10,181 violations after seven iterations and
        was stopped, so the round was off for run L (commit 43eb7a8).
-       From commit 3df444a the round is on again and the whole design is
-       routed anew after it; run pnr-relayout M routed it to no router
+       With the round on and the whole design routed anew after it
+       (commit 3df444a), run pnr-relayout M routed to no router
        violation (-7.579 ns on its global routes, -3.576 ns by the
-       repair's count) and stopped in its antenna round with ODB-0269,
-       so no sign-off figure of the round exists yet
+       repair's count) and stopped in its antenna round with ODB-0269;
+       the round is off again (commit c1679dc), so no sign-off figure
+       of the round exists
    * - CR-25
      - Diodes legalized with every placed cell locked take the nearest
        free site, which may lie far from the gate that they protect,

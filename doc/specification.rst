@@ -947,18 +947,15 @@ buffer is repeated every 600 um. The tree builder's register tree above
 the gates is left as built, so that the port budgets, which count from
 its arrival, keep their reference.
 
-After the mends and their extraction, the ECO stage's timing round
-repairs on the extracted parasitics, with the nets that it adds or
-changes estimated from placement (``flow/eco_timing.tcl``): the
-electrical repair, a ``clkbuf_1`` on the clock pin of each port register
-clocked more than 0.3 ns before the mean arrival of its clock's port
-registers (up to three, read again after each), sizing on every failing
-setup endpoint, and the hold repair. The cells are then legalized with
-none locked and the whole design is routed again, globally and in
-detail, with the route stages' settings and the detailed router running
-to iteration 24. Up to two antenna rounds follow in a session of their
-own (``flow/eco.tcl``). No run of this stage has yet reached sign-off
-(run record pnr-relayout, section 12).
+After the mends and their extraction, the ECO stage's last step
+(``flow/eco.tcl``) times the clock step's database on the extracted
+parasitics and runs one antenna round: diodes legalized with every
+placed cell locked, and the nets that gained one routed again. Its
+timing round (electrical repair, sizing on every failing setup
+endpoint, hold repair) is off, so no repair runs on the routed wires:
+with only the changed nets rerouted its route did not converge (run
+record pnr-relayout, section 9), and with the whole design routed anew
+after it the stage stopped in its antenna round (section 12).
 
 10.4 Route Gate
 ---------------

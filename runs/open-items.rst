@@ -61,12 +61,11 @@ the sign-off checks that fail.
   the same method gained 0.14 ns on its new routes (-3.197 to -3.056
   ns), and the incremental repair stopped after 70 minutes with GRT-0183
   (heap underflow) on a clock-gate net (runs pnr-global-route B and I).
-* No layout with repair on extracted wires has reached sign-off (CR-24).
-  Run pnr-relayout L, the present layout, was built with the ECO stage's
-  timing round off; the stage at this commit runs the round, routes the
-  whole design anew and then runs up to two antenna rounds with every
-  placed cell locked (CR-25). Its first run, pnr-relayout M, routed to
-  no router violation and stopped in its antenna round with ODB-0269
+* The ECO stage's timing round is off, so no repair runs on extracted
+  wires (CR-24); the stage runs the clock mends and one antenna round
+  with every placed cell locked (CR-25). With the round on and the
+  whole design routed anew after it, run pnr-relayout M routed to no
+  router violation and stopped in its antenna round with ODB-0269
   before writing a database. The routes of earlier rounds
   diverged because the parasitics were extracted in the session that
   then routed (probes pnr-relayout P1 and P3); extraction is now a step
@@ -155,8 +154,8 @@ the sign-off checks that fail.
   takes round the centre-bottom macro: on run pnr-relayout J's global
   routes ``wire7007`` (``clkbuf_2``) drives 0.502 pF with a 4.1 ns
   transition on the worst path. No repair on the global routes ends on
-  this design (run pnr-relayout A), and the layout of run pnr-relayout L
-  was built with the ECO stage's timing round, which would size it, off.
+  this design (run pnr-relayout A), and the ECO stage's timing round,
+  which would size it, is off.
 * Shift-mode hold is repaired after the tree only; the repairs at global
   route and in the ECO time mode func (review finding CR-6).
 * The gated read-register clocks rise 0.37 ns after the macro clock at

@@ -604,11 +604,15 @@ cause, not proven: in the session whose full global route had been given
 a congestion report file, the incremental route tried to write its
 markers under that file's name, which was no longer valid. The step wrote
 no database, so the route of 99 minutes was lost. The timing round and
-the route anew are now a step of their own (``flow/eco_timing.tcl``,
-``5_5_eco_timing.odb``), and the antenna rounds run in the next step, in
-a session of their own, as run L's round did. The same flow in two
-steps started again from run L's clock and extraction steps; it had not
-ended when this section was written, so no figure here comes from it.
+the route anew were then made a step of their own (commit 8125fbc,
+``5_5_eco_timing.odb``), with the antenna rounds in the next step, in a
+session of their own, as run L's round had been. ``make signoff`` from a
+clean checkout of that flow (commit 213e097) stopped in the antenna
+step (``flow/eco.tcl``, exit 1) before any sign-off; its log was not
+read here, and a rerun of the same two steps from run L's clock and
+extraction steps was lost with its build folder before it ended. The
+ECO stage is again run L's, with the timing round off (commit
+c1679dc).
 
 13 What Failed or Went Unchecked in Runs M1 and M
 =================================================

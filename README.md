@@ -23,9 +23,13 @@ stage, by `make`. The ECO stage mends the routed clock tree (SRAM clock
 pins on buffers of their own, gated tree buffers moved toward their
 loads, the loader gate's long output repeated), extracts in a session
 of its own, and runs one antenna round; its timing round is off, since
-its route did not converge (run L2), so **no timing repair runs on the
-routed wires**. Its full sign-off run (`signoff run signoff/tce.toml -j
-14 --record`, 53 minutes, which wrote `runs/signoff.csv`) gave
+its incremental route did not converge (run L2) and, with the whole
+design routed anew after it, the stage stopped in its antenna round
+(run M of that record, section 12), so **no timing repair runs on the
+routed wires**. `make` at this commit runs these same stages: the
+flow, constraints and RTL are those of commit 6b8bfa7, which built run
+L. Its full sign-off run (`signoff run signoff/tce.toml -j 14
+--record`, 53 minutes, which wrote `runs/signoff.csv`) gave
 `SIGNOFF OPEN tce (not signed off): 22 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record`. The crossing check passed in that same run. Equivalence,
 gate-level simulation, parasitics, power and IR pass. The checks that
 fail are listed with their figures in `signoff/pending`, and the target
@@ -41,19 +45,6 @@ nets and DRC, and worse on setup, recovery and port skew in mode func,
 slew, spacing markers, antenna and LVS shorts; it is worse than run H
 on hold at ss and tt, antenna and LVS shorts. So the layout does not
 yet meet the aim of being no worse than run D on every figure.
-
-**The ECO stage at this commit is not the one that built run L.** It
-runs the timing round again (electrical repair, delay buffers on the
-clock pins of port registers clocked far before their clock's mean,
-sizing on every failing setup endpoint, hold repair), on extracted
-parasitics with the changed nets estimated from placement, then routes
-the whole design anew, and then runs up to two antenna rounds in a step
-of their own. Its first run (run M of run record pnr-relayout, section
-12) routed the design to no router violation, with -7.579 ns on its
-global routes against run J's -7.612 ns, and stopped in its antenna
-round (ODB-0269) before writing a database; no run of this stage has
-reached the finish stage or a sign-off run. To build run L again,
-check out commit 6b8bfa7.
 
 Since release 1.0 main has changed in four ways:
 
@@ -183,7 +174,7 @@ content of its inputs changes.
 | `make place` | placed and scan-stitched database (buffer trees on the nets of high fanout, then the repair), with the floorplan and flow checks |
 | `make cts` | clock trees and the repair after them in mode `func`, then the hold repair in mode `shift` |
 | `make route` | global route (`5_1_global.odb`), then detailed route (`5_route.odb`) |
-| `make eco` | the ECO stage in four steps: the clock mends on the routed tree and their reroute (`5_3_eco_clock.odb`; SRAM clock pins on buffers of their own, gated tree buffers moved toward their loads, long clock gate outputs repeated), the extraction of that database at both corners in a session of its own (`reports/5_eco_*.spef`), the timing round on those parasitics with the design routed anew after it (`5_5_eco_timing.odb`: electrical repair, delay buffers on early port registers' clock pins, sizing on every failing setup endpoint, hold repair, legalization, global and detailed route), and up to two antenna rounds (`5_eco.odb`: diodes with every placed cell locked, and the nets that gained one routed again) |
+| `make eco` | the ECO stage in three steps: the clock mends on the routed tree and their reroute (`5_3_eco_clock.odb`; SRAM clock pins on buffers of their own, gated tree buffers moved toward their loads, long clock gate outputs repeated), the extraction of that database at both corners in a session of its own (`reports/5_eco_*.spef`), and one antenna round on the clock step's database, timed on those parasitics (`5_eco.odb`: diodes with every placed cell locked, and the nets that gained one routed again); the step's timing round (electrical repair, sizing on every failing setup endpoint, hold repair, reroute of the changed nets) is off |
 | `make finish` | fill and the routed GDS |
 | `make views` | hand-off views in `build/tce/views` from the final database: GDS, abstract LEF, netlist, SDC of both modes, and SPEF and timing model at the slow, typical and fast corners |
 | `make check-views` | each corner's timing model read back in sta, with its port paths and the clock arrival at the port registers against the routed block (`reports/views_ports.txt`) |
