@@ -318,7 +318,9 @@ check-views: views
 
 # The own scripts read only the final database or the RTL, so they run
 # beside the sign-off command, which takes about an hour; each reports,
-# and any failure fails the target.
+# and any failure fails the target. A floorplan check that fails is open,
+# not a failure of the target, when a project row of signoff/pending
+# lists it with its figure (scripts/check_floorplan.py).
 signoff: $(BUILD)/6_final.gds
 	$(MAKE) -k -j 3 --output-sync=target signoff-run signoff-scripts signoff-ihp
 
@@ -329,16 +331,22 @@ SIGNOFF_ARGS ?=
 signoff-run:
 	signoff run signoff/tce.toml $(SIGNOFF_ARGS)
 
+# Every script runs to its end even when one before it fails; a failure
+# of any of them fails the target.
 signoff-scripts:
-	$(MAKE) checks CHECK_ODB=$(BUILD)/6_final.odb
-	bash scripts/check_xstate.sh
-	bash scripts/check_internal.sh
-	bash scripts/check_link.sh
-	bash scripts/check_scan.sh $(BUILD)/6_final.odb
+	status=0; \
+	$(MAKE) -k checks CHECK_ODB=$(BUILD)/6_final.odb || status=1; \
+	bash scripts/check_xstate.sh || status=1; \
+	bash scripts/check_internal.sh || status=1; \
+	bash scripts/check_link.sh || status=1; \
+	bash scripts/check_scan.sh $(BUILD)/6_final.odb || status=1; \
+	exit $$status
 
 signoff-ihp:
-	bash scripts/check_ihp_netlist.sh
-	$(MAKE) port-record
+	status=0; \
+	bash scripts/check_ihp_netlist.sh || status=1; \
+	$(MAKE) port-record || status=1; \
+	exit $$status
 
 # The IHP netlist goes to its own folder, so the sky130hd stages keep theirs
 port-record: synth

@@ -10,8 +10,8 @@ so some describe the release floorplan only. ``signoff/pending`` lists
 the sign-off checks that fail.
 
 * ``signoff/pending`` lists each check that fails in the full sign-off
-  run of release 1.0 (run U), with its figure, and the floorplan check's
-  placed utilization.
+  run of run pnr-relayout L, with its figure, and the floorplan check's
+  placed utilization, which that check then reports as open.
 * The clock gates' scan-enable paths are not timed in mode ``func``
   during the flow, since no flow file sets ``test_inputs_free`` though
   the SDC's comment says so (review finding CR-36).
@@ -33,8 +33,10 @@ the sign-off checks that fail.
   (review finding CR-38).
 * Utilization. The outline was sized for a 15% repair allowance, and the
   repair on the real loads adds about a third, so the placed design is
-  at 50.7% against 46% +- 3. The floorplan check reports that as a
-  failure in ``make place`` and ``make signoff``.
+  at 51.6% (run pnr-relayout J's placement) and run pnr-relayout L's
+  final database at 54.1%, against 46% +- 3. The floorplan check reports
+  that as a failure in ``make place`` and ``make signoff``, open since
+  ``signoff/pending`` lists it.
 * Global route. Fill cells keep lane logic out of the read-register
   bands through placement and the tree, and are removed before global
   routing, which then ends without overflow (run pnr-release K2). Nets

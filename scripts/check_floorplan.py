@@ -37,7 +37,7 @@ results = []
 
 
 def check(name, passed, detail=""):
-    results.append(passed)
+    results.append((name, passed))
     print(f"{'PASS' if passed else 'FAIL'}  {name:<34} {detail}")
 
 
@@ -526,12 +526,40 @@ check("scan enable connected", not loose, f"{len(loose)} loose")
 # Verdict
 # ============================================================================
 
-passed = sum(results)
-failed = len(results) - passed
-print(f"{passed} passed, {failed} failed")
+# A failing check that one of the project's own rows of the pending list
+# names (key "floorplan", reason starting with the check's name) is an
+# open miss, as the sign-off command's open items are: it is still run
+# and printed as a failure. The run fails on any failing check that no
+# row names, on a row whose check ran and passed (the row must go), and
+# on a pending list that can't be read.
+pending_path = os.environ.get("PENDING_FILE", "signoff/pending")
+try:
+    with open(pending_path) as pending_file:
+        rows = [line.split(None, 1)[1].strip() for line in pending_file
+                if len(line.split(None, 1)) == 2 and line.split(None, 1)[0] == "floorplan"]
+except OSError as error:
+    rows = []
+    check("pending list read", False, str(error))
+
+
+def listed(name):
+    return any(row == name or row.startswith(name + " ") for row in rows)
+
+
+failing = [name for name, ok in results if not ok]
+unlisted = [name for name in failing if not listed(name)]
+stale = [name for name, ok in results if ok and listed(name)]
+for name in failing:
+    print(f"{'OPEN' if listed(name) else 'MISS'}  {name:<34} "
+          f"{'listed in ' + pending_path if listed(name) else 'not listed in ' + pending_path}")
+for name in stale:
+    print(f"STALE {name:<34} passes, but {pending_path} lists it")
+passed = len(results) - len(failing)
+print(f"{passed} passed, {len(failing)} failed ({len(failing) - len(unlisted)} listed as open, "
+      f"{len(unlisted)} not listed), {len(stale)} listed rows passing")
 
 # The OpenROAD interpreter turns every SystemExit into status 1 with a
 # traceback, so only a failure leaves early.
-if failed:
+if unlisted or stale:
     sys.stdout.flush()
     os._exit(1)

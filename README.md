@@ -117,18 +117,18 @@ are in run record pnr-release. Timing is at the slow corner (ss,
 | hold at ss and ff | ss -0.290 ns, tt -0.194 ns (scan input of `u_parser.beat_data[51]`), ff -0.118 ns (scan input of `u_fit_solver.denominator_high_carry[17]`), in both modes | no | L, full sign-off |
 | clk_pix 62.5 MHz, asynchronous | +3.974 ns at ss (worst clk_pix path of sign-off's setup report) | yes | L, full sign-off |
 | modes func and scan shift at 25 MHz | both timed in every corner; hold fails in both, recovery in func only | no (hold, recovery) | L, full sign-off |
-| full scan in 8 chains, with clock gating | 6 chains of 1,327 or 1,328 flops on clk_core and 2 of 1,226 on clk_pix (the project's floorplan check on run J's final database; the ECO stage changes no chain); clock gates proved by sign-off | yes | J, L full sign-off |
+| full scan in 8 chains, with clock gating | 6 chains of 1,327 or 1,328 flops on clk_core and 2 of 1,226 on clk_pix (the project's floorplan check on run L's final database); clock gates proved by sign-off | yes | L, full sign-off |
 | uncertainty 0.4 / 0.5 ns setup, 50 ps hold | in the SDC of both modes | yes | constraints |
 | input delay 6.4 ns, output delay 5.3 ns | in the SDC; port skew at the port registers 0.658 ns against sign-off's 0.5 ns bound in func (2 of 291 registers), passing in shift; max-delay port paths -1.038 ns (`rst_core_n`) and -1.037 ns (`scan_in[6]`) | no | L, full sign-off |
 | recovery of the resets | -0.907 ns from `rst_core_n` into `u_fifo.core_reset_seen` (7 of 515 endpoints) in func; passes in shift | no | L, full sign-off |
-| utilization 46% at RTL freeze | 45.5% on the placed design at freeze (run pnr-freeze); 47.1% for the present netlist in the frozen outline; 51.6% placed, 53.7% on run J's final database (not measured on run L's) | at freeze; no since | pnr-freeze, J |
+| utilization 46% at RTL freeze | 45.5% on the placed design at freeze (run pnr-freeze); 47.1% for the present netlist in the frozen outline; 51.6% placed (run J's placement, which run L keeps), 54.1% on run L's final database (the project's floorplan check, listed as open in `signoff/pending`) | at freeze; no since | pnr-freeze, J, L |
 | outline 1.6:1, long edge south | die 2,736.08 x 1,719.04 um (4,703,431 um2, the locked goal) | yes | L |
 | static IR drop 3% per rail | 0.40% (7.15 mV) on the worse rail (VSS) | yes | L, full sign-off |
 | SRAM power estimate 5 mW a macro | 132.5 mW in the workload at tt (sign-off's total), of which 40.6 mW in the macros and 19.1 mW in the clock network | estimate | L, full sign-off |
 | about 38,000 placed cells (plan) | 96,656 cells in the synthesized netlist by sign-off's count (`synth_cells`); 1,032,674 um2 of cells on the final database; the locked limit is passed by the size check | counted | L, full sign-off |
 | throughput 8 px per clk_core cycle against a 500 Mpx/s tap | 500.000 Mpx/s on the workload; capacity 593.6 Mpx/s sustained (600 Mpx/s within a cell), 594.9 Mpx/s measured over the window from the first to the last residual of five cells | yes | bench `test=workload`, `test=capacity` at ef8934d |
 | no port accepts a transfer while the logic behind it is in reset | no beat accepted at a `clk_pix` edge while `rst_core_n` or `rst_pix_n` is low, with a beat offered at every edge of each reset | yes | bench `test=reset_pix`, `test=reset_core` at ef8934d |
-| signals on met1 to met4, grid on met4 and met5 | no wire on met5 in the detailed route and in the ECO stage's routes; the project's floorplan check passes its layer rows on run J's final database (not run on run L's) | yes | J, L |
+| signals on met1 to met4, grid on met4 and met5 | no wire on met5 in the detailed route and in the ECO stage's routes; the project's floorplan check passes its layer rows on run L's final database | yes | J, L |
 | DRC clean | 24 violations in the final GDS: 1 m1.1, 18 m1.2 and 5 m2.2 (width and spacing, at the routing check's markers) | no | L, full sign-off |
 | LVS clean | 15 shorts (one with VDD), at the routing check's markers; no open and no macro-edge fault | no | L, full sign-off |
 | antenna clean | 58 nets over the ratio after one antenna round (820 before it) | no | L, full sign-off |
@@ -178,7 +178,7 @@ content of its inputs changes.
 | `make finish` | fill and the routed GDS |
 | `make views` | hand-off views in `build/tce/views` from the final database: GDS, abstract LEF, netlist, SDC of both modes, and SPEF and timing model at the slow, typical and fast corners |
 | `make check-views` | each corner's timing model read back in sta, with its port paths and the clock arrival at the port registers against the routed block (`reports/views_ports.txt`) |
-| `make signoff` | `signoff run` on the final database and GDS, beside the own scripts (floorplan and flow checks, four-state, internal, input-link and scan checks, the IHP netlist check and the port record); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | `signoff run` on the final database and GDS, beside the own scripts (floorplan and flow checks, four-state, internal, input-link and scan checks, the IHP netlist check and the port record), each run to its end; the target fails on a sign-off verdict of FAIL or ERROR and on a failing own check, except the floorplan check's misses that the project's rows of `signoff/pending` list with their figures, which it reports as open; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make port-record` | the IHP netlist and `doc/port_record.rst` |
 
 The runs behind the figures used the defaults `THREADS=4`,
