@@ -19,37 +19,41 @@ Every run here starts from run I4's placed database (run H's netlist,
 run F's synthesis, seed 42, ``THREADS=4``); the detailed route and the
 ECO stage run at ``DROUTE_THREADS=14``. Runs L1 and L start from run
 J's routed database, runs M1 and M from run L's clock and extraction
-steps.
+steps. Run L-clean starts from nothing: synthesis and every stage after
+it (section 14).
 
-====  =======================================  ==========================
-Run   Flow                                     Stage reached
-====  =======================================  ==========================
-A     run I4's global route with the repair    global route, repair
-      on the global routes (``route_repair``   (stopped)
-      1)
-J     commit 90522a8: the pixel clock port's   see below
-      wire repeated
-K     J with tree buffers and clock gates      global route
-      moved to their loads
-K2    J with tree buffers moved to their       tree (global route
-      loads, clock gates left                  stopped)
-P1    ECO timing round on J's routed database  detailed route (stopped)
-to P4 (probes, section 8)
-L1    J's routed database, ECO stage of        ECO timing round's route
-      commit f00f03e (three steps, first       (stopped)
-      clock mends)
-L2    J's routed database, ECO stage of        ECO timing round's route
-      commit 6f593b2 (clock mends as now,      (stopped)
-      timing round on)
-L     L2's clock and extraction steps, ECO     see below
-      stage of commit 43eb7a8 (timing round
-      off)
-M1    L's clock and extraction steps, timing   global route (stopped)
-      round on the extracted parasitics alone,
-      the design routed anew (section 12)
-M     M1 with the changed nets estimated from  detailed route; antenna
-      placement (commit 3df444a, section 12)   round stopped (ODB-0269)
-====  =======================================  ==========================
+========  =======================================  ==========================
+Run       Flow                                     Stage reached
+========  =======================================  ==========================
+A         run I4's global route with the repair    global route, repair
+          on the global routes (``route_repair``   (stopped)
+          1)
+J         commit 90522a8: the pixel clock port's   see below
+          wire repeated
+K         J with tree buffers and clock gates      global route
+          moved to their loads
+K2        J with tree buffers moved to their       tree (global route
+          loads, clock gates left                  stopped)
+P1 to P4  ECO timing round on J's routed database  detailed route (stopped)
+          (probes, section 8)
+L1        J's routed database, ECO stage of        ECO timing round's route
+          commit f00f03e (three steps, first       (stopped)
+          clock mends)
+L2        J's routed database, ECO stage of        ECO timing round's route
+          commit 6f593b2 (clock mends as now,      (stopped)
+          timing round on)
+L         L2's clock and extraction steps, ECO     see below
+          stage of commit 43eb7a8 (timing round
+          off)
+M1        L's clock and extraction steps, timing   global route (stopped)
+          round on the extracted parasitics only,
+          the design routed anew (section 12)
+M         M1 with the changed nets estimated from  detailed route; antenna
+          placement (commit 3df444a, section 12)   round stopped (ODB-0269)
+L-clean   ``make signoff`` from a clean checkout   full sign-off (section 14)
+          of commit c1679dc (run L's flow), empty
+          build folder
+========  =======================================  ==========================
 
 2 Repair on the Global Routes (Run A)
 =====================================
@@ -296,22 +300,22 @@ with buffer removal skipped, then legalization with the unchanged cells
 locked and the changed nets' wires destroyed) outside ``make``, with
 the detailed route stopped after its second iteration.
 
-====  ================================================  ======================================
-Probe Round                                             Detailed route, first iteration
-====  ================================================  ======================================
-P1    as section 5: parasitics extracted in the         302,486 violations at 30%, 586,276
-      session, hold repair, incremental global route    at 60%; stopped (7 threads)
-P2    as P1 without hold repair and without the         first start: segmentation fault in
-      incremental global route's end                    ``GlobalRouter::addDirtyNet`` from the
-                                                        first resize, since no incremental
-                                                        route had started; second start (the
-                                                        route started, not ended): 304,340 at
-                                                        30%; stopped
-P3    as P1 with the parasitics read from P1's SPEF     14,591 at its end, 8,680 at 60% of
-      files instead of extracted in the session         the second; stopped (14 threads)
-P4    P3's round with the electrical repair first and   not routed (report only)
-      no route
-====  ================================================  ======================================
+=====  ================================================  ======================================
+Probe  Round                                             Detailed route, first iteration
+=====  ================================================  ======================================
+P1     as section 5: parasitics extracted in the         302,486 violations at 30%, 586,276
+       session, hold repair, incremental global route    at 60%; stopped (7 threads)
+P2     as P1 without hold repair and without the         first start: segmentation fault in
+       incremental global route's end                    ``GlobalRouter::addDirtyNet`` from the
+                                                         first resize, since no incremental
+                                                         route had started; second start (the
+                                                         route started, not ended): 304,340 at
+                                                         30%; stopped
+P3     as P1 with the parasitics read from P1's SPEF     14,591 at its end, 8,680 at 60% of
+       files instead of extracted in the session         the second; stopped (14 threads)
+P4     P3's round with the electrical repair first and   not routed (report only)
+       no route
+=====  ================================================  ======================================
 
 The three routes of P1 and P3 changed the same 3,223 nets (1,347 of
 them for extension points) after the same repair (348 cells resized, 91
@@ -642,3 +646,83 @@ c1679dc).
   This was measured, not tried.
 - Legalization with every cell free moved a cell 220.2 um; which cell
   was not checked.
+
+14 Run L Rebuilt by make signoff from a Clean Checkout (Run L-clean)
+====================================================================
+
+``make signoff`` from a clean checkout of commit 213e097 stopped in the
+ECO stage's antenna step (``flow/eco.tcl``, exit 1) before any sign-off.
+Commit c1679dc gives the ECO stage back the three steps that built run
+L, so that its Makefile, flow, constraints and RTL equal those of
+commit 6b8bfa7. Run L-clean is ``make signoff`` on a clean clone of
+commit c1679dc with an empty build folder, at the defaults
+(``THREADS=4``, ``DROUTE_THREADS=14``, seed 42), alone on a machine of
+15 cores.
+
+The flow took 2 hours 3 minutes from the kit views to the final GDS
+(detailed route 44 minutes, clock step 12, antenna round 25), and every
+stage read the figures of runs J and L:
+
+=========================  ==================================================
+Stage                      Run L-clean (the same as runs J and L)
+=========================  ==================================================
+synthesis                  96,656 cells (sign-off's ``synth_cells``)
+global route               -7.612 ns, TNS -1,188.3 ns, clk_pix +3.790 ns;
+                           3 tracks over capacity; 7.893 m
+detailed route             66,451, 34,107, 32,414, ... 260, 149, 66
+                           violations; 820 nets over the antenna ratio
+ECO clock step             1,432 nets rerouted (1,357 for extension
+                           points); 6,253 violations after the first
+                           iteration, none after the seventh
+ECO antenna round          820 nets over the ratio; 19 diodes beside tie
+                           cells removed; 2,564 nets rerouted (1,216 for
+                           extension points); 31,033, 7,476, 6,454, 1,981,
+                           744, 370, 199, 164, 111 violations
+finish                     150,333 fill cells
+=========================  ==================================================
+
+Its sign-off run (27 minutes, without ``--record``) gave ``SIGNOFF OPEN
+tce (not signed off): 23 passed; open: routing, antenna, drc, lvs,
+slack, clocks, electrical; not applicable: frozen, rebuilt, levels,
+faults``. Each of the 15 figures of ``runs/signoff.csv`` read the same
+in its report (setup -7.1565 ns, hold -0.2901 ns, 5,719,231 um of wire,
+1,032,674 um2 of cells, 132.46 mW), and each open item carried run L's
+figures. Run L's recorded run had 22 passed and ``record`` not
+applicable; this run, without ``--record``, compares against the
+record, and that check passed.
+
+The own scripts of the same ``make signoff``: the flow checks passed in
+both modes (6 of 6), the IHP netlist check passed (101,595 instances,
+all twelve runs), and the port record was regenerated, with 96,656
+sky130hd and 101,591 ihp-sg13g2 standard cells, where the committed
+record still gave the RTL of an older commit; commit 63a06c2 commits
+the new one. The floorplan check failed on placed utilization (54.1%
+against 46% +- 3, 28 of 29 checks passing), a miss that
+``signoff/pending`` listed with run J's figure (51.6% placed, 53.7% on
+run J's final database), and the recipe of ``signoff-scripts`` then
+stopped, so the four-state, internal, input-link and scan checks did not
+run, and ``make signoff`` exited 2.
+
+Commit 8531df6 runs each own script to its end and fails the target if
+any failed, and the floorplan check now reports a failing check that a
+project row of ``signoff/pending`` names as open (``FAIL`` and
+``OPEN``), while a failing check that no row names (``MISS``), a row
+whose check passes (``STALE``) and a pending list that can't be read
+fail it. On run L-clean's final database it exited 0 with the list as
+committed (the row now gives 54.1%), 1 with the floorplan row removed,
+1 with a row added for the passing macro count check, and 1 with no
+pending list. The scan check, run by hand on the same database, passed
+(four starts, no capture bit differing).
+
+``make signoff`` then ran again at commit 8531df6 in the same
+checkout and build folder; no stage ran again, since no stage's input
+had changed. It took 35 minutes and exited 0: the floorplan check gave
+28 passed and placed utilization open, the flow checks passed in both
+modes, the four-state, internal, input-link, scan and IHP netlist checks
+passed, the port record came out as committed, and the sign-off run
+gave ``SIGNOFF OPEN tce (not signed off)`` with the same 23 passed and
+the same open groups as above.
+
+Not done here: ``make views``, ``make check-views`` and the capacity
+test were not run on run L-clean, and no run of the timing round (runs
+M1 and M) has reached sign-off.

@@ -1652,6 +1652,18 @@ says otherwise. A dash means that the stage did not produce the figure.
      - 0 router violations after the detailed route
      - 1,081,375 (after the timing repair)
      - pnr-relayout.rst
+   * - pnr-relayout L-clean
+     - c1679dc (clean checkout, empty build folder; run L's flow)
+     - ``make signoff`` from synthesis to a full sign-off; the same figures as run L
+     - -7.157 (sign-off)
+     - -852 (sign-off)
+     - +3.974 (sign-off)
+     - -0.290 (sign-off, ss)
+     - 3
+     - 24 (sign-off); 111 router violations after the antenna round
+     - 1,032,674 (sign-off)
+     - pnr-relayout.rst
+
 2 Sign-off Figures
 ==================
 

@@ -28,7 +28,9 @@ design routed anew after it, the stage stopped in its antenna round
 (run M of that record, section 12), so **no timing repair runs on the
 routed wires**. `make` at this commit runs these same stages: the
 flow, constraints and RTL are those of commit 6b8bfa7, which built run
-L. Its full sign-off run (`signoff run signoff/tce.toml -j 14
+L, and `make signoff` from a clean checkout of commit c1679dc rebuilt
+it with every figure of `runs/signoff.csv` the same (run L-clean of
+that record, section 14). Its full sign-off run (`signoff run signoff/tce.toml -j 14
 --record`, 53 minutes, which wrote `runs/signoff.csv`) gave
 `SIGNOFF OPEN tce (not signed off): 22 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record`. The crossing check passed in that same run. Equivalence,
 gate-level simulation, parasitics, power and IR pass. The checks that
