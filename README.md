@@ -135,8 +135,8 @@ are in run record pnr-release. Timing is at the slow corner (ss,
 | LVS clean | 15 shorts (one with VDD), at the routing check's markers; no open and no macro-edge fault | no | L, full sign-off |
 | antenna clean | 58 nets over the ratio after one antenna round (820 before it) | no | L, full sign-off |
 | routing clean | no open net; 26 shorts and 26 spacing markers by sign-off's count | no | L, full sign-off |
-| measured result 1: IHP netlist passes the testbench | 101,650 instances at commit 0e09cd5, all twelve runs pass | yes | runs/ihp-netlist.rst, section 3 |
-| measured result 2: port record | `doc/port_record.rst` from its generator at commit b3c334d (release 1.0); not regenerated for the present RTL | yes, for release 1.0 | U (`make port-record`) |
+| measured result 1: IHP netlist passes the testbench | 101,595 instances at commit c1679dc, all twelve runs pass (the IHP netlist check of `make signoff`); 101,650 at commit 0e09cd5 | yes | L-clean (run record pnr-relayout, section 14); runs/ihp-netlist.rst, section 3 |
+| measured result 2: port record | `doc/port_record.rst` from its generator on the present RTL (commit 63a06c2): 96,656 sky130hd and 101,591 ihp-sg13g2 standard cells | yes | L-clean (`make port-record` in `make signoff`) |
 
 RTL freeze: the RTL was frozen at commit c5cacde (specification, section
 11). The three later changes name their reasons: review findings DR-18 and
