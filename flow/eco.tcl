@@ -435,6 +435,37 @@ proc remove_diodes_at_ties {} {
     return [llength $removed]
 }
 
+# A diode on a net that reaches a port is removed as well. In the
+# antenna round's route the router stopped with DRT-0206
+# (checkConnectivity) on the output port net m_axis_tuser[0] twice:
+# in run J of run record pnr-relayout and in run S of run record
+# pnr-eco-round, in the fourth iteration each time, with the net's route
+# drawn along the die's south edge from x 1,007 to 2,322 um between its
+# buffer, its port and its diodes. Such a net keeps its wires and counts
+# in the antenna report if it stays over the ratio.
+proc remove_diodes_on_port_nets {} {
+    global antenna_diode_cell
+    set removed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $antenna_diode_cell || ![string match ANTENNA_* [$inst getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+                lappend removed [list $inst [$net getName]]
+                break
+            }
+        }
+    }
+    foreach entry $removed {
+        lassign $entry inst net
+        puts "eco: diode [$inst getName] on port net $net removed"
+        odb::dbInst_destroy $inst
+    }
+    return [llength $removed]
+}
+
 set antenna_nets [check_antennas]
 puts "eco: antenna round, $antenna_nets nets over the ratio"
 if {$antenna_nets > 0} {
@@ -452,7 +483,7 @@ if {$antenna_nets > 0} {
     # record pnr-link (DPL-0011 on three tie cells), and legalization did
     # not move it, so such a diode is removed; its net counts in the
     # antenna report if it stays over the ratio.
-    set inserted [expr {$inserted - [remove_diodes_at_ties]}]
+    set inserted [expr {$inserted - [remove_diodes_at_ties] - [remove_diodes_on_port_nets]}]
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
