@@ -2,9 +2,10 @@
 # eco.tcl  ECO step 3: timing and antenna rounds on the routed database of tce
 # ----------------------------------------------------------------------------
 
-# The timing round (electrical, setup and hold repair on the parasitics
-# that the extraction step wrote, the new and resized cells legalized and
-# their nets routed again), which is off, then the antenna round
+# The timing round on the parasitics that the extraction step wrote
+# (delay buffers at clock gates and port registers, sizing for the
+# transition limit and for setup, hold repair; the new and resized cells
+# legalized and their nets routed again), then the antenna round
 # (5_eco.odb).
 
 source flow/common.tcl
@@ -23,16 +24,12 @@ foreach corner $timing_corners {
 }
 report_stage 5_eco_before
 
-# The round is off (eco_timing_round 0). In run L2 of run record
-# pnr-relayout it repaired 3,695 pins over the transition limit
-# (3,271 cells resized, 349 buffers), sized 1,010 cells on every failing
-# endpoint (-7.620 to -4.720 ns by the repair's count) and inserted 174
-# hold buffers; the 13,145 nets it changed took 22 minutes of
-# incremental global route, and the detailed route stood at 10,181
-# violations after seven iterations (72,512, 27,467, 25,285, 14,563,
-# 11,852, 10,772, 10,181), with 6.19 m of wire against 5.85 m, and was
-# stopped. The switch is here, not in route_settings.tcl, so that it
-# reruns no routing.
+# The round only sizes cells and inserts buffers beside clock pins and
+# load pins; it runs no electrical repair (repair_design), whose inserted
+# buffers moved 4,538 cells by up to 249 um in legalization in run L2 of
+# run record pnr-relayout, whose reroute of 13,145 nets then stood at
+# 10,181 violations after seven iterations. The switch is here, not in
+# route_settings.tcl, so that it reruns no routing.
 set eco_timing_round 1
 
 # Useful skew at the clock gates. On run L of run record pnr-relayout,
@@ -358,9 +355,6 @@ if {$eco_timing_round} {
     puts "eco: [eco_size_for_slew] drivers sized for slew"
     report_stage 5_eco_sized
 
-    # The electrical repair on the extracted wires: the full sign-off run of
-    # run pnr-freeze found 39,539 pins over the 0.5 ns transition limit at
-    # the slow corner, where placement estimates had none.
     # The routed database holds no global routes that the resizer can
     # rebuffer along: with buffering allowed the setup repair stopped with
     # RSZ-0074 on the first two rounds (run record pnr-freeze), whether the
@@ -435,14 +429,15 @@ proc remove_diodes_at_ties {} {
     return [llength $removed]
 }
 
-# A diode on a net that reaches a port is removed as well. In the
-# antenna round's route the router stopped with DRT-0206
-# (checkConnectivity) on the output port net m_axis_tuser[0] twice:
-# in run J of run record pnr-relayout and in run S of run record
-# pnr-eco-round, in the fourth iteration each time, with the net's route
-# drawn along the die's south edge from x 1,007 to 2,322 um between its
-# buffer, its port and its diodes. Such a net keeps its wires and counts
-# in the antenna report if it stays over the ratio.
+# A diode on a net that reaches a port is removed as well; such a net
+# keeps its wires and counts in the antenna report if it stays over the
+# ratio. The antenna round's route stopped with DRT-0206
+# (checkConnectivity) on the output port net m_axis_tuser[0] in its
+# fourth iteration in run J of run record pnr-relayout and in the first
+# start of run S of run record pnr-eco-round. This removal was added for
+# that stop, but in run S's second start it took the diodes off
+# test_mode and scan_en and none off m_axis_tuser[0], so whether it is
+# what let that route end is not known.
 proc remove_diodes_on_port_nets {} {
     global antenna_diode_cell
     set removed {}
