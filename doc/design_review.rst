@@ -445,8 +445,13 @@ them are listed below.
        (commit 3df444a), run pnr-relayout M routed to no router
        violation (-7.579 ns on its global routes, -3.576 ns by the
        repair's count) and stopped in its antenna round with ODB-0269;
-       the round is off again (commit c1679dc), so no sign-off figure
-       of the round exists
+       the round is off again (commit c1679dc). A round without
+       electrical repair (delay buffers at clock gates and port
+       registers, sizing, hold repair; commits 61e5c66 to 657aca6) read
+       -4.434 ns by its own count on run L's clock step, but its
+       reroute drew 29 changed nets round the south band and its full
+       sign-off run read -15.213 ns (run record pnr-eco-round, run S),
+       so the round is off again (commit 65b1a01) and kept as a patch
    * - CR-25
      - Diodes legalized with every placed cell locked take the nearest
        free site, which may lie far from the gate that they protect,

@@ -147,6 +147,16 @@ the sign-off checks that fail.
   buffers. The legalization after the moves displaced a cell by up to
   364.9 um in run L's clock step; which cell, and whether its target
   lay inside a macro, was not checked.
+* A timing round without electrical repair (run record pnr-eco-round:
+  delay buffers at clock gates and early port registers, sizing for the
+  transition limit and for setup, hold repair) took run L's clock step
+  from -7.620 to -4.434 ns by its own count, and its layout (run S)
+  read better hold and slew at sign-off than run L, but the incremental
+  route of the nets it changed drew 29 of them round the south band
+  (42.3 mm more wire) and sign-off read -15.213 ns; the round is kept
+  as ``runs/patches/eco-round-s.patch``, outside the flow. The route's
+  settings for such a round (rip-up iterations, congestion, keeping the
+  changed nets' guides) were not tried.
 * SRAM outputs drive long wires from pins whose view allows 27.56 fF:
   ``u_store.u_odd_bank3/dout1[24]`` carried 399.3 fF in run
   pnr-relayout J, and no buffer stands at the macro pins. The repair on

@@ -1663,6 +1663,72 @@ says otherwise. A dash means that the stage did not produce the figure.
      - 24 (sign-off); 111 router violations after the antenna round
      - 1,032,674 (sign-off)
      - pnr-relayout.rst
+   * - pnr-eco-round S1
+     - 61e5c66 with runs/patches/eco-round-s1.patch (run L-clean's clock and extraction steps)
+     - timing round by sizing and hold repair; its route (122 router violations after nine iterations); stopped before the antenna round
+     - -5.200 (timing repair's count); -7.620 (extracted before the round)
+     - -447.8 (timing repair's count)
+     - --
+     - -0.054 (hold repair's count, flow corners)
+     - --
+     - 122 router violations
+     - 1,063,252 (after the timing repair)
+     - pnr-eco-round.rst
+   * - pnr-eco-round S2
+     - 61e5c66 with runs/patches/eco-round-s2.patch
+     - timing round with delay buffers at clock gates; its route (0 router violations); antenna round's route stopped
+     - -4.430 (timing repair's count)
+     - -413.3 (timing repair's count)
+     - --
+     - +0.035 (hold repair's count, flow corners)
+     - --
+     - 0 router violations after the timing round; 9,269 in the antenna round's fourth iteration
+     - 1,064,440 (after the timing repair)
+     - pnr-eco-round.rst
+   * - pnr-eco-round S3
+     - 61e5c66 with runs/patches/eco-round-s3.patch
+     - timing repair (every driver over the transition limit sized); stopped at the start of its route
+     - -3.869 (timing repair's count)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - pnr-eco-round.rst
+   * - pnr-eco-round S4
+     - 61e5c66 with runs/patches/eco-round-s4.patch
+     - timing round with port register delays and recovery timed; its route stopped (12,106 router violations after its fifth iteration)
+     - -3.869 (timing repair's count)
+     - -401.6 (timing repair's count)
+     - --
+     - +0.036 (hold repair's count, flow corners)
+     - --
+     - 12,106 router violations
+     - 1,080,793 (after the timing repair)
+     - pnr-eco-round.rst
+   * - pnr-eco-round S5
+     - 61e5c66 (run L-clean's clock and extraction steps)
+     - timing round's route (0 router violations); antenna round's route stopped
+     - -4.434 (timing repair's count)
+     - -411.8 (timing repair's count)
+     - --
+     - +0.035 (hold repair's count, flow corners)
+     - --
+     - 0 router violations after the timing round; 8,622 in the antenna round's fourth iteration
+     - 1,066,082 (after the timing repair)
+     - pnr-eco-round.rst
+   * - pnr-eco-round S
+     - 69f44a1 (clean checkout, empty build folder)
+     - ``make signoff SIGNOFF_ARGS=--record`` to a full sign-off; not taken (the flow keeps run L's ECO stage)
+     - -15.213 (sign-off); -4.434 (timing repair's count)
+     - -1,165 (sign-off, endpoints)
+     - --
+     - -0.116 (sign-off, ss)
+     - 3
+     - 132 (sign-off); 711 router violations after the antenna round
+     - 1,041,491 (sign-off)
+     - pnr-eco-round.rst
 
 2 Sign-off Figures
 ==================

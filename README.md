@@ -48,6 +48,16 @@ slew, spacing markers, antenna and LVS shorts; it is worse than run H
 on hold at ss and tt, antenna and LVS shorts. So the layout does not
 yet meet the aim of being no worse than run D on every figure.
 
+A timing round on the routed wires was tried in the ECO stage (run
+record pnr-eco-round): delay buffers at clock gates by slack and at
+early port registers, sizing for the transition limit and for setup,
+and hold repair. On run L's clock step it took setup from -7.620 to
+-4.434 ns by the repair's own count, but the reroute of the nets that it
+changed drew 29 of them round the crowded south band (42.3 mm more
+wire than in run L), and the full sign-off run of that layout (run S, `make
+signoff` from a clean checkout) read -15.213 ns at ss. So `flow/eco.tcl`
+is run L's again, and the round stands as patches in `runs/patches/`.
+
 Since release 1.0 main has changed in four ways:
 
 - Interface. The output port register and one skid entry take
@@ -198,6 +208,15 @@ record pnr-calibration, section 6).
 | `scripts/fit_layer_rc.py` | the wire capacitance per layer fitted to an extracted SPEF, the source of the kit file's values |
 | `scripts/spef_pin_stubs.py` | a global-route SPEF with the pin halves of the router's stubs put back, or with the stubs removed |
 | `scripts/spef_pieces.py` | the nets of a SPEF whose resistors do not join all their pins, that is, nets in pieces |
+
+The patches in `runs/patches/` are flow variants that the present layout
+does not use; neither the build nor CI reads them, and each applies with
+`git apply` at the commit named here. `tree-cells-at-loads.patch` (runs
+K and K2 of run record pnr-relayout) applies at commit 90522a8;
+`eco-round-s1.patch` to `eco-round-s4.patch` (the ECO stage's third
+step in runs S1 to S4 of run record pnr-eco-round) apply at commit
+61e5c66, and `eco-round-s.patch` (that step in run S) applies at this
+commit, whose `flow/eco.tcl` is run L's again.
 
 ## Test command
 
